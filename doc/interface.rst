@@ -1,0 +1,339 @@
+SCPPM decoder slice: interface
+==============================
+
+The slice takes a stream of symbols and configuration beats on its west
+edge, decodes each codeword of 1,680 symbols, and sends the 2,520 decided
+bits of each codeword on its east edge. This document gives everything that
+is seen at the ports, fully enough to verify the block from it. The code and
+the decoder's arithmetic are in *SCPPM decoder slice: specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk_dec``
+     - in
+     - 1
+     -
+     - south
+     - main clock, 1.0 GHz
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - south
+     - scan clock, 100 MHz, used only in scan shift and capture
+   * - ``rst``
+     - in
+     - 1
+     - ``clk_dec``
+     - south
+     - synchronous reset, active high
+   * - ``in_data``
+     - in
+     - 32
+     - ``clk_in``
+     - west
+     - beat payload
+   * - ``in_tag``
+     - in
+     - 2
+     - ``clk_in``
+     - west
+     - beat type
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_in``
+     - west
+     - a beat is presented
+   * - ``in_credit``
+     - out
+     - 1
+     - ``clk_in``
+     - west
+     - one credit per cycle high
+   * - ``clk_in_phase``
+     - out
+     - 1
+     - ``clk_dec``
+     - west
+     - high in each ``clk_dec`` cycle that starts with a rising edge of ``clk_in``
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk_out``
+     - east
+     - decided bits
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk_out``
+     - east
+     - last beat of a codeword
+   * - ``out_crc_pass``
+     - out
+     - 1
+     - ``clk_out``
+     - east
+     - the codeword's CRC passed
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_out``
+     - east
+     - a beat is presented
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk_out``
+     - east
+     - the frame processor takes the beat
+   * - ``clk_out_phase``
+     - out
+     - 1
+     - ``clk_dec``
+     - east
+     - high in each ``clk_dec`` cycle that starts with a rising edge of ``clk_out``
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - selects ``clk_scan`` for every tree; 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - south
+     - shift enable; 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk_scan``
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk_scan``
+     - south
+     - chain outputs; 0 until the chains are stitched
+
+The block has no other ports. The clocks ``clk_in`` (2.0 ns) and ``clk_out``
+(4.0 ns) are divided from ``clk_dec`` inside the block and rise together with
+it. A beat on the west edge is sampled at a rising edge of ``clk_in``, and a
+beat on the east edge at a rising edge of ``clk_out``; the phase outputs tell
+the front end and the frame processor which ``clk_dec`` edges those are.
+Port timing budgets are in the specification.
+
+Clock phase outputs
+-------------------
+
+``clk_in_phase`` is 1 during the ``clk_dec`` cycle that begins with a rising
+edge of ``clk_in``, and 0 in every other cycle; ``clk_out_phase`` likewise for
+``clk_out``. Both are registered on ``clk_dec``. In steady operation
+``clk_in_phase`` is high every second cycle and ``clk_out_phase`` every
+fourth, and every high cycle of ``clk_out_phase`` is also a high cycle of
+``clk_in_phase``.
+
+Ingress
+-------
+
+Beats and credits
+~~~~~~~~~~~~~~~~~
+
+The front end may present a beat only while it holds a credit. A beat is
+taken at each rising edge of ``clk_in`` at which ``in_valid`` is 1, and uses
+one credit. ``in_credit`` is high for one ``clk_in`` cycle for each credit
+granted; the front end counts it at the rising edge that ends that cycle.
+
+- After reset the block grants 8 credits, one per ``clk_in`` cycle, the first
+  in the first ``clk_in`` cycle after the port domains leave reset.
+- ``in_valid`` is ignored at every ``clk_in`` edge up to and including the
+  edge at which the first credit after reset is counted.
+- The block returns one credit for each beat that it passes on. A symbol or a
+  spill or limit beat is passed on when a channel buffer can take it, a
+  table beat at once. While a buffer is free or filling, each credit returns
+  within 5 ``clk_in`` cycles of its beat's acceptance.
+- With both buffers busy (one decoding, the other full, or either waiting
+  for egress), beats wait inside the block and no credits return, so the
+  front end stops after 8 beats at most.
+- A beat sent without a credit is outside this specification.
+
+Beat formats
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_tag``
+     - beat
+     - ``in_data``
+   * - 0
+     - symbol
+     - photon count of slot ``k`` in bits ``4k+3:4k``, slots 0 to 7
+   * - 1
+     - LLR table write
+     - bits 1:0 select entries ``4q`` to ``4q+3``; entry ``4q+e`` takes bits ``8+4e+3 : 8+4e``
+   * - 2
+     - spill coefficient
+     - bits 2:0 = ``c``, 0 to 7, in eighths
+   * - 3
+     - iteration limit
+     - bits 2:0 = limit - 1 (limit 1 to 8)
+
+Bits not named are ignored. The LLR table maps a photon count (0 to 15) to a
+slot value (0 to 15). After reset the table is the identity (entry ``k``
+holds ``k``), ``c`` = 0 and the limit is 8.
+
+Configuration order
+~~~~~~~~~~~~~~~~~~~
+
+Configuration follows stream order.
+
+- A table write applies to every symbol after it in the stream, and to none
+  before it.
+- Spill and limit beats update the block's current setting. A codeword is
+  decoded with the setting that is current when its 1,680th symbol is taken
+  into its buffer, so a beat anywhere among a codeword's symbols, or between
+  the previous codeword's last symbol and its first, applies to that
+  codeword, and a later beat of the same kind wins. A codeword that gets no
+  beat keeps the setting of the one before.
+- Beats for the next codeword have no effect on a codeword already decoding
+  or waiting to decode.
+
+Codeword framing
+~~~~~~~~~~~~~~~~
+
+Symbols carry no codeword marker. After reset the first symbol is symbol 0
+of a codeword, and every 1,680th symbol ends one. After a reset of the block
+the front end must drop its credits and restart at a codeword boundary.
+
+Egress
+------
+
+Each codeword leaves as 79 beats in decode order. Beat ``b`` carries decided
+bits ``32b`` to ``32b+31`` in ``out_data`` bits 0 to 31 (bit ``32b + i`` in
+bit ``i``), for ``b`` = 0 to 78. Beat 78 carries bits 2,496 to 2,519 in bits
+23:0 and zeros in bits 31:24, and has ``out_last`` = 1. The 2,520 bits are
+the payload (bits 0 to 2,485), the CRC (2,486 to 2,517) and the two tail
+bits, exactly as decided; the beat format does not depend on ``WINDOWS``.
+``out_crc_pass`` is 1 on all 79 beats of a codeword whose syndrome was zero
+after its last iteration.
+
+- A beat moves at a rising edge of ``clk_out`` at which ``out_valid`` and
+  ``out_ready`` are both 1.
+- Once ``out_valid`` is 1 it stays 1, with ``out_data``, ``out_last`` and
+  ``out_crc_pass`` unchanged, until the beat moves. ``out_valid`` does not
+  depend on ``out_ready`` in the same cycle.
+- While ``out_valid`` is 0, ``out_data``, ``out_last`` and ``out_crc_pass``
+  are 0.
+- ``out_ready`` may stay low for any time. The block then holds decoded
+  codewords in its channel buffers and stops returning credits once both
+  buffers are taken.
+
+Decoding
+--------
+
+A codeword is decoded as the specification describes, with the LLR table,
+spill coefficient and iteration limit given above. Decoding stops after the
+first iteration whose decided bits give a zero CRC syndrome, or after the
+limit. The decided bits are those of the last iteration. Codewords leave in
+the order in which they came in.
+
+Throughput
+~~~~~~~~~~
+
+With the limit at 8, no early stop and ``out_ready`` held at 1, a sustained
+stream of codewords leaves one codeword every 18,000 ``clk_dec`` cycles or
+fewer: the time between ``out_last`` beats of consecutive codewords, once the
+stream has started, is at most 18,000 cycles. The block needs 3,360
+``clk_dec`` cycles to take in a codeword at one symbol per ``clk_in`` cycle,
+and decodes one codeword while it takes in the next.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - channel buffer
+     - ingress, decoder, egress
+     - one user at a time: a buffer is FREE, FILLING, FULL, DECODING or DRAINING; ingress fills FREE buffers alternately, the decoder takes a FULL buffer when idle, egress drains in decode order
+   * - macro of a buffer being decoded
+     - symbol read, metric read or write, decision write of its window
+     - each window owns two macros; one access per macro per cycle, fixed by the schedule
+   * - interleaver bank
+     - accesses of the two windows
+     - the two windows use different banks in every cycle; one access per bank per cycle
+   * - LLR table
+     - table write and a symbol in flight
+     - stream order: the symbol after a write uses the new entry
+   * - spill and limit setting
+     - beat and a buffer turning full
+     - the setting is copied when the 1,680th symbol is taken; a beat after it belongs to the next codeword
+   * - egress FIFO
+     - write from the decoder side and read by the port in one cycle
+     - both happen; a full FIFO stops the decoder side's reads, an empty one holds ``out_valid`` at 0
+
+Reset
+-----
+
+There is one reset input, ``rst``, sampled by ``clk_dec``. It resets the
+whole block, every clock domain together: no domain can be reset alone. A
+pulse of one ``clk_dec`` cycle is enough, and ``rst`` may stay high for any
+time. Number the ``clk_dec`` rising edges from ``E0``, the first edge at
+which ``rst`` is sampled high.
+
+1. From ``E0`` + 1 the divided clocks finish their current high phase and
+   stop low. No divided pulse or period is shorter than nominal.
+2. At ``E0`` + 5 both divided clocks rise together with ``clk_dec``, and from
+   then on every fourth edge (``E0`` + 5 + 4k) is a common rising edge of all
+   three clocks and ``clk_in`` also rises halfway between. The phase after a
+   reset therefore depends only on ``E0``.
+3. All three domains enter reset at ``E0`` + 5, together.
+4. Let ``E1`` be the first edge after ``E0`` at which ``rst`` is sampled low.
+   The ``clk_dec`` side leaves reset at the first common edge ``Er`` that is
+   at or after both ``E0`` + 17 and ``E1`` + 2, and the ``clk_in`` and
+   ``clk_out`` sides at ``Er`` + 4. Every domain thus sees at least four of
+   its own edges in reset.
+5. A new rising edge of ``rst`` restarts the sequence.
+
+During reset ``in_credit``, ``out_valid``, ``out_data``, ``out_last`` and
+``out_crc_pass`` are 0, and they stay 0 until all three domains are out of
+reset. A reset empties both channel buffers, the beat FIFO and the egress
+FIFO, stops any decode, drops any codeword not yet sent, and restores the
+table, spill coefficient and limit to their reset values. Beats presented
+during reset are ignored.
+
+Across the chip the twelve slices share one phase. The chip must therefore
+assert ``rst`` at every slice, including a slice reset alone, on an edge
+``E0`` that is the same modulo four ``clk_dec`` cycles as for the others, so
+that the divided clocks of all slices stay aligned to the front end and the
+frame processor. The phase outputs show the phase that a slice has.
+
+Before the first reset after power-up the divided clocks and all state are
+undefined.
+
+Scan
+----
+
+With ``scan_mode`` = 1 every flop, the dividers included, is clocked by
+``clk_scan`` through the clock muxes, and with ``scan_en`` = 1 it shifts.
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``; their lengths
+and order are given by the stitching run and written with the netlist.
+Scan chains invert where the kit's scan flop has only an inverted output, so
+a pattern is checked against the chain's own inversion count. Functional
+use requires ``scan_mode`` = 0 and ``scan_en`` = 0.
