@@ -1,0 +1,1 @@
+# Floorplan, power grid, scan and placement stages

@@ -1,0 +1,1 @@
+# Tool commands and the synthesis and equivalence stages
