@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan added the cases R2-1 to R2-4. Each row gives the failing
+case, the fix that the specification now carries, and the test or run that
+covers it. The status column says whether that test has run on the design as
+it stands (see the README for the figures and the run that made them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Ten consecutive extrinsics of the writer's order stayed together in one
+       word, so a (5,7) input difference of 1,1 changed only three PPM
+       symbols: a low-weight error event in every third word.
+     - serious
+     - The inner writer collects a sub-window and writes it transposed (lane
+       ``l`` of word ``j`` holds extrinsic ``j + 9l``) to the permuted address
+       ``pi(9g + j)``; the permutation is defined bit for bit.
+     - Model self-checks (permutation, round trip); bench runs ``clean`` and
+       ``noisy`` compared bit for bit with the model.
+   * - DR-2
+     - At ``WINDOWS`` = 2 decided word 19 held bits of both windows; without a
+       write mask the later write erased the other part, and two windows
+       completed words on one macro in one cycle.
+     - serious
+     - Each window's decided bits start on a word boundary in its own macro
+       pair; one word write per cycle per window.
+     - Bench run ``clean`` (payload across the window seam, CRC passing);
+       the RTL assertion of one request per macro per cycle.
+   * - DR-3
+     - The first iteration had no stored boundary metrics, and a serial
+       acquisition of 10 steps added about 700 cycles a codeword.
+     - serious
+     - Equal metrics at every boundary in the first iteration, stored metrics
+       from the second on, inside the cycle budget.
+     - ``FIGURE codeword_cycles`` of the bench run ``workload`` against the
+       18,000-cycle goal.
+   * - DR-4
+     - A 12-way maximum inside the inner recursion loop took about 1.9 ns at
+       SS against 0.86 ns.
+     - serious
+     - The maximum over parallel branches is taken a stage ahead; the loop
+       compares at most three candidates.
+     - Placed timing at SS (within 5% of the period), then sign-off setup.
+   * - DR-5
+     - Packets for codeword B, arriving while A decoded, changed A's spill
+       coefficient or stopped A early.
+     - serious
+     - Per-buffer copies taken when the 1,680th symbol arrives, loaded at
+       decode start; stop when the count reaches the limit.
+     - Bench run ``config``.
+   * - DR-6
+     - The neighbours could not tell which of two (``clk_in``) or four
+       (``clk_out``) phases the block had after reset.
+     - serious
+     - ``clk_in_phase`` and ``clk_out_phase`` outputs on ``clk_dec``, with
+       their budgets.
+     - Bench phase checks in every run; RTL assertions of each phase output
+       against its divider.
+   * - DR-7
+     - Domains entered reset at different times, so egress could present
+       stale entries and ingress lose a beat or send spurious credits.
+     - serious
+     - All domains enter reset on one common edge (``E0`` + 5); ``clk_dec`` is
+       released first; ``in_credit`` and ``out_valid`` stay low until all are
+       out.
+     - Bench run ``reset`` (mid-traffic, access in the first cycle after);
+       the four-state simulation after reset.
+   * - DR-8
+     - Three windows in step on two single-port banks needed three accesses
+       in one cycle.
+     - serious
+     - Staggered starts and read-ahead words at ``WINDOWS`` = 3. The RTL
+       implements ``WINDOWS`` = 2 only, where the bank split is exact.
+     - The RTL assertion of one access per bank per cycle at ``WINDOWS`` = 2.
+   * - DR-9
+     - One inner state is never entered, and with wrap-around metrics its
+       value would leak into maxima.
+     - minor
+     - The trellis has three live states; the fourth is not built.
+     - Bit-exact comparison with the model in every bench run.
+   * - DR-10
+     - With ``scan_en`` held at 0 the flow would not repair shift hold, and
+       held at 1 no edge passes the clock gates.
+     - minor
+     - The flow's SDC holds only ``scan_mode``.
+     - ``shift`` hold at both corners in sign-off; the scan shift simulation.
+   * - DR-11
+     - Without a codeword marker, a reset of one slice in mid-codeword
+       misframed every later codeword.
+     - minor
+     - After the block's reset the front end drops its credits and restarts
+       at a codeword boundary; ``in_valid`` is ignored until the first credit.
+     - Bench run ``reset``.
+   * - DR-12
+     - The storage alone is about 13,000 scan flops, so 6,000 um2 of cells was
+       low.
+     - minor
+     - Storage-first estimate, outline about 220 x 138 um.
+     - The first synthesis's area and the outline at RTL freeze.
+   * - DR-13
+     - The ``in_credit`` budget is 0.64 ns, not 0.70, leaving about 120 ps for
+       buffer and wire.
+     - minor
+     - Its flop and output buffer sit at the pin.
+     - Sign-off output timing of ``in_credit`` at SS; the port-register skew
+       check.
+   * - R2-1
+     - With the outer SISO writing transposed words, inner word 0 needs inner
+       bits 0 to 9, which lie in nine different outer words and cannot come
+       from one outer sub-window: from the second iteration the equalizer got
+       the a-priori values of other bits.
+     - serious
+     - The outer SISO reads and writes whole words in its own order; the
+       inner SISO writes transposed words to ``pi(9g + j)`` and reads the same
+       addresses back, transposing again, so both directions share one map.
+     - Model round-trip self-check; bench run ``noisy`` (several iterations,
+       CRC passing) compared bit for bit.
+   * - R2-2
+     - Decided words kept per window gave the frame processor gaps of 20 bits
+       (``WINDOWS`` = 2) or 56 bits (3) inside the codeword.
+     - serious
+     - Egress repacks 2,520 contiguous bits into 79 beats for any
+       ``WINDOWS``, padding only the last beat.
+     - Every bench run compares the 79 beats with the model.
+   * - R2-3
+     - A slice reset alone could restart its dividers one ``clk_dec`` cycle
+       away from the other eleven slices and the shared front end.
+     - serious
+     - The phase after a reset depends only on the edge ``E0`` at which
+       ``rst`` is sampled; the chip must assert ``rst`` at every slice on the
+       same edge modulo four.
+     - Bench run ``reset`` checks the common edges at ``E0`` + 5 + 4k after a
+       pulse at each phase.
+   * - R2-4
+     - Scan capture (``scan_mode`` = 1, ``scan_en`` = 0) clocks ``clk_in``
+       registers from ``clk_scan`` without the divider's delay, so a short
+       ``clk_in`` to ``clk_dec`` path that meets hold in ``func`` fails in
+       capture.
+     - serious
+     - A capture timing run with all registers on ``clk_scan``, repaired and
+       checked for hold at both corners.
+     - Not built yet: the capture run joins the routed-layout scripts.

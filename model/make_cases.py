@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+import os
+import sys
+import time
+from dataclasses import dataclass
+
+import numpy as np
+
+import scppm as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SEARCH_TRIES = 12
+JUNK = 0xA5A5A5A5                           # set in bits the block must ignore
+
+
+@dataclass
+class Channel:
+    signal: float                           # Ks, photons per pulse
+    background: float                       # Kb, photons per slot
+    spill_fraction: float
+
+    def describe(self):
+        return "Ks %.1f, Kb %.2f, f %.2f" % (self.signal, self.background, self.spill_fraction)
+
+
+@dataclass
+class Codeword:
+    seed: int
+    channel: Channel
+    crc_error: int
+    counts: np.ndarray
+
+    @property
+    def beats(self):
+        return model.symbol_beats(self.counts)
+
+
+CLEAR = Channel(8.0, 0.05, 0.10)
+MODERATE = Channel(4.5, 0.20, 0.10)
+WEAK = Channel(3.5, 0.30, 0.10)
+SPREAD = Channel(4.5, 0.20, 0.20)
+FAINT = Channel(2.5, 0.50, 0.10)
+
+
+def linear_table(weight):
+    return [min(model.COUNT_MAX, int(weight * count + 0.5)) for count in range(16)]
+
+
+WEIGHT_TWO = linear_table(2.0)
+THRESHOLD = [0, 0] + [15] * 14
+SOFT_LOW = [0, 1, 2, 3] + WEIGHT_TWO[4:]
+
+
+# CODEWORDS
+
+def payload_bits(seed):
+    return np.random.RandomState(seed).randint(0, 2, model.PAYLOAD_BITS)
+
+
+def make_codeword(seed, channel, crc_error=0):
+    slots = model.encode(payload_bits(seed), crc_error)
+    counts = model.channel(slots, channel.signal, channel.background,
+                           channel.spill_fraction, seed + 50000)
+    return Codeword(seed, channel, crc_error, counts)
+
+
+def trial_decode(codeword, table, spill, limit):
+    return model.decode(model.map_counts(codeword.counts, table), spill, limit)
+
+
+def find_codeword(first_seed, channel, accept):
+    for seed in range(first_seed, first_seed + SEARCH_TRIES):
+        codeword = make_codeword(seed, channel)
+        if accept(codeword):
+            return codeword
+    raise RuntimeError("no codeword from seed %d fits" % first_seed)
+
+
+def passes_within(table, spill, limit, low, high):
+    def accept(codeword):
+        result = trial_decode(codeword, table, spill, limit)
+        return result.crc_pass and low <= result.iterations <= high
+    return accept
+
+
+def fails(table, spill, limit):
+    return lambda codeword: not trial_decode(codeword, table, spill, limit).crc_pass
+
+
+def crosses_seam(codeword):
+    seam = payload_bits(codeword.seed)[1250:1270]
+    return 0 < seam.sum() < len(seam)
+
+
+# STREAM SENSITIVITY
+
+def outputs_differ(beats, variant):
+    expected = model.output_beats(beats)
+    return model.output_beats(variant) != expected
+
+
+def observable_table_write(codeword, old_table, new_table, spill, limit):
+    old_values = model.map_counts(codeword.counts, old_table)
+    new_values = model.map_counts(codeword.counts, new_table)
+    decided = {}
+
+    def decide(position):
+        if position not in decided:
+            values = np.concatenate([old_values[:position], new_values[position:]])
+            decided[position] = model.decode(values, spill, limit).decided
+        return decided[position]
+
+    # a write one symbol early or late must change the decided bits
+    for position in range(1000, 1100):
+        if (np.any(decide(position) != decide(position - 1))
+                and np.any(decide(position) != decide(position + 1))):
+            return position
+    raise RuntimeError("no table write position is observable")
+
+
+def configuration(table, spill, limit):
+    return model.table_beats(table) + [model.spill_beat(spill), model.limit_beat(limit)]
+
+
+# CASES
+
+def clean_case():
+    config = configuration(WEIGHT_TWO, 1, 8)
+    codewords = [make_codeword(seed, CLEAR) for seed in (101, 102)]
+    assert all(crosses_seam(codeword) for codeword in codewords)
+    beats = config + codewords[0].beats + codewords[1].beats
+    notes = "table weight 2, spill 1, limit 8; payload crosses the window seam"
+    return beats, codewords, notes, []
+
+
+def noisy_case():
+    config = configuration(WEIGHT_TWO, 1, 8)
+    codewords = [
+        find_codeword(201, WEAK, passes_within(WEIGHT_TWO, 1, 8, 3, 6)),
+        find_codeword(221, WEAK, passes_within(WEIGHT_TWO, 1, 8, 2, 6)),
+    ]
+    beats = config + codewords[0].beats + codewords[1].beats
+    return beats, codewords, "table weight 2, spill 1, limit 8", []
+
+
+def workload_case():
+    config = configuration(WEIGHT_TWO, 1, 8)
+    codewords = [make_codeword(seed, MODERATE, crc_error=1 << (seed % 32))
+                 for seed in (301, 302, 303, 304)]
+    beats = config + [beat for codeword in codewords for beat in codeword.beats]
+    return beats, codewords, "table weight 2, spill 1, limit 8; CRC field wrong", []
+
+
+def config_case():
+    def needs_override(codeword):
+        wanted = trial_decode(codeword, WEIGHT_TWO, 2, 6)
+        stale = trial_decode(codeword, WEIGHT_TWO, 5, 2)
+        return wanted.crc_pass and wanted.iterations >= 3 and not stale.crc_pass
+
+    first = find_codeword(401, SPREAD, needs_override)
+    second = make_codeword(421, FAINT)
+    third = find_codeword(431, MODERATE, passes_within(SOFT_LOW, 1, 8, 2, 8))
+
+    # spill 5 and limit 2 are overridden at symbol 700 of the first codeword
+    head = configuration(WEIGHT_TWO, 5, 2)
+    first_part = (first.beats[:700]
+                  + [model.spill_beat(2, JUNK), model.limit_beat(6, JUNK)]
+                  + first.beats[700:])
+    third_part = ([model.spill_beat(1)]
+                  + third.beats[:1679] + [model.limit_beat(8, JUNK)] + third.beats[1679:])
+
+    def stream(second_part, third_part=third_part):
+        return head + first_part + [model.limit_beat(1)] + second_part + third_part
+
+    def with_table_write(position):
+        table_write = model.table_beats(SOFT_LOW, JUNK)[0]
+        return second.beats[:position] + [table_write] + second.beats[position:]
+
+    position = observable_table_write(second, WEIGHT_TWO, SOFT_LOW, 2, 1)
+    beats = stream(with_table_write(position))
+
+    late_override = head + first.beats + [model.spill_beat(2), model.limit_beat(6)]
+    checks = [
+        ("override at symbol 700 ignored",
+         outputs_differ(beats, late_override + [model.limit_beat(1)]
+                        + with_table_write(position) + third_part)),
+        ("table write ignored", outputs_differ(beats, stream(second.beats))),
+        ("table write one symbol early",
+         outputs_differ(beats, stream(with_table_write(position - 1)))),
+        ("table write one symbol late",
+         outputs_differ(beats, stream(with_table_write(position + 1)))),
+        ("limit beat before the last symbol ignored",
+         outputs_differ(beats, stream(with_table_write(position),
+                                      [model.spill_beat(1)] + third.beats))),
+    ]
+    notes = ("spill 5, limit 2, then spill 2, limit 6 at symbol 700; limit 1 before the "
+             "second codeword, table write (entries 0 to 3) at its symbol %s; spill 1 "
+             "before the third, limit 8 before its last symbol" % "{:,}".format(position))
+    return beats, [first, second, third], notes, checks
+
+
+def limit1_case():
+    codeword = find_codeword(501, WEAK, fails(WEIGHT_TWO, 1, 1))
+    beats = configuration(WEIGHT_TWO, 1, 1) + codeword.beats
+    return beats, [codeword], "table weight 2, spill 1, limit 1", []
+
+
+def reset_pre_case():
+    first = make_codeword(601, CLEAR)
+    cut = make_codeword(602, CLEAR)
+    beats = configuration(THRESHOLD, 1, 3) + first.beats + cut.beats[:900]
+    notes = "threshold table, spill 1, limit 3; second codeword cut after 900 symbols"
+    return beats, [first], notes, []
+
+
+def reset_post_case():
+    codewords = [
+        find_codeword(701, WEAK, passes_within(model.RESET_TABLE, 1, 8, 4, 8)),
+        find_codeword(721, WEAK, passes_within(model.RESET_TABLE, 1, 8, 2, 8)),
+    ]
+    body = codewords[0].beats + codewords[1].beats
+    beats = [model.spill_beat(1)] + body
+    stale = configuration(THRESHOLD, 1, 3)
+    checks = [
+        ("settings of the cut stream kept", outputs_differ(beats, stale + beats)),
+        ("limit of the cut stream kept",
+         outputs_differ(beats, [model.limit_beat(3)] + beats)),
+        ("table of the cut stream kept",
+         outputs_differ(beats, model.table_beats(THRESHOLD) + beats)),
+    ]
+    notes = "spill 1 only; identity table and limit 8 from reset"
+    return beats, codewords, notes, checks
+
+
+CASE_MAKERS = [
+    ("clean", clean_case),
+    ("noisy", noisy_case),
+    ("workload", workload_case),
+    ("config", config_case),
+    ("limit1", limit1_case),
+    ("reset_pre", reset_pre_case),
+    ("reset_post", reset_post_case),
+]
+
+
+# README
+
+README_HEAD = """\
+Simulation cases
+================
+
+Each case is a stream of input beats and the output beats that the block
+must produce for it, both computed by the reference model. The testbench
+reads them with ``$readmemh``.
+
+- ``NAME.beats.hex`` holds one input beat per line as nine hex digits
+  (``{{2'b00, tag, data}}``).
+- ``NAME.expect.hex`` holds one output beat per line as nine hex digits
+  (``{{2'b00, out_crc_pass, out_last, out_data}}``).
+- Both files end with the line ``fffffffff``.
+
+The cases are made by ``python3 model/make_cases.py`` from fixed seeds, and
+``python3 model/test_model.py`` checks that the files still match the model.
+
+Channel
+-------
+
+Codewords are sent through a Poisson photon-counting channel. A pulse of
+``Ks`` signal photons per symbol puts a fraction ``f`` of them into the next
+slot (slot 0 of the next symbol for slot 7), every slot gets ``Kb``
+background photons on average, and counts saturate at 15. The payload of
+codeword seed ``s`` comes from ``numpy.random.RandomState(s)`` and the noise
+from ``RandomState(s + 50000)``. The last symbol's spill is dropped. The
+spill coefficient is set near ``f / (1 - f)`` in eighths (1 for ``f`` = 0.1,
+2 for ``f`` = 0.2).
+
+The log-likelihood of a pulse grows linearly with the photon count on a
+Poisson channel, by ``ln(1 + Ks/Kb)`` per photon (1.8 to 5.1 here), so the
+tables are linear up to a ceiling of 15. The threshold table is a hard
+decision, usable only on the clear channel.
+
+.. list-table:: LLR tables (count 0 to 15)
+   :header-rows: 1
+
+   * - name
+     - entries
+{tables}
+
+Iterations are those the model uses, and a codeword that fails its CRC is
+marked "fail". In ``config`` the spill and limit beats at symbol 700, the
+table write and the limit beat before the last symbol carry the pattern
+``0xa5a5a5a5`` in every bit that the block must ignore.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - case
+     - beats
+     - codewords (seed, channel, iterations)
+     - configuration
+{rows}
+"""
+
+README_TAIL = """
+The reset pair models a reset in mid-stream. ``reset_pre`` expects only the
+first codeword's beats, because the cut codeword is dropped by the reset, and
+the testbench decides whether the reset comes before those beats leave.
+``reset_post`` is a fresh stream that relies on the reset values of the
+table and the limit.
+
+Some configuration beats are placed so that a misplaced or ignored beat
+changes the output. The model shows this for the following variants:
+
+.. list-table:: Sensitivity
+   :header-rows: 1
+
+   * - case
+     - variant
+     - output changes
+{checks}
+"""
+
+TABLE_NAMES = [
+    ("weight 2", WEIGHT_TWO),
+    ("threshold", THRESHOLD),
+    ("soft low", SOFT_LOW),
+    ("identity (reset)", list(model.RESET_TABLE)),
+]
+
+
+def describe_codeword(codeword, result):
+    outcome = "%d" % result.iterations if result.crc_pass else "%d, fail" % result.iterations
+    crc = ", CRC wrong" if codeword.crc_error else ""
+    return "%d (%s%s): %s" % (codeword.seed, codeword.channel.describe(), crc, outcome)
+
+
+def write_readme(rows, checks):
+    tables = "".join("   * - %s\n     - %s\n" % (name, " ".join(str(e) for e in entries))
+                     for name, entries in TABLE_NAMES)
+    row_text = ""
+    for name, beat_count, codeword_text, notes in rows:
+        row_text += "   * - ``%s``\n     - %d\n     - %s\n     - %s\n" % (
+            name, beat_count, codeword_text, notes)
+    check_text = "".join("   * - ``%s``\n     - %s\n     - %s\n" % (name, variant,
+                                                                    "yes" if changed else "no")
+                         for name, variant, changed in checks)
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write(README_HEAD.format(tables=tables, rows=row_text))
+        handle.write(README_TAIL.format(checks=check_text))
+
+
+# MAIN
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    rows = []
+    all_checks = []
+    started = time.time()
+
+    for name, maker in CASE_MAKERS:
+        beats, codewords, notes, checks = maker()
+        expected, results = model.run_stream(beats)
+        assert len(results) == len(codewords)
+        model.write_beats(os.path.join(CASES, name + ".beats.hex"), beats)
+        model.write_expect(os.path.join(CASES, name + ".expect.hex"), expected)
+
+        summary = "; ".join(describe_codeword(codeword, result)
+                            for codeword, result in zip(codewords, results))
+        rows.append((name, len(beats), summary, notes))
+        all_checks.extend((name, variant, changed) for variant, changed in checks)
+        print("%-10s %5d beats, %3d out; %s" % (name, len(beats), len(expected), summary))
+        for variant, changed in checks:
+            print("%-10s   %s: output %s" % ("", variant, "changes" if changed else "SAME"))
+
+    write_readme(rows, all_checks)
+    print("cases written to %s in %.1f s" % (CASES, time.time() - started))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
