@@ -126,7 +126,7 @@ Ports
      - 16
      - ``clk_scan``
      - south
-     - chain outputs; 0 until the chains are stitched
+     - chain outputs; in functional use they follow the last flop of each chain and carry no meaning
 
 The block has no other ports. The clocks ``clk_in`` (2.0 ns) and ``clk_out``
 (4.0 ns) are divided from ``clk_dec`` inside the block and rise together with
@@ -156,14 +156,20 @@ taken at each rising edge of ``clk_in`` at which ``in_valid`` is 1, and uses
 one credit. ``in_credit`` is high for one ``clk_in`` cycle for each credit
 granted; the front end counts it at the rising edge that ends that cycle.
 
-- After reset the block grants 8 credits, one per ``clk_in`` cycle, the first
-  in the first ``clk_in`` cycle after the port domains leave reset.
+- After reset the block grants 8 credits, one per ``clk_in`` cycle. The first
+  is high in the ``clk_in`` cycle that starts at ``Er`` + 4, the edge at which
+  the port domains leave reset (see Reset), and is counted at ``Er`` + 6.
 - ``in_valid`` is ignored at every ``clk_in`` edge up to and including the
   edge at which the first credit after reset is counted.
-- The block returns one credit for each beat that it passes on. A symbol or a
-  spill or limit beat is passed on when a channel buffer can take it, a
-  table beat at once. While a buffer is free or filling, each credit returns
-  within 5 ``clk_in`` cycles of its beat's acceptance.
+- The block returns one credit for each beat that it passes on, in the order
+  of the beats. A symbol or a spill or limit beat is passed on when a channel
+  buffer can take it, a table beat at once. While a buffer is free or
+  filling, each credit is high in a cycle that starts at most 5 ``clk_in``
+  cycles after its beat's acceptance edge, or in the cycle right after the
+  credit before it. The second case arises only while the credit line is
+  busy with earlier credits, as it is for the eight credits after reset: a
+  front end that sends at full rate then gets its first returned credits six
+  cycles after their beats, because the line carries one credit a cycle.
 - With both buffers busy (one decoding, the other full, or either waiting
   for egress), beats wait inside the block and no credits return, so the
   front end stops after 8 beats at most.
@@ -298,7 +304,8 @@ time. Number the ``clk_dec`` rising edges from ``E0``, the first edge at
 which ``rst`` is sampled high.
 
 1. From ``E0`` + 1 the divided clocks finish their current high phase and
-   stop low. No divided pulse or period is shorter than nominal.
+   stop low. No divided pulse or period is shorter than nominal. Both phase
+   outputs are 0 in the cycles that start at ``E0`` + 1 to ``E0`` + 4.
 2. At ``E0`` + 5 both divided clocks rise together with ``clk_dec``, and from
    then on every fourth edge (``E0`` + 5 + 4k) is a common rising edge of all
    three clocks and ``clk_in`` also rises halfway between. The phase after a
@@ -309,7 +316,8 @@ which ``rst`` is sampled high.
    at or after both ``E0`` + 17 and ``E1`` + 2, and the ``clk_in`` and
    ``clk_out`` sides at ``Er`` + 4. Every domain thus sees at least four of
    its own edges in reset.
-5. A new rising edge of ``rst`` restarts the sequence.
+5. A new rising edge of ``rst`` restarts the sequence. The domains stay in
+   reset from the first sequence into the second.
 
 During reset ``in_credit``, ``out_valid``, ``out_data``, ``out_last`` and
 ``out_crc_pass`` are 0, and they stay 0 until all three domains are out of

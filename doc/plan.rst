@@ -307,37 +307,210 @@ The outer add-compare-select closes in one cycle and is not pipelined.
    * - item
      - inner
      - outer
+   * - a-priori prefetch, memory read and branch pipeline
+     - 16
+     - 5
    * - trellis steps per window
      - 840
      - 1,260
+   * - gap before the last sub-window's backward pass
+     - 1
+     - 1
    * - last sub-window's backward pass
      - 30
      - 30
-   * - a-priori prefetch, memory read and branch pipeline
-     - 8 + 9
-     - 8
    * - output stage
      - 3
      - 3
-   * - last write-back and macro latency
-     - 11
-     - 11
+   * - last write-back
+     - 10
+     - 2
    * - half-iteration
-     - 901
-     - 1,312
+     - 900
+     - 1,301
 
-Eight iterations take 8 x 2,213 = 17,704 cycles, and the codeword start and
-buffer hand-over about 20 more, so a codeword takes about 17,724 cycles
-against the requirement of 18,000. The syndrome is built while the outer
-SISO decides, so the stop decision costs no extra pass. Ingress fills a
-buffer in 3,360 ``clk_dec`` cycles and egress drains one in about 320, both
-far below one decode, so in a sustained stream decoding never waits.
+The next half-iteration starts in the cycle after the last request of the
+previous one. Its first request reaches the macro one cycle after the last
+write, so the macro latency of the write-back is hidden. Eight iterations
+take 8 x 2,201 = 17,608 cycles, and the codeword start and buffer hand-over
+3 more, so decode starts are 17,611 cycles apart against the requirement of
+18,000. The syndrome is built while the outer SISO decides, so the stop
+decision costs no extra pass. Ingress fills a buffer in 3,360 ``clk_dec``
+cycles and egress drains one in about 320, both far below one decode, so in
+a sustained stream decoding never waits.
 
 At ``WINDOWS`` = 3 a window holds 560 symbols, which is not a whole number
 of sub-windows, and three windows need three accesses to two interleaver
 banks in some cycles; that value needs a shorter last sub-window and
 staggered window starts, which the RTL does not implement. The RTL
 implements ``WINDOWS`` = 2 and stops elaboration for another value.
+
+Decoder pipelines
+-----------------
+
+This section records the choices the RTL makes where the sections above
+leave them open. Cycles count from the first cycle of a half-iteration, and
+``k`` is the sub-window within the window.
+
+Inner window
+~~~~~~~~~~~~
+
+Symbol ``n`` of a window takes its forward step in cycle 16 + ``n``. Its
+slot values and a-priori values enter an input register in cycle 11 +
+``n`` and pass a five-stage branch pipeline: spill products ``s``, the
+channel parts and a-priori sums, the 24 branch metrics, the edge maxima
+``G``, and the differences of ``G`` that the comparisons use. Each state
+compares three candidates by the signs of 12-bit sums whose ``G`` part is
+already a difference.
+
+The backward pass recomputes the branch metrics from the LIFO in the same
+way and takes the backward step of symbol ``30k + 29 - j`` in cycle 47 +
+``30k`` + ``j``. The output stage takes three cycles after it. The
+following identities cut the work, and change no result:
+
+- Every branch from S2 has the metric of the same slot from S1 plus
+  ``s[0]``. The backward step of S2 reuses the choice of S1, and the forward
+  step compares the S1 and S2 candidates once for all three target states.
+- For each of the three bits, each bit value and each state ``f`` with
+  ``f`` = S0 or S1, the best branch metric per target state is taken in the
+  pipeline. The backward metrics then give the
+  best total per ``f``, and ``max(A(S1), A(S2) + s[0])`` stands in for both
+  states with ``a`` = 1. ``M`` is then a comparison of two candidates.
+
+Outer window
+~~~~~~~~~~~~
+
+Step ``t`` takes its forward step in cycle 5 + ``t``, after two input
+registers that take the a-priori pair from the word read five steps at a
+time. The backward step of step ``30k + 29 - j`` comes in cycle 36 + ``30k``
++ ``j``. The output stage forms the eight branch totals, then the maxima of
+four for ``c0``, ``c1`` and ``u``, then the extrinsic values and the
+decision.
+
+LIFO
+~~~~
+
+Each window has one 30-entry LIFO. An entry holds the branch inputs of a
+step (inner: slot values and three a-priori values, 50 bits; outer: two
+a-priori values, 12 bits) and its forward metrics as differences to the
+first state (24 and 36 bits). In every cycle the backward pass reads one
+entry and the forward pass rewrites the same entry with the next
+sub-window's step. The address therefore runs up and down on alternate
+sub-windows. The two parts of an entry are written 5 (inner) and 1 (outer)
+cycles apart, each part at its own copy of the address.
+
+Stored metrics
+~~~~~~~~~~~~~~
+
+A stored metric vector holds the differences to the first state in bits
+11:0 (second state), 23:12 (third) and 35:24 (fourth, outer only). The
+other bits are 0.
+
+.. list-table:: Window-boundary registers in decode control
+   :header-rows: 1
+
+   * - metrics
+     - written
+     - used
+   * - inner forward
+     - window 0 after its last symbol (cycle 856)
+     - window 1 at the start of the next inner half-iteration
+   * - inner backward
+     - window 1 at the start of its sub-window 0 (cycle 78)
+     - window 0's last sub-window (cycle 856) of the next inner half-iteration
+   * - outer forward
+     - window 0 after its last step (cycle 1,265)
+     - window 1 at the start of the next outer half-iteration
+   * - outer backward
+     - window 1 at the start of its sub-window 0 (cycle 67)
+     - window 0's last sub-window (cycle 1,265) of the next outer half-iteration
+
+Window 1 passes its backward metrics before window 0 needs the previous
+half-iteration's value. Each backward boundary therefore has a second
+register, loaded at the start of the SISO's half-iteration. All four read as zero in
+the first iteration.
+
+Window ports and interleaver accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both windows use the same pair-local address in the same cycle. Window 1
+uses interleaver word ``a`` + 252 (mod 504) where window 0 uses ``a``.
+
+.. list-table:: Accesses of one window
+   :header-rows: 1
+
+   * - SISO
+     - access
+     - cycles
+     - word
+   * - inner
+     - symbol read
+     - 7 + 2 ``p``, ``p`` = 0 to 419
+     - pair word ``p``
+   * - inner
+     - backward metric read, not in the first iteration
+     - 42 + 30 ``k``, ``k`` = 0 to 26
+     - pair word 441 + ``k``
+   * - inner
+     - backward metric write
+     - 78 + 30 ``k``, ``k`` = 1 to 27
+     - pair word 440 + ``k``
+   * - inner
+     - a-priori read, not in the first iteration
+     - 30 ``k`` + ``j``, ``j`` = 0 to 8
+     - outer-to-inner word pi(9 ``k`` + ``j``)
+   * - inner
+     - extrinsic write
+     - 81 + 30 ``k`` + ``j``, ``j`` = 0 to 8
+     - inner-to-outer word pi(9 ``k`` + ``j``)
+   * - outer
+     - a-priori read
+     - 5 ``a``, ``a`` = 0 to 251
+     - inner-to-outer word ``a``
+   * - outer
+     - backward metric read, not in the first iteration
+     - 32 + 30 ``k``, ``k`` = 0 to 40
+     - pair word 469 + ``k``
+   * - outer
+     - backward metric write
+     - 67 + 30 ``k``, ``k`` = 1 to 41
+     - pair word 468 + ``k``
+   * - outer
+     - extrinsic write
+     - 45 + 30 ``k`` + 5 ``i``, ``i`` = 0 to 5
+     - outer-to-inner word 6 ``k`` + 5 - ``i``
+   * - outer
+     - decision write, after a sub-window that completes a word
+     - 70 + 30 ``k``
+     - pair word 420 + ``m``
+
+Symbol reads take the odd cycles and metric accesses the even ones. A
+metric word returns one cycle after a symbol word, which is why the second
+symbol of each word is held in a register.
+The inner reader and writer each use two 90-value arrays per window. One
+array cannot serve the reader, because the next sub-window's nine words
+would have to arrive within five cycles at one word per cycle.
+
+Decisions and syndrome
+~~~~~~~~~~~~~~~~~~~~~~
+
+Decisions leave the output stage in falling step order within a sub-window.
+A 128-bit register per window holds the word being completed and the next
+one. Word ``m`` is written after sub-window ``k`` once 30 (``k`` + 1) >= 64
+(``m`` + 1), and the last word after sub-window 41.
+
+Decided bit ``t`` adds x^(2549 - ``t``) mod P to the syndrome. Each window
+keeps the weight of the current bit and multiplies it by x per step, and
+keeps the weight at which the next sub-window starts, divided by x per step.
+The windows start at x^2520 and x^1260, window 1 skips bits 2,518 and 2,519,
+and the two parts are added after the last step.
+
+Clock gates
+~~~~~~~~~~~
+
+A window's gate is enabled from the start pulse to the end of its SISO's
+half-iteration. A bank's gate is enabled in the cycle of each request and
+the three cycles after it, for the request, macro and capture edges.
 
 Clocks
 ------

@@ -1,0 +1,297 @@
+// Two ping-pong channel buffers with their states, settings and access ports.
+module channel_memory #(
+  parameter int WINDOWS = 2
+) (
+  input  logic                  clk_dec_root,
+  input  logic                  rst_dec,
+  input  logic                  scan_en,
+  input  logic                  beat_valid,
+  input  logic [1:0]            beat_tag,
+  input  logic [31:0]           beat_data,
+  output logic                  beat_ready,
+  output logic                  full_valid,
+  output logic [2:0]            full_spill,
+  output logic [3:0]            full_limit,
+  input  logic                  dec_start,
+  input  logic                  dec_done,
+  input  logic                  dec_crc_pass,
+  input  logic [WINDOWS-1:0]    win_en,
+  input  logic [WINDOWS-1:0]    win_we,
+  input  logic [WINDOWS*9-1:0]  win_addr,
+  input  logic [WINDOWS*64-1:0] win_wdata,
+  output logic [WINDOWS*64-1:0] win_rdata,
+  output logic                  drain_valid,
+  output logic                  drain_crc_pass,
+  input  logic                  eg_rd_en,
+  input  logic [5:0]            eg_rd_addr,
+  output logic [63:0]           eg_rd_data,
+  input  logic                  drain_done
+);
+
+  localparam int MACROS         = 2 * WINDOWS;
+  localparam int SYMBOLS        = 1680;
+  localparam int PAIR_WORDS     = SYMBOLS / 2 / WINDOWS;
+  localparam int DECISION_WORDS = 20;
+  localparam int DECISION_BASE  = 420;
+  localparam int GATE_HOLD      = 3;
+
+  localparam logic [1:0] TAG_SYMBOL = 2'd0;
+  localparam logic [1:0] TAG_SPILL  = 2'd2;
+  localparam logic [1:0] TAG_LIMIT  = 2'd3;
+
+  typedef enum logic [2:0] {
+    FREE,
+    FILLING,
+    FULL,
+    DECODING,
+    DRAINING
+  } buffer_state_t;
+
+  // BUFFER STATES
+  buffer_state_t [1:0] buffer_state;
+  logic          fill_target;
+  logic          decode_next;
+  logic          drain_next;
+  logic [2:0]    buffer_spill [2];
+  logic [3:0]    buffer_limit [2];
+  logic          buffer_crc [2];
+
+  logic [10:0]   symbol_count;
+  logic [2:0]    current_spill;
+  logic [3:0]    current_limit;
+
+  logic beat_take;
+  logic symbol_take;
+  logic last_symbol;
+
+  assign beat_ready  = (buffer_state[fill_target] == FREE) || (buffer_state[fill_target] == FILLING);
+  assign beat_take   = beat_valid & beat_ready;
+  assign symbol_take = beat_take & (beat_tag == TAG_SYMBOL);
+  assign last_symbol = symbol_count == 11'(SYMBOLS - 1);
+
+  assign full_valid     = buffer_state[decode_next] == FULL;
+  assign full_spill     = buffer_spill[decode_next];
+  assign full_limit     = buffer_limit[decode_next];
+  assign drain_valid    = buffer_state[drain_next] == DRAINING;
+  assign drain_crc_pass = buffer_crc[drain_next];
+
+  always_ff @(posedge clk_dec_root) begin
+    if (rst_dec) begin
+      buffer_state[0] <= FREE;
+      buffer_state[1] <= FREE;
+      fill_target     <= 1'b0;
+      decode_next     <= 1'b0;
+      drain_next      <= 1'b0;
+      symbol_count    <= '0;
+      current_spill   <= 3'd0;
+      current_limit   <= 4'd8;
+    end else begin
+      // Fill in stream order
+      if (beat_take && beat_tag == TAG_SPILL) begin
+        current_spill <= beat_data[2:0];
+      end
+      if (beat_take && beat_tag == TAG_LIMIT) begin
+        current_limit <= {1'b0, beat_data[2:0]} + 4'd1;
+      end
+      if (symbol_take) begin
+        if (last_symbol) begin
+          buffer_state[fill_target] <= FULL;
+          buffer_spill[fill_target] <= current_spill;
+          buffer_limit[fill_target] <= current_limit;
+          fill_target               <= ~fill_target;
+          symbol_count              <= '0;
+        end else begin
+          buffer_state[fill_target] <= FILLING;
+          symbol_count              <= symbol_count + 11'd1;
+        end
+      end
+
+      // Decode and drain in fill order
+      if (dec_start) begin
+        buffer_state[decode_next] <= DECODING;
+        decode_next               <= ~decode_next;
+      end
+      if (dec_done) begin
+        buffer_state[~decode_next] <= DRAINING;
+        buffer_crc[~decode_next]   <= dec_crc_pass;
+      end
+      if (drain_done) begin
+        buffer_state[drain_next] <= FREE;
+        drain_next               <= ~drain_next;
+      end
+    end
+  end
+
+  // WORD ASSEMBLY
+  // Symbol word a goes to pair a div PAIR_WORDS at word p = a mod PAIR_WORDS,
+  // kept as two counters to avoid a divider.
+  logic [31:0] assembly_low;
+  logic [$clog2(WINDOWS)-1:0] fill_pair;
+  logic [8:0]  fill_word;
+  logic        write_pending;
+  logic        write_buffer;
+  logic [$clog2(WINDOWS)-1:0] write_pair;
+  logic [8:0]  write_word;
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk_dec_root) begin
+    if (symbol_take && !symbol_count[0]) begin
+      assembly_low <= beat_data;
+    end
+    if (symbol_take && symbol_count[0]) begin
+      write_buffer <= fill_target;
+      write_pair   <= fill_pair;
+      write_word   <= fill_word;
+      write_data   <= {beat_data, assembly_low};
+    end
+  end
+
+  always_ff @(posedge clk_dec_root) begin
+    if (rst_dec) begin
+      write_pending <= 1'b0;
+      fill_pair     <= '0;
+      fill_word     <= '0;
+    end else begin
+      write_pending <= symbol_take & symbol_count[0];
+      if (symbol_take && symbol_count[0]) begin
+        if (last_symbol) begin
+          fill_pair <= '0;
+          fill_word <= '0;
+        end else if (fill_word == 9'(PAIR_WORDS - 1)) begin
+          fill_pair <= fill_pair + 1'b1;
+          fill_word <= '0;
+        end else begin
+          fill_word <= fill_word + 9'd1;
+        end
+      end
+    end
+  end
+
+  // EGRESS ADDRESS
+  // Decided word e is pair e div 20, word 420 + e mod 20.
+  logic                       egress_pair;
+  logic [4:0]                 egress_offset;
+  logic [8:0]                 egress_word;
+
+  assign egress_pair   = eg_rd_addr >= 6'(DECISION_WORDS);
+  assign egress_offset = egress_pair ? 5'(eg_rd_addr - 6'(DECISION_WORDS)) : eg_rd_addr[4:0];
+  assign egress_word   = 9'(DECISION_BASE) + 9'(egress_offset);
+
+  // MACROS
+  logic [63:0] macro_rdata [2][MACROS];
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic gate_enable;
+    logic gclk;
+    logic [1:0] gate_hold;
+
+    // Clock stays on a few cycles after FREE to finish the last access.
+    always_ff @(posedge clk_dec_root) begin
+      if (rst_dec) begin
+        gate_hold <= 2'(GATE_HOLD);
+      end else if (buffer_state[b] != FREE) begin
+        gate_hold <= 2'(GATE_HOLD);
+      end else if (gate_hold != 2'd0) begin
+        gate_hold <= gate_hold - 2'd1;
+      end
+    end
+
+    assign gate_enable = (buffer_state[b] != FREE) || (gate_hold != 2'd0);
+
+    clock_gate u_gate (
+      .clk         (clk_dec_root),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    for (genvar m = 0; m < MACROS; m++) begin : g_macro
+      localparam int PAIR = m / 2;
+
+      logic        fill_request;
+      logic        window_request;
+      logic        egress_request;
+      logic        req_en;
+      logic        req_we;
+      logic [7:0]  req_addr;
+      logic [63:0] req_wdata;
+
+      assign fill_request   = write_pending && write_buffer == 1'(b) &&
+                              {write_pair, write_word[0]} == ($clog2(WINDOWS) + 1)'(m);
+      assign window_request = win_en[PAIR] && buffer_state[b] == DECODING &&
+                              win_addr[PAIR * 9] == 1'(m % 2);
+      assign egress_request = eg_rd_en && buffer_state[b] == DRAINING && drain_next == 1'(b) &&
+                              {egress_pair, egress_word[0]} == 2'(m);
+
+      always_comb begin
+        req_en    = fill_request | window_request | egress_request;
+        req_we    = 1'b0;
+        req_addr  = egress_word[8:1];
+        req_wdata = write_data;
+        if (fill_request) begin
+          req_we   = 1'b1;
+          req_addr = write_word[8:1];
+        end else if (window_request) begin
+          req_we    = win_we[PAIR];
+          req_addr  = win_addr[PAIR * 9 + 1 +: 8];
+          req_wdata = win_wdata[PAIR * 64 +: 64];
+        end
+      end
+
+      sram_256x64 u_sram (
+        .clk       (gclk),
+        .req_en    (req_en),
+        .req_we    (req_we),
+        .req_addr  (req_addr),
+        .req_wdata (req_wdata),
+        .rdata     (macro_rdata[b][m])
+      );
+
+      one_request_per_macro: assert property (
+        @(posedge clk_dec_root) disable iff (rst_dec)
+        $countones({fill_request, window_request, egress_request}) <= 1
+      );
+    end
+  end
+
+  // READ RETURN
+  // The source of each read travels with it for the three cycles of latency.
+  logic [2:0] window_buffer_pipe [WINDOWS];
+  logic [2:0] window_macro_pipe [WINDOWS];
+  logic [2:0] egress_buffer_pipe;
+  logic [2:0] egress_macro_pipe [2];
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_window_return
+    always_ff @(posedge clk_dec_root) begin
+      window_buffer_pipe[w] <= {window_buffer_pipe[w][1:0], ~decode_next};
+      window_macro_pipe[w]  <= {window_macro_pipe[w][1:0], win_addr[w * 9]};
+    end
+
+    assign win_rdata[w * 64 +: 64] = macro_rdata[window_buffer_pipe[w][2]][2 * w + int'(window_macro_pipe[w][2])];
+  end
+
+  always_ff @(posedge clk_dec_root) begin
+    egress_buffer_pipe   <= {egress_buffer_pipe[1:0], drain_next};
+    egress_macro_pipe[0] <= {egress_macro_pipe[0][1:0], egress_word[0]};
+    egress_macro_pipe[1] <= {egress_macro_pipe[1][1:0], egress_pair};
+  end
+
+  assign eg_rd_data = macro_rdata[egress_buffer_pipe[2]][{egress_macro_pipe[1][2], egress_macro_pipe[0][2]}];
+
+  // CHECKS
+  start_needs_full: assert property (
+    @(posedge clk_dec_root) disable iff (rst_dec)
+    !dec_start || full_valid
+  );
+
+  done_needs_decoding: assert property (
+    @(posedge clk_dec_root) disable iff (rst_dec)
+    !dec_done || buffer_state[~decode_next] == DECODING
+  );
+
+  drain_needs_draining: assert property (
+    @(posedge clk_dec_root) disable iff (rst_dec)
+    !drain_done || drain_valid
+  );
+
+endmodule

@@ -1,0 +1,369 @@
+// Outer SISO: half-iteration sequencer, decision words, syndrome and the gated windows.
+module outer_siso #(
+    parameter int WINDOWS = 2
+) (
+    input  logic                  clk,
+    input  logic                  rst,
+    input  logic                  scan_en,
+
+    // CONTROL
+    input  logic                  start,
+    input  logic                  first,
+    input  logic [35:0]           forward_boundary,
+    input  logic [35:0]           backward_boundary,
+    output logic                  done,
+    output logic                  syndrome_zero,
+    output logic                  forward_capture,
+    output logic [35:0]           forward_capture_data,
+    output logic                  backward_capture,
+    output logic [35:0]           backward_capture_data,
+
+    // CHANNEL MEMORY WINDOW PORTS
+    output logic [WINDOWS-1:0]    win_en,
+    output logic [WINDOWS-1:0]    win_we,
+    output logic [WINDOWS*9-1:0]  win_addr,
+    output logic [WINDOWS*64-1:0] win_wdata,
+    input  logic [WINDOWS*64-1:0] win_rdata,
+
+    // INTERLEAVER
+    output logic [WINDOWS-1:0]    apriori_en,
+    output logic [WINDOWS*9-1:0]  apriori_addr,
+    input  logic [WINDOWS*64-1:0] apriori_rdata,
+    output logic [WINDOWS-1:0]    extrinsic_en,
+    output logic [WINDOWS*9-1:0]  extrinsic_addr,
+    output logic [WINDOWS*64-1:0] extrinsic_wdata
+);
+
+    if (WINDOWS != 2) begin : g_windows_check
+        $fatal(1, "outer_siso supports WINDOWS = 2 only: other counts leave a partial sub-window and interleaver bank conflicts");
+    end
+
+    localparam logic [11:0] RULED_OUT = 12'hF00;    // -256
+
+    // CRC weights x^2520 and x^1260 mod P of the first decided bit of each window
+    localparam logic [31:0] CRC_START [2] = '{32'hD8E3_0F9D, 32'h0432_9CDA};
+
+    // CYCLE COUNTERS
+    // count, phase, block and fifth describe the next cycle (phase = count mod
+    // 30, block = count div 30, fifth = count mod 5).
+    logic        running;
+    logic        active;
+    logic [10:0] count;
+    logic [4:0]  phase;
+    logic [5:0]  block;
+    logic [2:0]  fifth;
+
+    assign active = start || running;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            running <= 1'b0;
+            count <= 11'd0;
+            phase <= 5'd0;
+            block <= 6'd0;
+            fifth <= 3'd0;
+        end else if (start) begin
+            running <= 1'b1;
+            count <= 11'd1;
+            phase <= 5'd1;
+            block <= 6'd0;
+            fifth <= 3'd1;
+        end else if (running) begin
+            count <= count + 11'd1;
+            if (phase == 5'd29) begin
+                phase <= 5'd0;
+                block <= block + 6'd1;
+            end else begin
+                phase <= phase + 5'd1;
+            end
+            fifth <= (fifth == 3'd4) ? 3'd0 : fifth + 3'd1;
+            if (count == 11'd1301) begin
+                running <= 1'b0;
+            end
+        end else begin
+            count <= 11'd0;
+            phase <= 5'd0;
+            block <= 6'd0;
+            fifth <= 3'd0;
+        end
+    end
+
+    // PHASE TABLES
+    function automatic logic [4:0] position(input logic [4:0] phase_value, input int offset);
+        logic [6:0] value;
+        value = {2'd0, phase_value} + 7'(60 - offset);
+        return 5'(value % 7'd30);
+    endfunction
+
+    function automatic logic [4:0] lifo_address(input logic [4:0] phase_value, input logic odd_block,
+                                               input int offset);
+        logic [4:0] place;
+        logic       down;
+        place = position(phase_value, offset);
+        down = odd_block ^ (int'(phase_value) < offset);
+        return down ? (5'd29 - place) : place;
+    endfunction
+
+    // A-PRIORI READS
+    logic       reader_issue;
+    logic [7:0] reader_word;
+    logic [2:0] apriori_lane;
+
+    assign reader_issue = active && (fifth == 3'd0) && (count <= 11'd1255);
+
+    always_ff @(posedge clk) begin
+        if (rst || !active) begin
+            reader_word <= 8'd0;
+        end else if (reader_issue) begin
+            reader_word <= reader_word + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            apriori_en <= '0;
+        end else begin
+            apriori_en <= {WINDOWS{reader_issue}};
+        end
+        apriori_addr[8:0] <= {1'b0, reader_word};
+        apriori_addr[17:9] <= {1'b0, reader_word} + 9'd252;
+        apriori_lane <= (fifth >= 3'd3) ? (fifth - 3'd3) : (fifth + 3'd2);
+    end
+
+    // RECURSION STROBES
+    logic       forward_init;
+    logic [4:0] lifo_branch_address;
+    logic       lifo_branch_write;
+    logic [4:0] lifo_metric_address;
+    logic       lifo_metric_write;
+    logic       backward_init;
+    logic [1:0] backward_source;
+    logic       backward_end;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            forward_init <= 1'b0;
+            lifo_branch_write <= 1'b0;
+            lifo_metric_write <= 1'b0;
+            forward_capture <= 1'b0;
+            backward_init <= 1'b0;
+            backward_end <= 1'b0;
+            backward_capture <= 1'b0;
+        end else begin
+            forward_init <= active && (count == 11'd4);
+            lifo_branch_write <= active && (count >= 11'd4) && (count <= 11'd1263);
+            lifo_metric_write <= active && (count >= 11'd5) && (count <= 11'd1264);
+            forward_capture <= active && (count == 11'd1265);
+            backward_init <= active && (phase == 5'd5) && (block >= 6'd1) && (block <= 6'd42);
+            backward_end <= active && (phase == 5'd5) && (block >= 6'd2) && (block <= 6'd43);
+            backward_capture <= active && (phase == 5'd7) && (block == 6'd2);
+        end
+        lifo_branch_address <= lifo_address(phase, block[0], 4);
+        lifo_metric_address <= lifo_address(phase, block[0], 5);
+        if (block == 6'd42) begin
+            backward_source <= 2'd2;
+        end else begin
+            backward_source <= first ? 2'd0 : 2'd1;
+        end
+    end
+
+    // OUTPUT STROBES
+    // Step 30k + 29 - j leaves the output stage in cycle 39 + 30k + j.
+    logic       output_valid;
+    logic [2:0] extrinsic_lane;
+    logic       extrinsic_load;
+    logic       crc_clear;
+    logic       crc_first;
+    logic       crc_tail;
+    logic       decision_clear;
+
+    always_ff @(posedge clk) begin
+        logic [4:0] place;
+        if (rst) begin
+            output_valid <= 1'b0;
+            extrinsic_load <= 1'b0;
+            crc_clear <= 1'b0;
+            crc_first <= 1'b0;
+            crc_tail <= 1'b0;
+            decision_clear <= 1'b0;
+        end else begin
+            output_valid <= active && (count >= 11'd39) && (count <= 11'd1298);
+            extrinsic_load <= active && (fifth == 3'd4) && (count >= 11'd44) && (count <= 11'd1299);
+            crc_clear <= active && (count == 11'd1);
+            crc_first <= active && (phase == 5'd9);
+            crc_tail <= active && ((count == 11'd1269) || (count == 11'd1270));
+            decision_clear <= active && (count == 11'd1);
+        end
+        place = 5'd29 - position(phase, 9);
+        extrinsic_lane <= 3'(place % 5'd5);
+    end
+
+    // Extrinsic words of a sub-window leave in falling order: 6k + 5 down to 6k
+    logic       writer_issue;
+    logic [7:0] writer_word;
+    logic [2:0] writer_slot;
+
+    assign writer_issue = extrinsic_load;
+
+    always_ff @(posedge clk) begin
+        if (rst || !active) begin
+            writer_word <= 8'd5;
+            writer_slot <= 3'd0;
+        end else if (writer_issue) begin
+            if (writer_slot == 3'd5) begin
+                writer_slot <= 3'd0;
+                writer_word <= writer_word + 8'd11;
+            end else begin
+                writer_slot <= writer_slot + 3'd1;
+                writer_word <= writer_word - 8'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            extrinsic_en <= '0;
+        end else begin
+            extrinsic_en <= {WINDOWS{writer_issue}};
+        end
+        extrinsic_addr[8:0] <= {1'b0, writer_word};
+        extrinsic_addr[17:9] <= {1'b0, writer_word} + 9'd252;
+    end
+
+    // DECISION WORDS
+    // Word m of a window is complete once the sub-windows done cover its last
+    // step (30 (k + 1) >= 64 (m + 1)); the last word closes with sub-window 41.
+    logic       decision_load;
+    logic [4:0] decision_word;
+    logic [6:0] decision_index;
+    logic       decision_due;
+
+    assign decision_due = ((11'd30 * {5'd0, block} - 11'd30) >= {decision_word + 5'd1, 6'd0}) || (block == 6'd43);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            decision_load <= 1'b0;
+        end else begin
+            decision_load <= active && (phase == 5'd9) && (block >= 6'd2) && (block <= 6'd43) && decision_due;
+        end
+        if ((block == 6'd1) && (phase == 5'd9)) begin
+            decision_index <= 7'd29;
+        end else if (phase == 5'd9) begin
+            decision_index <= decision_due ? (decision_index - 7'd5) : (decision_index + 7'd59);
+        end else begin
+            decision_index <= decision_index - 7'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || !active) begin
+            decision_word <= 5'd0;
+        end else if (decision_load) begin
+            decision_word <= decision_word + 5'd1;
+        end
+    end
+
+    // WINDOW PORT REQUESTS
+    logic metric_read;
+    logic metric_write;
+    logic decision_write;
+    logic write_decision_word;
+
+    assign metric_read = active && !first && (phase == 5'd2) && (block >= 6'd1) && (block <= 6'd41);
+    assign metric_write = active && (phase == 5'd7) && (block >= 6'd3) && (block <= 6'd43);
+    assign decision_write = decision_load;
+
+    always_ff @(posedge clk) begin
+        logic [8:0] address;
+        if (rst) begin
+            win_en <= '0;
+            win_we <= '0;
+        end else begin
+            win_en <= {WINDOWS{metric_read || metric_write || decision_write}};
+            win_we <= {WINDOWS{metric_write || decision_write}};
+        end
+        if (metric_read) begin
+            address = 9'd468 + {3'd0, block};
+        end else if (metric_write) begin
+            address = 9'd466 + {3'd0, block};
+        end else begin
+            address = 9'd420 + {4'd0, decision_word};
+        end
+        win_addr <= {WINDOWS{address}};
+        write_decision_word <= decision_write;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            done <= 1'b0;
+        end else begin
+            done <= active && (count == 11'd1299);
+        end
+    end
+
+    // WINDOWS
+    logic [35:0] forward_end [WINDOWS];
+    logic [63:0] metric_wdata [WINDOWS];
+    logic [31:0] syndrome [WINDOWS];
+
+    for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+        logic        window_clk;
+        logic [35:0] forward_start;
+        logic [35:0] backward_last;
+        logic [63:0] window_extrinsic_wdata;
+        logic [63:0] decision_wdata;
+
+        assign forward_start = (w == 0) ? {RULED_OUT, RULED_OUT, RULED_OUT} : forward_boundary;
+        assign backward_last = (w == 0) ? backward_boundary : {RULED_OUT, RULED_OUT, RULED_OUT};
+
+        clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (active),
+            .test_enable (scan_en),
+            .gclk        (window_clk)
+        );
+
+        outer_window #(
+            .CRC_START_WEIGHT (CRC_START[w])
+        ) u_window (
+            .clk                 (window_clk),
+            .apriori_rdata       (apriori_rdata[64*w +: 64]),
+            .apriori_lane        (apriori_lane),
+            .forward_init        (forward_init),
+            .forward_start       (forward_start),
+            .forward_end         (forward_end[w]),
+            .lifo_branch_address (lifo_branch_address),
+            .lifo_branch_write   (lifo_branch_write),
+            .lifo_metric_address (lifo_metric_address),
+            .lifo_metric_write   (lifo_metric_write),
+            .memory_rdata        (win_rdata[64*w +: 64]),
+            .backward_init       (backward_init),
+            .backward_source     (backward_source),
+            .backward_last       (backward_last),
+            .backward_end        (backward_end),
+            .metric_wdata        (metric_wdata[w]),
+            .extrinsic_lane      (extrinsic_lane),
+            .extrinsic_load      (extrinsic_load),
+            .extrinsic_wdata     (window_extrinsic_wdata),
+            .decision_clear      (decision_clear),
+            .decision_shift      (decision_load),
+            .decision_write      (output_valid),
+            .decision_index      (decision_index),
+            .decision_load       (decision_load),
+            .decision_wdata      (decision_wdata),
+            .crc_clear           (crc_clear),
+            .crc_enable          (output_valid),
+            .crc_first           (crc_first),
+            .crc_mask            ((w == WINDOWS - 1) && crc_tail),
+            .syndrome            (syndrome[w])
+        );
+
+        assign win_wdata[64*w +: 64] = write_decision_word ? decision_wdata : metric_wdata[w];
+        assign extrinsic_wdata[64*w +: 64] = window_extrinsic_wdata;
+    end
+
+    assign forward_capture_data = forward_end[0];
+    assign backward_capture_data = metric_wdata[WINDOWS-1][35:0];
+    assign syndrome_zero = ((syndrome[0] ^ syndrome[1]) == 32'd0);
+
+endmodule

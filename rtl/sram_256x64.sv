@@ -1,0 +1,48 @@
+// One 256 x 64 macro with its request and capture registers.
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        req_en,
+  input  logic        req_we,
+  input  logic [7:0]  req_addr,
+  input  logic [63:0] req_wdata,
+  output logic [63:0] rdata
+);
+
+  // REQUEST
+  logic        request_enable;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [63:0] request_data;
+
+  always_ff @(posedge clk) begin
+    request_enable <= req_en;
+    if (req_en) begin
+      request_write   <= req_we;
+      request_address <= req_addr;
+      request_data    <= req_wdata;
+    end
+  end
+
+  // MACRO
+  logic [63:0] macro_data;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (request_enable),
+    .we_in   (request_write),
+    .addr_in (request_address),
+    .wd_in   (request_data),
+    .rd_out  (macro_data)
+  );
+
+  // CAPTURE
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    read_pending <= request_enable & ~request_write;
+    if (read_pending) begin
+      rdata <= macro_data;
+    end
+  end
+
+endmodule
