@@ -1,0 +1,52 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# DESIGN
+export DESIGN_NAME = scppm_slice
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(FLOW_DIR)/../build/synth/scppm_slice.v
+export SDC_FILE ?= $(FLOW_DIR)/../constraints/flow.sdc
+
+# LIBRARIES
+# Slow corner throughout. LVT comes first, as in synthesis, and gives the
+# flops and clock buffers.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PINS
+# Ports by edge, as glob patterns. The clock pin goes to the middle of the
+# south edge. Scan stitching reads the west and east lists too.
+export PINS_WEST = in_* clk_in_phase
+export PINS_EAST = out_* clk_out_phase
+export PINS_SOUTH = rst clk_scan scan_*
+export PINS_MIDDLE = clk_dec
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.2
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7. M1 carries only cell pins, so the router starts
+# on M2. M8 and M9 are the chip's.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+# The stock metric reports are left out. The placement target prints its own
+# timing summary.
+export SKIP_REPORT_METRICS = 1
