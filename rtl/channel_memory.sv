@@ -124,13 +124,14 @@ module channel_memory #(
 
   // WORD ASSEMBLY
   // Symbol word a goes to pair a div PAIR_WORDS at word p = a mod PAIR_WORDS,
-  // kept as two counters to avoid a divider.
+  // kept as two counters to avoid a divider. The pair index has one bit
+  // because only two windows are implemented.
   logic [31:0] assembly_low;
-  logic [$clog2(WINDOWS)-1:0] fill_pair;
+  logic        fill_pair;
   logic [8:0]  fill_word;
   logic        write_pending;
   logic        write_buffer;
-  logic [$clog2(WINDOWS)-1:0] write_pair;
+  logic        write_pair;
   logic [8:0]  write_word;
   logic [63:0] write_data;
 
@@ -158,7 +159,7 @@ module channel_memory #(
           fill_pair <= '0;
           fill_word <= '0;
         end else if (fill_word == 9'(PAIR_WORDS - 1)) begin
-          fill_pair <= fill_pair + 1'b1;
+          fill_pair <= 1'b1;
           fill_word <= '0;
         end else begin
           fill_word <= fill_word + 9'd1;
@@ -169,9 +170,9 @@ module channel_memory #(
 
   // EGRESS ADDRESS
   // Decided word e is pair e div 20, word 420 + e mod 20.
-  logic                       egress_pair;
-  logic [4:0]                 egress_offset;
-  logic [8:0]                 egress_word;
+  logic       egress_pair;
+  logic [4:0] egress_offset;
+  logic [8:0] egress_word;
 
   assign egress_pair   = eg_rd_addr >= 6'(DECISION_WORDS);
   assign egress_offset = egress_pair ? 5'(eg_rd_addr - 6'(DECISION_WORDS)) : eg_rd_addr[4:0];
@@ -217,7 +218,7 @@ module channel_memory #(
       logic [63:0] req_wdata;
 
       assign fill_request   = write_pending && write_buffer == 1'(b) &&
-                              {write_pair, write_word[0]} == ($clog2(WINDOWS) + 1)'(m);
+                              write_pair == 1'(PAIR) && write_word[0] == 1'(m % 2);
       assign window_request = win_en[PAIR] && buffer_state[b] == DECODING &&
                               win_addr[PAIR * 9] == 1'(m % 2);
       assign egress_request = eg_rd_en && buffer_state[b] == DRAINING && drain_next == 1'(b) &&
@@ -248,7 +249,7 @@ module channel_memory #(
       );
 
       one_request_per_macro: assert property (
-        @(posedge clk_dec_root) disable iff (rst_dec)
+        @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
         $countones({fill_request, window_request, egress_request}) <= 1
       );
     end
@@ -280,17 +281,17 @@ module channel_memory #(
 
   // CHECKS
   start_needs_full: assert property (
-    @(posedge clk_dec_root) disable iff (rst_dec)
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !dec_start || full_valid
   );
 
   done_needs_decoding: assert property (
-    @(posedge clk_dec_root) disable iff (rst_dec)
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !dec_done || buffer_state[~decode_next] == DECODING
   );
 
   drain_needs_draining: assert property (
-    @(posedge clk_dec_root) disable iff (rst_dec)
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !drain_done || drain_valid
   );
 

@@ -91,6 +91,10 @@ module clock_reset (
         step_next = STEP_LAST;
       end
 
+      // The reset flops change one edge early, so the domains first see them
+      // at E0 + 5, Er and Er + 4 and they never change at a rising edge of a
+      // divided clock. A held rst keeps them set, which matters only when
+      // the power-up state missed the start of the sequence.
       if (sequence_step == STEP_ENTER || (rst_pin && sequence_step >= STEP_ENTER)) begin
         dec_reset_next = 1'b1;
         in_reset_next  = 1'b1;

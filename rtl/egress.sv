@@ -71,11 +71,11 @@ module egress (
   // Each window gives 1,260 bits, so its 20th word holds only 44. Words land
   // at bit 0, 32 or 64 in the first window and at bit 12 or 44 in the second.
   logic [127:0] pack_bits;
-  logic        word_short;
-  logic [63:0] word_masked;
-  logic        beat_write;
-  logic        fifo_full;
-  logic        out_slot;
+  logic         word_short;
+  logic [63:0]  word_masked;
+  logic         beat_write;
+  logic         fifo_full;
+  logic         out_slot;
   logic [127:0] popped_bits;
   logic [7:0]   popped_count;
   logic [127:0] placed_word;
@@ -202,9 +202,9 @@ module egress (
       out_data     <= '0;
     end else if (!out_valid || out_ready) begin
       if (!fifo_empty) begin
-        read_pointer                         <= read_pointer + 3'd1;
-        out_valid                            <= 1'b1;
-        {out_crc_pass, out_last, out_data}   <= fifo_entry[read_pointer[1:0]];
+        read_pointer                       <= read_pointer + 3'd1;
+        out_valid                          <= 1'b1;
+        {out_crc_pass, out_last, out_data} <= fifo_entry[read_pointer[1:0]];
       end else begin
         out_valid    <= 1'b0;
         out_last     <= 1'b0;
@@ -216,7 +216,7 @@ module egress (
 
   // CHECKS
   packer_offset: assert property (
-    @(posedge clk_dec_root) disable iff (rst_dec)
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !word_valid || popped_count == 8'd0 || popped_count == 8'd12 || popped_count == 8'd32 ||
     popped_count == 8'd44 || popped_count == 8'd64
   );

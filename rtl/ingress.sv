@@ -157,12 +157,12 @@ module ingress (
 
   // CHECKS
   fifo_overflow: assert property (
-    @(posedge clk_in_root) disable iff (rst_in)
+    @(posedge clk_in_root) disable iff (rst_in !== 1'b0)
     !fifo_write || (write_pointer - read_pointer) != 4'(DEPTH)
   );
 
   one_departure_per_cycle: assert property (
-    @(posedge clk_in_root) disable iff (rst_in)
+    @(posedge clk_in_root) disable iff (rst_in !== 1'b0)
     (read_pointer - read_pointer_seen) <= 4'd1
   );
 
