@@ -66,18 +66,56 @@ the quadratic polynomial::
 
 It is stepped by additions in hardware (``pi(q+1) = pi(q) + d(q)``,
 ``d(q+1) = d(q) + 168``, all mod 504, with ``pi(0) = 0`` and ``d(0) = 115``).
-Inner bit ``i`` (0 to 5,039) takes outer coded bit ``v[P(i)]``::
 
-   g = i div 90          inner sub-window (30 symbols, 90 bits)
+The inner bits are taken in sub-windows of 90 bits (30 symbols). Sub-window
+``g`` fills the nine words ``pi(9g + j)``, ``j`` = 0 to 8, and lane ``l`` of
+word ``j`` holds inner bit ``90g + j + 9*sigma_j(l)``. Inner bit ``i`` (0 to
+5,039) thus takes outer coded bit ``v[P(i)]``::
+
+   g = i div 90          inner sub-window
    j = i mod 9           word of that sub-window
-   l = (i mod 90) div 9  lane in that word
+   r = (i mod 90) div 9  row, r = sigma_j(l)
    P(i) = 10 * pi(9*g + j) + l
 
-Neighbouring outer bits (lanes ``l`` and ``l+1`` of one word) thus come from
-inner bits nine apart, three symbols, and neighbouring inner bits lie in
-different words, which the permutation spreads at least 53 words apart
-(within three words of ``q``). ``pi(q + 252) = pi(q) + 252`` (mod 504), which
-the bank split below relies on.
+Each ``sigma_j`` is a fixed permutation of the ten lanes, the same in every
+sub-window:
+
+.. table:: Lane map, sigma_j(l)
+
+   =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   j      l = 0  1    2    3    4    5    6    7    8    9
+   =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   0      7      2    5    1    9    0    4    8    6    3
+   1      3      6    9    2    8    1    4    0    5    7
+   2      1      4    7    8    9    2    3    6    5    0
+   3      1      4    3    6    7    5    0    2    8    9
+   4      2      5    0    7    8    1    6    9    3    4
+   5      9      1    2    6    3    0    7    4    8    5
+   6      0      2    5    4    3    9    8    6    1    7
+   7      6      3    0    8    2    5    9    4    1    7
+   8      5      4    1    2    3    9    0    7    8    6
+   =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Neighbouring outer bits of one word thus come from inner bits at least nine
+apart, in different symbols, and neighbouring inner bits lie in different
+words, which the permutation spreads at least 53 words apart (within three
+words of ``q``). ``pi(q + 252) = pi(q) + 252`` (mod 504), which the bank
+split below relies on.
+
+The lane map is there for the distance of the code. With the same lanes in
+every word (``sigma_j(l) = l``), two words of one sub-window that carry the
+same lane pattern put their ten inner bit changes in pairs at most eight bits
+apart, and through the accumulator they change only five symbols. Input
+errors at ``u[1006]`` and ``u[1801]``, for example, fall in words 201 and
+360 and change only symbols 966, 969, 975, 978 and 981. A rotation of the
+lanes by ``j`` cannot avoid this, so every word has its own permutation. We
+chose the table by a local search over all pairs of input errors. The lowest
+PPM symbol distance of two input errors rose from 5 (2,520 pairs) to 12
+(504 pairs). A single input error now changes at least 9 symbols (at one
+position, 7 before), and three or four errors within 60 steps change at least
+15 and 16 symbols (14 and 19 before). The model self-check
+``weight_two_distance`` computes the distance of every pair and fails below
+12.
 
 Accumulator and mapper
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +313,7 @@ address - 252 * bank).
      - reader
    * - inner to outer
      - outer bits ``10a .. 10a+9``
-     - inner window: 9 words per sub-window ``g`` at ``pi(9g + j)``, lane ``l`` = inner bit ``90g + j + 9l``
+     - inner window: 9 words per sub-window ``g`` at ``pi(9g + j)``, lane ``l`` = inner bit ``90g + j + 9*sigma_j(l)``
      - outer window: words in sequence
    * - outer to inner
      - outer bits ``10a .. 10a+9``
@@ -284,16 +322,19 @@ address - 252 * bank).
 
 Both directions use the same map, so the outer-to-inner path is the exact
 inverse of the inner-to-outer path. The inner SISO collects a sub-window of
-extrinsics (90 values) in a double-buffered array and writes it transposed;
-it reads the next sub-window's nine a-priori words ahead of its forward pass
-into a second array. The outer SISO reads and writes whole words in its own
+extrinsics (90 values) in a double-buffered array and writes it transposed
+through the lane map. It reads the next sub-window's nine a-priori words
+ahead of its forward pass into a second array and transposes them back
+through the same map. The outer SISO reads and writes whole words in its own
 order and needs no transposition.
 
-At ``WINDOWS`` = 2 window 0 uses words 0 to 251 and window 1 words 252 to 503
-in both directions, both in the outer order and, through
-``pi(q + 252) = pi(q) + 252``, in the inner order. With the windows in step,
-their accesses in one cycle always go to different banks. In a
-half-iteration each macro is only read or only written.
+At ``WINDOWS`` = 2 the outer SISO's window 0 uses words 0 to 251 (bank 0)
+and window 1 words 252 to 503 (bank 1). The inner SISO's window 0 uses the
+addresses ``pi(q)`` for ``q`` = 0 to 251, which fall in both banks, while
+window 1 uses ``pi(q + 252) = pi(q) + 252`` at the same time, which always
+lies in the other bank. With the windows in step, their accesses in one cycle
+therefore go to different banks in both SISOs. In a half-iteration each macro
+is only read or only written.
 
 Schedule and cycle budget
 -------------------------

@@ -80,14 +80,29 @@ def stepped_permutation():
     return words
 
 
-def interleaver_map(permutation=None):
+# lane l of word j holds inner offset j + 9 * LANE_MAP[j][l]
+LANE_MAP = (
+    (7, 2, 5, 1, 9, 0, 4, 8, 6, 3),
+    (3, 6, 9, 2, 8, 1, 4, 0, 5, 7),
+    (1, 4, 7, 8, 9, 2, 3, 6, 5, 0),
+    (1, 4, 3, 6, 7, 5, 0, 2, 8, 9),
+    (2, 5, 0, 7, 8, 1, 6, 9, 3, 4),
+    (9, 1, 2, 6, 3, 0, 7, 4, 8, 5),
+    (0, 2, 5, 4, 3, 9, 8, 6, 1, 7),
+    (6, 3, 0, 8, 2, 5, 9, 4, 1, 7),
+    (5, 4, 1, 2, 3, 9, 0, 7, 8, 6),
+)
+
+
+def interleaver_map(permutation=None, lane_map=LANE_MAP):
     if permutation is None:
         permutation = word_permutation()
+    lane_of_row = np.argsort(np.asarray(lane_map), axis=1)
     i = np.arange(CODED_BITS)
     sub_window = i // 90
     word = i % 9
-    lane = (i % 90) // 9
-    return LANES * np.asarray(permutation)[9 * sub_window + word] + lane
+    row = (i % 90) // 9
+    return LANES * np.asarray(permutation)[9 * sub_window + word] + lane_of_row[word, row]
 
 
 INTERLEAVER = interleaver_map()
@@ -119,6 +134,53 @@ def codeword_bits(payload, crc_error=0):
 def encode(payload, crc_error=0):
     u = codeword_bits(payload, crc_error)
     return accumulate_and_map(interleave(outer_encode(u)))
+
+
+# CODE DISTANCE
+
+SINGLE_ERROR = np.array([0, 1, 3, 4, 5])    # coded bits 2t + k changed by input bit t
+
+
+def inner_positions(interleaver=None):
+    if interleaver is None:
+        interleaver = INTERLEAVER
+    positions = np.empty(CODED_BITS, dtype=np.int64)
+    positions[interleaver] = np.arange(CODED_BITS)
+    return positions
+
+
+def symbol_distances(steps, interleaver=None):
+    # rows of input error positions, all below the tail bits
+    steps = np.asarray(steps, dtype=np.int64)
+    coded = (2 * steps[:, :, None] + SINGLE_ERROR).reshape(len(steps), -1)
+    flips = inner_positions(interleaver)[coded]
+
+    # an odd count leaves the accumulator changed up to the last symbol
+    if flips.shape[1] % 2:
+        flips = np.concatenate([flips, np.full((len(flips), 1), CODED_BITS)], axis=1)
+    flips = np.sort(flips, axis=1)
+
+    # accumulator bits differ on [flips[2k], flips[2k+1]), repeated flips cancel
+    start = flips[:, 0::2]
+    stop = flips[:, 1::2]
+    first = start // 3
+    last = (stop - 1) // 3
+    present = stop > start
+    span = np.where(present, last - first + 1, 0)
+    reached = np.maximum.accumulate(np.where(present, last, -1), axis=1)
+    reached = np.concatenate([np.full((len(flips), 1), -1), reached[:, :-1]], axis=1)
+    shared = present & (reached == first)
+    return span.sum(axis=1) - shared.sum(axis=1)
+
+
+def weight_two_spectrum(interleaver=None, chunk=500000):
+    first, second = np.triu_indices(SYNDROME_BITS, 1)
+    distances = np.empty(len(first), dtype=np.int64)
+    for start in range(0, len(first), chunk):
+        steps = np.stack([first[start:start + chunk], second[start:start + chunk]], axis=1)
+        distances[start:start + chunk] = symbol_distances(steps, interleaver)
+    lowest = int(distances.min())
+    return lowest, int(np.sum(distances == lowest))
 
 
 # CHANNEL

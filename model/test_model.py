@@ -204,8 +204,55 @@ def interleaver_round_trip():
 @test
 def interleaver_lanes():
     permutation = model.word_permutation()
+    for row in model.LANE_MAP:
+        assert sorted(row) == list(range(model.LANES)), row
     for g, j, lane in [(0, 0, 0), (3, 5, 7), (55, 8, 9)]:
-        assert model.INTERLEAVER[90 * g + j + 9 * lane] == 10 * permutation[9 * g + j] + lane
+        offset = j + 9 * model.LANE_MAP[j][lane]
+        assert model.INTERLEAVER[90 * g + offset] == 10 * permutation[9 * g + j] + lane
+
+
+# Lowest PPM symbol distance over every pair of input errors. With the same
+# lanes in every word, errors at steps t = t' (mod 5) in one sub-window change
+# only five symbols (2,520 such pairs).
+WEIGHT_TWO_DISTANCE = 12
+SAME_LANES = [list(range(model.LANES))] * 9
+
+
+def distance_problems(interleaver):
+    lowest, count = model.weight_two_spectrum(interleaver)
+    if lowest < WEIGHT_TWO_DISTANCE:
+        return ["two input errors change only %d symbols (%d pairs)" % (lowest, count)]
+    return []
+
+
+@test
+def symbol_distance_matches_encoder():
+    generator = np.random.RandomState(81)
+    for lane_map in (model.LANE_MAP, SAME_LANES):
+        interleaver = model.interleaver_map(lane_map=lane_map)
+        for trial in range(60):
+            weight = 1 + trial % 4
+            steps = np.sort(generator.choice(model.SYNDROME_BITS, weight, replace=False))
+            if trial % 2:
+                steps = generator.randint(0, model.SYNDROME_BITS - 12) + np.sort(
+                    generator.choice(12, weight, replace=False))
+            u = np.zeros(model.DECIDED_BITS, dtype=np.int64)
+            u[steps] = 1
+            slots = model.accumulate_and_map(model.outer_encode(u)[interleaver])
+            found = model.symbol_distances([steps], interleaver)[0]
+            assert found == np.count_nonzero(slots), (steps, found)
+
+
+@test
+def weight_two_distance():
+    assert distance_problems(model.INTERLEAVER) == []
+
+
+@test
+def same_lanes_distance_is_caught():
+    interleaver = model.interleaver_map(lane_map=SAME_LANES)
+    assert model.symbol_distances([[1006, 1801]], interleaver)[0] == 5
+    assert distance_problems(interleaver)
 
 
 @test
