@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan added the cases R2-1 to R2-4. Each row gives the failing
+reading of the plan added the cases R2-1 to R2-4, and writing the reference
+model found R3-1. Each row gives the failing
 case, the fix that the specification now carries, and the test or run that
 covers it. The status column says whether that test has run on the design as
 it stands (see the README for the figures and the run that made them).
@@ -23,8 +24,9 @@ it stands (see the README for the figures and the run that made them).
        symbols: a low-weight error event in every third word.
      - serious
      - The inner writer collects a sub-window and writes it transposed (lane
-       ``l`` of word ``j`` holds extrinsic ``j + 9l``) to the permuted address
-       ``pi(9g + j)``; the permutation is defined bit for bit.
+       ``l`` of word ``j`` holds extrinsic ``j + 9 sigma_j(l)``, see R3-1) to
+       the permuted address ``pi(9g + j)``; the permutation is defined bit
+       for bit.
      - Model self-checks (permutation, round trip); bench runs ``clean`` and
        ``noisy`` compared bit for bit with the model.
    * - DR-2
@@ -150,3 +152,15 @@ it stands (see the README for the figures and the run that made them).
      - A capture timing run with all registers on ``clk_scan``, repaired and
        checked for hold at both corners.
      - Not built yet: the capture run joins the routed-layout scripts.
+   * - R3-1
+     - With lane ``l`` of every word holding inner offset ``j + 9l``, two outer
+       words of one inner sub-window whose input errors sit at the same place
+       in their words put their ten inner flips in pairs at most 8 bits
+       apart: input bits 1,006 and 1,801 changed only 5 PPM symbols, 2,520
+       input pairs lay at distance 5, and 23 of 50 noisy codewords failed.
+     - serious
+     - A per-word lane map ``sigma_j``, a fixed table of nine permutations;
+       weight-2 minimum distance 12 (504 pairs), 5 of 50 noisy codewords
+       failing.
+     - Model check ``weight_two_distance`` (fails below 12); bench run
+       ``noisy`` compared bit for bit.

@@ -159,6 +159,20 @@ module inner_window (
         return value[5:0];
     endfunction
 
+    // LANE MAP
+    // Lane l of word j in a sub-window carries row LANE_MAP[j][l], inner bit j + 9 * row.
+    localparam int LANE_MAP [9][10] = '{
+        '{7, 2, 5, 1, 9, 0, 4, 8, 6, 3},
+        '{3, 6, 9, 2, 8, 1, 4, 0, 5, 7},
+        '{1, 4, 7, 8, 9, 2, 3, 6, 5, 0},
+        '{1, 4, 3, 6, 7, 5, 0, 2, 8, 9},
+        '{2, 5, 0, 7, 8, 1, 6, 9, 3, 4},
+        '{9, 1, 2, 6, 3, 0, 7, 4, 8, 5},
+        '{0, 2, 5, 4, 3, 9, 8, 6, 1, 7},
+        '{6, 3, 0, 8, 2, 5, 9, 4, 1, 7},
+        '{5, 4, 1, 2, 3, 9, 0, 7, 8, 6}
+    };
+
     // A-PRIORI READER ARRAY
     logic [59:0] reader_array [2][9];
     logic [17:0] reader_value;
@@ -182,13 +196,27 @@ module inner_window (
         return (lane > 4'd9) ? 4'd0 : lane;
     endfunction
 
+    // The words are read back in row order. The lane map is only wiring
+    // ahead of the group and row selects, so the path keeps its depth.
+    logic [59:0] reader_rows [2][9];
+
+    always_comb begin
+        for (int buffer = 0; buffer < 2; buffer++) begin
+            for (int j = 0; j < 9; j++) begin
+                for (int l = 0; l < 10; l++) begin
+                    reader_rows[buffer][j][6*LANE_MAP[j][l] +: 6] = reader_array[buffer][j][6*l +: 6];
+                end
+            end
+        end
+    end
+
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             logic [95:0] word;
             case (reader_group)
-                2'd1: word = {36'd0, reader_array[reader_buffer][3 + k]};
-                2'd2: word = {36'd0, reader_array[reader_buffer][6 + k]};
-                default: word = {36'd0, reader_array[reader_buffer][k]};
+                2'd1: word = {36'd0, reader_rows[reader_buffer][3 + k]};
+                2'd2: word = {36'd0, reader_rows[reader_buffer][6 + k]};
+                default: word = {36'd0, reader_rows[reader_buffer][k]};
             endcase
             reader_value[6*k +: 6] = word[6*reader_lane +: 6];
         end
@@ -531,12 +559,22 @@ module inner_window (
         end
     end
 
+    // Words leave in lane order, wired through the lane map ahead of the word select
+    logic [59:0] writer_lanes [2][9];
+
+    always_comb begin
+        for (int buffer = 0; buffer < 2; buffer++) begin
+            for (int j = 0; j < 9; j++) begin
+                for (int l = 0; l < 10; l++) begin
+                    writer_lanes[buffer][j][6*l +: 6] = writer_array[buffer][j][LANE_MAP[j][l]];
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (writer_read) begin
-            extrinsic_wdata[63:60] <= 4'd0;
-            for (int l = 0; l < 10; l++) begin
-                extrinsic_wdata[6*l +: 6] <= writer_array[writer_read_buffer][(writer_read_word > 4'd8) ? 4'd0 : writer_read_word][l];
-            end
+            extrinsic_wdata <= {4'd0, writer_lanes[writer_read_buffer][(writer_read_word > 4'd8) ? 4'd0 : writer_read_word]};
         end
     end
 
