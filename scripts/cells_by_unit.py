@@ -2,6 +2,7 @@
 """Count the cells of a flat netlist by top-level instance, from the instance names."""
 import argparse
 import gzip
+import os
 import re
 from collections import defaultdict
 
@@ -15,7 +16,7 @@ def read_library(path):
     opener = gzip.open if path.endswith('.gz') else open
     cells = {}
     name = None
-    macro = not os_basename(path).startswith('asap7sc7p5t')
+    macro = not os.path.basename(path).startswith('asap7sc7p5t')
     with opener(path, 'rt') as lines:
         for line in lines:
             found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
@@ -35,10 +36,6 @@ def read_library(path):
             elif re.match(r'\s*latch\s*\(', line) and cells[name]['kind'] == 'logic':
                 cells[name]['kind'] = 'latch'
     return cells
-
-
-def os_basename(path):
-    return path.rsplit('/', 1)[-1]
 
 
 def main():

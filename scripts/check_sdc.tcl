@@ -1,7 +1,4 @@
-# sta -no_splash -exit scripts/check_sdc.tcl
-# Reads SDC_CHECK_SDC against SDC_CHECK_NETLIST and ends with a PASS or FAIL line.
-# SDC_CHECK_RELEASE names ports whose case analysis is lifted afterwards, to
-# see whether those constants alone leave endpoints untimed.
+# SETTINGS
 set top $::env(TOP)
 set sdc $::env(SDC_CHECK_SDC)
 set release [expr {[info exists ::env(SDC_CHECK_RELEASE)] ? $::env(SDC_CHECK_RELEASE) : ""}]
@@ -38,7 +35,8 @@ foreach clock [all_clocks] {
 # SETUP CHECK
 # OpenSTA passes no edge through a clock gate whose test enable is held at 1,
 # so the registers behind it look unclocked. Where SDC_CHECK_RELEASE names
-# such a port, the count with it free is the one that decides.
+# such a port, its case analysis is lifted and the count with it free is the
+# one that decides.
 proc setup_problems {} {
     with_output_to_variable text { check_setup -verbose }
     puts -nonewline $text
