@@ -1,1 +1,147 @@
 # Tool commands and the synthesis and equivalence stages
+
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+STA     ?= sta
+PYTHON  ?= python3
+
+# The layout stages run the stock flow with the router as its OpenROAD.
+PNR_EXE ?= $(LAYPNR)
+
+# LIBRARIES
+# Slow corner. LVT comes first and gives the flops, SLVT is offered for logic,
+# and the macro's view comes last because the first file sets the units.
+FLOW_HOME  ?= /opt/orfs/flow
+ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS := $(ASAP7_NLDM)/fakeram_256x64.lib
+SYNTH_LIBS := \
+	$(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(ASAP7_NLDM)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_NLDM)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_NLDM)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_NLDM)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	$(ASAP7_NLDM)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_NLDM)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_NLDM)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+	$(MACRO_LIBS)
+
+# A list file is rewritten only when its words change, so that adding or
+# removing a file reaches the content stamps that read the list.
+define write_list
+	@mkdir -p $(@D)
+	@printf '%s\n' $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     := constraints/flow.sdc
+RTL_FILES     := $(sort $(wildcard rtl/*.sv))
+
+$(SYNTH_DIR)/rtl.list: FORCE
+	$(call write_list,$(RTL_FILES))
+
+$(SYNTH_DIR)/libs.list: FORCE
+	$(call write_list,$(SYNTH_LIBS))
+
+$(SYNTH_DIR)/rtl.sha: $(SYNTH_DIR)/rtl.list $(RTL_FILES)
+	$(content_stamp)
+
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_DIR)/rtl.sha $(SYNTH_DIR)/libs.list $(SYNTH_SDC) \
+		constraints/ports.tcl tools/synth.tcl
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_LIBS='$(SYNTH_LIBS)' $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) \
+		$(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	$(PYTHON) scripts/cells_by_unit.py $(addprefix --lib ,$(SYNTH_LIBS)) \
+		$@ > $(SYNTH_DIR)/cells_by_unit.txt
+	@cat $(SYNTH_DIR)/cells_by_unit.txt $(SYNTH_DIR)/area.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Each mode's constraints in OpenSTA on the netlist. Shift holds scan_en at 1,
+# through which OpenSTA passes no edge of a clock gate, so it is judged with
+# scan_en free as well.
+SDC_MODES := func shift flow
+
+sdc: $(foreach mode,$(SDC_MODES),$(SYNTH_DIR)/sdc_$(mode).log)
+
+$(SYNTH_DIR)/sdc_%.log: constraints/%.sdc constraints/ports.tcl $(SYNTH_NETLIST) scripts/check_sdc.tcl
+	SDC_CHECK_SDC=$< SDC_CHECK_NETLIST=$(SYNTH_NETLIST) SDC_CHECK_LIBS='$(SYNTH_LIBS)' \
+	SDC_CHECK_RELEASE='$(if $(filter shift,$*),scan_en)' \
+	$(STA) -no_splash -exit scripts/check_sdc.tcl > $@.new 2>&1 \
+		|| { grep -v '^Warning 1212' $@.new | tail -n 40; exit 1; }
+	@mv $@.new $@
+	@grep -E '^(clock |check_setup|worst|SDC CHECK)' $@
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real folder with its inputs one level down. The scan outputs go
+# from the reference and from a copy of the netlist, and scan_en is held at 0.
+# Where the reference findings report an x (reads past the end of an array),
+# any value of it must pass, so golden_x is dont_care there. A laid-out
+# netlist names its physical-only cells (taps) in EQCHECK_IGNORED.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_STAGES  ?= $(SYNTH_DIR)/stages
+EQCHECK_LIBS    ?= $(SYNTH_LIBS)
+EQCHECK_CLOCKS  ?= clk_dec clk_scan
+EQCHECK_IGNORED ?=
+EQCHECK_DIR     := $(BUILD)/eqcheck
+
+comma := ,
+quoted = $(subst ' ','$(comma) ',$(foreach word,$(1),'$(word)'))
+
+define EQCHECK_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(call quoted,$(EQCHECK_LIBS))]
+mode: replace
+golden_x: $(EQCHECK_GOLDEN_X)
+coarse_cells: true
+clock: [$(call quoted,$(EQCHECK_CLOCKS))]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']$(if $(EQCHECK_IGNORED),
+ignored_cells: [$(call quoted,$(EQCHECK_IGNORED))])
+threads: 8
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+$(EQCHECK_DIR)/in/ref.v: $(SYNTH_DIR)/rtl.sha $(SYNTH_DIR)/libs.list
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+		--findings $(@D)/ref.findings -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+		|| { tail -n 30 $(@D)/ref.log; exit 1; }
+
+EQCHECK_FINDINGS = $(shell grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings)
+EQCHECK_GOLDEN_X = $(if $(EQCHECK_FINDINGS),dont_care,free)
+
+.SECONDEXPANSION:
+eqcheck: $(EQCHECK_DIR)/in/ref.v $$(EQCHECK_NETLIST)
+	$(file >$(EQCHECK_DIR)/job.yaml,$(EQCHECK_JOB))
+	@rm -rf $(EQCHECK_DIR)/in/stages $(EQCHECK_DIR)/in/net.v
+	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
+	$(PYTHON) tools/drop_outputs.py --top $(TOP) --drop scan_out $(EQCHECK_NETLIST) \
+		$(EQCHECK_DIR)/in/net.v
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -E 'Verdict|ERROR' eqcheck.out; \
+		echo "eqcheck of $(EQCHECK_NETLIST): exit $$status"; exit $$status
+
+.PHONY: synth sdc eqcheck
