@@ -348,8 +348,15 @@ module outer_window #(
     // EXTRINSIC WORD
     logic [59:0] extrinsic_collect;
 
+    // Each lane is written under its own compare, not at a variable offset. A
+    // netlist writer turns a variable offset into a select with a negative
+    // base, which one simulator reads as zero for every lane but the first.
     always_ff @(posedge clk) begin
-        extrinsic_collect[12*extrinsic_lane +: 12] <= extrinsic;
+        for (int lane = 0; lane < 5; lane++) begin
+            if (extrinsic_lane == 3'(lane)) begin
+                extrinsic_collect[12*lane +: 12] <= extrinsic;
+            end
+        end
         if (extrinsic_load) begin
             extrinsic_wdata <= {4'd0, extrinsic_collect};
         end
