@@ -145,3 +145,30 @@ eqcheck: $(EQCHECK_DIR)/in/ref.v $$(EQCHECK_NETLIST)
 		echo "eqcheck of $(EQCHECK_NETLIST): exit $$status"; exit $$status
 
 .PHONY: synth sdc eqcheck
+
+# SIMULATION
+# The testbench built by the simulator's Verilator-compatible front end; each
+# run must end with BENCH PASS.
+SIM_DIR   := $(BUILD)/sim
+SIM_TESTS := clean noisy workload config limit1 backpressure credits reset
+SIM_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv
+
+$(SIM_DIR)/sources.sha: FORCE
+	@mkdir -p $(SIM_DIR)
+	@cat $(SIM_FILES) tests/cases/*.hex | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_DIR)/obj/Vscppm_slice_tb: $(SIM_DIR)/sources.sha
+	$(POPPY) verilate --binary --timing -j 4 --timescale 1ns/1ps --top-module scppm_slice_tb \
+		-Isim $(SIM_FILES) --Mdir $(SIM_DIR)/obj > $(SIM_DIR)/build.log 2>&1 \
+		|| { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/obj/Vscppm_slice_tb
+	@fail=0; for test in $(SIM_TESTS); do \
+		$< +test=$$test +period_ns=1 > $(SIM_DIR)/$$test.log 2>&1; \
+		if grep -q '^BENCH PASS' $(SIM_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.log; then \
+			echo "pass  $$test"; else echo "FAIL  $$test"; fail=1; fi; \
+		grep -h '^FIGURE' $(SIM_DIR)/$$test.log || true; \
+	done; exit $$fail
+
+.PHONY: sim synth eqcheck sdc
