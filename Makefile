@@ -18,6 +18,36 @@ define content_stamp
 endef
 
 help:
-	@echo "make sim | model | cases | synth | floorplan | place | early | check | signoff"
+	@echo "make ci | sim | model | cases | synth | sdc | eqcheck | floorplan | place | early | check-floorplan | signoff"
 
-.PHONY: help
+# MODEL AND CASES
+model:
+	python3 model/test_model.py
+
+# The cases are committed; this remakes them from the model.
+cases:
+	python3 model/make_cases.py
+
+# SIGN-OFF
+SIGNOFF        := signoff run signoff/$(TOP).toml
+SIGNOFF_CORES  ?= 8
+PLACED_DEF      = $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST  = $(FLOW_RESULTS)/3_place.v
+# The scan stitch adds SLVT lock-up latches, whose library synthesis does not read.
+PLACED_EXTRA_LIBS = $(ASAP7_NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
+
+eqcheck-placed: $(PLACED_DEF)
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST) EQCHECK_IGNORED='TAPCELL*' \
+		EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
+
+# The test command: function checks, the model's self-checks, the layout
+# through placement with its checks, and equivalence of the placed netlist.
+ci: model function place check-floorplan eqcheck-placed early
+
+.PHONY: help model cases function early eqcheck-placed ci

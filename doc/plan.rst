@@ -660,6 +660,22 @@ sit at the pin. Input hold against the insertion needs delay cells on each
      - 0, 3.0 ns
      - 0, 3.0 ns
      - mean arrival
+   * - every other port (``shift``)
+     - ``clk_scan``
+     - 0, 3.0 ns
+     - 0, 3.0 ns
+     - mean arrival
+   * - ``scan_in``; ``scan_out`` (``func``)
+     - ``clk_dec``
+     - 0, 0.50 ns
+     - 0, 0.50 ns
+     - mean arrival
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
+5 fF, which stand for the chip's boundary buffer and a short wire to it. The
+scan ports have no function in ``func`` and the functional ports none in
+``shift``; they are given the budgets above so that every path stays timed
+without an exception.
 
 Area and outline
 ----------------

@@ -25,3 +25,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into 16 chains after placement"
+
+# PORTS THAT THE LOCKED LIMITS LEAVE OUT
+# Budgets from the specification's port budget table.
+[[timing.port]]
+name = "clk_*_phase"
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Every port, both modes: the chip's boundary buffer and wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -1,0 +1,46 @@
+Runs
+====
+
+One row a run that decided something; its record is the file named in the
+first column. Slack in ps at SS; hold at the corner named; area is cells and
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - ``synth-1``
+     - 8bb412f
+     - synthesis
+     - +147.6 (no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,851.6
+   * - ``lanes-1``
+     - 919a4ca
+     - model only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``place-1``
+     - 6437cd9
+     - placement
+     - +22.2 (``clk_out``)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,851.6
