@@ -268,7 +268,7 @@ module channel_memory #(
       window_macro_pipe[w]  <= {window_macro_pipe[w][1:0], win_addr[w * 9]};
     end
 
-    assign win_rdata[w * 64 +: 64] = macro_rdata[window_buffer_pipe[w][2]][2 * w + int'(window_macro_pipe[w][2])];
+    assign win_rdata[w * 64 +: 64] = macro_rdata[window_buffer_pipe[w][2]][{1'(w), window_macro_pipe[w][2]}];
   end
 
   always_ff @(posedge clk_dec_root) begin

@@ -69,6 +69,9 @@ module decode_control #(
     state_t     state;
     logic [3:0] limit;
     logic [3:0] iteration;
+    logic       stop;            // CRC pass or iteration limit
+
+    assign stop = outer_syndrome_zero || (iteration == limit);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -93,8 +96,6 @@ module decode_control #(
                         dec_start <= 1'b1;
                         spill <= full_spill;
                         limit <= full_limit;
-                        iteration <= 4'd1;
-                        first <= 1'b1;
                         state <= LAUNCH;
                     end
                 end
@@ -110,12 +111,10 @@ module decode_control #(
                 end
                 OUTER: begin
                     if (outer_done) begin
-                        if (outer_syndrome_zero || (iteration == limit)) begin
+                        if (stop) begin
                             dec_crc_pass <= outer_syndrome_zero;
                             state <= FINISH;
                         end else begin
-                            iteration <= iteration + 4'd1;
-                            first <= 1'b0;
                             inner_start <= 1'b1;
                             state <= INNER;
                         end
@@ -131,6 +130,17 @@ module decode_control #(
                     state <= IDLE;
                 end
             endcase
+
+            // The count stays out of the state case. A register set in two
+            // arms of a case gets an x default in the equivalence reference.
+            if ((state == IDLE) && full_valid) begin
+                iteration <= 4'd1;
+                first <= 1'b1;
+            end
+            if ((state == OUTER) && outer_done && !stop) begin
+                iteration <= iteration + 4'd1;
+                first <= 1'b0;
+            end
         end
     end
 
@@ -182,7 +192,8 @@ module decode_control #(
         end
     end
 
-    only_one_siso : assert property (@(posedge clk) disable iff (rst)
+    // Quiet until reset has acted, as rst is unknown before it
+    only_one_siso : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (inner_win_en & outer_win_en) == '0)
         else $error("both SISOs drive a window port in one cycle");
 

@@ -559,14 +559,18 @@ module inner_window (
         end
     end
 
-    // Words leave in lane order, wired through the lane map ahead of the word select
-    logic [59:0] writer_lanes [2][9];
+    // Words leave in lane order, wired through the lane map ahead of the word
+    // select. Word numbers 9 to 15 never occur. They read word 0, so that the
+    // select spans every 4-bit number and no read falls past the end.
+    logic [59:0] writer_lanes [2][16];
 
     always_comb begin
         for (int buffer = 0; buffer < 2; buffer++) begin
-            for (int j = 0; j < 9; j++) begin
+            for (int j = 0; j < 16; j++) begin
+                logic [3:0] word;
+                word = (j < 9) ? 4'(j) : 4'd0;
                 for (int l = 0; l < 10; l++) begin
-                    writer_lanes[buffer][j][6*l +: 6] = writer_array[buffer][j][LANE_MAP[j][l]];
+                    writer_lanes[buffer][j][6*l +: 6] = writer_array[buffer][word][LANE_MAP[word][l]];
                 end
             end
         end
@@ -574,7 +578,7 @@ module inner_window (
 
     always_ff @(posedge clk) begin
         if (writer_read) begin
-            extrinsic_wdata <= {4'd0, writer_lanes[writer_read_buffer][(writer_read_word > 4'd8) ? 4'd0 : writer_read_word]};
+            extrinsic_wdata <= {4'd0, writer_lanes[writer_read_buffer][writer_read_word]};
         end
     end
 

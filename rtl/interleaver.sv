@@ -118,7 +118,8 @@ module interleaver #(
                 .rdata     (bank_rdata[b])
             );
 
-            one_access : assert property (@(posedge clk) disable iff (rst)
+            // Quiet until reset has acted, as rst is unknown before it
+            one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                 (hits & (hits - 1'b1)) == '0)
                 else $error("interleaver bank %0d of direction %0d has two requests in one cycle", b, d);
         end

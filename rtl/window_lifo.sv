@@ -29,8 +29,17 @@ module window_lifo #(
         end
     end
 
-    // Addresses 30 and 31 never occur; they read entry 0 so that every read is defined.
-    assign branch_rdata = branch_entry[(branch_address < 5'd30) ? branch_address : 5'd0];
-    assign metric_rdata = metric_entry[(metric_address < 5'd30) ? metric_address : 5'd0];
+    // Addresses 30 and 31 never occur. The read side spans all 32 addresses,
+    // with entry 0 behind the last two, so that no read falls past the end.
+    logic [BRANCH_WIDTH-1:0] branch_view [32];
+    logic [METRIC_WIDTH-1:0] metric_view [32];
+
+    for (genvar entry = 0; entry < 32; entry++) begin : g_view
+        assign branch_view[entry] = branch_entry[(entry < 30) ? entry : 0];
+        assign metric_view[entry] = metric_entry[(entry < 30) ? entry : 0];
+    end
+
+    assign branch_rdata = branch_view[branch_address];
+    assign metric_rdata = metric_view[metric_address];
 
 endmodule
