@@ -28,7 +28,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -56,7 +56,9 @@
       "+test=limit1",
       "+test=backpressure",
       "+test=credits",
-      "+test=reset"
+      "+test=reset",
+      "+test=hard",
+      "+test=fifo"
     ]
   },
   "spec": "doc/plan.rst",

@@ -300,8 +300,11 @@ Reset
 There is one reset input, ``rst``, sampled by ``clk_dec``. It resets the
 whole block, every clock domain together: no domain can be reset alone. A
 pulse of one ``clk_dec`` cycle is enough, and ``rst`` may stay high for any
-time. Number the ``clk_dec`` rising edges from ``E0``, the first edge at
-which ``rst`` is sampled high.
+time. The block starts the sequence at a rising edge of ``rst``, so ``rst``
+must be sampled low at the two edges before each pulse, at power-up too; a
+block that powers up with ``rst`` already high cannot know when the pulse
+began. Number the ``clk_dec`` rising edges from ``E0``, the first edge at
+which ``rst`` is sampled high after two edges at which it was sampled low.
 
 1. From ``E0`` + 1 the divided clocks finish their current high phase and
    stop low. No divided pulse or period is shorter than nominal. Both phase

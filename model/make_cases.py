@@ -2,6 +2,7 @@
 import os
 import sys
 import time
+from contextlib import contextmanager
 from dataclasses import dataclass
 
 import numpy as np
@@ -41,6 +42,9 @@ MODERATE = Channel(4.5, 0.20, 0.10)
 WEAK = Channel(3.5, 0.30, 0.10)
 SPREAD = Channel(4.5, 0.20, 0.20)
 FAINT = Channel(2.5, 0.50, 0.10)
+POOR = Channel(2.0, 0.50, 0.10)
+MARGINAL = Channel(3.0, 0.40, 0.10)
+HEAVY_SPILL = Channel(2.5, 0.50, 0.45)
 
 
 def linear_table(weight):
@@ -88,6 +92,13 @@ def fails(table, spill, limit):
     return lambda codeword: not trial_decode(codeword, table, spill, limit).crc_pass
 
 
+def fails_then_passes(table, spill, limit, later_limit):
+    def accept(codeword):
+        return (not trial_decode(codeword, table, spill, limit).crc_pass
+                and trial_decode(codeword, table, spill, later_limit).crc_pass)
+    return accept
+
+
 def crosses_seam(codeword):
     seam = payload_bits(codeword.seed)[1250:1270]
     return 0 < seam.sum() < len(seam)
@@ -121,6 +132,47 @@ def observable_table_write(codeword, old_table, new_table, spill, limit):
 
 def configuration(table, spill, limit):
     return model.table_beats(table) + [model.spill_beat(spill), model.limit_beat(limit)]
+
+
+# DECODER VARIANTS
+# A variant wraps one SISO of the model for the length of a with block, so
+# that a case can show which arithmetic faults reach its output.
+
+@contextmanager
+def patched_siso(name, wrapper):
+    original = getattr(model, name)
+    setattr(model, name, wrapper(original))
+    try:
+        yield
+    finally:
+        setattr(model, name, original)
+
+
+def six_bit(value):
+    value &= 0x3F
+    return value - 64 if value >= 32 else value
+
+
+def reader_lane_fault(inner_siso):
+    # bit 1 of the a-priori values of symbol 14 in every window 0 sub-window
+    positions = [3 * (model.SUB_WINDOW * g + 14) + k for g in range(28) for k in range(3)]
+
+    def faulty(lam, spill, apriori, boundaries, windows):
+        apriori = np.array(apriori, dtype=np.int64)
+        if np.any(apriori != 0):
+            apriori[positions] = [six_bit(value ^ 2) for value in apriori[positions]]
+        return inner_siso(lam, spill, apriori, boundaries, windows)
+    return faulty
+
+
+def extrinsic_offset(position):
+    def wrapper(inner_siso):
+        def faulty(lam, spill, apriori, boundaries, windows):
+            extrinsic = inner_siso(lam, spill, apriori, boundaries, windows).copy()
+            extrinsic[position] = model.saturate(extrinsic[position] + 1)
+            return extrinsic
+        return faulty
+    return wrapper
 
 
 # CASES
@@ -233,6 +285,31 @@ def reset_post_case():
     return beats, codewords, notes, checks
 
 
+def hard_case():
+    # Three codewords that still fail their CRC at the limit, so that the last
+    # iteration's decisions go out and small arithmetic faults reach them.
+    first = find_codeword(801, POOR, fails(WEIGHT_TWO, 1, 2))
+    second = find_codeword(811, MARGINAL, fails_then_passes(WEIGHT_TWO, 1, 3, 8))
+    third = find_codeword(821, HEAVY_SPILL, fails(WEIGHT_TWO, 7, 3))
+    beats = (configuration(WEIGHT_TWO, 1, 2) + first.beats + [model.limit_beat(3)] + second.beats
+             + [model.spill_beat(7)] + third.beats)
+    expected = model.output_beats(beats)
+
+    with patched_siso("inner_siso", reader_lane_fault):
+        checks = [("bit 1 of the a-priori values of symbol 14 of each window 0 sub-window "
+                   "inverted from the second iteration", model.output_beats(beats) != expected)]
+    positions = range(252, model.CODED_BITS, 504)
+    changed = 0
+    for position in positions:
+        with patched_siso("inner_siso", extrinsic_offset(position)):
+            changed += model.output_beats(beats) != expected
+    checks.append(("one inner extrinsic value off by one in every iteration, at bits 252 + 504 i",
+                   "at %d of %d bits" % (changed, len(positions))))
+    notes = ("table weight 2, spill 1, limit 2; limit 3 before the second codeword, spill 7 "
+             "before the third")
+    return beats, [first, second, third], notes, checks
+
+
 CASE_MAKERS = [
     ("clean", clean_case),
     ("noisy", noisy_case),
@@ -241,6 +318,7 @@ CASE_MAKERS = [
     ("limit1", limit1_case),
     ("reset_pre", reset_pre_case),
     ("reset_post", reset_post_case),
+    ("hard", hard_case),
 ]
 
 
@@ -273,10 +351,10 @@ background photons on average, and counts saturate at 15. The payload of
 codeword seed ``s`` comes from ``numpy.random.RandomState(s)`` and the noise
 from ``RandomState(s + 50000)``. The last symbol's spill is dropped. The
 spill coefficient is set near ``f / (1 - f)`` in eighths (1 for ``f`` = 0.1,
-2 for ``f`` = 0.2).
+2 for ``f`` = 0.2, 7 for ``f`` = 0.45).
 
 The log-likelihood of a pulse grows linearly with the photon count on a
-Poisson channel, by ``ln(1 + Ks/Kb)`` per photon (1.8 to 5.1 here), so the
+Poisson channel, by ``ln(1 + Ks/Kb)`` per photon (1.6 to 5.1 here), so the
 tables are linear up to a ceiling of 15. The threshold table is a hard
 decision, usable only on the clear channel.
 
@@ -309,8 +387,15 @@ the testbench decides whether the reset comes before those beats leave.
 ``reset_post`` is a fresh stream that relies on the reset values of the
 table and the limit.
 
+``hard`` holds three codewords on channels too poor to converge within their
+limits of 2 and 3. Their CRC fails, so the decided bits of the last iteration
+go out, and these depend on the extrinsic values of every iteration before
+it. The second codeword would pass at limit 8. The last one runs at the
+largest spill coefficient.
+
 Some configuration beats are placed so that a misplaced or ignored beat
-changes the output. The model shows this for the following variants:
+changes the output, and the ``hard`` case shows small faults in the decoder
+arithmetic. The model shows this for the following variants:
 
 .. list-table:: Sensitivity
    :header-rows: 1
@@ -335,6 +420,12 @@ def describe_codeword(codeword, result):
     return "%d (%s%s): %s" % (codeword.seed, codeword.channel.describe(), crc, outcome)
 
 
+def change_text(changed):
+    if isinstance(changed, str):
+        return changed
+    return "yes" if changed else "no"
+
+
 def write_readme(rows, checks):
     tables = "".join("   * - %s\n     - %s\n" % (name, " ".join(str(e) for e in entries))
                      for name, entries in TABLE_NAMES)
@@ -342,8 +433,7 @@ def write_readme(rows, checks):
     for name, beat_count, codeword_text, notes in rows:
         row_text += "   * - ``%s``\n     - %d\n     - %s\n     - %s\n" % (
             name, beat_count, codeword_text, notes)
-    check_text = "".join("   * - ``%s``\n     - %s\n     - %s\n" % (name, variant,
-                                                                    "yes" if changed else "no")
+    check_text = "".join("   * - ``%s``\n     - %s\n     - %s\n" % (name, variant, change_text(changed))
                          for name, variant, changed in checks)
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(README_HEAD.format(tables=tables, rows=row_text))
@@ -371,7 +461,10 @@ def main():
         all_checks.extend((name, variant, changed) for variant, changed in checks)
         print("%-10s %5d beats, %3d out; %s" % (name, len(beats), len(expected), summary))
         for variant, changed in checks:
-            print("%-10s   %s: output %s" % ("", variant, "changes" if changed else "SAME"))
+            if isinstance(changed, str):
+                print("%-10s   %s: output changes %s" % ("", variant, changed))
+            else:
+                print("%-10s   %s: output %s" % ("", variant, "changes" if changed else "SAME"))
 
     write_readme(rows, all_checks)
     print("cases written to %s in %.1f s" % (CASES, time.time() - started))

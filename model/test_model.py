@@ -10,7 +10,7 @@ import scppm as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["clean", "noisy", "workload", "config", "limit1", "reset_pre", "reset_post"]
+CASE_NAMES = ["clean", "noisy", "workload", "config", "limit1", "reset_pre", "reset_post", "hard"]
 WEIGHT_TWO = [min(15, 2 * count) for count in range(16)]
 
 TESTS = []
