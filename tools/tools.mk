@@ -150,7 +150,7 @@ eqcheck: $(EQCHECK_DIR)/in/ref.v $$(EQCHECK_NETLIST)
 # The testbench built by the simulator's Verilator-compatible front end; each
 # run must end with BENCH PASS.
 SIM_DIR   := $(BUILD)/sim
-SIM_TESTS := clean noisy workload config limit1 backpressure credits reset
+SIM_TESTS := clean noisy workload config limit1 backpressure credits reset hard fifo
 SIM_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv
 
 $(SIM_DIR)/sources.sha: FORCE
