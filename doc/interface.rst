@@ -161,9 +161,10 @@ granted; the front end counts it at the rising edge that ends that cycle.
   the port domains leave reset (see Reset), and is counted at ``Er`` + 6.
 - ``in_valid`` is ignored at every ``clk_in`` edge up to and including the
   edge at which the first credit after reset is counted.
-- The block returns one credit for each beat that it passes on, in the order
-  of the beats. A symbol or a spill or limit beat is passed on when a channel
-  buffer can take it, a table beat at once. While a buffer is free or
+- The block returns one credit for each beat that it passes on. A symbol or
+  a spill or limit beat is passed on when a channel buffer can take it, in
+  stream order; a table beat is passed on at once, even while earlier beats
+  wait, since it is applied at the port. While a buffer is free or
   filling, each credit is high in a cycle that starts at most 5 ``clk_in``
   cycles after its beat's acceptance edge, or in the cycle right after the
   credit before it. The second case arises only while the credit line is
