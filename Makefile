@@ -6,6 +6,7 @@ export TOP BUILD
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/flow.mk
 
 # CONTENT STAMPS
