@@ -1,0 +1,125 @@
+# Project checks beside sign-off: clock skew, threshold share, scan shift,
+# four-state reset and scan capture timing
+
+# TOOLS
+POPPY           ?= poppy
+PYTHON          ?= python3
+CHECKS_OPENROAD ?= openroad
+CHECKS_YOSYS    ?= yosys
+CHECKS_THREADS  ?= 4
+FLOW_HOME       ?= /opt/orfs/flow
+
+CHECKS_RUN_OPENROAD = $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) -no_splash -exit
+CHECKS_RUN_POPPY    = $(POPPY) sim --threads $(CHECKS_THREADS) --timescale 1ns/1ps
+
+# LAYOUT
+# The routed layout once it exists, else the clock tree stage, else placement.
+# The routed one comes with the parasitics that the final stage extracted.
+CHECKS_DIR       := $(abspath $(BUILD))/checks
+CHECKS_FLOW      := $(abspath $(BUILD))/flow
+CHECKS_RESULTS   := $(CHECKS_FLOW)/results/asap7/$(TOP)/base
+CHECKS_FINAL_DEF := $(CHECKS_FLOW)/final/$(TOP).def
+CHECKS_PLACED    := $(CHECKS_RESULTS)/3_place
+CHECKS_CHAINS    ?= $(CHECKS_RESULTS)/scan_chains.tsv
+
+CHECKS_DEF  ?= $(firstword $(wildcard $(CHECKS_FINAL_DEF) $(CHECKS_RESULTS)/4_cts.def) $(CHECKS_PLACED).def)
+CHECKS_SPEF ?= $(if $(filter $(CHECKS_FINAL_DEF),$(CHECKS_DEF)),$(CHECKS_RESULTS)/6_final.spef)
+
+# LIBRARIES
+# One session per corner, with the LVT and SLVT cells and the macro's only view
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECKS_NLDM    := $(ASAP7_PLATFORM)/lib/NLDM
+CHECKS_GROUPS  := SEQ INVBUF SIMPLE AO OA
+CHECKS_LEFS    := $(addprefix $(ASAP7_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+checks_libs = $(foreach vt,LVT SLVT,$(foreach group,$(CHECKS_GROUPS), \
+	$(wildcard $(CHECKS_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(CHECKS_NLDM)/fakeram_256x64.lib
+
+# One OpenROAD session at each corner, and both run before the verdict.
+# $(1) script, $(2) SDC, $(3) log name
+define checks_layout_session
+	@mkdir -p $(CHECKS_DIR)/layout
+	@status=0; for corner in ss ff; do \
+		libs="$(call checks_libs,SS)"; \
+		if [ $$corner = ff ]; then libs="$(call checks_libs,FF)"; fi; \
+		LAYOUT_THREADS=$(CHECKS_THREADS) LAYOUT_CORNER=$$corner LAYOUT_LIBS="$$libs" \
+		LAYOUT_LEFS="$(CHECKS_LEFS)" LAYOUT_DEF=$(CHECKS_DEF) LAYOUT_SPEF="$(CHECKS_SPEF)" \
+		LAYOUT_SDC=$(abspath $(2)) LAYOUT_WORK=$(CHECKS_DIR)/layout \
+		LAYOUT_WIRE_RC=$(ASAP7_PLATFORM)/setRC.tcl LAYOUT_RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules \
+		$(CHECKS_RUN_OPENROAD) $(1) > $(CHECKS_DIR)/$(3)_$$corner.log 2>&1 || status=1; \
+		grep -E '^(LAYOUT|DIVIDERS|CLOCK|CAPTURE|PASS|FAIL)' $(CHECKS_DIR)/$(3)_$$corner.log \
+			|| tail -n 20 $(CHECKS_DIR)/$(3)_$$corner.log; \
+	done; exit $$status
+endef
+
+# CLOCK SKEW
+check-skew:
+	$(call checks_layout_session,scripts/clock_skew.tcl,constraints/func.sdc,skew)
+
+# SCAN CAPTURE
+check-capture:
+	$(call checks_layout_session,scripts/capture_timing.tcl,constraints/capture.sdc,capture)
+
+# THRESHOLD SHARE
+CHECKS_VT_LAYOUT ?= $(firstword $(wildcard $(CHECKS_FINAL_DEF)) $(CHECKS_PLACED).def)
+
+check-vt:
+	$(PYTHON) scripts/vt_share.py $(CHECKS_VT_LAYOUT)
+
+# SCAN SHIFT
+# Cell models come from the timing libraries at run time, so that no kit file
+# enters the project. They leave out the clock gates, which the bench brings.
+# CHECKS_SCAN_CUT=N breaks chain N in a copy of each netlist.
+CHECKS_SCAN_NETLISTS ?= $(CHECKS_PLACED).v $(CHECKS_FLOW)/final/$(TOP).v
+CHECKS_SCAN_CUT      ?=
+CHECKS_CELLS         := $(CHECKS_DIR)/cells/asap7_cells.v
+
+$(CHECKS_CELLS):
+	@mkdir -p $(@D)
+	$(CHECKS_YOSYS) -q -p '$(foreach lib,$(filter-out %fakeram_256x64.lib,$(call checks_libs,SS)), \
+		read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@.new'
+	@mv $@.new $@
+
+check-scan: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@status=0; for netlist in $(CHECKS_SCAN_NETLISTS); do \
+		name=$$(basename $$netlist .v)$(if $(CHECKS_SCAN_CUT),_cut$(CHECKS_SCAN_CUT)); \
+		echo "scan shift: $$netlist"; \
+		$(PYTHON) scripts/scan_netlist.py --netlist $$netlist --chains $(CHECKS_CHAINS) \
+			--out-netlist $(CHECKS_DIR)/scan/$$name.v --out-table $(CHECKS_DIR)/scan/$$name.chains \
+			$(if $(CHECKS_SCAN_CUT),--cut $(CHECKS_SCAN_CUT)) || { status=1; continue; }; \
+		printf '%s\n' $(CHECKS_CELLS) $(abspath tests/scan_clock_gates.sv sim/fakeram_256x64.sv) \
+			$(CHECKS_DIR)/scan/$$name.v $(abspath tests/scan_shift_tb.sv) > $(CHECKS_DIR)/scan/$$name.f; \
+		$(CHECKS_RUN_POPPY) -f $(CHECKS_DIR)/scan/$$name.f --top scan_shift_tb \
+			+chains=$(CHECKS_DIR)/scan/$$name.chains > $(CHECKS_DIR)/scan/$$name.log 2>&1 || status=1; \
+		grep -E '^(SCAN|FATAL)' $(CHECKS_DIR)/scan/$$name.log | grep -v '^SCAN chain' \
+			|| tail -n 20 $(CHECKS_DIR)/scan/$$name.log; \
+	done; exit $$status
+
+# FOUR-STATE RESET
+# One short reset and one held past E0 + 17. CHECKS_RESET_CYCLES=0 never
+# asserts rst.
+CHECKS_RESET_CYCLES ?= 1 24
+
+check-fourstate:
+	@mkdir -p $(CHECKS_DIR)/fourstate
+	@printf '%s\n' $(abspath $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv)) tests/fourstate_tb.sv) \
+		> $(CHECKS_DIR)/fourstate/files.f
+	@status=0; for cycles in $(CHECKS_RESET_CYCLES); do \
+		log=$(CHECKS_DIR)/fourstate/reset_$$cycles.log; \
+		$(CHECKS_RUN_POPPY) -f $(CHECKS_DIR)/fourstate/files.f --top fourstate_tb \
+			+reset_cycles=$$cycles > $$log 2>&1 || status=1; \
+		grep -E '^(FOURSTATE|FATAL|ERROR)' $$log || tail -n 20 $$log; \
+	done; exit $$status
+
+# ALL
+OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-capture
+
+own-checks:
+	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: check-skew check-capture check-vt check-scan check-fourstate own-checks
