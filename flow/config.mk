@@ -14,6 +14,12 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Setup is repaired at the slow corner and hold at both. The macro has a
+# typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -45,6 +51,30 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # on M2. M8 and M9 are the chip's.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# The macro and divider clock pins leave their nets while the tree is built.
+# After it, each macro hangs on the tree beside its own flops and each divider
+# on the clk_dec root, and timing is repaired in the hook once the
+# constraints are read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow drops SDC_FILE before the tree is built, so the hook reads the
+# constraints under a name of its own.
+export TREE_SDC_FILE := $(SDC_FILE)
+
+# TIMING REPAIR
+# Units are the SDC's (ps).
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_names.tcl
 
 # REPORTS
 # The stock metric reports are left out. The placement target prints its own

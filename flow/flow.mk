@@ -1,4 +1,4 @@
-# Floorplan, power grid, scan and placement stages
+# Layout stages from the floorplan to the final database and GDS
 
 # LAYOUT FLOW
 # The stock flow runs through its own Makefile with the settings in
@@ -14,10 +14,16 @@ FLOW_HOME     ?= /opt/orfs/flow
 FLOW_VIEWER   ?= openroad
 FLOW_PYTHON   ?= python3
 
+# Options of the tree builder beyond the stock ones are the router's own, so
+# they come from the tools include, beside the router's name. Empty, the
+# stock options stand.
+FLOW_CTS_ARGS ?=
+
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_BUILD) \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(FLOW_THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	$(if $(strip $(FLOW_CTS_ARGS)),CTS_ARGS='$(strip $(FLOW_CTS_ARGS))')
 
 # One DEF beside each stage's database
 define write_defs
@@ -76,10 +82,122 @@ place: $(FLOW_RESULTS)/3_place.def
 	@cat $(FLOW_REPORTS)/3_place_timing.txt
 	@echo "layout picture: $(FLOW_BUILD)/place.png"
 
+# STAGE REPORTS
+# Each mode's constraints on the stage's database, at both corners: setup,
+# hold, clock arrivals and skew, cells and utilization. The second argument
+# names the wires: placement, global_routing or extraction.
+REPORT_MODES := func shift
+
+define report_stage
+	@for mode in $(REPORT_MODES); do \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(1)_$$mode \
+			REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_SDC=$(abspath constraints)/$$mode.sdc \
+			REPORT_RELEASE="$$(test $$mode = shift && echo scan_en)" REPORT_PARASITICS=$(2) \
+			REPORT_FILE=$(FLOW_REPORTS)/$(1)_$$mode.txt > $(FLOW_BUILD)/report_$(1)_$$mode.log 2>&1 \
+			|| { tail -n 30 $(FLOW_BUILD)/report_$(1)_$$mode.log; exit 1; }; \
+	done
+	@cat $(foreach mode,$(REPORT_MODES),$(FLOW_REPORTS)/$(1)_$(mode).txt) > $@
+endef
+
+# SETTINGS BY VALUE
+# A make variable that changes a stage's result goes into a file that is
+# rewritten only when its value changes, so that the stamps see it.
+$(FLOW_BUILD)/cts_args.txt: flow-settings
+	@mkdir -p $(@D)
+	@echo '$(strip $(FLOW_CTS_ARGS))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# CLOCK TREE
+# The tree, the macro and divider clocks, the constraints read again and the
+# timing repair at both corners, on placement wires.
+$(FLOW_BUILD)/cts.sha: $(FLOW_BUILD)/place.sha $(FLOW_BUILD)/cts_args.txt flow/cts.tcl flow/post_cts.tcl
+	$(content_stamp)
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_BUILD)/cts.sha | $(FLOW_RESULTS)/3_place.def
+	$(check_pnr_exe)
+	$(FLOW_MAKE) do-cts > $(FLOW_BUILD)/cts.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/cts.log; exit 1; }
+	@grep -E '^(Clock roots|Macro clocks|Divided clocks)|CTS-0901' $(FLOW_BUILD)/cts.log
+	$(call write_defs,4_cts)
+
+$(FLOW_REPORTS)/4_cts_timing.txt: $(FLOW_RESULTS)/4_cts.def flow/report_stage.tcl
+	$(call report_stage,4_cts,placement)
+
+cts: $(FLOW_REPORTS)/4_cts_timing.txt
+	@cat $<
+
+# GLOBAL ROUTE
+# Repair on global-route wires, then antenna repair. The stage fails on any
+# overflow left in the last congestion report, so that detailed routing
+# starts only from a clean global route.
+$(FLOW_BUILD)/grt.sha: $(FLOW_BUILD)/cts.sha flow/route.tcl
+	$(content_stamp)
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_BUILD)/grt.sha | $(FLOW_RESULTS)/4_cts.def
+	$(check_pnr_exe)
+	$(FLOW_MAKE) do-5_1_grt > $(FLOW_BUILD)/grt.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/grt.log; exit 1; }
+	@awk '/Final congestion report/ {found = 1} found && /^Total/ {last = $$NF; found = 0} \
+		END {print "global route overflow: " last; exit (last != "0")}' $(FLOW_BUILD)/grt.log
+	@grep -E 'GRT-9011|GRT-0018|Found [0-9]+ antenna' $(FLOW_BUILD)/grt.log | tail -n 3
+	$(call write_defs,5_1_grt)
+
+$(FLOW_REPORTS)/5_1_grt_timing.txt: $(FLOW_RESULTS)/5_1_grt.def flow/report_stage.tcl
+	$(call report_stage,5_1_grt,global_routing)
+
+grt: $(FLOW_REPORTS)/5_1_grt_timing.txt
+	@cat $<
+
+# DETAILED ROUTE
+# Detailed routing with antenna repair, then filler cells in every gap.
+$(FLOW_BUILD)/route.sha: $(FLOW_BUILD)/grt.sha
+	$(content_stamp)
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_BUILD)/route.sha | $(FLOW_RESULTS)/5_1_grt.def
+	$(check_pnr_exe)
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_BUILD)/route.log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/route.log; exit 1; }
+	@grep -E 'DRT-0199|Found [0-9]+ (net )?violations|antenna' $(FLOW_BUILD)/route.log | tail -n 4
+	$(call write_defs,5_2_route 5_route)
+
+$(FLOW_REPORTS)/5_route_timing.txt: $(FLOW_RESULTS)/5_route.def flow/report_stage.tcl
+	$(call report_stage,5_route,extraction)
+
+route: $(FLOW_REPORTS)/5_route_timing.txt
+	@cat $<
+
+# FINAL
+# The stock final step writes the database, DEF and netlist, and the GDS
+# merge streams the cells' layouts in with the platform's layer map. The
+# fakeram macros have no layout and stay empty cells.
+FINAL_DIR := $(FLOW_BUILD)/final
+
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/route.sha flow/final_names.tcl flow/route_image.tcl
+	$(content_stamp)
+
+$(FINAL_DIR)/$(TOP).def: $(FLOW_BUILD)/final.sha | $(FLOW_RESULTS)/5_route.def
+	$(check_pnr_exe)
+	$(FLOW_MAKE) do-finish > $(FLOW_BUILD)/final.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/final.log; exit 1; }
+	@grep -E '^Unique names' $(FLOW_BUILD)/final.log
+	$(FLOW_MAKE) do-gds > $(FLOW_BUILD)/gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/gds.log; exit 1; }
+	@mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(FLOW_RESULTS)/6_final.def $@
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_image.tcl) \
+		OPENROAD_EXE=$$(command -v $(FLOW_VIEWER)) ROUTE_DEF=$@ ROUTE_IMAGE=$(FLOW_BUILD)/final.png \
+		> $(FLOW_BUILD)/final_image.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/final_image.log; exit 1; }
+	@test -s $(FLOW_BUILD)/final.png || { echo "no routed picture"; exit 1; }
+
+$(FLOW_REPORTS)/6_final_timing.txt: $(FINAL_DIR)/$(TOP).def flow/report_stage.tcl
+	$(call report_stage,6_final,extraction)
+
+final: $(FLOW_REPORTS)/6_final_timing.txt
+	@cat $<
+	@echo "routed picture: $(FLOW_BUILD)/final.png"
+
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	$(FLOW_PYTHON) scripts/check_floorplan.py --def $< --netlist $(FLOW_RESULTS)/1_2_yosys.v \
 		--config flow/config.mk --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 		--chains $(FLOW_RESULTS)/scan_chains.tsv
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place cts grt route final check-floorplan flow-settings

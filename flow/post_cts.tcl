@@ -1,0 +1,157 @@
+# MACRO CLOCK PINS
+# A macro clock pin loads as much as 60 register pins, so each macro gets a
+# buffer of its own beside its pin. The buffer hangs on the parent net of the
+# leaf, among those of the registers that shared the macro's clock net, whose
+# driver stands nearest to the pin, so that the macro sees the edge of a leaf.
+set block [ord::get_db_block]
+
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+foreach {macro_name net_name} $::macro_clock_pins {
+  set macro [$block findInst $macro_name]
+  set clock_pin [$macro findITerm clk]
+  lassign [center_of [$clock_pin getBBox]] pin_x pin_y
+
+  set best ""
+  set best_distance 0
+  foreach register_name $::clock_net_registers($net_name) {
+    set register [$block findInst $register_name]
+    set net [[$register findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [center_of [$driver getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 951 "No leaf of a clocked register found for macro $macro_name."
+  }
+
+  set parent ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+  set name [string map {. _ [ _ ] _ $ _ \\ ""} $macro_name]
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_clock_buffer]
+  set macro_net [odb::dbNet_create $block ${name}_clock]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $clock_pin connect $macro_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Macro clocks: %s beside %s (%.1f um away), on %s" $macro_name [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$parent getName]]
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# Port delays count from the mean arrival of the registers once the tree
+# exists, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# DIVIDED CLOCKS
+# Each divider's clock pin joins the root net of clk_dec, behind as many
+# buffers as bring the mean arrival of its registers nearest to that of
+# clk_dec at the slow corner.
+proc slow_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    utl::error FLW 952 "No rising clock arrival at $pin_name."
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc safe_name {name} {
+  return [string map {. _ [ _ ] _ $ _ \\ ""} $name]
+}
+
+# Buffers go in ahead of the pin until its arrival is as near to the aim as
+# one more buffer would bring it.
+proc delay_pin {pin_name aim prefix} {
+  set arrival [slow_arrival $pin_name]
+  set step 20.0
+  set count 0
+  while {$arrival + $step / 2 < $aim && $count < 10} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+      -buffer_name ${prefix}_delay$count -net_name ${prefix}_net$count]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    set next [slow_arrival $pin_name]
+    set step [expr {max(5.0, $next - $arrival)}]
+    set arrival $next
+    incr count
+  }
+  return [list $arrival $count]
+}
+
+set root_net [[[$block findInst $::dec_mux] findITerm Y] getNet]
+foreach {clock divider_name} $::dividers {
+  [[$block findInst $divider_name] findITerm CLK] connect $root_net
+}
+estimate_parasitics -placement
+
+set dec_mean [mean_clock_arrival clk_dec slow]
+foreach {clock divider_name} $::dividers {
+  set clock_pin "$divider_name/CLK"
+  set before [slow_arrival $clock_pin]
+  set aim [expr {$before - ([mean_clock_arrival $clock slow] - $dec_mean)}]
+  lassign [delay_pin $clock_pin $aim [safe_name $divider_name]] arrival count
+  puts [format "Divided clocks: %s divider clock at %.1f ps with %d buffers, aim %.1f ps;\
+    mean arrival %.1f ps, clk_dec %.1f ps" $clock $arrival $count $aim \
+    [mean_clock_arrival $clock slow] $dec_mean]
+}
+
+# SCAN CLOCK AT THE DIVIDED MUXES
+# In shift the divided trees take clk_scan at their muxes, where the clock
+# comes without the divider's delay, while clk_dec's tree takes it through
+# the clk_dec mux. Buffers on clk_scan ahead of each divided mux give it the
+# delay that clk_dec has from the clk_dec mux to that mux in functional use,
+# so that the trees stay balanced in shift. The scan clock is timed here by a
+# probe clock of its own, which is taken out again.
+unset_case_analysis [get_ports clk_scan]
+create_clock -name scan_probe -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks scan_probe]
+set dec_offset [expr {[slow_arrival $::dec_mux/B1] - [slow_arrival $::dec_mux/A1]}]
+foreach {clock mux_name} $::divided_muxes {
+  set aim [expr {[slow_arrival $mux_name/A1] + $dec_offset}]
+  unset_dont_touch [get_cells $mux_name]
+  lassign [delay_pin $mux_name/B1 $aim [safe_name $mux_name]_scan] arrival count
+  set_dont_touch [get_cells $mux_name]
+  puts [format "Divided clocks: clk_scan at %s with %d buffers, %.1f ps, aim %.1f ps" \
+    $mux_name $count $arrival $aim]
+}
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 [get_ports clk_scan]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
