@@ -144,7 +144,16 @@ eqcheck: $(EQCHECK_DIR)/in/ref.v $$(EQCHECK_NETLIST)
 		status=$$?; grep -E 'Verdict|ERROR' eqcheck.out; \
 		echo "eqcheck of $(EQCHECK_NETLIST): exit $$status"; exit $$status
 
-.PHONY: synth sdc eqcheck
+# The placed netlist: the scan stitch adds SLVT lock-up latches, whose
+# library synthesis does not read, and the taps are physical only.
+eqcheck-placed equivalence-placed: $(PLACED_DEF)
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST) EQCHECK_IGNORED='TAPCELL*' \
+		EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
+
+# Tool-neutral names for the targets above
+equivalence: eqcheck
+
+.PHONY: synth sdc eqcheck equivalence eqcheck-placed equivalence-placed
 
 # SIMULATION
 # The testbench built by the simulator's Verilator-compatible front end; each
