@@ -5,9 +5,15 @@ export TOP BUILD
 
 .DEFAULT_GOAL := help
 
+# The placed design, which the tool include reads too
+PLACED_DEF      = $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST  = $(FLOW_RESULTS)/3_place.v
+# The scan stitch adds SLVT lock-up latches, whose library synthesis does not read.
+PLACED_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+include flow/flow.mk
 include tools/tools.mk
 include tools/checks.mk
-include flow/flow.mk
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages
@@ -19,7 +25,7 @@ define content_stamp
 endef
 
 help:
-	@echo "make ci | sim | model | cases | synth | sdc | eqcheck | floorplan | place | early | check-floorplan | signoff"
+	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | signoff"
 
 # MODEL AND CASES
 model:
@@ -32,10 +38,6 @@ cases:
 # SIGN-OFF
 SIGNOFF        := signoff run signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 8
-PLACED_DEF      = $(FLOW_RESULTS)/3_place.def
-PLACED_NETLIST  = $(FLOW_RESULTS)/3_place.v
-# The scan stitch adds SLVT lock-up latches, whose library synthesis does not read.
-PLACED_EXTRA_LIBS = $(ASAP7_NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
@@ -43,12 +45,9 @@ function:
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-eqcheck-placed: $(PLACED_DEF)
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST) EQCHECK_IGNORED='TAPCELL*' \
-		EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
 
 # The test command: function checks, the model's self-checks, the layout
 # through placement with its checks, and equivalence of the placed netlist.
-ci: model function place check-floorplan eqcheck-placed early
+ci: model function place check-floorplan equivalence-placed early
 
-.PHONY: help model cases function early eqcheck-placed ci
+.PHONY: help model cases function early ci

@@ -26,7 +26,7 @@ Figures below come from commit 8087000 and the runs named beside them.
 | starting utilization, outline | 54%, 1.6:1 | 54.03%, 1.608 | `make check-floorplan` |
 | macro area as placed | at least 8,250 um2 | 8,426.9 um2 | `make check-floorplan` |
 | SLVT share of cells | at most 28% | 2.3% (synthesis) | `runs/synth-1.rst` |
-| equivalence, netlist to RTL | proved | proved | `make eqcheck` |
+| equivalence, netlist to RTL | proved | proved | `make equivalence` |
 | setup and hold, both modes, SS and FF | met | not run | |
 | skew, insertion | 80 ps; 350 / 420 ps | not run | |
 | static IR drop | at most 3% | not run | |
