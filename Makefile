@@ -46,8 +46,18 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 
+# The whole sign-off: every stage rebuilt where its inputs changed, through
+# the GDS and the hand-off views, then every check of the sign-off command in
+# both modes at both corners, and the project's own checks. Both run before
+# the verdict; either failing fails the target.
+signoff: final views
+	@status=0; \
+	$(SIGNOFF) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # The test command: function checks, the model's self-checks, the layout
 # through placement with its checks, and equivalence of the placed netlist.
 ci: model function place check-floorplan equivalence-placed early
 
-.PHONY: help model cases function early ci
+.PHONY: help model cases function early signoff ci

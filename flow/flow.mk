@@ -201,3 +201,26 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 		--chains $(FLOW_RESULTS)/scan_chains.tsv
 
 .PHONY: floorplan place cts grt route final check-floorplan flow-settings
+
+# HAND-OFF VIEWS
+# LEF abstract, Liberty at SS and FF, SPEF at each corner, and both modes'
+# constraints. Each corner is written in a session of its own.
+VIEWS_DIR := $(FLOW_BUILD)/views
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
+	$(check_pnr_exe)
+	@rm -rf $(VIEWS_DIR)
+	@for corner in fast slow; do \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+			VIEWS_SDC=$(abspath constraints/func.sdc) > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
+			|| { tail -n 30 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
+		grep -E '^Views' $(FLOW_BUILD)/views_$$corner.log; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	@test -s $@ || { echo "no LEF abstract"; exit 1; }
+
+views: $(VIEWS_DIR)/$(TOP).lef
+
+.PHONY: views

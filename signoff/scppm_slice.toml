@@ -50,3 +50,9 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# LOCK-UP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lock-up latches (DLLx1) where a scan chain crosses from one clock tree to another, added by the scan stitch"
