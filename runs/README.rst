@@ -44,3 +44,12 @@ macros.
      - not run
      - not run
      - 20,851.6
+   * - ``signoff-1``
+     - f8cb9c1
+     - GDS, whole sign-off
+     - +92.0
+     - 0
+     - +5.1 (worst of SS and FF)
+     - 0
+     - 0
+     - 15,872 cells
