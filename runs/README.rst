@@ -53,3 +53,12 @@ macros.
      - 0
      - 0
      - 15,872 cells
+   * - ``signoff-1`` (second run: ``signoff-2``, PASS)
+     - f8cb9c1, 0eee4fc
+     - whole sign-off, recorded
+     - +92.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 15,872 cells

@@ -66,3 +66,11 @@ What each open item needs
   ``--record``, and ``runs/signoff.csv`` committed.
 - Hold at FF: the thinnest paths come from ``scan_in[0]``; a larger hold
   margin on the scan inputs in the flow would widen them.
+
+Second run (signoff-2)
+----------------------
+
+The same layout with the lock-up latches allowed (commit 0eee4fc), run
+with ``--record``: ``SIGNOFF PASS``, 28 checks passed, the same figures;
+``runs/signoff.csv`` holds them. Console output in
+``excerpts/signoff-2.txt``.

@@ -10,34 +10,34 @@ divided inside it, about 83,000 cells and twelve `fakeram_256x64` macros.
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off yet**. The frozen RTL (commit 149df9b) is
-routed to GDS with no routing or DRC violation, and the whole sign-off run
-in both modes at SS and FF (run `signoff-1`, layout built at commit
-f8cb9c1) passed 27 checks and failed two: `structure`, for the two scan
-lock-up latches, which the configuration now lists as allowed (commit
-0eee4fc), and `record`, for want of a recorded row. No other check failed.
-A run with the allowance in and the figures recorded had not ended when
-these figures were written. Figures below come from commit f8cb9c1's
-layout and the runs named beside them.
+The block is **signed off**: the whole sign-off run in both modes at SS
+and FF, run `signoff-2` (layout built at commit f8cb9c1, configuration of
+commit 0eee4fc, recorded in `runs/signoff.csv`), ended `SIGNOFF PASS`
+with 28 checks passed and none failed; `frozen`, `antenna`, `rebuilt`,
+`levels` and `faults` had nothing to judge. The frozen RTL (commit
+149df9b) is routed to GDS with no routing or DRC violation. The first
+whole run, `signoff-1`, failed only `structure` (the two scan lock-up
+latches, now listed as allowed) and `record`. Figures below come from
+commit f8cb9c1's layout and the runs named beside them.
 
 **RTL freeze:** the RTL is frozen at commit 149df9b. For it, 54% starting
 utilization at 1.6:1 gives a core of 250.992 x 155.520 um (39,034 um2)
 and a die of 255.312 x 159.840 um (40,809 um2), with 2.16 um from die to
-core on every side (`make floorplan`, run `signoff-1`).
+core on every side (`make floorplan`, run `signoff-2`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | bench run `workload`, `signoff-1` |
-| lock, design, bench (10 runs), coverage, mutants | pass | pass | `signoff-1` |
-| gate-level simulation, equivalence (final netlist) | pass | pass | `signoff-1` |
-| cells (synthesis) | about 50,000 planned | 84,459 (sign-off's count) | `signoff-1`, `runs/synth-1.rst` |
+| cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | bench run `workload`, `signoff-2` |
+| lock, design, bench (10 runs), coverage, mutants | pass | pass | `signoff-2` |
+| gate-level simulation, equivalence (final netlist) | pass | pass | `signoff-2` |
+| cells (synthesis) | about 50,000 planned | 84,459 (sign-off's count) | `signoff-2`, `runs/synth-1.rst` |
 | cells after layout (logic, no taps or fill) | | 101,334 | `make final` |
 | starting utilization, outline | 54%, 1.6:1 | 53.97%, 1.614 | `make floorplan` |
-| setup slack, worst of both modes and corners | met | +92.0 ps | `signoff-1` |
-| hold slack, worst of both modes and corners | met | +5.1 ps | `signoff-1` |
-| routing, DRC, LVS (metal to pins), antenna | clean | pass | `signoff-1` |
+| setup slack, worst of both modes and corners | met | +92.0 ps | `signoff-2` |
+| hold slack, worst of both modes and corners | met | +5.1 ps | `signoff-2` |
+| routing, DRC, LVS (metal to pins), antenna | clean | pass | `signoff-2` |
 | clock skew within a domain, SS / FF | at most 80 ps | 38.1 / 20.5 ps (`clk_dec`) | `make check-skew` |
 | clock skew `clk_dec` to `clk_in` / `clk_out`, SS | at most 80 ps | 23.5 / 24.7 ps | `make check-skew` |
 | insertion `clk_dec` / `clk_in` / `clk_out`, SS | 350 / 420 / 420 ps | 300.0 / 298.7 / 289.3 ps | `make check-skew` |
@@ -45,7 +45,7 @@ core on every side (`make floorplan`, run `signoff-1`).
 | scan chains | 16, equal within one flop | 1,424 to 1,425, flushed | `make check-scan` |
 | control outputs known after reset | no X | pass | `make check-fourstate` |
 | scan capture (`scan_mode` 1, `scan_en` 0) hold, SS / FF | met | +19.8 / +4.6 ps | `make check-capture` |
-| power, static IR drop | sign-off limits | pass (89.5 mW) | `signoff-1` |
+| power, static IR drop | sign-off limits | pass (89.5 mW) | `signoff-2` |
 
 ## Using it
 
@@ -85,17 +85,14 @@ KLayout and Python 3 with NumPy, all from the ASAP7 kit's machine image.
 
 ## Open items
 
-- Sign-off: the run with the lock-up latches allowed and `--record`
-  (`runs/signoff.csv`) is still to land; until it does, the verdict of the
-  last whole run is FAIL on `structure` and `record`.
 - The continuous-integration script has not been run again in a fresh
   checkout since the test command gained the placed-netlist equivalence
   target under its new name.
 - Equivalence: 40 of 69,917 compare points rest on 20,000 random cycles,
-  not on a proof (`signoff-1`, note of `equiv`).
+  not on a proof (`signoff-2`, note of `equiv`).
 - Hold at FF is thin: +5.1 ps worst in sign-off, +4.6 ps in the capture
   run, both from `scan_in[0]` into the first flop of a chain.
-- Mutants: survivors are listed in the `mutants` notes of `signoff-1`
+- Mutants: survivors are listed in the `mutants` notes of `signoff-2`
  ; the check passes, and each
   survivor still needs a better test.
 - The Liberty views have not been read back at a top level.
