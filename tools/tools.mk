@@ -15,6 +15,7 @@ PNR_EXE ?= $(LAYPNR)
 # Slow corner. LVT comes first and gives the flops, SLVT is offered for logic,
 # and the macro's view comes last because the first file sets the units.
 FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(ASAP7_NLDM)/fakeram_256x64.lib
 SYNTH_LIBS := \
