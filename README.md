@@ -85,9 +85,10 @@ KLayout and Python 3 with NumPy, all from the ASAP7 kit's machine image.
 
 ## Open items
 
-- The continuous-integration script has not been run again in a fresh
-  checkout since the test command gained the placed-netlist equivalence
-  target under its new name.
+- The continuous-integration script, run in a fresh checkout with an
+  empty environment, stopped at synthesis (the flow's home was not
+  exported to the synthesis script); the fix (commit b39d43c) has not been
+  run through CI yet.
 - Equivalence: 40 of 69,917 compare points rest on 20,000 random cycles,
   not on a proof (`signoff-2`, note of `equiv`).
 - Hold at FF is thin: +5.1 ps worst in sign-off, +4.6 ps in the capture
