@@ -46,6 +46,7 @@ core on every side (`make floorplan`, run `signoff-2`).
 | control outputs known after reset | no X | pass | `make check-fourstate` |
 | scan capture (`scan_mode` 1, `scan_en` 0) hold, SS / FF | met | +19.8 / +4.6 ps | `make check-capture` |
 | power, static IR drop | sign-off limits | pass (89.5 mW) | `signoff-2` |
+| continuous integration (`make ci`, fresh checkout) | pass, about 20 minutes | pass in 673 s | CI on commit a62f1a3 |
 
 ## Using it
 
@@ -85,10 +86,6 @@ KLayout and Python 3 with NumPy, all from the ASAP7 kit's machine image.
 
 ## Open items
 
-- The continuous-integration script, run in a fresh checkout with an
-  empty environment, stopped at synthesis (the flow's home was not
-  exported to the synthesis script); the fix (commit b39d43c) has not been
-  run through CI yet.
 - Equivalence: 40 of 69,917 compare points rest on 20,000 random cycles,
   not on a proof (`signoff-2`, note of `equiv`).
 - Hold at FF is thin: +5.1 ps worst in sign-off, +4.6 ps in the capture
