@@ -62,3 +62,12 @@ macros.
      - 0
      - 0
      - 15,872 cells
+   * - ``mutants-1`` (run ``sig-1``)
+     - a62f1a3 (RTL and bench)
+     - function checks, mutants
+     -
+     -
+     -
+     -
+     -
+     -
