@@ -64,6 +64,14 @@ set_output_delay {*}$dec_mean -min 0 [get_ports {clk_in_phase clk_out_phase}]
 # the reset's budget on clk_dec, so that scan_en gets a buffer tree and every
 # scan path gets hold repair against the clock tree that it uses in shift.
 set_input_delay {*}$dec_mean -max 500 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$dec_mean -min 0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$dec_mean -min 0 [get_ports scan_en]
+
+# In shift, clk_scan reaches the clk_in and clk_out registers through the
+# scan side of their clock muxes, up to 40 ps later against the mean than
+# clk_dec does here, so sign-off read 10 ps less hold at FF from scan_in and
+# the ingress ports than this flow did (run signoff-2). The flow asks 15 ps
+# more at those inputs, against the shift budget of 0 from the mean arrival.
+set_input_delay {*}$dec_mean -min -15 [get_ports {scan_in[*]}]
+set_input_delay {*}$dec_mean -min -15 -add_delay [get_ports {in_data[*] in_tag[*] in_valid out_ready}]
 set_output_delay {*}$dec_mean -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$dec_mean -min 0 [get_ports {scan_out[*]}]

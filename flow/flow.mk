@@ -147,7 +147,8 @@ grt: $(FLOW_REPORTS)/5_1_grt_timing.txt
 	@cat $<
 
 # DETAILED ROUTE
-# Detailed routing with antenna repair, then filler cells in every gap.
+# Detailed routing with antenna repair, then filler cells in every gap. The
+# stage fails on any violation left in the router's report.
 $(FLOW_BUILD)/route.sha: $(FLOW_BUILD)/grt.sha
 	$(content_stamp)
 
@@ -156,6 +157,9 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_BUILD)/route.sha | $(FLOW_RESULTS)/5_1_grt.d
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_BUILD)/route.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/route.log; exit 1; }
 	@grep -E 'DRT-0199|Found [0-9]+ (net )?violations|antenna' $(FLOW_BUILD)/route.log | tail -n 4
+	@test -f $(FLOW_REPORTS)/5_route_drc.rpt || { echo "no detailed route report"; exit 1; }
+	@count=$$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt || true); \
+		echo "detailed route violations: $$count"; test "$$count" = 0
 	$(call write_defs,5_2_route 5_route)
 
 $(FLOW_REPORTS)/5_route_timing.txt: $(FLOW_RESULTS)/5_route.def flow/report_stage.tcl

@@ -33,14 +33,21 @@ foreach key {buffer0,0 buffer0,1 buffer0,2 buffer0,3 buffer1,0 buffer1,1 buffer1
 
 # ROWS OF PAIRS
 # Each pair stands back to back: the west macro unrotated with its pins to the
-# west, the east one mirrored (MY) with its pins to the east, on the next site
-# 20 nm away so that both origins stay on the placement grid. Every pin edge
+# west, the east one mirrored (MY) with its pins to the east, on the first site
+# that leaves the obstruction layers' widest spacing between them. Both origins
+# stay on the placement grid, and the router sees no spacing error between the
+# two blockages, which a gap of one site fraction (20 nm) gave on M4. Every pin edge
 # faces a channel for the request and capture flops. A channel is 20 um wide,
 # 16.5 um at the core edge, so that its rows stay over 14 um after the 2 um row
 # halo and get their taps.
 set macro_width [$macro_master getWidth]
 set macro_height [$macro_master getHeight]
-set macro_step [expr {int(ceil(double($macro_width) / $site_width)) * $site_width}]
+set tech [$block getTech]
+set obstruction_spacing 0
+foreach layer_name {M1 M2 M3 M4} {
+  set obstruction_spacing [expr {max($obstruction_spacing, [[$tech findLayer $layer_name] getSpacing])}]
+}
+set macro_step [expr {int(ceil(double($macro_width + $obstruction_spacing) / $site_width)) * $site_width}]
 set pair_width [expr {$macro_step + $macro_width}]
 set channel [expr {20 * $dbu}]
 set edge_channel [expr {round(16.5 * $dbu)}]
@@ -80,9 +87,13 @@ foreach {key x y orient} $placements {
 # HALOS AND CHANNEL MOUTHS
 # The halo matches the row cut of the tap step. Soft blockages keep global
 # placement out of the first 5 um beyond each gap in a macro row, where the
-# channel's wires turn into the core.
+# channel's wires turn into the core. A channel between two pairs takes two
+# pin edges into 20 um, twice the pins per um of any other gap, and its mouth
+# is 10 um deep: at 5 um, M2 and M4 ran one track short in a gcell just
+# beyond the mouth of the second buffer's channel in three global routes.
 set halo [expr {2 * $dbu}]
 set mouth [expr {5 * $dbu}]
+set inner_mouth [expr {10 * $dbu}]
 foreach key [array names slot] {
   $slot($key) setHalo $halo $halo $halo $halo
 }
@@ -97,14 +108,18 @@ foreach {row_y inward} [list [expr {[$core yMax] - $macro_height}] -1 [$core yMi
   }
   lappend edges [$core xMax]
   set edges [lsort -integer $edges]
-  if {$inward < 0} {
-    set y0 [expr {$row_y - $mouth}]
-    set y1 $row_y
-  } else {
-    set y0 [expr {$row_y + $macro_height}]
-    set y1 [expr {$y0 + $mouth}]
-  }
   foreach {x0 x1} $edges {
+    set depth $mouth
+    if {$x0 != [$core xMin] && $x1 != [$core xMax] && $x1 - $x0 <= $channel + $site_width} {
+      set depth $inner_mouth
+    }
+    if {$inward < 0} {
+      set y0 [expr {$row_y - $depth}]
+      set y1 $row_y
+    } else {
+      set y0 [expr {$row_y + $macro_height}]
+      set y1 [expr {$y0 + $depth}]
+    }
     if {$x1 - $x0 >= $dbu} {
       set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
       $blockage setSoft
