@@ -151,10 +151,16 @@ eqcheck-placed equivalence-placed: $(PLACED_DEF)
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST) EQCHECK_IGNORED='TAPCELL*' \
 		EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
 
+# The final netlist: the clock trees, repair and hold buffers and the unique
+# names of the final stage come on top of the placed one.
+eqcheck-final equivalence-final: $(FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FINAL_DIR)/$(TOP).v \
+		EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
+
 # Tool-neutral names for the targets above
 equivalence: eqcheck
 
-.PHONY: synth sdc eqcheck equivalence eqcheck-placed equivalence-placed
+.PHONY: synth sdc eqcheck equivalence eqcheck-placed equivalence-placed eqcheck-final equivalence-final
 
 # SIMULATION
 # The testbench built by the simulator's Verilator-compatible front end; each
