@@ -71,3 +71,12 @@ macros.
      -
      -
      -
+   * - ``signoff-3`` (PASS)
+     - 4031fce
+     - GDS, whole sign-off, recorded
+     - +61.2
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 15,862 cells

@@ -11,41 +11,44 @@ divided inside it, about 83,000 cells and twelve `fakeram_256x64` macros.
 ![Routed layout](doc/layout.png)
 
 The block is **signed off**: the whole sign-off run in both modes at SS
-and FF, run `signoff-2` (layout built at commit f8cb9c1, configuration of
-commit 0eee4fc, recorded in `runs/signoff.csv`), ended `SIGNOFF PASS`
-with 28 checks passed and none failed; `frozen`, `antenna`, `rebuilt`,
-`levels` and `faults` had nothing to judge. The frozen RTL (commit
-149df9b) is routed to GDS with no routing or DRC violation. The first
-whole run, `signoff-1`, failed only `structure` (the two scan lock-up
-latches, now listed as allowed) and `record`. Figures below come from
-commit f8cb9c1's layout and the runs named beside them.
+and FF, run `signoff-3` (layout and configuration of commit 4031fce,
+recorded in `runs/signoff.csv`), ended `SIGNOFF PASS` with 28 checks
+passed and none failed. `frozen`, `antenna`, `rebuilt`, `levels` and
+`faults` had nothing to judge. The frozen RTL (commit 149df9b) is routed to
+GDS with no global-route overflow and no violation in the router's report.
+Figures below come from commit 4031fce's layout and the runs named beside
+them. The earlier layout (commit f8cb9c1, run `signoff-2`) also passed,
+with +5.1 ps of hold at FF, and held 6 spacing errors between macro
+blockages that sign-off does not read (`runs/signoff-3.rst`).
 
 **RTL freeze:** the RTL is frozen at commit 149df9b. For it, 54% starting
 utilization at 1.6:1 gives a core of 250.992 x 155.520 um (39,034 um2)
 and a die of 255.312 x 159.840 um (40,809 um2), with 2.16 um from die to
-core on every side (`make floorplan`, run `signoff-2`).
+core on every side (`make floorplan`, run `signoff-3`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | bench run `workload`, `signoff-2` |
-| lock, design, bench (10 runs), coverage, mutants | pass | pass | `signoff-2` |
-| gate-level simulation, equivalence (final netlist) | pass | pass | `signoff-2` |
-| cells (synthesis) | about 50,000 planned | 84,459 (sign-off's count) | `signoff-2`, `runs/synth-1.rst` |
-| cells after layout (logic, no taps or fill) | | 101,334 | `make final` |
+| cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | bench run `workload`, `signoff-3` |
+| lock, design, bench (10 runs), coverage, mutants | pass | pass | `signoff-3` |
+| gate-level simulation, equivalence (final netlist) | pass | pass | `signoff-3` |
+| equivalence of the final netlist, every compare point | proven | proven | `make equivalence-final`, `own-checks-3` |
+| cells (synthesis) | about 50,000 planned | 84,459 (sign-off's count) | `signoff-3`, `runs/synth-1.rst` |
+| cells after layout (logic, no taps or fill) | | 101,634 | `make check-vt`, `own-checks-3` |
 | starting utilization, outline | 54%, 1.6:1 | 53.97%, 1.614 | `make floorplan` |
-| setup slack, worst of both modes and corners | met | +92.0 ps | `signoff-2` |
-| hold slack, worst of both modes and corners | met | +5.1 ps | `signoff-2` |
-| routing, DRC, LVS (metal to pins), antenna | clean | pass | `signoff-2` |
-| clock skew within a domain, SS / FF | at most 80 ps | 38.1 / 20.5 ps (`clk_dec`) | `make check-skew` |
-| clock skew `clk_dec` to `clk_in` / `clk_out`, SS | at most 80 ps | 23.5 / 24.7 ps | `make check-skew` |
-| insertion `clk_dec` / `clk_in` / `clk_out`, SS | 350 / 420 / 420 ps | 300.0 / 298.7 / 289.3 ps | `make check-skew` |
-| SLVT share of cells | at most 28% | 1.5% | `make check-vt` |
-| scan chains | 16, equal within one flop | 1,424 to 1,425, flushed | `make check-scan` |
-| control outputs known after reset | no X | pass | `make check-fourstate` |
-| scan capture (`scan_mode` 1, `scan_en` 0) hold, SS / FF | met | +19.8 / +4.6 ps | `make check-capture` |
-| power, static IR drop | sign-off limits | pass (89.5 mW) | `signoff-2` |
+| setup slack, worst of both modes and corners | met | +61.2 ps | `signoff-3` |
+| hold slack, worst of both modes and corners | met | +6.3 ps | `signoff-3` |
+| routing, DRC, LVS (metal to pins), antenna | clean | pass | `signoff-3` |
+| global-route overflow, router violations | 0 | 0, 0 | `make final` at 4031fce |
+| clock skew within a domain, SS / FF | at most 80 ps | 35.8 / 27.4 ps (`clk_dec`) | `make check-skew`, `own-checks-3` |
+| clock skew `clk_dec` to `clk_in` / `clk_out`, SS | at most 80 ps | 14.4 / 26.0 ps | `make check-skew`, `own-checks-3` |
+| insertion `clk_dec` / `clk_in` / `clk_out`, SS | 350 / 420 / 420 ps | 306.4 / 279.5 / 297.4 ps | `make check-skew`, `own-checks-3` |
+| SLVT share of cells | at most 28% | 1.8% | `make check-vt`, `own-checks-3` |
+| scan chains | 16, equal within one flop | 1,424 to 1,425, flushed | `make check-scan`, `own-checks-3` |
+| control outputs known after reset | no X | pass | `make check-fourstate`, `own-checks-3` |
+| scan capture (`scan_mode` 1, `scan_en` 0) hold, SS / FF | met | +24.5 / +8.2 ps | `make check-capture`, `own-checks-3` |
+| power, static IR drop | sign-off limits | pass (89.5 mW) | `signoff-3` |
 | continuous integration (`make ci`, fresh checkout) | pass, about 20 minutes | pass in 673 s | CI on commit a62f1a3 |
 
 ## Using it
@@ -86,13 +89,18 @@ KLayout and Python 3 with NumPy, all from the ASAP7 kit's machine image.
 
 ## Open items
 
-- Equivalence: 40 of 69,917 compare points rest on 20,000 random cycles,
-  not on a proof (`signoff-2`, note of `equiv`).
-- Hold at FF is thin: +5.1 ps worst in sign-off, +4.6 ps in the capture
-  run, both from `scan_in[0]` into the first flop of a chain.
-- Mutants: survivors are listed in the `mutants` notes of `signoff-2`
- ; the check passes, and each
-  survivor still needs a better test.
+- Sign-off's `rtl` check leaves 40 of 69,916 compare points on 20,000
+  random cycles, not on a proof (`signoff-3`). The project's own
+  equivalence run proves the final netlist equal to the RTL at every point
+  with `scan_en` held at 0 (`make equivalence-final`).
+- Hold at FF is +6.3 ps in sign-off and +8.2 ps in the capture run, from
+  `request_data[19]` into the write data of an interleaver macro. A top
+  that times the block flat may read a few ps less.
+- Mutants: eight survivors (`signoff-3`, `mutants` notes) have no test
+  that catches them. `runs/mutants-1.rst` argues each one unobservable at
+  the ports; these are arguments, not proofs. Survivor 29 (ingress read
+  pointer) would show on silicon as an extra credit after reset, which no
+  simulation without clock delays can show.
 - The Liberty views have not been read back at a top level.
 - Cells: 84,459 after synthesis against about 50,000 planned; the size
   check passes, and `runs/synth-1.rst` records why.
