@@ -80,3 +80,12 @@ macros.
      - 0
      - 0
      - 15,862 cells
+   * - ``views-1`` (check fails on ``out_ready``)
+     - 4031fce
+     - hand-off views read back
+     -
+     -
+     -
+     -
+     -
+     -
