@@ -1,5 +1,5 @@
 # Project checks beside sign-off: clock skew, threshold share, scan shift,
-# four-state reset and scan capture timing
+# four-state reset, scan capture timing and the hand-off views
 
 # TOOLS
 POPPY           ?= poppy
@@ -112,8 +112,34 @@ check-fourstate:
 		grep -E '^(FOURSTATE|FATAL|ERROR)' $$log || tail -n 20 $$log; \
 	done; exit $$status
 
+# HAND-OFF VIEWS
+# At each corner, the block's Liberty view under a one-instance top, then the
+# flat layout, whose session compares the two. CHECKS_VIEW_SS and
+# CHECKS_VIEW_FF name the views.
+CHECKS_VIEWS   ?= $(CHECKS_FLOW)/views
+CHECKS_VIEW_SS ?= $(CHECKS_VIEWS)/$(TOP)_slow.lib
+CHECKS_VIEW_FF ?= $(CHECKS_VIEWS)/$(TOP)_fast.lib
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@status=0; for corner in ss ff; do \
+		view=$(CHECKS_VIEW_SS); libs="$(call checks_libs,SS)"; \
+		if [ $$corner = ff ]; then view=$(CHECKS_VIEW_FF); libs="$(call checks_libs,FF)"; fi; \
+		LAYOUT_THREADS=$(CHECKS_THREADS) LAYOUT_CORNER=$$corner VIEWS_WORK=$(CHECKS_DIR)/views \
+		VIEWS_LIB=$$view VIEWS_LEFS="$(firstword $(CHECKS_LEFS)) $(CHECKS_VIEWS)/$(TOP).lef" \
+		VIEWS_NETLIST=$(CHECKS_VIEWS)/$(TOP).v \
+		$(CHECKS_RUN_OPENROAD) scripts/views_top.tcl > $(CHECKS_DIR)/views_top_$$corner.log 2>&1 || status=1; \
+		grep -E '^(TOP|PASS|FAIL)' $(CHECKS_DIR)/views_top_$$corner.log || tail -n 20 $(CHECKS_DIR)/views_top_$$corner.log; \
+		LAYOUT_THREADS=$(CHECKS_THREADS) LAYOUT_CORNER=$$corner LAYOUT_LIBS="$$libs" \
+		LAYOUT_LEFS="$(CHECKS_LEFS)" LAYOUT_DEF=$(CHECKS_DEF) LAYOUT_SPEF="$(CHECKS_SPEF)" \
+		LAYOUT_SDC=$(abspath constraints/func.sdc) LAYOUT_WORK=$(CHECKS_DIR)/layout VIEWS_WORK=$(CHECKS_DIR)/views \
+		LAYOUT_WIRE_RC=$(ASAP7_PLATFORM)/setRC.tcl LAYOUT_RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules \
+		$(CHECKS_RUN_OPENROAD) scripts/views_check.tcl > $(CHECKS_DIR)/views_$$corner.log 2>&1 || status=1; \
+		grep -E '^(LAYOUT|PORTS|PASS|FAIL|VIEWS)' $(CHECKS_DIR)/views_$$corner.log || tail -n 20 $(CHECKS_DIR)/views_$$corner.log; \
+	done; exit $$status
+
 # ALL
-OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-capture
+OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-capture equivalence-final check-views
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -122,4 +148,4 @@ own-checks:
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: check-skew check-capture check-vt check-scan check-fourstate own-checks
+.PHONY: check-skew check-capture check-vt check-scan check-fourstate check-views own-checks
