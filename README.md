@@ -10,10 +10,13 @@ divided inside it, about 83,000 cells and twelve `fakeram_256x64` macros.
 
 ![Routed layout](doc/layout.png)
 
-The block is **signed off**: the whole sign-off run in both modes at SS
+The sign-off command passes: the whole sign-off run in both modes at SS
 and FF, run `signoff-3` (layout and configuration of commit 4031fce,
 recorded in `runs/signoff.csv`), ended `SIGNOFF PASS` with 28 checks
-passed and none failed. `frozen`, `antenna`, `rebuilt`, `levels` and
+passed and none failed. One of the project's own checks fails: the
+read-back of the Liberty views (`make check-views`, run `views-1`) finds
+the `out_ready` setup arc 16.6 ps pessimistic at SS, so the block is not
+yet signed off as a whole, and `signoff/pending` lists the miss. `frozen`, `antenna`, `rebuilt`, `levels` and
 `faults` had nothing to judge. The frozen RTL (commit 149df9b) is routed to
 GDS with no global-route overflow and no violation in the router's report.
 Figures below come from commit 4031fce's layout and the runs named beside
@@ -49,6 +52,7 @@ core on every side (`make floorplan`, run `signoff-3`).
 | control outputs known after reset | no X | pass | `make check-fourstate`, `own-checks-3` |
 | scan capture (`scan_mode` 1, `scan_en` 0) hold, SS / FF | met | +24.5 / +8.2 ps | `make check-capture`, `own-checks-3` |
 | power, static IR drop | sign-off limits | pass (89.5 mW) | `signoff-3` |
+| Liberty views against the flat layout, each port | within 2 ps | 1.2 ps, but `out_ready` setup +16.6 ps (SS) | `make check-views`, `views-1` |
 | continuous integration (`make ci`, fresh checkout) | pass, about 20 minutes | pass in 673 s | CI on commit a62f1a3 |
 
 ## Using it
@@ -101,7 +105,12 @@ KLayout and Python 3 with NumPy, all from the ASAP7 kit's machine image.
   the ports; these are arguments, not proofs. Survivor 29 (ingress read
   pointer) would show on silicon as an extra credit after reset, which no
   simulation without clock delays can show.
-- The Liberty views have not been read back at a top level.
+- The Liberty views, read back under a one-instance top, agree with the
+  flat layout within 1.2 ps at every port but `out_ready`, whose setup arc
+  is 16.6 ps (SS) and 9.5 ps (FF) too large, on the safe side, for a cause
+  not yet found (`runs/views-1.rst`). `make check-views` fails on it.
+  Delay arcs in the views carry no derate while setup and hold arcs do, so
+  a top applies the block's 5% cell derates to the block's arcs.
 - Cells: 84,459 after synthesis against about 50,000 planned; the size
   check passes, and `runs/synth-1.rst` records why.
 - `WINDOWS` = 3 is not implemented; the RTL stops elaboration for any value
