@@ -168,16 +168,41 @@ $(FLOW_REPORTS)/5_route_timing.txt: $(FLOW_RESULTS)/5_route.def flow/report_stag
 route: $(FLOW_REPORTS)/5_route_timing.txt
 	@cat $<
 
+# HOLD ECO
+# Hold repair on the routed database with extracted wires, new and resized
+# cells legalized among locked ones, their nets routed again, and fill. The
+# router's database stays as 5_3_fillcell and the ECO's becomes 5_route,
+# which the final stage reads. The stage fails on any violation left in the
+# router's report.
+$(FLOW_BUILD)/eco.sha: $(FLOW_BUILD)/route.sha flow/eco_hold.tcl
+	$(content_stamp)
+
+$(FLOW_RESULTS)/5_4_eco.def: $(FLOW_BUILD)/eco.sha | $(FLOW_RESULTS)/5_route.def
+	$(check_pnr_exe)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SDC=$(abspath $(FLOW_SDC)) > $(FLOW_BUILD)/eco.log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/eco.log; exit 1; }
+	@grep -E '^(ECO|worst slack)|Found [0-9]+ (net )?violations' $(FLOW_BUILD)/eco.log
+	@test -f $(FLOW_REPORTS)/5_4_eco_drc.rpt || { echo "no ECO route report"; exit 1; }
+	@count=$$(grep -c '^violation type' $(FLOW_REPORTS)/5_4_eco_drc.rpt || true); \
+		echo "ECO route violations: $$count"; test "$$count" = 0
+	$(call write_defs,5_route)
+	cp $(FLOW_RESULTS)/5_route.def $@
+
+eco: $(FLOW_RESULTS)/5_4_eco.def
+
+.PHONY: eco
+
 # FINAL
 # The stock final step writes the database, DEF and netlist, and the GDS
 # merge streams the cells' layouts in with the platform's layer map. The
 # fakeram macros have no layout and stay empty cells.
 FINAL_DIR := $(FLOW_BUILD)/final
 
-$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/route.sha flow/final_names.tcl flow/route_image.tcl
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/eco.sha flow/final_names.tcl flow/route_image.tcl
 	$(content_stamp)
 
-$(FINAL_DIR)/$(TOP).def: $(FLOW_BUILD)/final.sha | $(FLOW_RESULTS)/5_route.def
+$(FINAL_DIR)/$(TOP).def: $(FLOW_BUILD)/final.sha | $(FLOW_RESULTS)/5_4_eco.def
 	$(check_pnr_exe)
 	$(FLOW_MAKE) do-finish > $(FLOW_BUILD)/final.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/final.log; exit 1; }
 	@grep -E '^Unique names' $(FLOW_BUILD)/final.log
