@@ -160,6 +160,11 @@ eqcheck-final equivalence-final: $(FINAL_DIR)/$(TOP).def
 # Tool-neutral names for the targets above
 equivalence: eqcheck
 
+# HAND-OFF VIEWS
+# Settings of the router's timer for the session that writes the views
+export VIEWS_TIMER_TCL := $(abspath tools/views_timer.tcl)
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_TIMER_TCL)
+
 .PHONY: synth sdc eqcheck equivalence eqcheck-placed equivalence-placed eqcheck-final equivalence-final
 
 # SIMULATION
