@@ -29,6 +29,12 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# The router's timer takes the inputs of a gate that carry one signal as
+# switching together, where sign-off's timer and a top take them one at a
+# time (out_ready's setup arc came out 16.6 ps too large). The tools include
+# names the settings that make the router's timer match.
+source $::env(VIEWS_TIMER_TCL)
+
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
   $out/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
