@@ -89,3 +89,30 @@ macros.
      -
      -
      -
+   * - ``views-2`` (check passes)
+     - 0192a3f
+     - hand-off views read back
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``eco-1`` (sign-off ``signoff-4``, PASS)
+     - 47022c9
+     - GDS after the hold ECO, whole sign-off
+     - +61.1
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 16,013 cells
+   * - ``eco-1`` (recorded: ``signoff-5``, PASS; ``own-checks-5``, all 7 pass)
+     - 47022c9, views 0192a3f
+     - whole sign-off, recorded, own checks
+     - +61.1
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 16,013 cells
