@@ -14,13 +14,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # MODE
-# In shift every clock mux passes clk_scan.
+# In scan every clock mux passes clk_scan.
 set_case_analysis 1 [get_ports scan_mode]
 
-# In shift every scan flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that one mode times the shift paths, the capture
+# paths (scan_en low, every register on clk_scan) and the enable itself from
+# its port through its buffer tree to every scan flop and clock gate.
 
-# clk_dec reaches only the idle input of its clock mux while the chains shift.
+# clk_dec reaches only the idle input of its clock mux in scan.
 # Holding it low cuts no path and leaves no input without a delay.
 set_case_analysis 0 [get_ports clk_dec]
 
