@@ -63,8 +63,13 @@ set_output_delay {*}$dec_mean -min 0 [get_ports {clk_in_phase clk_out_phase}]
 # The chains shift on clk_scan at a tenth of the clk_dec rate. Here they get
 # the reset's budget on clk_dec, so that scan_en gets a buffer tree and every
 # scan path gets hold repair against the clock tree that it uses in shift.
-set_input_delay {*}$dec_mean -max 500 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$dec_mean -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$dec_mean -min 0 [get_ports scan_en]
+
+# Sign-off times scan_en on clk_scan with 7 ns left after its 3 ns budget.
+# Here it keeps the whole clk_dec cycle, so that its tree is built for load
+# and hold without setup repair that shift never needs.
+set_input_delay {*}$dec_mean -max 0 [get_ports scan_en]
 
 # In shift, clk_scan reaches the clk_in and clk_out registers through the
 # scan side of their clock muxes, up to 40 ps later against the mean than

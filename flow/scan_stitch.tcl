@@ -58,6 +58,30 @@ proc clock_root {net} {
   return "undriven"
 }
 
+# The clock gate nearest to a clock pin, or the tree's root where no gate
+# stands between them
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return "ungated"
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return "ungated"
+    }
+    set inst [$driver getInst]
+    set inputs [input_iterms $inst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return "ungated"
+    }
+  }
+  return "ungated"
+}
+
 # Registers that reach the given nets through logic alone
 proc fanin_registers {nets} {
   set found {}
@@ -93,6 +117,7 @@ proc center {inst} {
 # FLOPS BY TREE
 set flops {}
 array set tree_of {}
+array set branch_of {}
 array set members {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -102,6 +127,7 @@ foreach inst [$block getInsts] {
   lappend flops $inst
   set tree [clock_root [[$inst findITerm CLK] getNet]]
   set tree_of($inst) $tree
+  set branch_of($inst) "$tree/[clock_branch [[$inst findITerm CLK] getNet]]"
   lappend members($tree) $inst
 }
 set flop_count [llength $flops]
@@ -216,17 +242,37 @@ set names [lsort [lmap inst [array names no_end] {$inst getName}]]
 puts "Scan stitch: [llength $names] flops may not end a chain: [lrange $names 0 11]"
 
 # ORDER
-# Trees run west to east, each tree's flops by x, and the list is cut into
-# chains of equal length. Inside a chain each tree's flops follow a serpentine
-# of 4 um columns, starting at the south edge where the scan pins are.
+# Trees run west to east, then each tree's clock-gate branches west to east,
+# then each branch's flops by x, and the list is cut into chains of equal
+# length. Inside a chain each branch's flops follow a serpentine of 4 um
+# columns, starting at the south edge where the scan pins are. A shift path
+# between two branches shares less clock path than one inside a branch, so
+# it loses pessimism credit at the fast corner and needs hold buffers;
+# keeping branches whole leaves a chain few such crossings.
 set ordered {}
+array set branch_rank {}
 foreach entry $tree_order {
-  set keyed {}
+  array unset branch_members
   foreach inst $members([lindex $entry 0]) {
-    lappend keyed [list $inst {*}[center $inst]]
+    lappend branch_members($branch_of($inst)) [list $inst {*}[center $inst]]
   }
-  foreach item [lsort -integer -index 1 $keyed] {
-    lappend ordered [lindex $item 0]
+  set branch_order {}
+  foreach branch [array names branch_members] {
+    set sum 0
+    foreach item $branch_members($branch) {
+      incr sum [lindex $item 1]
+    }
+    lappend branch_order [list $branch [expr {$sum / [llength $branch_members($branch)]}]]
+  }
+  set rank 0
+  foreach branch_entry [lsort -integer -index 1 $branch_order] {
+    set branch [lindex $branch_entry 0]
+    set branch_rank($branch) $rank
+    incr rank
+    puts "Scan stitch: branch $branch, [llength $branch_members($branch)] flops"
+    foreach item [lsort -integer -index 1 $branch_members($branch)] {
+      lappend ordered [lindex $item 0]
+    }
   }
 }
 
@@ -258,13 +304,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set sequence {}
   foreach entry $tree_order {
-    set group {}
+    array unset groups
     foreach inst $slice {
       if {$tree_of($inst) eq [lindex $entry 0]} {
-        lappend group $inst
+        lappend groups($branch_rank($branch_of($inst))) $inst
       }
     }
-    lappend sequence {*}[serpentine $group $column]
+    foreach rank [lsort -integer [array names groups]] {
+      lappend sequence {*}[serpentine $groups($rank) $column]
+    }
   }
 
   set last [lindex $sequence end]
