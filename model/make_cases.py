@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import sys
 import time
@@ -426,7 +427,7 @@ def change_text(changed):
     return "yes" if changed else "no"
 
 
-def write_readme(rows, checks):
+def write_readme(rows, checks, folder=CASES, windows=2):
     tables = "".join("   * - %s\n     - %s\n" % (name, " ".join(str(e) for e in entries))
                      for name, entries in TABLE_NAMES)
     row_text = ""
@@ -435,25 +436,53 @@ def write_readme(rows, checks):
             name, beat_count, codeword_text, notes)
     check_text = "".join("   * - ``%s``\n     - %s\n     - %s\n" % (name, variant, change_text(changed))
                          for name, variant, changed in checks)
-    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
         handle.write(README_HEAD.format(tables=tables, rows=row_text))
         handle.write(README_TAIL.format(checks=check_text))
+        if windows != 2:
+            handle.write(README_WINDOWS.format(windows=windows))
+
+
+README_WINDOWS = """
+These files were made with ``--windows {windows}``: the input streams are
+those of ``WINDOWS`` = 2 (codewords are chosen by decoding at 2), and the
+expected beats and the iterations above come from the model decoding with
+{windows} window(s).
+"""
 
 
 # MAIN
 
-def main():
-    os.makedirs(CASES, exist_ok=True)
+def arguments(argv):
+    parser = argparse.ArgumentParser(description="Write the simulation cases from the model.")
+    parser.add_argument("--windows", type=int, default=2,
+                        help="windows of the decoder that the expected beats come from (default 2)")
+    parser.add_argument("--out", default=CASES, help="folder of the case files (default tests/cases)")
+    parser.add_argument("--only", default="",
+                        help="comma-separated case names to write (default all)")
+    return parser.parse_args(argv)
+
+
+def main(argv=None):
+    options = arguments(argv)
+    folder = options.out
+    wanted = [name for name in options.only.split(",") if name]
+    unknown = sorted(set(wanted) - {name for name, _ in CASE_MAKERS})
+    if unknown:
+        raise SystemExit("unknown case(s): %s" % ", ".join(unknown))
+    os.makedirs(folder, exist_ok=True)
     rows = []
     all_checks = []
     started = time.time()
 
     for name, maker in CASE_MAKERS:
+        if wanted and name not in wanted:
+            continue
         beats, codewords, notes, checks = maker()
-        expected, results = model.run_stream(beats)
+        expected, results = model.run_stream(beats, options.windows)
         assert len(results) == len(codewords)
-        model.write_beats(os.path.join(CASES, name + ".beats.hex"), beats)
-        model.write_expect(os.path.join(CASES, name + ".expect.hex"), expected)
+        model.write_beats(os.path.join(folder, name + ".beats.hex"), beats)
+        model.write_expect(os.path.join(folder, name + ".expect.hex"), expected)
 
         summary = "; ".join(describe_codeword(codeword, result)
                             for codeword, result in zip(codewords, results))
@@ -466,8 +495,8 @@ def main():
             else:
                 print("%-10s   %s: output %s" % ("", variant, "changes" if changed else "SAME"))
 
-    write_readme(rows, all_checks)
-    print("cases written to %s in %.1f s" % (CASES, time.time() - started))
+    write_readme(rows, all_checks, folder, options.windows)
+    print("cases written to %s in %.1f s" % (folder, time.time() - started))
     return 0
 
 

@@ -338,13 +338,23 @@ def wrap_check_catches_spread():
 @test
 def matches_step_by_step_siso():
     lam = received(61, 3.5, 0.3, 0.2, crc_error=1)
-    for windows in (2, 3):
+    for windows in (1, 2, 3):
         history = model.decode(lam, 3, 2, windows=windows).history
         plain = plain_decode(lam, 3, 2, windows)
         for record, (inner, outer, decided) in zip(history, plain):
             assert np.array_equal(record.inner_extrinsic, inner), windows
             assert np.array_equal(record.outer_extrinsic, outer), windows
             assert np.array_equal(record.decided, decided), windows
+
+
+@test
+def windows_change_hard_case_output():
+    # The converging cases decode to the same bits at every WINDOWS value, so
+    # bench runs at another value are told apart by the hard case.
+    beats = model.read_beats(os.path.join(CASES, "hard.beats.hex"))
+    outputs = {windows: model.output_beats(beats, windows) for windows in (1, 2, 3)}
+    assert outputs[1] != outputs[2] and outputs[3] != outputs[2] and outputs[1] != outputs[3]
+    assert all(len(output) == 3 * model.BEATS_PER_CODEWORD for output in outputs.values())
 
 
 # BEATS AND CASES

@@ -17,7 +17,7 @@ module channel_memory #(
   input  logic                  dec_crc_pass,
   input  logic [WINDOWS-1:0]    win_en,
   input  logic [WINDOWS-1:0]    win_we,
-  input  logic [WINDOWS*9-1:0]  win_addr,
+  input  logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] win_addr,
   input  logic [WINDOWS*64-1:0] win_wdata,
   output logic [WINDOWS*64-1:0] win_rdata,
   output logic                  drain_valid,
@@ -28,12 +28,16 @@ module channel_memory #(
   input  logic                  drain_done
 );
 
-  localparam int MACROS         = 2 * WINDOWS;
+  // A window owns a pair of macros of the decoding buffer. A single window
+  // owns both pairs, and its tenth address bit picks the pair.
+  localparam int MACROS         = 4;
   localparam int SYMBOLS        = 1680;
   localparam int PAIR_WORDS     = SYMBOLS / 2 / WINDOWS;
-  localparam int DECISION_WORDS = 20;
-  localparam int DECISION_BASE  = 420;
+  localparam int DECISION_WORDS = (2520 / WINDOWS + 63) / 64;
+  localparam int DECISION_BASE  = PAIR_WORDS;
   localparam int GATE_HOLD      = 3;
+  localparam int ADDRESS_BITS   = (WINDOWS == 1) ? 10 : 9;
+  localparam int OFFSET_BITS    = $clog2(DECISION_WORDS);
 
   localparam logic [1:0] TAG_SYMBOL = 2'd0;
   localparam logic [1:0] TAG_SPILL  = 2'd2;
@@ -123,16 +127,16 @@ module channel_memory #(
   end
 
   // WORD ASSEMBLY
-  // Symbol word a goes to pair a div PAIR_WORDS at word p = a mod PAIR_WORDS,
-  // kept as two counters to avoid a divider. The pair index has one bit
-  // because only two windows are implemented.
+  // Symbol word a goes to window a div PAIR_WORDS at word p = a mod
+  // PAIR_WORDS, kept as two counters to avoid a divider. write_pair is the
+  // pair of macros: the window, or bit 9 of p for a single window.
   logic [31:0] assembly_low;
   logic        fill_pair;
-  logic [8:0]  fill_word;
+  logic [ADDRESS_BITS-1:0] fill_word;
   logic        write_pending;
   logic        write_buffer;
   logic        write_pair;
-  logic [8:0]  write_word;
+  logic [ADDRESS_BITS-1:0] write_word;
   logic [63:0] write_data;
 
   always_ff @(posedge clk_dec_root) begin
@@ -141,10 +145,17 @@ module channel_memory #(
     end
     if (symbol_take && symbol_count[0]) begin
       write_buffer <= fill_target;
-      write_pair   <= fill_pair;
+      write_pair   <= (WINDOWS == 1) ? fill_word[ADDRESS_BITS-1] : fill_pair;
       write_word   <= fill_word;
       write_data   <= {beat_data, assembly_low};
     end
+  end
+
+  // A single window's pair goes in write_pair, so bit 9 of write_word is spare.
+  if (WINDOWS == 1) begin : g_pair_in_word
+    logic write_word_spare_unused;
+
+    assign write_word_spare_unused = write_word[ADDRESS_BITS-1];
   end
 
   always_ff @(posedge clk_dec_root) begin
@@ -158,25 +169,30 @@ module channel_memory #(
         if (last_symbol) begin
           fill_pair <= '0;
           fill_word <= '0;
-        end else if (fill_word == 9'(PAIR_WORDS - 1)) begin
+        end else if (fill_word == ADDRESS_BITS'(PAIR_WORDS - 1)) begin
           fill_pair <= 1'b1;
           fill_word <= '0;
         end else begin
-          fill_word <= fill_word + 9'd1;
+          fill_word <= fill_word + ADDRESS_BITS'(1);
         end
       end
     end
   end
 
   // EGRESS ADDRESS
-  // Decided word e is pair e div 20, word 420 + e mod 20.
+  // Decided word e is window e div DECISION_WORDS, word DECISION_BASE + e mod
+  // DECISION_WORDS (pair e div 20, word 420 + e mod 20 at two windows). A
+  // single window's word picks its pair by bit 9.
+  logic       egress_window;
   logic       egress_pair;
-  logic [4:0] egress_offset;
-  logic [8:0] egress_word;
+  logic [OFFSET_BITS-1:0] egress_offset;
+  logic [ADDRESS_BITS-1:0] egress_word;
 
-  assign egress_pair   = eg_rd_addr >= 6'(DECISION_WORDS);
-  assign egress_offset = egress_pair ? 5'(eg_rd_addr - 6'(DECISION_WORDS)) : eg_rd_addr[4:0];
-  assign egress_word   = 9'(DECISION_BASE) + 9'(egress_offset);
+  assign egress_window = eg_rd_addr >= 6'(DECISION_WORDS);
+  assign egress_offset = egress_window ? OFFSET_BITS'(eg_rd_addr - 6'(DECISION_WORDS))
+                                       : eg_rd_addr[OFFSET_BITS-1:0];
+  assign egress_word   = ADDRESS_BITS'(DECISION_BASE) + ADDRESS_BITS'(egress_offset);
+  assign egress_pair   = (WINDOWS == 1) ? egress_word[ADDRESS_BITS-1] : egress_window;
 
   // MACROS
   logic [63:0] macro_rdata [2][MACROS];
@@ -208,6 +224,7 @@ module channel_memory #(
 
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
       localparam int PAIR = m / 2;
+      localparam int WINDOW = (WINDOWS == 1) ? 0 : PAIR;
 
       logic        fill_request;
       logic        window_request;
@@ -219,8 +236,9 @@ module channel_memory #(
 
       assign fill_request   = write_pending && write_buffer == 1'(b) &&
                               write_pair == 1'(PAIR) && write_word[0] == 1'(m % 2);
-      assign window_request = win_en[PAIR] && buffer_state[b] == DECODING &&
-                              win_addr[PAIR * 9] == 1'(m % 2);
+      assign window_request = win_en[WINDOW] && buffer_state[b] == DECODING &&
+                              win_addr[WINDOW * ADDRESS_BITS] == 1'(m % 2) &&
+                              (WINDOWS != 1 || win_addr[ADDRESS_BITS - 1] == 1'(PAIR));
       assign egress_request = eg_rd_en && buffer_state[b] == DRAINING && drain_next == 1'(b) &&
                               {egress_pair, egress_word[0]} == 2'(m);
 
@@ -233,9 +251,9 @@ module channel_memory #(
           req_we   = 1'b1;
           req_addr = write_word[8:1];
         end else if (window_request) begin
-          req_we    = win_we[PAIR];
-          req_addr  = win_addr[PAIR * 9 + 1 +: 8];
-          req_wdata = win_wdata[PAIR * 64 +: 64];
+          req_we    = win_we[WINDOW];
+          req_addr  = win_addr[WINDOW * ADDRESS_BITS + 1 +: 8];
+          req_wdata = win_wdata[WINDOW * 64 +: 64];
         end
       end
 
@@ -263,12 +281,27 @@ module channel_memory #(
   logic [2:0] egress_macro_pipe [2];
 
   for (genvar w = 0; w < WINDOWS; w++) begin : g_window_return
+    logic pair;
+
     always_ff @(posedge clk_dec_root) begin
       window_buffer_pipe[w] <= {window_buffer_pipe[w][1:0], ~decode_next};
-      window_macro_pipe[w]  <= {window_macro_pipe[w][1:0], win_addr[w * 9]};
+      window_macro_pipe[w]  <= {window_macro_pipe[w][1:0], win_addr[w * ADDRESS_BITS]};
     end
 
-    assign win_rdata[w * 64 +: 64] = macro_rdata[window_buffer_pipe[w][2]][{1'(w), window_macro_pipe[w][2]}];
+    // A single window's pair travels with its read; a pair of its own is fixed.
+    if (WINDOWS == 1) begin : g_pair_return
+      logic [2:0] pair_pipe;
+
+      always_ff @(posedge clk_dec_root) begin
+        pair_pipe <= {pair_pipe[1:0], win_addr[ADDRESS_BITS - 1]};
+      end
+
+      assign pair = pair_pipe[2];
+    end else begin : g_pair_fixed
+      assign pair = 1'(w);
+    end
+
+    assign win_rdata[w * 64 +: 64] = macro_rdata[window_buffer_pipe[w][2]][{pair, window_macro_pipe[w][2]}];
   end
 
   always_ff @(posedge clk_dec_root) begin

@@ -41,21 +41,20 @@ module decode_control #(
     // WINDOW PORTS: ONE SISO AT A TIME
     input  logic [WINDOWS-1:0]    inner_win_en,
     input  logic [WINDOWS-1:0]    inner_win_we,
-    input  logic [WINDOWS*9-1:0]  inner_win_addr,
+    input  logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] inner_win_addr,
     input  logic [WINDOWS*64-1:0] inner_win_wdata,
     input  logic [WINDOWS-1:0]    outer_win_en,
     input  logic [WINDOWS-1:0]    outer_win_we,
-    input  logic [WINDOWS*9-1:0]  outer_win_addr,
+    input  logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] outer_win_addr,
     input  logic [WINDOWS*64-1:0] outer_win_wdata,
     output logic [WINDOWS-1:0]    win_en,
     output logic [WINDOWS-1:0]    win_we,
-    output logic [WINDOWS*9-1:0]  win_addr,
+    output logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] win_addr,
     output logic [WINDOWS*64-1:0] win_wdata
 );
 
-    if (WINDOWS != 2) begin : g_windows_check
-        $fatal(1, "decode_control supports WINDOWS = 2 only");
-    end
+    // Window port addresses take a tenth bit when one window spans all four macros.
+    localparam int ADDRESS_BITS = (WINDOWS == 1) ? 10 : 9;
 
     // STATE
     typedef enum logic [2:0] {
@@ -187,7 +186,8 @@ module decode_control #(
         for (int w = 0; w < WINDOWS; w++) begin
             win_en[w] = inner_win_en[w] || outer_win_en[w];
             win_we[w] = inner_win_en[w] ? inner_win_we[w] : outer_win_we[w];
-            win_addr[9*w +: 9] = inner_win_en[w] ? inner_win_addr[9*w +: 9] : outer_win_addr[9*w +: 9];
+            win_addr[ADDRESS_BITS*w +: ADDRESS_BITS] = inner_win_en[w] ? inner_win_addr[ADDRESS_BITS*w +: ADDRESS_BITS]
+                                                                        : outer_win_addr[ADDRESS_BITS*w +: ADDRESS_BITS];
             win_wdata[64*w +: 64] = inner_win_en[w] ? inner_win_wdata[64*w +: 64] : outer_win_wdata[64*w +: 64];
         end
     end

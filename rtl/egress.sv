@@ -1,5 +1,7 @@
 // Decided-word reads, beat packing and the east port.
-module egress (
+module egress #(
+  parameter int WINDOWS = 2
+) (
   input  logic        clk_dec_root,
   input  logic        rst_dec,
   input  logic        clk_out_root,
@@ -17,10 +19,14 @@ module egress (
   input  logic        out_ready
 );
 
-  localparam logic [5:0] WORDS       = 6'd40;
-  localparam logic [6:0] LAST_BEAT   = 7'd78;
-  localparam int         SHORT_WIDTH = 44;
-  localparam int         DEPTH       = 4;
+  // Each window's decided bits start on a word boundary, so the last word of
+  // a window holds only SHORT_WIDTH bits.
+  localparam int         WINDOW_BITS  = 2520 / WINDOWS;
+  localparam int         WINDOW_WORDS = (WINDOW_BITS + 63) / 64;
+  localparam logic [5:0] WORDS        = 6'(WINDOWS * WINDOW_WORDS);
+  localparam logic [6:0] LAST_BEAT    = 7'd78;
+  localparam int         SHORT_WIDTH  = WINDOW_BITS - 64 * (WINDOW_WORDS - 1);
+  localparam int         DEPTH        = 4;
 
   // CODEWORD
   logic       draining;
@@ -68,8 +74,10 @@ module egress (
   end
 
   // PACKER
-  // Each window gives 1,260 bits, so its 20th word holds only 44. Words land
-  // at bit 0, 32 or 64 in the first window and at bit 12 or 44 in the second.
+  // At two windows each window gives 1,260 bits, so its 20th word holds only
+  // 44. Words land at bit 0, 32 or 64 in the first window and at bit 12 or 44
+  // in the second. A single window's 40th word holds 24 bits, and its words
+  // land at bit 0, 32 or 64.
   logic [127:0] pack_bits;
   logic         word_short;
   logic [63:0]  word_masked;
@@ -80,7 +88,7 @@ module egress (
   logic [7:0]   popped_count;
   logic [127:0] placed_word;
 
-  assign word_short  = arrived_words == 6'd20 || arrived_words == WORDS;
+  assign word_short  = (WINDOWS > 1 && arrived_words == 6'(WINDOW_WORDS)) || arrived_words == WORDS;
   assign word_masked = word_short ? {{(64 - SHORT_WIDTH){1'b0}}, word[SHORT_WIDTH-1:0]} : word;
   assign beat_write  = draining && out_slot && !fifo_full &&
                        (pack_count >= 8'd32 || (arrived_words == WORDS && !word_valid && pack_count != 8'd0));

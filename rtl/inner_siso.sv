@@ -21,7 +21,7 @@ module inner_siso #(
     // CHANNEL MEMORY WINDOW PORTS
     output logic [WINDOWS-1:0]    win_en,
     output logic [WINDOWS-1:0]    win_we,
-    output logic [WINDOWS*9-1:0]  win_addr,
+    output logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] win_addr,
     output logic [WINDOWS*64-1:0] win_wdata,
     input  logic [WINDOWS*64-1:0] win_rdata,
 
@@ -34,49 +34,58 @@ module inner_siso #(
     input  logic [WINDOWS*64-1:0] apriori_rdata
 );
 
-    if (WINDOWS != 2) begin : g_windows_check
-        $fatal(1, "inner_siso supports WINDOWS = 2 only: other counts leave a partial sub-window and interleaver bank conflicts");
-    end
-
     localparam logic [11:0] RULED_OUT = 12'hF00;    // -256
+
+    // Window port addresses take a tenth bit when one window spans all four macros.
+    localparam int ADDRESS_BITS = (WINDOWS == 1) ? 10 : 9;
+
+    // SIZES
+    // A window holds STEPS symbols in BLOCKS sub-windows of 30. Its pair of
+    // channel words holds the symbols, the decided bits and then one backward
+    // metric word per sub-window boundary.
+    localparam int STEPS        = 1680 / WINDOWS;
+    localparam int BLOCKS       = (STEPS + 29) / 30;
+    localparam int COUNT_BITS   = $clog2(STEPS + 61);
+    localparam int BLOCK_BITS   = $clog2(BLOCKS + 3);
+    localparam int METRIC_BASE  = STEPS / 2 + (2520 / WINDOWS + 63) / 64;
 
     // CYCLE COUNTERS
     // count, phase and block describe the next cycle (phase = count mod 30,
     // block = count div 30), so every strobe below leaves a register.
     logic       running;
     logic       active;
-    logic [9:0] count;
+    logic [COUNT_BITS-1:0] count;
     logic [4:0] phase;
-    logic [4:0] block;
+    logic [BLOCK_BITS-1:0] block;
 
     assign active = start || running;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             running <= 1'b0;
-            count <= 10'd0;
+            count <= '0;
             phase <= 5'd0;
-            block <= 5'd0;
+            block <= '0;
         end else if (start) begin
             running <= 1'b1;
-            count <= 10'd1;
+            count <= COUNT_BITS'(1);
             phase <= 5'd1;
-            block <= 5'd0;
+            block <= '0;
         end else if (running) begin
-            count <= count + 10'd1;
+            count <= count + COUNT_BITS'(1);
             if (phase == 5'd29) begin
                 phase <= 5'd0;
-                block <= block + 5'd1;
+                block <= block + BLOCK_BITS'(1);
             end else begin
                 phase <= phase + 5'd1;
             end
-            if (count == 10'd900) begin
+            if (count == COUNT_BITS'(STEPS + 60)) begin
                 running <= 1'b0;
             end
         end else begin
-            count <= 10'd0;
+            count <= '0;
             phase <= 5'd0;
-            block <= 5'd0;
+            block <= '0;
         end
     end
 
@@ -115,7 +124,7 @@ module inner_siso #(
 
     logic reader_issue;
 
-    assign reader_issue = active && !first && (phase <= 5'd8) && (block <= 5'd27);
+    assign reader_issue = active && !first && (phase <= 5'd8) && (block <= BLOCK_BITS'(BLOCKS - 1));
 
     always_ff @(posedge clk) begin
         if (rst || !active) begin
@@ -134,7 +143,10 @@ module inner_siso #(
             apriori_en <= {WINDOWS{reader_issue}};
         end
         apriori_addr[8:0] <= reader_pi;
-        apriori_addr[17:9] <= other_half(reader_pi);
+        // At two windows window 1 uses pi(q + 252) = pi(q) + 252 (mod 504)
+        for (int w = 1; w < WINDOWS; w++) begin
+            apriori_addr[9*w +: 9] <= other_half(reader_pi);
+        end
     end
 
     logic       reader_write;
@@ -149,7 +161,7 @@ module inner_siso #(
         if (rst) begin
             reader_write <= 1'b0;
         end else begin
-            reader_write <= active && !first && (phase >= 5'd3) && (phase <= 5'd11) && (block <= 5'd27);
+            reader_write <= active && !first && (phase >= 5'd3) && (phase <= 5'd11) && (block <= BLOCK_BITS'(BLOCKS - 1));
         end
         reader_write_buffer <= block[0];
         reader_write_word <= 4'(phase - 5'd3);
@@ -160,17 +172,17 @@ module inner_siso #(
     end
 
     // SYMBOL READS
-    logic [8:0] symbol_address;
+    logic [ADDRESS_BITS-1:0] symbol_address;
     logic       symbol_issue;
     logic       symbol_low;
 
-    assign symbol_issue = active && count[0] && (count >= 10'd7) && (count <= 10'd845);
+    assign symbol_issue = active && count[0] && (count >= COUNT_BITS'(7)) && (count <= COUNT_BITS'(STEPS + 5));
 
     always_ff @(posedge clk) begin
         if (rst || !active) begin
-            symbol_address <= 9'd0;
+            symbol_address <= '0;
         end else if (symbol_issue) begin
-            symbol_address <= symbol_address + 9'd1;
+            symbol_address <= symbol_address + ADDRESS_BITS'(1);
         end
     end
 
@@ -178,7 +190,7 @@ module inner_siso #(
         if (rst) begin
             symbol_low <= 1'b0;
         end else begin
-            symbol_low <= active && !count[0] && (count >= 10'd10) && (count <= 10'd848);
+            symbol_low <= active && !count[0] && (count >= COUNT_BITS'(10)) && (count <= COUNT_BITS'(STEPS + 8));
         end
     end
 
@@ -204,18 +216,18 @@ module inner_siso #(
             backward_end <= 1'b0;
             backward_capture <= 1'b0;
         end else begin
-            forward_init <= active && (count == 10'd15);
-            lifo_branch_write <= active && (count >= 10'd11) && (count <= 10'd850);
-            lifo_metric_write <= active && (count >= 10'd16) && (count <= 10'd855);
-            forward_capture <= active && (count == 10'd856);
-            backward_hold <= active && (phase == 5'd15) && (block >= 5'd1) && (block <= 5'd27);
-            backward_init <= active && (phase == 5'd16) && (block >= 5'd1) && (block <= 5'd28);
-            backward_end <= active && (phase == 5'd16) && (block >= 5'd2) && (block <= 5'd29);
-            backward_capture <= active && (phase == 5'd18) && (block == 5'd2);
+            forward_init <= active && (count == COUNT_BITS'(15));
+            lifo_branch_write <= active && (count >= COUNT_BITS'(11)) && (count <= COUNT_BITS'(STEPS + 10));
+            lifo_metric_write <= active && (count >= COUNT_BITS'(16)) && (count <= COUNT_BITS'(STEPS + 15));
+            forward_capture <= active && (count == COUNT_BITS'(STEPS + 16));
+            backward_hold <= active && (phase == 5'd15) && (block >= BLOCK_BITS'(1)) && (block <= BLOCK_BITS'(BLOCKS - 1));
+            backward_init <= active && (phase == 5'd16) && (block >= BLOCK_BITS'(1)) && (block <= BLOCK_BITS'(BLOCKS));
+            backward_end <= active && (phase == 5'd16) && (block >= BLOCK_BITS'(2)) && (block <= BLOCK_BITS'(BLOCKS + 1));
+            backward_capture <= active && (phase == 5'd18) && (block == BLOCK_BITS'(2));
         end
         lifo_branch_address <= lifo_address(phase, block[0], 11);
         lifo_metric_address <= lifo_address(phase, block[0], 16);
-        if (block == 5'd28) begin
+        if (block == BLOCK_BITS'(BLOCKS)) begin
             backward_source <= 2'd2;
         end else begin
             backward_source <= first ? 2'd0 : 2'd1;
@@ -228,11 +240,11 @@ module inner_siso #(
     logic metric_read;
     logic metric_write;
 
-    assign metric_read = active && !first && (phase == 5'd12) && (block >= 5'd1) && (block <= 5'd27);
-    assign metric_write = active && (phase == 5'd18) && (block >= 5'd3) && (block <= 5'd29);
+    assign metric_read = active && !first && (phase == 5'd12) && (block >= BLOCK_BITS'(1)) && (block <= BLOCK_BITS'(BLOCKS - 1));
+    assign metric_write = active && (phase == 5'd18) && (block >= BLOCK_BITS'(3)) && (block <= BLOCK_BITS'(BLOCKS + 1));
 
     always_ff @(posedge clk) begin
-        logic [8:0] address;
+        logic [ADDRESS_BITS-1:0] address;
         if (rst) begin
             win_en <= '0;
             win_we <= '0;
@@ -241,9 +253,9 @@ module inner_siso #(
             win_we <= {WINDOWS{metric_write}};
         end
         if (metric_read) begin
-            address = 9'd440 + {4'd0, block};
+            address = ADDRESS_BITS'(METRIC_BASE) + ADDRESS_BITS'(block);
         end else if (metric_write) begin
-            address = 9'd438 + {4'd0, block};
+            address = ADDRESS_BITS'(METRIC_BASE - 2) + ADDRESS_BITS'(block);
         end else begin
             address = symbol_address;
         end
@@ -262,7 +274,7 @@ module inner_siso #(
     logic [8:0] writer_step;
     logic       writer_issue;
 
-    assign writer_issue = active && (phase >= 5'd21) && (block >= 5'd2) && (block <= 5'd29);
+    assign writer_issue = active && (phase >= 5'd21) && (block >= BLOCK_BITS'(2)) && (block <= BLOCK_BITS'(BLOCKS + 1));
 
     always_ff @(posedge clk) begin
         logic [4:0] place;
@@ -270,8 +282,8 @@ module inner_siso #(
             writer_write <= 1'b0;
             writer_read <= 1'b0;
         end else begin
-            writer_write <= active && (count >= 10'd50) && (count <= 10'd889);
-            writer_read <= active && (phase >= 5'd20) && (phase <= 5'd28) && (block >= 5'd2) && (block <= 5'd29);
+            writer_write <= active && (count >= COUNT_BITS'(50)) && (count <= COUNT_BITS'(STEPS + 49));
+            writer_read <= active && (phase >= 5'd20) && (phase <= 5'd28) && (block >= BLOCK_BITS'(2)) && (block <= BLOCK_BITS'(BLOCKS + 1));
         end
         place = 5'd29 - position(phase, 20);
         writer_lane <= 4'(place / 5'd3);
@@ -298,14 +310,16 @@ module inner_siso #(
             extrinsic_en <= {WINDOWS{writer_issue}};
         end
         extrinsic_addr[8:0] <= writer_pi;
-        extrinsic_addr[17:9] <= other_half(writer_pi);
+        for (int w = 1; w < WINDOWS; w++) begin
+            extrinsic_addr[9*w +: 9] <= other_half(writer_pi);
+        end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             done <= 1'b0;
         end else begin
-            done <= active && (count == 10'd898);
+            done <= active && (count == COUNT_BITS'(STEPS + 58));
         end
     end
 
@@ -320,7 +334,7 @@ module inner_siso #(
         logic [63:0] window_extrinsic_wdata;
 
         assign forward_start = (w == 0) ? {RULED_OUT, RULED_OUT} : forward_boundary;
-        assign backward_last = (w == 0) ? backward_boundary : 24'd0;
+        assign backward_last = (w < WINDOWS - 1) ? backward_boundary : 24'd0;
 
         clock_gate u_clock_gate (
             .clk         (clk),

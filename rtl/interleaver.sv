@@ -23,8 +23,8 @@ module interleaver #(
     input  logic [WINDOWS*64-1:0] outer_extrinsic_wdata
 );
 
-    if (WINDOWS != 2) begin : g_windows_check
-        $fatal(1, "interleaver supports WINDOWS = 2 only: other counts put two windows on one bank");
+    if (WINDOWS < 1 || WINDOWS > 2) begin : g_windows_check
+        $fatal(1, "interleaver supports WINDOWS = 1 and 2: three windows in step would meet two banks");
     end
 
     // Word a of a direction sits in bank a >= 252, at macro word a - 252 * bank.

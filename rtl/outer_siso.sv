@@ -21,7 +21,7 @@ module outer_siso #(
     // CHANNEL MEMORY WINDOW PORTS
     output logic [WINDOWS-1:0]    win_en,
     output logic [WINDOWS-1:0]    win_we,
-    output logic [WINDOWS*9-1:0]  win_addr,
+    output logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] win_addr,
     output logic [WINDOWS*64-1:0] win_wdata,
     input  logic [WINDOWS*64-1:0] win_rdata,
 
@@ -34,23 +34,44 @@ module outer_siso #(
     output logic [WINDOWS*64-1:0] extrinsic_wdata
 );
 
-    if (WINDOWS != 2) begin : g_windows_check
-        $fatal(1, "outer_siso supports WINDOWS = 2 only: other counts leave a partial sub-window and interleaver bank conflicts");
-    end
-
     localparam logic [11:0] RULED_OUT = 12'hF00;    // -256
 
-    // CRC weights x^2520 and x^1260 mod P of the first decided bit of each window
-    localparam logic [31:0] CRC_START [2] = '{32'hD8E3_0F9D, 32'h0432_9CDA};
+    // Window port addresses take a tenth bit when one window spans all four macros.
+    localparam int ADDRESS_BITS = (WINDOWS == 1) ? 10 : 9;
+
+    // SIZES
+    // A window holds STEPS steps in BLOCKS sub-windows of 30 and its decided
+    // bits in DECISION_WORDS words, followed in its pair by the inner and then
+    // the outer backward metric words.
+    localparam int STEPS          = 2520 / WINDOWS;
+    localparam int BLOCKS         = (STEPS + 29) / 30;
+    localparam int COUNT_BITS     = $clog2(STEPS + 42);
+    localparam int BLOCK_BITS     = $clog2(BLOCKS + 3);
+    localparam int WORD_BITS      = $clog2(STEPS / 5);
+    localparam int DECISION_WORDS = (STEPS + 63) / 64;
+    localparam int DECISION_BITS  = $clog2(DECISION_WORDS + 1);
+    localparam int DECISION_BASE  = 840 / WINDOWS;
+    localparam int METRIC_BASE    = DECISION_BASE + DECISION_WORDS + (1680 / WINDOWS + 29) / 30;
+
+    // CRC weight x^(2520 - first decided bit) mod P of each window: at two
+    // windows x^2520 = D8E3_0F9D and x^1260 = 0432_9CDA, at one window x^2520.
+    function automatic logic [31:0] crc_start(input int window);
+        logic [31:0] weight;
+        weight = 32'd1;
+        for (int k = 0; k < 2520 - STEPS * window; k++) begin
+            weight = {weight[30:0], 1'b0} ^ (weight[31] ? 32'h04C1_1DB7 : 32'd0);
+        end
+        return weight;
+    endfunction
 
     // CYCLE COUNTERS
     // count, phase, block and fifth describe the next cycle (phase = count mod
     // 30, block = count div 30, fifth = count mod 5).
     logic        running;
     logic        active;
-    logic [10:0] count;
+    logic [COUNT_BITS-1:0] count;
     logic [4:0]  phase;
-    logic [5:0]  block;
+    logic [BLOCK_BITS-1:0] block;
     logic [2:0]  fifth;
 
     assign active = start || running;
@@ -58,32 +79,32 @@ module outer_siso #(
     always_ff @(posedge clk) begin
         if (rst) begin
             running <= 1'b0;
-            count <= 11'd0;
+            count <= '0;
             phase <= 5'd0;
-            block <= 6'd0;
+            block <= '0;
             fifth <= 3'd0;
         end else if (start) begin
             running <= 1'b1;
-            count <= 11'd1;
+            count <= COUNT_BITS'(1);
             phase <= 5'd1;
-            block <= 6'd0;
+            block <= '0;
             fifth <= 3'd1;
         end else if (running) begin
-            count <= count + 11'd1;
+            count <= count + COUNT_BITS'(1);
             if (phase == 5'd29) begin
                 phase <= 5'd0;
-                block <= block + 6'd1;
+                block <= block + BLOCK_BITS'(1);
             end else begin
                 phase <= phase + 5'd1;
             end
             fifth <= (fifth == 3'd4) ? 3'd0 : fifth + 3'd1;
-            if (count == 11'd1301) begin
+            if (count == COUNT_BITS'(STEPS + 41)) begin
                 running <= 1'b0;
             end
         end else begin
-            count <= 11'd0;
+            count <= '0;
             phase <= 5'd0;
-            block <= 6'd0;
+            block <= '0;
             fifth <= 3'd0;
         end
     end
@@ -106,16 +127,16 @@ module outer_siso #(
 
     // A-PRIORI READS
     logic       reader_issue;
-    logic [7:0] reader_word;
+    logic [WORD_BITS-1:0] reader_word;
     logic [2:0] apriori_lane;
 
-    assign reader_issue = active && (fifth == 3'd0) && (count <= 11'd1255);
+    assign reader_issue = active && (fifth == 3'd0) && (count <= COUNT_BITS'(STEPS - 5));
 
     always_ff @(posedge clk) begin
         if (rst || !active) begin
-            reader_word <= 8'd0;
+            reader_word <= '0;
         end else if (reader_issue) begin
-            reader_word <= reader_word + 8'd1;
+            reader_word <= reader_word + WORD_BITS'(1);
         end
     end
 
@@ -125,8 +146,11 @@ module outer_siso #(
         end else begin
             apriori_en <= {WINDOWS{reader_issue}};
         end
-        apriori_addr[8:0] <= {1'b0, reader_word};
-        apriori_addr[17:9] <= {1'b0, reader_word} + 9'd252;
+        apriori_addr[8:0] <= 9'(reader_word);
+        // Window w reads the words of window 0 moved by its share (252 at two windows)
+        for (int w = 1; w < WINDOWS; w++) begin
+            apriori_addr[9*w +: 9] <= 9'(reader_word) + 9'(STEPS / 5 * w);
+        end
         apriori_lane <= (fifth >= 3'd3) ? (fifth - 3'd3) : (fifth + 3'd2);
     end
 
@@ -150,17 +174,17 @@ module outer_siso #(
             backward_end <= 1'b0;
             backward_capture <= 1'b0;
         end else begin
-            forward_init <= active && (count == 11'd4);
-            lifo_branch_write <= active && (count >= 11'd4) && (count <= 11'd1263);
-            lifo_metric_write <= active && (count >= 11'd5) && (count <= 11'd1264);
-            forward_capture <= active && (count == 11'd1265);
-            backward_init <= active && (phase == 5'd5) && (block >= 6'd1) && (block <= 6'd42);
-            backward_end <= active && (phase == 5'd5) && (block >= 6'd2) && (block <= 6'd43);
-            backward_capture <= active && (phase == 5'd7) && (block == 6'd2);
+            forward_init <= active && (count == COUNT_BITS'(4));
+            lifo_branch_write <= active && (count >= COUNT_BITS'(4)) && (count <= COUNT_BITS'(STEPS + 3));
+            lifo_metric_write <= active && (count >= COUNT_BITS'(5)) && (count <= COUNT_BITS'(STEPS + 4));
+            forward_capture <= active && (count == COUNT_BITS'(STEPS + 5));
+            backward_init <= active && (phase == 5'd5) && (block >= BLOCK_BITS'(1)) && (block <= BLOCK_BITS'(BLOCKS));
+            backward_end <= active && (phase == 5'd5) && (block >= BLOCK_BITS'(2)) && (block <= BLOCK_BITS'(BLOCKS + 1));
+            backward_capture <= active && (phase == 5'd7) && (block == BLOCK_BITS'(2));
         end
         lifo_branch_address <= lifo_address(phase, block[0], 4);
         lifo_metric_address <= lifo_address(phase, block[0], 5);
-        if (block == 6'd42) begin
+        if (block == BLOCK_BITS'(BLOCKS)) begin
             backward_source <= 2'd2;
         end else begin
             backward_source <= first ? 2'd0 : 2'd1;
@@ -187,12 +211,12 @@ module outer_siso #(
             crc_tail <= 1'b0;
             decision_clear <= 1'b0;
         end else begin
-            output_valid <= active && (count >= 11'd39) && (count <= 11'd1298);
-            extrinsic_load <= active && (fifth == 3'd4) && (count >= 11'd44) && (count <= 11'd1299);
-            crc_clear <= active && (count == 11'd1);
+            output_valid <= active && (count >= COUNT_BITS'(39)) && (count <= COUNT_BITS'(STEPS + 38));
+            extrinsic_load <= active && (fifth == 3'd4) && (count >= COUNT_BITS'(44)) && (count <= COUNT_BITS'(STEPS + 39));
+            crc_clear <= active && (count == COUNT_BITS'(1));
             crc_first <= active && (phase == 5'd9);
-            crc_tail <= active && ((count == 11'd1269) || (count == 11'd1270));
-            decision_clear <= active && (count == 11'd1);
+            crc_tail <= active && ((count == COUNT_BITS'(STEPS + 9)) || (count == COUNT_BITS'(STEPS + 10)));
+            decision_clear <= active && (count == COUNT_BITS'(1));
         end
         place = 5'd29 - position(phase, 9);
         extrinsic_lane <= 3'(place % 5'd5);
@@ -200,22 +224,22 @@ module outer_siso #(
 
     // Extrinsic words of a sub-window leave in falling order: 6k + 5 down to 6k
     logic       writer_issue;
-    logic [7:0] writer_word;
+    logic [WORD_BITS-1:0] writer_word;
     logic [2:0] writer_slot;
 
     assign writer_issue = extrinsic_load;
 
     always_ff @(posedge clk) begin
         if (rst || !active) begin
-            writer_word <= 8'd5;
+            writer_word <= WORD_BITS'(5);
             writer_slot <= 3'd0;
         end else if (writer_issue) begin
             if (writer_slot == 3'd5) begin
                 writer_slot <= 3'd0;
-                writer_word <= writer_word + 8'd11;
+                writer_word <= writer_word + WORD_BITS'(11);
             end else begin
                 writer_slot <= writer_slot + 3'd1;
-                writer_word <= writer_word - 8'd1;
+                writer_word <= writer_word - WORD_BITS'(1);
             end
         end
     end
@@ -226,27 +250,50 @@ module outer_siso #(
         end else begin
             extrinsic_en <= {WINDOWS{writer_issue}};
         end
-        extrinsic_addr[8:0] <= {1'b0, writer_word};
-        extrinsic_addr[17:9] <= {1'b0, writer_word} + 9'd252;
+        extrinsic_addr[8:0] <= 9'(writer_word);
+        for (int w = 1; w < WINDOWS; w++) begin
+            extrinsic_addr[9*w +: 9] <= 9'(writer_word) + 9'(STEPS / 5 * w);
+        end
     end
 
     // DECISION WORDS
     // Word m of a window is complete once the sub-windows done cover its last
-    // step (30 (k + 1) >= 64 (m + 1)); the last word closes with sub-window 41.
+    // step (30 (k + 1) >= 64 (m + 1)); the last word closes with the last
+    // sub-window (41 at two windows). Where the last sub-window also completes
+    // the word before the last (words 38 and 39 at one window), that word goes
+    // at phase 9 and the last word in the cycle after it.
+    localparam bit TWO_LAST = 64 * (DECISION_WORDS - 1) > 30 * (BLOCKS - 1);
+
     logic       decision_load;
-    logic [4:0] decision_word;
+    logic [DECISION_BITS-1:0] decision_word;
     logic [6:0] decision_index;
     logic       decision_due;
 
-    assign decision_due = ((11'd30 * {5'd0, block} - 11'd30) >= {decision_word + 5'd1, 6'd0}) || (block == 6'd43);
+    assign decision_due = ((COUNT_BITS'(30) * COUNT_BITS'(block) - COUNT_BITS'(30))
+                           >= {decision_word + DECISION_BITS'(1), 6'd0}) || (block == BLOCK_BITS'(BLOCKS + 1));
+
+    if (TWO_LAST) begin : g_two_last
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                decision_load <= 1'b0;
+            end else begin
+                decision_load <= active && (((phase == 5'd9) && (block >= BLOCK_BITS'(2))
+                                             && (block <= BLOCK_BITS'(BLOCKS + 1)) && decision_due)
+                                            || ((phase == 5'd10) && (block == BLOCK_BITS'(BLOCKS + 1))));
+            end
+        end
+    end else begin : g_one_last
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                decision_load <= 1'b0;
+            end else begin
+                decision_load <= active && (phase == 5'd9) && (block >= BLOCK_BITS'(2)) && (block <= BLOCK_BITS'(BLOCKS + 1)) && decision_due;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            decision_load <= 1'b0;
-        end else begin
-            decision_load <= active && (phase == 5'd9) && (block >= 6'd2) && (block <= 6'd43) && decision_due;
-        end
-        if ((block == 6'd1) && (phase == 5'd9)) begin
+        if ((block == BLOCK_BITS'(1)) && (phase == 5'd9)) begin
             decision_index <= 7'd29;
         end else if (phase == 5'd9) begin
             decision_index <= decision_due ? (decision_index - 7'd5) : (decision_index + 7'd59);
@@ -257,9 +304,9 @@ module outer_siso #(
 
     always_ff @(posedge clk) begin
         if (rst || !active) begin
-            decision_word <= 5'd0;
+            decision_word <= '0;
         end else if (decision_load) begin
-            decision_word <= decision_word + 5'd1;
+            decision_word <= decision_word + DECISION_BITS'(1);
         end
     end
 
@@ -269,12 +316,12 @@ module outer_siso #(
     logic decision_write;
     logic write_decision_word;
 
-    assign metric_read = active && !first && (phase == 5'd2) && (block >= 6'd1) && (block <= 6'd41);
-    assign metric_write = active && (phase == 5'd7) && (block >= 6'd3) && (block <= 6'd43);
+    assign metric_read = active && !first && (phase == 5'd2) && (block >= BLOCK_BITS'(1)) && (block <= BLOCK_BITS'(BLOCKS - 1));
+    assign metric_write = active && (phase == 5'd7) && (block >= BLOCK_BITS'(3)) && (block <= BLOCK_BITS'(BLOCKS + 1));
     assign decision_write = decision_load;
 
     always_ff @(posedge clk) begin
-        logic [8:0] address;
+        logic [ADDRESS_BITS-1:0] address;
         if (rst) begin
             win_en <= '0;
             win_we <= '0;
@@ -283,11 +330,11 @@ module outer_siso #(
             win_we <= {WINDOWS{metric_write || decision_write}};
         end
         if (metric_read) begin
-            address = 9'd468 + {3'd0, block};
+            address = ADDRESS_BITS'(METRIC_BASE) + ADDRESS_BITS'(block);
         end else if (metric_write) begin
-            address = 9'd466 + {3'd0, block};
+            address = ADDRESS_BITS'(METRIC_BASE - 2) + ADDRESS_BITS'(block);
         end else begin
-            address = 9'd420 + {4'd0, decision_word};
+            address = ADDRESS_BITS'(DECISION_BASE) + ADDRESS_BITS'(decision_word);
         end
         win_addr <= {WINDOWS{address}};
         write_decision_word <= decision_write;
@@ -297,7 +344,7 @@ module outer_siso #(
         if (rst) begin
             done <= 1'b0;
         end else begin
-            done <= active && (count == 11'd1299);
+            done <= active && (count == COUNT_BITS'(STEPS + 39));
         end
     end
 
@@ -314,7 +361,7 @@ module outer_siso #(
         logic [63:0] decision_wdata;
 
         assign forward_start = (w == 0) ? {RULED_OUT, RULED_OUT, RULED_OUT} : forward_boundary;
-        assign backward_last = (w == 0) ? backward_boundary : {RULED_OUT, RULED_OUT, RULED_OUT};
+        assign backward_last = (w < WINDOWS - 1) ? backward_boundary : {RULED_OUT, RULED_OUT, RULED_OUT};
 
         clock_gate u_clock_gate (
             .clk         (clk),
@@ -324,7 +371,7 @@ module outer_siso #(
         );
 
         outer_window #(
-            .CRC_START_WEIGHT (CRC_START[w])
+            .CRC_START_WEIGHT (crc_start(w))
         ) u_window (
             .clk                 (window_clk),
             .apriori_rdata       (apriori_rdata[64*w +: 64]),
@@ -364,6 +411,13 @@ module outer_siso #(
 
     assign forward_capture_data = forward_end[0];
     assign backward_capture_data = metric_wdata[WINDOWS-1][35:0];
-    assign syndrome_zero = ((syndrome[0] ^ syndrome[1]) == 32'd0);
+    always_comb begin
+        logic [31:0] total;
+        total = 32'd0;
+        for (int w = 0; w < WINDOWS; w++) begin
+            total = total ^ syndrome[w];
+        end
+        syndrome_zero = (total == 32'd0);
+    end
 
 endmodule

@@ -28,9 +28,13 @@ module scppm_slice #(
     output logic [15:0] scan_out
 );
 
-    if (WINDOWS != 2) begin : g_windows_check
-        $fatal(1, "scppm_slice supports WINDOWS = 2 only: at 3 windows a window is not a whole number of sub-windows and three windows meet two interleaver banks");
+    if (WINDOWS < 1 || WINDOWS > 2) begin : g_windows_check
+        $fatal(1, "scppm_slice supports WINDOWS = 1 and 2: at 3 windows the inner windows start inside an interleaver sub-window, two windows write the words at each seam, three windows meet two interleaver banks and share the four macros of a channel buffer, which the RTL does not implement");
     end
+
+    // Channel word address of a window: a single window spans both pairs of
+    // macros of a buffer and takes a tenth bit.
+    localparam int ADDRESS_BITS = (WINDOWS == 1) ? 10 : 9;
 
     // The chains are stitched after placement.
     assign scan_out = 16'd0;
@@ -93,7 +97,7 @@ module scppm_slice #(
     logic                  dec_crc_pass;
     logic [WINDOWS-1:0]    win_en;
     logic [WINDOWS-1:0]    win_we;
-    logic [WINDOWS*9-1:0]  win_addr;
+    logic [WINDOWS*ADDRESS_BITS-1:0] win_addr;
     logic [WINDOWS*64-1:0] win_wdata;
     logic [WINDOWS*64-1:0] win_rdata;
     logic                  drain_valid;
@@ -154,11 +158,11 @@ module scppm_slice #(
     logic [35:0]           outer_backward_end;
     logic [WINDOWS-1:0]    inner_win_en;
     logic [WINDOWS-1:0]    inner_win_we;
-    logic [WINDOWS*9-1:0]  inner_win_addr;
+    logic [WINDOWS*ADDRESS_BITS-1:0] inner_win_addr;
     logic [WINDOWS*64-1:0] inner_win_wdata;
     logic [WINDOWS-1:0]    outer_win_en;
     logic [WINDOWS-1:0]    outer_win_we;
-    logic [WINDOWS*9-1:0]  outer_win_addr;
+    logic [WINDOWS*ADDRESS_BITS-1:0] outer_win_addr;
     logic [WINDOWS*64-1:0] outer_win_wdata;
     logic [WINDOWS-1:0]    inner_extrinsic_en;
     logic [WINDOWS*9-1:0]  inner_extrinsic_addr;
@@ -296,7 +300,9 @@ module scppm_slice #(
     );
 
     // EGRESS
-    egress u_egress (
+    egress #(
+        .WINDOWS (WINDOWS)
+    ) u_egress (
         .clk_dec_root   (clk_dec_root),
         .rst_dec        (rst_dec),
         .clk_out_root   (clk_out_root),
