@@ -313,6 +313,16 @@ module channel_memory #(
   assign eg_rd_data = macro_rdata[egress_buffer_pipe[2]][{egress_macro_pipe[1][2], egress_macro_pipe[0][2]}];
 
   // CHECKS
+  // Decision words are written by the windows and read only by egress.
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_window_check
+    window_reads_no_decision: assert property (
+      @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
+      !(win_en[w] && !win_we[w])
+        || win_addr[w * ADDRESS_BITS +: ADDRESS_BITS] < ADDRESS_BITS'(DECISION_BASE)
+        || win_addr[w * ADDRESS_BITS +: ADDRESS_BITS] >= ADDRESS_BITS'(DECISION_BASE + DECISION_WORDS)
+    );
+  end
+
   start_needs_full: assert property (
     @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !dec_start || full_valid

@@ -13,4 +13,11 @@ module clock_gate (
     .GCLK (gclk)
   );
 
+  // CHECKS
+  // Fails only where both enables are known to be low, so that the unknown
+  // enables before reset in a four-state simulation pass.
+  gated_edge_enabled: assert property (
+    @(posedge gclk) enable !== 1'b0 || test_enable !== 1'b0
+  ) else $error("%m: gated clock pulsed in a disabled cycle");
+
 endmodule

@@ -161,6 +161,11 @@ module ingress (
     !fifo_write || (write_pointer - read_pointer) != 4'(DEPTH)
   );
 
+  read_pointer_step: assert property (
+    @(posedge clk_dec_root)
+    rst_dec === 1'b0 |=> read_pointer == $past(read_pointer) + 4'($past(read_slot && beat_valid && beat_ready))
+  ) else $error("%m: read pointer moved outside a departure");
+
   one_departure_per_cycle: assert property (
     @(posedge clk_in_root) disable iff (rst_in !== 1'b0)
     (read_pointer - read_pointer_seen) <= 4'd1

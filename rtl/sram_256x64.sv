@@ -45,4 +45,12 @@ module sram_256x64 (
     end
   end
 
+  // CHECKS
+  // The macro reads at the edge after the request flops, and the capture flop
+  // loads at the edge after that.
+  read_word_after_read: assert property (
+    @(posedge clk)
+    !$past(request_enable && !request_write) |=> rdata === $past(rdata)
+  ) else $error("%m: read word changed without a read");
+
 endmodule

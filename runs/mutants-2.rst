@@ -1,0 +1,217 @@
+Mutation survivors answered by assertions
+=========================================
+
+Sign-off run ``signoff-5`` left the eight survivors argued in *Mutation
+survivors of the frozen RTL*. Five of them break rules that the
+specification can state but that no port shows: a capture after a write (12
+and 104), extra macro reads (110), a bank's clock gate held open (15) and an
+ingress read pointer that moves outside its slot (29). We wrote the rules
+into *SCPPM decoder slice: specification* and *SCPPM decoder slice: units*
+and made the memory wrapper, the clock gate wrapper and ingress assert them.
+All five now fail the bench: 12, 15, 29 and 104 through the three
+wrappers, and 110 through a fourth assertion at the window ports of
+``channel_memory``. 92, 98 and 99 keep their written arguments.
+
+The first runs used commit 41a9e98 with this change applied, in a scratch
+copy. The replay, the bench and synthesis were then run again on the
+integrated RTL (``WINDOWS`` = 1 added, the ``channel_memory`` assertion
+added) in the build folder ``/var/cache/scppm_int``, with the results below.
+
+Rules and assertions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - section of the specification
+     - assertion
+   * - The capture flop of ``sram_256x64`` loads only in the cycle after a
+       read, so ``rdata`` holds at the second edge after a cycle without a
+       read request.
+     - Memories, Macro accesses
+     - ``read_word_after_read`` in ``sram_256x64``
+   * - A gated clock rises only with ``enable`` or ``test_enable`` high just
+       before the edge.
+     - Memories, Clock gates
+     - ``gated_edge_enabled`` in ``clock_gate``
+   * - The beat FIFO's read pointer moves by one at the end of a read slot in
+       which a beat leaves, and holds otherwise.
+     - Clocks, Beat FIFO
+     - ``read_pointer_step`` in ``ingress``
+
+Each assertion reports its instance through ``%m``. The clock gate check
+fails only where both enables are known to be 0, so that the unknown
+enables before reset pass in a four-state run. The specification also
+states that no window port reads a decision word, which is the rule that
+110 breaks (see below).
+
+The first version of the wrapper's check used ``|-> ##2``. The simulator
+accepted it, but sign-off's Verilator 5.046 stopped on it ("Unsupported:
+Implication with sequence expression"), so the check is written with
+``$past`` and ``|=>`` alone.
+
+Replay of the survivors
+-----------------------
+
+``make check-survivors BUILD=/var/cache/scppm_c4`` copies the bench's
+sources into ``checks/survivors`` of the build folder, one copy per mutant,
+and changes only the instance that the sign-off note names. Each changed
+module compares its own ``%m`` with the instance path, and the check fails
+unless exactly that one instance reports itself. Every copy is built and run
+through all ten bench runs. The unmutated copy must pass all ten, and each
+mutant must fail at least one run through its own assertion in the named
+instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the copy
+     - runs failed
+     - first failure (``clean``)
+   * - 12
+     - load of ``rdata`` forced in
+       ``u_interleaver.g_direction[1].g_bank[0].u_sram``
+     - 9 of 10 (``limit1`` passes)
+     - 7,712.5 ns, ``read_word_after_read``
+   * - 15
+     - ``SE`` of ``u_icg`` tied high in
+       ``u_interleaver.g_direction[1].g_bank[1].u_clock_gate``
+     - 10 of 10
+     - 0.5 ns, ``gated_edge_enabled``
+   * - 29
+     - ``read_pointer[2]`` inverted at the flop output in ``u_ingress``, the
+       flop reloading the inverted value when it holds
+     - 10 of 10
+     - 1.5 ns, ``read_pointer_step``
+   * - 104
+     - ``read_pending`` loaded with 1 in
+       ``u_channel_memory.g_buffer[1].g_macro[0].u_sram``
+     - 9 of 10 (``limit1`` passes)
+     - 6,905.5 ns, ``read_word_after_read``
+
+Each failure names the mutated instance and carries the assertion's own
+message ("read word changed without a read", "gated clock pulsed in a
+disabled cycle", "read pointer moved outside a departure"). The check
+printed::
+
+   PASS  unmutated: all 10 runs pass
+   PASS  12 (read_pending stuck at 1): caught by 9 of 10 runs, first test=clean (exit 1)
+   PASS  15 (pin SE of u_icg stuck at 1): caught by 10 of 10 runs, first test=clean (exit 1)
+   PASS  29 (read_pointer[2] inverted at the flop output): caught by 10 of 10 runs, first test=clean (exit 1)
+   PASS  104 ('request_enable & ~request_write' stuck at 1 in read_pending): caught by 9 of 10 runs, first test=clean (exit 1)
+   survivors: 5 passed, 0 failed
+
+The same script with a plain Verilator build gave the same verdicts, each
+first failure 0.5 ns later. On the RTL of commit 41a9e98, without the new
+assertions, the check fails as it should: 12, 15 and 104 survive all ten
+runs, and 29 fails them only through the older ``one_departure_per_cycle``.
+
+``limit1`` decodes one codeword in one iteration, so buffer 1 is never used
+and the outer-to-inner bank is only written, over words that are still 0.
+15 and 29 fail before reset in the zero-start bench. The four-state reset
+bench shows both after reset as well. 15 fails in every cycle from 11.5 ns
+to the end of the run at 106.5 ns, and 29 from 23.5 ns, just after the
+``clk_dec`` side leaves reset. With the error limit raised, ``clean`` on
+mutant 29 gave 10,084 failures of ``read_pointer_step``, 10,077 of them after
+reset, and still ended with ``BENCH PASS``. This confirms that its ports stay
+correct in zero-delay simulation, as the earlier record argued.
+
+The older assertion ``one_departure_per_cycle`` samples the pointer before
+the ``clk_dec`` flops update, so it too sees the inverted bit in the RTL. 29
+survived sign-off only because the mutation netlist carries no assertions.
+
+Survivor 110
+------------
+
+The wrapper cannot tell whether a unit takes a read, so no assertion in
+``sram_256x64``, ``clock_gate`` or ``ingress`` sees 110. The extra reads use
+the address that the outer SISO presents between its own accesses, which is
+decision word 420 + ``m``. Decision words are written by the windows and
+read only by egress (specification, Memories, Macro accesses), so
+``channel_memory`` now asserts ``window_reads_no_decision`` at each window
+port. On the integrated RTL::
+
+   PASS  unmutated: all 10 runs pass
+   PASS  110 (inner_win_en[0] stuck at 1 in the window 0 enable): caught by 10 of 10 runs, first test=clean
+   survivors: 6 passed, 0 failed
+
+Survivors 92, 98 and 99
+-----------------------
+
+We went through the three again and found no case visible at the ports and
+no specified rule that the mutant can break in a reachable state.
+
+- 92 acts only when the last word of a codeword arrives in a ``clk_out``
+  slot cycle, which the read timing never allows. A rule on the flush term
+  would never fire either.
+- 98 changes the spill of the buffer being filled, which decode control
+  reads only once that buffer is full and started. A full buffer that has
+  not started takes no beat, so its spill cannot change.
+- 99 unmasks a tail bit that is always decided 0, so the syndrome does not
+  change.
+
+Their copies (92 with ``!word_valid`` forced true, 98 with the fill target's
+spill written in every cycle, 99 with ``count == 1269`` forced false)
+survive all ten runs. The arguments in *Mutation survivors of the frozen
+RTL* stay as written.
+
+Synthesis and equivalence
+-------------------------
+
+Synthesis drops the assertions, and the synthesis script is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 41a9e98
+     - with the assertions
+   * - netlist sha256
+     - ``0c21c78b...d4bd69``
+     - ``0c21c78b...d4bd69``
+   * - cells, registers
+     - 84,471, 22,788
+     - 84,471, 22,788
+   * - area um2
+     - 20,895.8
+     - 20,895.8
+   * - equivalence to the RTL
+     - not run here
+     - EQUIVALENT (exit 0)
+
+Bench and sign-off
+------------------
+
+``make sim`` passed all ten runs (``FIGURE codeword_cycles 17612``), and
+``make check-fourstate`` passed with resets of 1 and 24 cycles. Sign-off's
+``design``, ``bench`` and ``coverage`` passed on the scratch copy (14 of 14,
+14 of 14 in 39 s, 3 of 3 in 49 s).
+
+The mutation check, run as
+``signoff run signoff/scppm_slice.toml --only mutants -j 4`` (out folder
+``/var/cache/scppm_c4/signoff-mutants``), drew the same mutants as
+``signoff-5`` and left the same eight survivors::
+
+   PASS  mutants      2 of 2 items passed, 545 s
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  75 % (at least 70), 15 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Its mutants are made in a flat netlist read without assertions, so the new
+checks cannot catch them there, and the sign-off draw will keep listing 12,
+15, 29, 104 and 110. The replay above is the answer to them.
+
+Not run or not checked
+----------------------
+
+- Gate-level simulation, the scan shift check and the layout were not run,
+  because the netlist is byte-identical.
+- From a random start, ``read_word_after_read`` can fail at the second edge,
+  before reset, because ``$past`` has no history at the first one. The
+  clock-phase and ``one_departure_per_cycle`` assertions already fail there
+  from random starts. The bench and sign-off start from zeros.
+- 98's copy follows the reading of the mutant in the earlier record, as the
+  sign-off note does not say which mux input it changes.
+- ``check-survivors`` joined the project's own checks, which ``make signoff``
+  runs after the sign-off command.

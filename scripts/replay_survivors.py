@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+from dataclasses import dataclass
+
+
+@dataclass
+class Mutant:
+    file: str
+    instance: str
+    change: str
+    edits: list
+    message: str = ""
+
+
+# MUTANTS
+# Instances are named below the bench's dut, as the sign-off notes give them.
+# A survivor without a message has no assertion, and any failing run catches it.
+READ_POINTER_FLOP = """  always_ff @(posedge clk_dec_root) begin
+    if (rst_dec) begin
+      read_pointer <= '0;
+    end else if (beat_valid && beat_ready) begin
+      read_pointer <= read_pointer + 4'd1;
+    end
+  end
+"""
+
+# The pointer flop reloads the inverted view in every cycle where it does not
+# move, as the mutated netlist does.
+READ_POINTER_INVERTED = """  logic [3:0] read_pointer_flop;
+
+  assign read_pointer = read_pointer_flop ^ {1'b0, replay_target, 2'b00};
+
+  always_ff @(posedge clk_dec_root) begin
+    if (rst_dec) begin
+      read_pointer_flop <= '0;
+    end else if (beat_valid && beat_ready) begin
+      read_pointer_flop <= read_pointer + 4'd1;
+    end else begin
+      read_pointer_flop <= read_pointer;
+    end
+  end
+"""
+
+MUTANTS = {
+    12: Mutant(
+        file="rtl/sram_256x64.sv",
+        instance="u_interleaver.g_direction[1].g_bank[0].u_sram",
+        change="read_pending stuck at 1",
+        edits=[("    if (read_pending) begin\n",
+                "    if (read_pending || replay_target) begin\n")],
+        message="read word changed without a read"),
+    15: Mutant(
+        file="rtl/clock_gate.sv",
+        instance="u_interleaver.g_direction[1].g_bank[1].u_clock_gate",
+        change="pin SE of u_icg stuck at 1",
+        edits=[("    .SE   (test_enable),\n",
+                "    .SE   (test_enable | replay_target),\n")],
+        message="gated clock pulsed in a disabled cycle"),
+    29: Mutant(
+        file="rtl/ingress.sv",
+        instance="u_ingress",
+        change="read_pointer[2] inverted at the flop output",
+        edits=[(READ_POINTER_FLOP, READ_POINTER_INVERTED)],
+        message="read pointer moved outside a departure"),
+    104: Mutant(
+        file="rtl/sram_256x64.sv",
+        instance="u_channel_memory.g_buffer[1].g_macro[0].u_sram",
+        change="'request_enable & ~request_write' stuck at 1 in read_pending",
+        edits=[("    read_pending <= request_enable & ~request_write;\n",
+                "    read_pending <= (request_enable & ~request_write) | replay_target;\n")],
+        message="read word changed without a read"),
+    110: Mutant(
+        file="rtl/decode_control.sv",
+        instance="u_decode_control",
+        change="inner_win_en[0] stuck at 1 in the window 0 enable",
+        edits=[("win_en[w] = inner_win_en[w] || outer_win_en[w];",
+                "win_en[w] = (inner_win_en[w] || (replay_target && w == 0)) || outer_win_en[w];")]),
+    92: Mutant(
+        file="rtl/egress.sv",
+        instance="u_egress",
+        change="word_valid stuck at 0 in '!word_valid' of beat_write",
+        edits=[("(arrived_words == WORDS && !word_valid && pack_count != 8'd0)",
+                "(arrived_words == WORDS && (!word_valid || replay_target) && pack_count != 8'd0)")]),
+    98: Mutant(
+        file="rtl/channel_memory.sv",
+        instance="u_channel_memory",
+        change="spill of the fill target written in every cycle",
+        edits=[("  always_ff @(posedge clk_dec_root) begin\n    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n",
+                "  always_ff @(posedge clk_dec_root) begin\n    if (replay_target) begin\n"
+                "      buffer_spill[fill_target] <= current_spill;\n    end\n"
+                "    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n")]),
+    99: Mutant(
+        file="rtl/outer_siso.sv",
+        instance="u_outer_siso",
+        change="'count == 11'd1269' stuck at 0 in crc_tail",
+        edits=[("((count == 11'd1269) || (count == 11'd1270))",
+                "(((count == 11'd1269) && !replay_target) || (count == 11'd1270))")]),
+}
+
+DEFAULT_MUTANTS = [12, 15, 29, 104]
+
+
+# SCRATCH COPY
+def target_block(instance):
+    suffix = ".dut." + instance
+    return f"""
+  // REPLAY TARGET
+  // A declaration inside the initial block would add a scope to its %m.
+  logic  replay_target;
+  string replay_path;
+
+  initial begin
+    replay_path = $sformatf("%m");
+    replay_target = replay_path.len() > {len(suffix)} &&
+                    replay_path.substr(replay_path.len() - {len(suffix)}, replay_path.len() - 1) == "{suffix}";
+    if (replay_target) begin
+      $display("REPLAY TARGET %s", replay_path);
+    end
+  end
+"""
+
+
+def mutate(text, mutant):
+    header_end = re.search(r"^\s*\);\s*$", text, re.MULTILINE)
+    if header_end is None:
+        raise ValueError(f"{mutant.file}: no end of the port list")
+    text = text[:header_end.end()] + "\n" + target_block(mutant.instance) + text[header_end.end():]
+    for old, new in mutant.edits:
+        count = text.count(old)
+        if count != 1:
+            raise ValueError(f"{mutant.file}: {count} places match {old.strip()!r}, expected 1")
+        text = text.replace(old, new)
+    return text
+
+
+def make_copy(root, work, files, mutant):
+    if work.exists():
+        shutil.rmtree(work)
+    copies = []
+    for name in files:
+        source = root / name
+        copy = work / name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        text = source.read_text()
+        if mutant is not None and name == mutant.file:
+            text = mutate(text, mutant)
+        copy.write_text(text)
+        copies.append(str(copy))
+    if mutant is not None and mutant.file not in files:
+        raise ValueError(f"{mutant.file} is not among the bench's files")
+    return copies
+
+
+# RUNS
+@dataclass
+class Run:
+    test: str
+    passed: bool
+    messages: list
+    targets: list
+    note: str
+
+
+def run_test(command, log, timeout):
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+        status = result.returncode
+        note = f"exit {status}"
+    except subprocess.TimeoutExpired:
+        status = None
+        note = f"no end within {timeout} s"
+    lines = pathlib.Path(log).read_text(errors="replace").splitlines()
+    passed = (status == 0 and any(line.startswith("BENCH PASS") for line in lines)
+              and not any("BENCH FAIL" in line for line in lines))
+    return passed, lines, note
+
+
+def replay(args, name, mutant, messages):
+    work = args.work / name
+    copies = make_copy(args.root, work, args.files, mutant)
+    build = args.build.format(work=work, files=" ".join(copies))
+    build_log = work / "build.log"
+    with open(build_log, "w") as out:
+        result = subprocess.run(shlex.split(build), stdout=out, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        print(f"{name}: build failed, see {build_log}")
+        return None
+
+    runs = []
+    for test in args.tests:
+        command = shlex.split(args.run.format(work=work, test=test))
+        log = work / f"{test}.log"
+        passed, lines, note = run_test(command, log, args.timeout)
+        found = [line.strip() for line in lines if any(text in line for text in messages)]
+        targets = [line.strip() for line in lines if line.startswith("REPLAY TARGET")]
+        runs.append(Run(test, passed, found, targets, note))
+    return runs
+
+
+# VERDICTS
+def judge_unmutated(runs, messages):
+    if runs is None:
+        return False, "build failed"
+    bad = [run.test for run in runs if not run.passed or run.messages]
+    if bad:
+        return False, "failing runs: " + " ".join(bad)
+    return True, f"all {len(runs)} runs pass"
+
+
+def judge_mutant(runs, mutant):
+    if runs is None:
+        return False, "build failed"
+    suffix = ".dut." + mutant.instance
+    for run in runs:
+        if len(run.targets) != 1 or not run.targets[0].endswith(suffix):
+            return False, f"{run.test}: mutation placed in {len(run.targets)} instances, expected {mutant.instance}"
+    failing = [run for run in runs if not run.passed]
+    if not mutant.message:
+        if failing:
+            return True, f"caught by {len(failing)} of {len(runs)} runs, first test={failing[0].test}"
+        return False, f"survived all {len(runs)} runs"
+    caught = [run for run in failing
+              if any(suffix in line and mutant.message in line for line in run.messages)]
+    if caught:
+        first = caught[0]
+        line = next(line for line in first.messages if mutant.message in line)
+        return True, (f"caught by {len(caught)} of {len(runs)} runs, first test={first.test} "
+                      f"({first.note}): {line}")
+    if failing:
+        return False, "fails only without the assertion: " + " ".join(
+            f"{run.test} ({run.note})" for run in failing)
+    return False, f"survived all {len(runs)} runs"
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Replay mutation survivors in scratch copies of the RTL against the testbench.")
+    parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path("."))
+    parser.add_argument("--work", type=pathlib.Path, required=True, help="scratch folder, emptied per copy")
+    parser.add_argument("--build", required=True,
+                        help="build command with {work} (scratch copy) and {files} (its sources)")
+    parser.add_argument("--run", required=True, help="run command with {work} and {test}")
+    parser.add_argument("--tests", required=True, help="bench runs, separated by spaces")
+    parser.add_argument("--mutants", default=" ".join(map(str, DEFAULT_MUTANTS)),
+                        help="survivor numbers, separated by spaces")
+    parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
+    parser.add_argument("files", nargs="+", help="sources of the bench, relative to the root")
+    args = parser.parse_args()
+    args.root = args.root.resolve()
+    args.work = args.work.resolve()
+    args.tests = args.tests.split()
+
+    numbers = [int(word) for word in args.mutants.split()]
+    unknown = [number for number in numbers if number not in MUTANTS]
+    if unknown:
+        sys.exit(f"no replay for survivor {' '.join(map(str, unknown))}")
+    messages = sorted({MUTANTS[number].message for number in MUTANTS} - {""})
+
+    results = []
+    runs = replay(args, "unmutated", None, messages)
+    results.append(("unmutated", *judge_unmutated(runs, messages)))
+    for number in numbers:
+        mutant = MUTANTS[number]
+        runs = replay(args, f"mutant_{number}", mutant, messages)
+        results.append((f"{number} ({mutant.change})", *judge_mutant(runs, mutant)))
+
+    for name, good, text in results:
+        print(f"{'PASS' if good else 'FAIL'}  {name}: {text}")
+    passed = sum(1 for _, good, _ in results if good)
+    print(f"survivors: {passed} passed, {len(results) - passed} failed")
+    sys.exit(0 if passed == len(results) else 1)
+
+
+if __name__ == "__main__":
+    main()
