@@ -218,6 +218,13 @@ runs in sub-windows of 30 steps. Its forward recursion runs through the
 whole window; the backward recursion of each sub-window starts at the
 sub-window's end from a stored metric.
 
+``WINDOWS`` is 1, 2 or 3. At 1 the one window holds all 1,680 symbols (56
+sub-windows) and 2,520 steps (84). At 3 a window holds 560 symbols and 840
+steps; the sub-windows count from the window's start, so the last inner
+sub-window of each window has 20 symbols (560 = 18 x 30 + 20) and the outer
+windows hold 28 whole sub-windows. The model decodes at every value; the
+RTL implements 1 and 2 (see the schedule).
+
 Initial metrics, with ``K = -256`` for a state that is ruled out:
 
 .. list-table::
@@ -267,6 +274,18 @@ Twelve ``fakeram_256x64`` macros, single port, 64-bit words, no write mask.
 Each sits behind the wrapper ``sram_256x64``. Every macro input comes from a
 flop beside the macro, and each read word is captured in a flop beside it.
 
+Macro accesses
+~~~~~~~~~~~~~~
+
+A macro is enabled only for an access that a unit takes: a fill write or
+an egress read of a channel buffer, or an access in the tables of the window
+ports and interleaver accesses below. No window port reads a decision word
+(pair words 420 to 439), which the outer SISO writes and only egress reads.
+The capture flop of the wrapper loads only in the cycle after a read, so the
+read word holds until the next read. An extra access or a capture after a
+write costs power and changes no port, so no test at the ports can find one.
+The wrapper asserts the capture rule.
+
 Channel buffers
 ~~~~~~~~~~~~~~~
 
@@ -295,6 +314,32 @@ windows (forward and backward, both SISOs) are held in registers, so no
 window reads or writes another window's pair. Symbol reads take one word
 every second cycle in each window; metric and decision accesses use the
 cycles between.
+
+At ``WINDOWS`` = 1 the one window needs 1,018 words (840 symbol words, 40
+decision words, 55 inner and 83 outer metric words), more than a pair
+holds, so it owns all four macros of the buffer. Its word address ``p`` has
+ten bits (0 to 1,023): ``p[9]`` picks the pair, ``p[0]`` the macro of the
+pair and ``p[8:1]`` the macro word. The map keeps the order of the one
+above:
+
+.. list-table:: Word map at WINDOWS = 1
+   :header-rows: 1
+
+   * - words ``p``
+     - content
+   * - 0 to 839
+     - symbols 2p (bits 31:0) and 2p + 1 (bits 63:32)
+   * - 840 to 879
+     - decided bits: bit ``r`` in word ``840 + r div 64``, bit ``r mod 64``; bits 63:24 of word 879 are 0
+   * - 881 to 935
+     - inner backward metrics at the start of sub-window 1 to 55
+   * - 937 to 1,019
+     - outer backward metrics at the start of sub-window 1 to 83
+
+At 3, three windows of 341 words each (280 symbol words, 14 decision words,
+19 inner and 28 outer metric words) fill 1,023 of the buffer's 1,024 words,
+so the windows would share the four macros of a buffer rather than own a
+pair; that map is not implemented.
 
 Interleaver
 ~~~~~~~~~~~
@@ -335,6 +380,17 @@ window 1 uses ``pi(q + 252) = pi(q) + 252`` at the same time, which always
 lies in the other bank. With the windows in step, their accesses in one cycle
 therefore go to different banks in both SISOs. In a half-iteration each macro
 is only read or only written.
+
+At ``WINDOWS`` = 1 the one window walks all 504 words of each direction
+(the outer SISO in sequence, the inner through ``pi(q)`` for ``q`` = 0 to
+503) and takes at most one access a cycle in each direction, so no bank
+gets two. At 3 the outer windows would use words ``168w`` to ``168w +
+167``, and window 1 shares a bank with window 0 or window 2 in every
+cycle of a read in step. The inner windows 1 and 2 start 20 and 10 symbols
+into a 30-symbol interleaver sub-window, so their sub-windows do not match
+the nine-word groups of the map, and the nine words of sub-windows ``g`` =
+18 and 37 hold extrinsics of two windows, which a word written by one window
+alone would lose.
 
 Schedule and cycle budget
 -------------------------
@@ -380,11 +436,40 @@ decision costs no extra pass. Ingress fills a buffer in 3,360 ``clk_dec``
 cycles and egress drains one in about 320, both far below one decode, so in
 a sustained stream decoding never waits.
 
-At ``WINDOWS`` = 3 a window holds 560 symbols, which is not a whole number
-of sub-windows, and three windows need three accesses to two interleaver
-banks in some cycles; that value needs a shorter last sub-window and
-staggered window starts, which the RTL does not implement. The RTL
-implements ``WINDOWS`` = 2 and stops elaboration for another value.
+At ``WINDOWS`` = 1 the same schedule runs over the whole trellis: 1,680
+inner and 2,520 outer steps make half-iterations of 1,740 and 2,561 cycles
+(the other rows as above), so eight iterations take 8 x 4,301 = 34,408
+cycles and decode starts are 34,411 apart, about twice the requirement of
+18,000 (the bench's workload case measured 34,412 between ``out_last``
+beats against 17,612 at 2). Its last outer sub-window completes two decision
+words (38 and 39); the second is written in the cycle after the first, still
+before the buffer is handed to egress, so the half-iteration keeps its
+length.
+
+The RTL implements ``WINDOWS`` = 1 and 2 and stops elaboration for another
+value. At 3 a window holds 560 symbols, which is not a whole number of
+sub-windows. The schedule for 3 needs, beyond a shorter last inner
+sub-window (20 symbols) in the backward pass, the LIFO and the boundary
+writes:
+
+- the inner a-priori reads and extrinsic writes of each window timed by the
+  interleaver's 30-symbol sub-windows, which begin 20 and 10 symbols into
+  windows 1 and 2 rather than at their sub-window starts; the extrinsic
+  array then holds parts of two such sub-windows at once (three buffers in
+  place of two);
+- the nine words of interleaver sub-windows 18 and 37, which two windows
+  fill, written once by the window that finishes its part last, with the
+  part of the other window kept until then;
+- interleaver accesses of the three windows in different cycles (the nine
+  inner reads and nine writes of each window in their own nine cycles of
+  the 30, the outer reads and writes of window ``w`` ``w`` cycles after
+  window 0's, each window keeping the word it reads until it uses it);
+- a channel buffer map that gives the three windows' symbol reads of one
+  cycle three different macros, and metric accesses of the windows in
+  different cycles;
+- a second boundary register set for the second window seam, the syndrome
+  of three windows, and egress packing of three windows' 840 bits (14
+  words, the last holding 8).
 
 Decoder pipelines
 -----------------
@@ -469,7 +554,9 @@ other bits are 0.
 Window 1 passes its backward metrics before window 0 needs the previous
 half-iteration's value. Each backward boundary therefore has a second
 register, loaded at the start of the SISO's half-iteration. All four read as zero in
-the first iteration.
+the first iteration. At ``WINDOWS`` = 1 there is no seam: the one window
+starts from the trellis start and its last sub-window from the trellis end,
+and these registers go unused.
 
 Window ports and interleaver accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,6 +615,16 @@ uses interleaver word ``a`` + 252 (mod 504) where window 0 uses ``a``.
 Symbol reads take the odd cycles and metric accesses the even ones. A
 metric word returns one cycle after a symbol word, which is why the second
 symbol of each word is held in a register.
+
+At ``WINDOWS`` = 1 the same cycles hold over the longer window, with the
+words of its map: symbol reads for ``p`` = 0 to 839, inner metric reads of
+word 881 + ``k`` (``k`` = 0 to 54) and writes of word 880 + ``k`` (``k`` = 1
+to 55), inner a-priori reads and extrinsic writes for ``k`` = 0 to 55,
+outer a-priori reads for ``a`` = 0 to 503, outer metric reads of word 937 +
+``k`` (``k`` = 0 to 82) and writes of word 936 + ``k`` (``k`` = 1 to 83),
+outer extrinsic writes for ``k`` = 0 to 83 and decision writes of word 840
++ ``m``. The last sub-window completes words 38 and 39, written in cycles
+2,560 and 2,561.
 The inner reader and writer each use two 90-value arrays per window. One
 array cannot serve the reader, because the next sub-window's nine words
 would have to arrive within five cycles at one word per cycle.
@@ -552,6 +649,12 @@ Clock gates
 A window's gate is enabled from the start pulse to the end of its SISO's
 half-iteration. A bank's gate is enabled in the cycle of each request and
 the three cycles after it, for the request, macro and capture edges.
+
+In functional use (``scan_mode`` and ``scan_en`` low) a gated clock pulses
+only in cycles whose enable is high, so an idle window, buffer or bank gets
+no edge. A gate held open changes only power, so the wrapper ``clock_gate``
+asserts that ``enable`` or ``test_enable`` is high just before every rising
+edge of its gated clock.
 
 Clocks
 ------
@@ -590,6 +693,18 @@ All paths among the three functional clocks are timed as synchronous. A
 crossing between ``clk_dec`` and a divided clock has one ``clk_dec`` period
 in each direction, less the skew between the trees. There is no false path
 and no clock group among them, and no multicycle path.
+
+Beat FIFO
+~~~~~~~~~
+
+Ingress writes the beat FIFO on ``clk_in`` and reads it on ``clk_dec``. A
+read slot is a ``clk_dec`` cycle that begins with a rising edge of
+``clk_in``. The read pointer moves by one at the end of a read slot in which
+a beat leaves, and holds in every other cycle, so it changes only at falling
+edges of ``clk_in``. The credit logic samples the pointer at rising edges of
+``clk_in`` and never sees it change at its own edge. A pointer that moves at
+other edges can keep every port correct in a zero-delay simulation and still
+return a wrong credit on silicon, so ingress asserts the rule on ``clk_dec``.
 
 Resets
 ~~~~~~
@@ -714,9 +829,30 @@ Power
 -----
 
 M1 and M2 rails, straps on M5 to M7 and over the macros. Signals and clocks
-use M1 to M7; M8 and M9 are left to the chip's grid. The static IR-drop
-limit of 3% per rail, with 3 mW per macro, is shared between this block and
-the chip's grid (the integration notes give the split and the feed points).
+use M1 to M7; M8 and M9 are left to the chip's grid.
+
+The static IR-drop limit is 3% of 0.7 V per rail, with 3 mW per macro and
+the workload's activity for the cells. The drops of the block's grid and of
+the chip's grid add, so the limit is split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - share per rail
+     - what it covers
+   * - block
+     - 1.0% (7 mV)
+     - M1 to M7, from the M7 strap pins to every cell and macro pin
+   * - chip
+     - 2.0% (14 mV)
+     - bumps, M9 and M8 straps, and the vias down to the block's M7 straps
+
+The block is analysed with its M7 strap pins as ideal sources, as the chip's
+M8 straps will cross every one of them. We give the chip the larger share
+because its grid carries twelve slices and their neighbours from bumps
+tens of microns apart on thin top metal, while the block's grid feeds each
+cell from straps 10.8 um apart.
 
 Scan
 ----

@@ -9,7 +9,9 @@ Conventions
 -----------
 
 - SystemVerilog, one module per file in ``rtl/``, file named after the
-  module. Top module ``scppm_slice`` with parameter ``WINDOWS = 2``.
+  module. Top module ``scppm_slice`` with parameter ``WINDOWS = 2``; the RTL
+  also implements 1 and stops elaboration for other values. The modules
+  below that name ``WINDOWS`` take it from the top.
 - Every register is clocked on the rising edge. Resets are synchronous and
   active high, one per domain (``rst_dec``, ``rst_in``, ``rst_out``), made by
   ``clock_reset``. Registers that hold only data (pipelines, arrays, macro
@@ -71,7 +73,9 @@ Wrappers
 
 It holds the request flops, the ``fakeram_256x64`` instance ``u_macro``
 (ports ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``) and the
-capture flop, which loads only in the cycle after a read.
+capture flop, which loads only in the cycle after a read. The assertion
+``read_word_after_read`` fails when ``rdata`` changes at the second edge
+after a cycle without a read request.
 
 ``clock_gate``::
 
@@ -81,7 +85,9 @@ capture flop, which loads only in the cycle after a read.
 An ASAP7 integrated clock gate (``ICGx2_ASAP7_75t_L``: ``CLK``, ``ENA``,
 ``SE``, ``GCLK``), instance ``u_icg``. ``enable`` is sampled while ``clk`` is
 low, so it must be set in the cycle before the first gated edge.
-``test_enable`` comes from ``scan_en``.
+``test_enable`` comes from ``scan_en``. The assertion ``gated_edge_enabled``
+fails when ``gclk`` rises although ``enable`` and ``test_enable`` were both
+0 just before the edge.
 
 ``clock_mux``::
 
@@ -132,6 +138,12 @@ the FIFO. A beat leaves in a ``clk_dec`` cycle where ``beat_valid`` and
 ``beat_ready`` are both 1. The credit counter returns a credit for each beat
 that leaves the FIFO and for each table beat.
 
+The read pointer moves by one at the end of a read slot (the ``clk_dec``
+cycle that begins with a rising edge of ``clk_in``) in which a beat leaves,
+and holds otherwise. The assertion ``read_pointer_step`` checks this on
+``clk_dec``, beside ``fifo_overflow`` and ``one_departure_per_cycle`` on
+``clk_in``.
+
 channel_memory
 --------------
 
@@ -144,7 +156,7 @@ channel_memory
    input  dec_start                       pulse: that buffer becomes DECODING
    input  dec_done, dec_crc_pass          pulse: the DECODING buffer becomes DRAINING
    input  [WINDOWS-1:0] win_en, win_we    per window, pair-local port
-   input  [WINDOWS*9-1:0]  win_addr
+   input  [WINDOWS*A-1:0]  win_addr       A = 9 bits, 10 at one window
    input  [WINDOWS*64-1:0] win_wdata
    output [WINDOWS*64-1:0] win_rdata      three cycles after the request
    output drain_valid, drain_crc_pass     a DRAINING buffer is first in line
@@ -158,8 +170,10 @@ alternate), the word assembly register (two symbols to a word), the current
 spill and limit setting and each buffer's copy. ``full_limit`` is 1 to 8.
 Egress word ``e`` is pair ``e div 20``, word ``p = 420 + e mod 20``. Window
 ``w`` of the decoder reaches only macros ``2w`` and ``2w+1`` of the DECODING
-buffer, with ``p[0]`` choosing the macro. An assertion checks that no macro
-gets two requests in one cycle.
+buffer, with ``p[0]`` choosing the macro. At ``WINDOWS`` = 1 the one window
+reaches all four macros with a ten-bit ``p``, ``p[9]`` choosing the pair,
+and egress word ``e`` is word ``p = 840 + e``. An assertion checks that no
+macro gets two requests in one cycle, at every ``WINDOWS`` value.
 
 decode_control, inner_siso, interleaver, outer_siso
 ----------------------------------------------------
@@ -170,7 +184,9 @@ windows, and the syndrome; it starts each half-iteration and raises
 ``dec_done`` at the end. The SISOs drive the window ports of
 ``channel_memory`` (inner: symbols and inner metrics; outer: outer metrics
 and decisions); in each cycle only one SISO drives them. Each SISO window and
-each interleaver bank has its own ``clock_gate``.
+each interleaver bank has its own ``clock_gate``. An assertion in
+``interleaver`` checks that no bank gets two requests in one cycle, at every
+``WINDOWS`` value.
 
 egress
 ------
@@ -185,8 +201,9 @@ egress
    output [31:0] out_data, out_last, out_crc_pass, out_valid
    input  out_ready
 
-Reads the 40 decided words of the buffer first in line on ``clk_dec``, packs
-the 2,520 valid bits (1,260 from each window's 20 words, the last of which
-holds 44) into 79 beats of 32 bits, and writes them into an output FIFO read
-on ``clk_out``. ``drain_done`` is raised once all 40 words are read. The port
+Parameter ``WINDOWS``. Reads the 40 decided words of the buffer first in
+line on ``clk_dec``, packs the 2,520 valid bits (1,260 from each window's 20
+words, the last of which holds 44; at one window 40 words, the last holding
+24) into 79 beats of 32 bits, and writes them into an output FIFO read on
+``clk_out``. ``drain_done`` is raised once all 40 words are read. The port
 registers are on ``clk_out``.
