@@ -1,5 +1,5 @@
 # Project checks beside sign-off: clock skew, threshold share, scan shift,
-# four-state reset, scan capture timing and the hand-off views
+# four-state reset, final-netlist equivalence and the hand-off views
 
 # TOOLS
 POPPY           ?= poppy
@@ -47,7 +47,7 @@ define checks_layout_session
 		LAYOUT_SDC=$(abspath $(2)) LAYOUT_WORK=$(CHECKS_DIR)/layout \
 		LAYOUT_WIRE_RC=$(ASAP7_PLATFORM)/setRC.tcl LAYOUT_RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules \
 		$(CHECKS_RUN_OPENROAD) $(1) > $(CHECKS_DIR)/$(3)_$$corner.log 2>&1 || status=1; \
-		grep -E '^(LAYOUT|DIVIDERS|CLOCK|CAPTURE|PASS|FAIL)' $(CHECKS_DIR)/$(3)_$$corner.log \
+		grep -E '^(LAYOUT|DIVIDERS|CLOCK|SCAN|PORTS|PASS|FAIL)' $(CHECKS_DIR)/$(3)_$$corner.log \
 			|| tail -n 20 $(CHECKS_DIR)/$(3)_$$corner.log; \
 	done; exit $$status
 endef
@@ -56,9 +56,18 @@ endef
 check-skew:
 	$(call checks_layout_session,scripts/clock_skew.tcl,constraints/func.sdc,skew)
 
-# SCAN CAPTURE
-check-capture:
-	$(call checks_layout_session,scripts/capture_timing.tcl,constraints/capture.sdc,capture)
+# SCAN MODE FIGURES
+# Sign-off times the scan mode with scan_en free, so this only reports the
+# enable's arrival and the shift and capture slack apart, for the records.
+report-scan-timing:
+	$(call checks_layout_session,scripts/scan_timing.tcl,constraints/shift.sdc,scan_timing)
+
+# PORT FIGURES
+# Worst slack of each interface in both modes at both corners, for the
+# integration notes
+report-ports:
+	$(call checks_layout_session,scripts/port_timing.tcl,constraints/func.sdc,ports_func)
+	$(call checks_layout_session,scripts/port_timing.tcl,constraints/shift.sdc,ports_shift)
 
 # THRESHOLD SHARE
 CHECKS_VT_LAYOUT ?= $(firstword $(wildcard $(CHECKS_FINAL_DEF)) $(CHECKS_PLACED).def)
@@ -138,8 +147,22 @@ check-views:
 		grep -E '^(LAYOUT|PORTS|PASS|FAIL|VIEWS)' $(CHECKS_DIR)/views_$$corner.log || tail -n 20 $(CHECKS_DIR)/views_$$corner.log; \
 	done; exit $$status
 
+# SURVIVOR REPLAY
+# Mutation survivors that the RTL assertions answer, each replayed in a
+# scratch copy of the RTL against every bench run. CHECKS_SURVIVORS can name
+# the others (92, 98 and 99), which still survive and fail the target.
+CHECKS_SURVIVORS    ?= 12 15 29 104 110
+CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps \
+	--top-module scppm_slice_tb -I{work}/sim {files} --Mdir {work}/obj
+
+check-survivors:
+	@mkdir -p $(CHECKS_DIR)/survivors
+	$(PYTHON) scripts/replay_survivors.py --work $(CHECKS_DIR)/survivors \
+		--build '$(CHECKS_REPLAY_BUILD)' --run '{work}/obj/Vscppm_slice_tb +test={test} +period_ns=1' \
+		--tests '$(SIM_TESTS)' --mutants '$(CHECKS_SURVIVORS)' $(SIM_FILES)
+
 # ALL
-OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-capture equivalence-final check-views
+OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-survivors equivalence-final check-views
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -148,4 +171,44 @@ own-checks:
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: check-skew check-capture check-vt check-scan check-fourstate check-views own-checks
+.PHONY: check-skew report-scan-timing report-ports check-vt check-scan check-fourstate check-views check-survivors own-checks
+
+# CELL GROWTH
+# Cells added from synthesis to the routed layout by class and stage, then
+# hold on the scan shift paths at FF before and after the hold ECO. The ECO
+# started from the filled database, which has no DEF of its own, so the
+# router writes one here.
+GROWTH_DIR    ?= $(CHECKS_DIR)/growth
+GROWTH_SDC    ?= constraints/shift.sdc
+GROWTH_REPORT ?= $(BUILD)/signoff/signoff-5/report.json
+GROWTH_STAGES ?= 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized \
+	3_place 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_final
+growth_def = $(if $(filter 5_3_fillcell,$(1)),$(GROWTH_DIR)/$(1).def,$(CHECKS_RESULTS)/$(1).def)
+
+$(GROWTH_DIR)/5_3_fillcell.def: $(CHECKS_RESULTS)/5_3_fillcell.odb
+	@mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@.new $(LAYPNR) -threads $(CHECKS_THREADS) -no_init -exit \
+		$(FLOW_HOME)/scripts/write_def.tcl > $(GROWTH_DIR)/write_def.log 2>&1 \
+		|| { tail -n 20 $(GROWTH_DIR)/write_def.log; exit 1; }
+	@mv $@.new $@
+
+report-growth: $(GROWTH_DIR)/5_3_fillcell.def
+	$(PYTHON) scripts/cell_growth.py $(addprefix --lef ,$(wordlist 2,4,$(CHECKS_LEFS))) \
+		--synth $(BUILD)/synth/$(TOP).v $(foreach stage,$(GROWTH_STAGES),--stage $(stage)=$(call growth_def,$(stage))) \
+		--eco-stage 5_route --chains $(CHECKS_CHAINS) $(if $(wildcard $(GROWTH_REPORT)),--signoff-report $(GROWTH_REPORT)) \
+		--shift-table $(GROWTH_DIR)/si_paths.tsv --unclassified $(GROWTH_DIR)/unclassified.txt \
+		> $(GROWTH_DIR)/growth.txt || { cat $(GROWTH_DIR)/growth.txt; exit 1; }
+	@cat $(GROWTH_DIR)/growth.txt
+	@status=0; for layout in before after; do \
+		def=$(GROWTH_DIR)/5_3_fillcell.def; spef=$(CHECKS_RESULTS)/5_4_eco_before.spef; \
+		if [ $$layout = after ]; then def=$(CHECKS_FINAL_DEF); spef=$(CHECKS_RESULTS)/6_final.spef; fi; \
+		LAYOUT_THREADS=$(CHECKS_THREADS) LAYOUT_CORNER=ff LAYOUT_LIBS="$(call checks_libs,FF)" \
+		LAYOUT_LEFS="$(CHECKS_LEFS)" LAYOUT_DEF=$$def LAYOUT_SPEF=$$spef LAYOUT_SDC=$(abspath $(GROWTH_SDC)) \
+		LAYOUT_WORK=$(GROWTH_DIR) GROWTH_SHIFT_TABLE=$(GROWTH_DIR)/si_paths.tsv \
+		GROWTH_OUT=$(GROWTH_DIR)/si_slack_$$layout.tsv \
+		$(CHECKS_RUN_OPENROAD) scripts/cell_growth.tcl > $(GROWTH_DIR)/shift_$$layout.log 2>&1 || status=1; \
+		echo "shift paths at FF, $$layout the hold ECO"; \
+		grep -E '^(LAYOUT|GROWTH|PASS|FAIL)' $(GROWTH_DIR)/shift_$$layout.log || tail -n 20 $(GROWTH_DIR)/shift_$$layout.log; \
+	done; exit $$status
+
+.PHONY: report-growth

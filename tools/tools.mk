@@ -56,14 +56,23 @@ $(SYNTH_DIR)/libs.list: FORCE
 $(SYNTH_DIR)/rtl.sha: $(SYNTH_DIR)/rtl.list $(RTL_FILES)
 	$(content_stamp)
 
+# WINDOWS=N sets the top's WINDOWS in synthesis, as an option ahead of the
+# sources that tools/synth.tcl reads. Give it a BUILD of its own (make synth
+# WINDOWS=1 BUILD=...), since the layout stages read the netlist in BUILD.
+# Unset, the RTL's default stands and the stamps are as before.
+WINDOWS ?=
+
+$(SYNTH_DIR)/windows.list: FORCE
+	$(call write_list,WINDOWS=$(WINDOWS))
+
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_DIR)/rtl.sha $(SYNTH_DIR)/libs.list $(SYNTH_SDC) \
-		constraints/ports.tcl tools/synth.tcl
+		constraints/ports.tcl tools/synth.tcl $(if $(WINDOWS),$(SYNTH_DIR)/windows.list)
 	$(content_stamp)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_LIBS='$(SYNTH_LIBS)' $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) \
-		$(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		$(if $(WINDOWS),-parameter WINDOWS=$(WINDOWS)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	$(PYTHON) scripts/cells_by_unit.py $(addprefix --lib ,$(SYNTH_LIBS)) \
@@ -193,3 +202,44 @@ sim: $(SIM_DIR)/obj/Vscppm_slice_tb
 	done; exit $$fail
 
 .PHONY: sim synth eqcheck sdc
+
+# RUNS AT OTHER WINDOWS VALUES
+# The testbench as it is, under the top tests/scppm_slice_windows.sv, which
+# sets the decoder's WINDOWS from the command line and prints FIGURE
+# codeword_cycles for every run. The model writes each value's cases into
+# the build folder (same input streams, expected beats at that value). The
+# codewords of clean, noisy, reset and workload decode to the same bits at
+# every value; hard and config are the runs whose expected beats differ. At
+# one window eight iterations take about 34,400 cycles, so the workload run
+# gets a longer watchdog and its only allowed failure is the 18,000-cycle
+# budget.
+WINDOWS_RUNS  ?= 1 2
+WINDOWS_TESTS ?= clean noisy reset workload hard config
+WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,config
+WINDOWS_DIR   := $(BUILD)/windows
+WINDOWS_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv tests/scppm_slice_windows.sv
+
+windows:
+	@fail=0; for windows in $(WINDOWS_RUNS); do \
+		dir=$(WINDOWS_DIR)/w$$windows; mkdir -p $$dir; \
+		$(PYTHON) model/make_cases.py --windows $$windows --out $$dir/cases --only $(WINDOWS_CASES) \
+			> $$dir/cases.log 2>&1 || { tail -n 20 $$dir/cases.log; exit 1; }; \
+		$(POPPY) verilate --binary --timing -j 4 --timescale 1ns/1ps --top-module scppm_slice_windows \
+			-GWINDOWS=$$windows -Isim $(WINDOWS_FILES) --Mdir $$dir/obj > $$dir/build.log 2>&1 \
+			|| { tail -n 30 $$dir/build.log; exit 1; }; \
+		for test in $(WINDOWS_TESTS); do \
+			log=$$dir/$$test.log; watchdog=; \
+			if [ $$test = workload ]; then watchdog=+watchdog_cycles=300000; fi; \
+			$$dir/obj/Vscppm_slice_windows +test=$$test +period_ns=1 +cases=$$dir/cases \
+				$$watchdog > $$log 2>&1; \
+			if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+				echo "pass  WINDOWS=$$windows $$test"; \
+			elif [ $$test = workload ] && grep -q "^run workload: " $$log && \
+				grep -q '^BENCH FAIL: [0-9]* clk_dec cycles between out_last beats, budget' $$log; then \
+				echo "pass  WINDOWS=$$windows $$test (every beat equal; over the 18,000-cycle budget)"; \
+			else echo "FAIL  WINDOWS=$$windows $$test"; fail=1; fi; \
+			grep -m1 -h '^FIGURE' $$log || true; \
+		done; \
+	done; exit $$fail
+
+.PHONY: windows
