@@ -281,10 +281,10 @@ Where requests meet
      - one user at a time: a buffer is FREE, FILLING, FULL, DECODING or DRAINING; ingress fills FREE buffers alternately, the decoder takes a FULL buffer when idle, egress drains in decode order
    * - macro of a buffer being decoded
      - symbol read, metric read or write, decision write of its window
-     - each window owns two macros; one access per macro per cycle, fixed by the schedule
+     - each window owns two macros (at ``WINDOWS`` = 3 the windows share four); one access per macro per cycle, fixed by the schedule
    * - interleaver bank
      - accesses of the two windows
-     - the two windows use different banks in every cycle; one access per bank per cycle
+     - the two windows use different banks in every cycle (at ``WINDOWS`` = 3 the windows take different cycles); one access per bank per cycle
    * - LLR table
      - table write and a symbol in flight
      - stream order: the symbol after a write uses the new entry

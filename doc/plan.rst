@@ -213,9 +213,11 @@ Windows and boundaries
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each SISO splits its trellis into ``WINDOWS`` windows of equal length that
-run side by side: 840 symbols and 1,260 steps at ``WINDOWS`` = 2. A window
-runs in sub-windows of 30 steps. Its forward recursion runs through the
-whole window; the backward recursion of each sub-window starts at the
+run side by side: 840 symbols and 1,260 steps at ``WINDOWS`` = 2, and 560
+symbols and 840 steps at 3. A window runs in sub-windows of 30 steps,
+counted from its own start, so at 3 windows the last inner sub-window of
+each window holds 20 symbols. Its forward recursion runs through the whole
+window; the backward recursion of each sub-window starts at the
 sub-window's end from a stored metric.
 
 ``WINDOWS`` is 1, 2 or 3. At 1 the one window holds all 1,680 symbols (56
@@ -336,10 +338,31 @@ above:
    * - 937 to 1,019
      - outer backward metrics at the start of sub-window 1 to 83
 
-At 3, three windows of 341 words each (280 symbol words, 14 decision words,
-19 inner and 28 outer metric words) fill 1,023 of the buffer's 1,024 words,
-so the windows would share the four macros of a buffer rather than own a
-pair; that map is not implemented.
+At ``WINDOWS`` = 3 a window needs 341 words (280 symbol words, 14 decision
+words, 19 inner and 28 outer metric words), so the three windows share the
+four macros of a buffer. A window port then carries a ten-bit word address
+``A``, which selects macro ``A mod 4`` and macro word ``A div 4``.
+
+.. list-table:: Buffer map at WINDOWS = 3
+   :header-rows: 1
+
+   * - words ``A``
+     - content
+   * - 280w to 280w + 279
+     - symbols 560w + 2p and 560w + 2p + 1 of window ``w`` (``p = A - 280w``), placed in macro (A + w) mod 4
+   * - 840 + 42w to 853 + 42w
+     - decided bits of window ``w``; bits 63:8 of the last word are 0
+   * - 855 + 42w to 881 + 42w
+     - outer backward metrics of window ``w`` at the start of sub-window 1 to 27
+   * - 967 + 19w to 984 + 19w
+     - inner backward metrics of window ``w`` at the start of sub-window 1 to 18
+
+Words 854 + 42w, 966 + 19w and 1,023 are not used. In the inner SISO
+windows 1 and 2 run 30 cycles (15 symbol words) behind window 0. In a cycle
+with symbol reads, where windows 1 and 2 read word ``p``, the three
+windows therefore reach macros p + 3, p + 1 and p + 2 (mod 4), and their
+metric words, 19 apart, also fall in three different macros. The outer windows run 0, 4 and 13 cycles apart, which
+puts their metric and decision accesses in different cycles.
 
 Interleaver
 ~~~~~~~~~~~
@@ -384,13 +407,29 @@ is only read or only written.
 At ``WINDOWS`` = 1 the one window walks all 504 words of each direction
 (the outer SISO in sequence, the inner through ``pi(q)`` for ``q`` = 0 to
 503) and takes at most one access a cycle in each direction, so no bank
-gets two. At 3 the outer windows would use words ``168w`` to ``168w +
-167``, and window 1 shares a bank with window 0 or window 2 in every
-cycle of a read in step. The inner windows 1 and 2 start 20 and 10 symbols
-into a 30-symbol interleaver sub-window, so their sub-windows do not match
-the nine-word groups of the map, and the nine words of sub-windows ``g`` =
-18 and 37 hold extrinsics of two windows, which a word written by one window
-alone would lose.
+gets two.
+
+At ``WINDOWS`` = 3 the outer windows use words 168w to 168w + 167 and run
+0, 4 and 13 cycles apart, so their reads and writes, one every fifth cycle,
+fall in different cycles. A window takes its word over five steps, while a
+read by another window can replace the bank's capture flop, so each window
+keeps its own copy of the word it read.
+
+The inner windows 1 and 2 start 20 and 10 symbols into interleaver
+sub-windows 18 and 37. Each inner window therefore reads and writes the
+interleaver by interleaver sub-window (group), not by its own sub-windows:
+window 0 takes groups 0 to 18, window 1 groups 18 to 37 and window 2 groups
+37 to 55. Window ``w`` reads and writes back its groups 10w cycles (modulo
+30) after window 0, so the nine requests of each window take their own
+third of every 30 cycles and no bank sees two requests in one cycle.
+Windows 1 and 2 fill two groups at once while a third is written back, so
+the collecting array of every inner window holds three groups.
+
+Groups 18 and 37 hold extrinsics of two windows, and the macros have no
+write mask. Each of their words is therefore written once, by the earlier
+window, which completes the group last. The later window keeps its part of
+the group (nine words, 540 bits) from its first write-back, which goes to
+no macro, and the earlier window takes those lanes from it.
 
 Schedule and cycle budget
 -------------------------
@@ -446,30 +485,13 @@ words (38 and 39); the second is written in the cycle after the first, still
 before the buffer is handed to egress, so the half-iteration keeps its
 length.
 
-The RTL implements ``WINDOWS`` = 1 and 2 and stops elaboration for another
-value. At 3 a window holds 560 symbols, which is not a whole number of
-sub-windows. The schedule for 3 needs, beyond a shorter last inner
-sub-window (20 symbols) in the backward pass, the LIFO and the boundary
-writes:
-
-- the inner a-priori reads and extrinsic writes of each window timed by the
-  interleaver's 30-symbol sub-windows, which begin 20 and 10 symbols into
-  windows 1 and 2 rather than at their sub-window starts; the extrinsic
-  array then holds parts of two such sub-windows at once (three buffers in
-  place of two);
-- the nine words of interleaver sub-windows 18 and 37, which two windows
-  fill, written once by the window that finishes its part last, with the
-  part of the other window kept until then;
-- interleaver accesses of the three windows in different cycles (the nine
-  inner reads and nine writes of each window in their own nine cycles of
-  the 30, the outer reads and writes of window ``w`` ``w`` cycles after
-  window 0's, each window keeping the word it reads until it uses it);
-- a channel buffer map that gives the three windows' symbol reads of one
-  cycle three different macros, and metric accesses of the windows in
-  different cycles;
-- a second boundary register set for the second window seam, the syndrome
-  of three windows, and egress packing of three windows' 840 bits (14
-  words, the last holding 8).
+At ``WINDOWS`` = 3 the windows no longer run in step. In the inner SISO
+windows 1 and 2 start 30 cycles after window 0, and the half-iteration
+ends with the last write-back of window 1, 700 cycles after its start. In
+the outer SISO windows 1 and 2 run 4 and 13 cycles behind window 0, and the
+half-iteration takes 894 cycles. Eight iterations take 8 x 1,594 = 12,752
+cycles, and decode starts are 12,755 cycles apart. The RTL takes
+``WINDOWS`` = 1, 2 and 3. The layout is made at 2.
 
 Decoder pipelines
 -----------------
@@ -491,7 +513,10 @@ already a difference.
 
 The backward pass recomputes the branch metrics from the LIFO in the same
 way and takes the backward step of symbol ``30k + 29 - j`` in cycle 47 +
-``30k`` + ``j``. The output stage takes three cycles after it. The
+``30k`` + ``j``. The output stage takes three cycles after it. A last
+sub-window of 20 symbols (``WINDOWS`` = 3) keeps this timing, but its
+backward recursion is loaded from the boundary metric 10 cycles later, in
+cycle 597, and its first 10 outputs are dropped. The
 following identities cut the work, and change no result:
 
 - Every branch from S2 has the metric of the same slot from S1 plus
@@ -556,7 +581,9 @@ half-iteration's value. Each backward boundary therefore has a second
 register, loaded at the start of the SISO's half-iteration. All four read as zero in
 the first iteration. At ``WINDOWS`` = 1 there is no seam: the one window
 starts from the trellis start and its last sub-window from the trellis end,
-and these registers go unused.
+and these registers go unused. At ``WINDOWS`` = 3 a second set of these registers
+holds the seam between windows 1 and 2, written by window 1 (forward) and
+window 2 (backward) at their own cycles.
 
 Window ports and interleaver accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -629,6 +656,15 @@ The inner reader and writer each use two 90-value arrays per window. One
 array cannot serve the reader, because the next sub-window's nine words
 would have to arrive within five cycles at one word per cycle.
 
+At ``WINDOWS`` = 3 the table gives the cycles of window 0. Inner windows 1
+and 2 take the same symbol and metric accesses 30 cycles later. Window
+``w`` reads its ``k``-th group (from group 0, 18 or 37) in cycles 30 ``k``
++ 10 ``w`` + ``j`` and writes it back in cycles 81 + 30 ``k`` + 10 ``w`` +
+``j``, and 30 more for windows 1 and 2, whose first group goes to no macro.
+Outer window ``w`` takes every access of the table 0, 4 or 13 cycles later,
+with channel words 42 ``w`` and interleaver words 168 ``w`` higher. The
+channel word addresses are those of the buffer map at 3.
+
 Decisions and syndrome
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -641,7 +677,10 @@ Decided bit ``t`` adds x^(2549 - ``t``) mod P to the syndrome. Each window
 keeps the weight of the current bit and multiplies it by x per step, and
 keeps the weight at which the next sub-window starts, divided by x per step.
 The windows start at x^2520 and x^1260, window 1 skips bits 2,518 and 2,519,
-and the two parts are added after the last step.
+and the two parts are added after the last step. At ``WINDOWS`` = 3 the
+three windows start at x^2520, x^1680 and x^840, and window 2 skips the two
+tail bits. Each window then has 14 words, and its last sub-window (27)
+completes words 12 and 13, which are written in consecutive cycles.
 
 Clock gates
 ~~~~~~~~~~~

@@ -175,6 +175,12 @@ reaches all four macros with a ten-bit ``p``, ``p[9]`` choosing the pair,
 and egress word ``e`` is word ``p = 840 + e``. An assertion checks that no
 macro gets two requests in one cycle, at every ``WINDOWS`` value.
 
+At ``WINDOWS`` = 1 and 3 the window address has ten bits. At 3 every
+window reaches all four macros of the DECODING buffer (macro ``A mod 4`` of
+address ``A``, by the buffer map of the specification, section Memories),
+egress word ``e`` is word 840 + 42 (``e div 14``) + ``e mod 14``, and a
+second assertion checks that no two windows reach one macro in a cycle.
+
 decode_control, inner_siso, interleaver, outer_siso
 ----------------------------------------------------
 
@@ -187,6 +193,11 @@ and decisions); in each cycle only one SISO drives them. Each SISO window and
 each interleaver bank has its own ``clock_gate``. An assertion in
 ``interleaver`` checks that no bank gets two requests in one cycle, at every
 ``WINDOWS`` value.
+
+At ``WINDOWS`` = 3 ``decode_control`` holds a second set of boundary
+metrics for the seam between windows 1 and 2. Each inner window then runs
+on its own schedule, and the outer windows run 0, 4 and 13 cycles apart
+(specification, section Schedule and cycle budget).
 
 egress
 ------
@@ -206,4 +217,5 @@ line on ``clk_dec``, packs the 2,520 valid bits (1,260 from each window's 20
 words, the last of which holds 44; at one window 40 words, the last holding
 24) into 79 beats of 32 bits, and writes them into an output FIFO read on
 ``clk_out``. ``drain_done`` is raised once all 40 words are read. The port
-registers are on ``clk_out``.
+registers are on ``clk_out``. At ``WINDOWS`` = 3 it reads 42 words, 14 from
+each window, the last of which holds 8 bits.

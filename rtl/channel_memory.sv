@@ -17,7 +17,7 @@ module channel_memory #(
   input  logic                  dec_crc_pass,
   input  logic [WINDOWS-1:0]    win_en,
   input  logic [WINDOWS-1:0]    win_we,
-  input  logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] win_addr,
+  input  logic [WINDOWS*(WINDOWS == 2 ? 9 : 10)-1:0] win_addr,
   input  logic [WINDOWS*64-1:0] win_wdata,
   output logic [WINDOWS*64-1:0] win_rdata,
   output logic                  drain_valid,
@@ -29,14 +29,16 @@ module channel_memory #(
 );
 
   // A window owns a pair of macros of the decoding buffer. A single window
-  // owns both pairs, and its tenth address bit picks the pair.
+  // owns both pairs, and its tenth address bit picks the pair. Three windows
+  // share all four: their ten-bit word address A reaches macro A mod 4 at
+  // word A div 4.
   localparam int MACROS         = 4;
   localparam int SYMBOLS        = 1680;
   localparam int PAIR_WORDS     = SYMBOLS / 2 / WINDOWS;
   localparam int DECISION_WORDS = (2520 / WINDOWS + 63) / 64;
   localparam int DECISION_BASE  = PAIR_WORDS;
   localparam int GATE_HOLD      = 3;
-  localparam int ADDRESS_BITS   = (WINDOWS == 1) ? 10 : 9;
+  localparam int ADDRESS_BITS   = (WINDOWS == 2) ? 9 : 10;
   localparam int OFFSET_BITS    = $clog2(DECISION_WORDS);
 
   localparam logic [1:0] TAG_SYMBOL = 2'd0;
@@ -169,7 +171,7 @@ module channel_memory #(
         if (last_symbol) begin
           fill_pair <= '0;
           fill_word <= '0;
-        end else if (fill_word == ADDRESS_BITS'(PAIR_WORDS - 1)) begin
+        end else if ((WINDOWS != 3) && (fill_word == ADDRESS_BITS'(PAIR_WORDS - 1))) begin
           fill_pair <= 1'b1;
           fill_word <= '0;
         end else begin
@@ -187,12 +189,35 @@ module channel_memory #(
   logic       egress_pair;
   logic [OFFSET_BITS-1:0] egress_offset;
   logic [ADDRESS_BITS-1:0] egress_word;
+  logic [9:0] shared_fill_word;
+  logic [9:0] shared_egress_word;
 
   assign egress_window = eg_rd_addr >= 6'(DECISION_WORDS);
   assign egress_offset = egress_window ? OFFSET_BITS'(eg_rd_addr - 6'(DECISION_WORDS))
                                        : eg_rd_addr[OFFSET_BITS-1:0];
   assign egress_word   = ADDRESS_BITS'(DECISION_BASE) + ADDRESS_BITS'(egress_offset);
   assign egress_pair   = (WINDOWS == 1) ? egress_word[ADDRESS_BITS-1] : egress_window;
+
+  // SHARED MACROS
+  // At three windows symbol word a goes to word A = a, but to macro (a + w)
+  // mod 4 for window w = a div 280, so that the three windows' reads of a
+  // cycle meet three macros. Decided word e of window w is word 840 + 42 w +
+  // e mod 14.
+  if (WINDOWS == 3) begin : g_shared
+    logic [1:0] fill_window;
+    logic [5:0] egress_index;
+    logic [1:0] egress_part;
+
+    assign fill_window = 2'((write_word >= 10'd280) ? ((write_word >= 10'd560) ? 2 : 1) : 0);
+    assign shared_fill_word = {write_word[9:2], 2'(write_word[1:0] + fill_window)};
+
+    assign egress_part = 2'((eg_rd_addr >= 6'd14) ? ((eg_rd_addr >= 6'd28) ? 2 : 1) : 0);
+    assign egress_index = eg_rd_addr - 6'(14 * egress_part);
+    assign shared_egress_word = 10'(840 + 42 * egress_part + egress_index);
+  end else begin : g_paired
+    assign shared_fill_word   = '0;
+    assign shared_egress_word = '0;
+  end
 
   // MACROS
   logic [63:0] macro_rdata [2][MACROS];
@@ -233,28 +258,62 @@ module channel_memory #(
       logic        req_we;
       logic [7:0]  req_addr;
       logic [63:0] req_wdata;
+      logic [WINDOWS-1:0] shared_hits;
+      logic        shared_we;
+      logic [7:0]  shared_addr;
+      logic [63:0] shared_wdata;
 
-      assign fill_request   = write_pending && write_buffer == 1'(b) &&
-                              write_pair == 1'(PAIR) && write_word[0] == 1'(m % 2);
-      assign window_request = win_en[WINDOW] && buffer_state[b] == DECODING &&
-                              win_addr[WINDOW * ADDRESS_BITS] == 1'(m % 2) &&
-                              (WINDOWS != 1 || win_addr[ADDRESS_BITS - 1] == 1'(PAIR));
+      assign fill_request   = (WINDOWS == 3) ? (write_pending && write_buffer == 1'(b) && shared_fill_word[1:0] == 2'(m))
+                                             : (write_pending && write_buffer == 1'(b) &&
+                                                write_pair == 1'(PAIR) && write_word[0] == 1'(m % 2));
+      assign window_request = (WINDOWS == 3) ? (shared_hits != '0 && buffer_state[b] == DECODING)
+                                             : (win_en[WINDOW] && buffer_state[b] == DECODING &&
+                                                win_addr[WINDOW * ADDRESS_BITS] == 1'(m % 2) &&
+                                                (WINDOWS != 1 || win_addr[ADDRESS_BITS - 1] == 1'(PAIR)));
       assign egress_request = eg_rd_en && buffer_state[b] == DRAINING && drain_next == 1'(b) &&
-                              {egress_pair, egress_word[0]} == 2'(m);
+                              ((WINDOWS == 3) ? (shared_egress_word[1:0] == 2'(m))
+                                              : ({egress_pair, egress_word[0]} == 2'(m)));
 
       always_comb begin
         req_en    = fill_request | window_request | egress_request;
         req_we    = 1'b0;
-        req_addr  = egress_word[8:1];
+        req_addr  = (WINDOWS == 3) ? shared_egress_word[9:2] : egress_word[8:1];
         req_wdata = write_data;
         if (fill_request) begin
           req_we   = 1'b1;
-          req_addr = write_word[8:1];
+          req_addr = (WINDOWS == 3) ? shared_fill_word[9:2] : write_word[8:1];
         end else if (window_request) begin
-          req_we    = win_we[WINDOW];
-          req_addr  = win_addr[WINDOW * ADDRESS_BITS + 1 +: 8];
-          req_wdata = win_wdata[WINDOW * 64 +: 64];
+          req_we    = (WINDOWS == 3) ? shared_we : win_we[WINDOW];
+          req_addr  = (WINDOWS == 3) ? shared_addr : win_addr[WINDOW * ADDRESS_BITS + 1 +: 8];
+          req_wdata = (WINDOWS == 3) ? shared_wdata : win_wdata[WINDOW * 64 +: 64];
         end
+      end
+
+      // Any of three windows may reach this macro, one at a time.
+      if (WINDOWS == 3) begin : g_shared_select
+        always_comb begin
+          shared_we    = 1'b0;
+          shared_addr  = 8'd0;
+          shared_wdata = 64'd0;
+          for (int w = 0; w < WINDOWS; w++) begin
+            shared_hits[w] = win_en[w] && win_addr[w * ADDRESS_BITS +: 2] == 2'(m);
+            if (shared_hits[w]) begin
+              shared_we    = win_we[w];
+              shared_addr  = win_addr[w * ADDRESS_BITS + 2 +: 8];
+              shared_wdata = win_wdata[w * 64 +: 64];
+            end
+          end
+        end
+
+        one_window_per_macro: assert property (
+          @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
+          $countones(shared_hits) <= 1
+        );
+      end else begin : g_own_select
+        assign shared_hits  = '0;
+        assign shared_we    = 1'b0;
+        assign shared_addr  = '0;
+        assign shared_wdata = '0;
       end
 
       sram_256x64 u_sram (
@@ -288,12 +347,21 @@ module channel_memory #(
       window_macro_pipe[w]  <= {window_macro_pipe[w][1:0], win_addr[w * ADDRESS_BITS]};
     end
 
-    // A single window's pair travels with its read; a pair of its own is fixed.
+    // A single window's pair travels with its read, as does the second
+    // macro bit of three shared windows; a pair of its own is fixed.
     if (WINDOWS == 1) begin : g_pair_return
       logic [2:0] pair_pipe;
 
       always_ff @(posedge clk_dec_root) begin
         pair_pipe <= {pair_pipe[1:0], win_addr[ADDRESS_BITS - 1]};
+      end
+
+      assign pair = pair_pipe[2];
+    end else if (WINDOWS == 3) begin : g_pair_shared
+      logic [2:0] pair_pipe;
+
+      always_ff @(posedge clk_dec_root) begin
+        pair_pipe <= {pair_pipe[1:0], win_addr[w * ADDRESS_BITS + 1]};
       end
 
       assign pair = pair_pipe[2];
@@ -306,20 +374,30 @@ module channel_memory #(
 
   always_ff @(posedge clk_dec_root) begin
     egress_buffer_pipe   <= {egress_buffer_pipe[1:0], drain_next};
-    egress_macro_pipe[0] <= {egress_macro_pipe[0][1:0], egress_word[0]};
-    egress_macro_pipe[1] <= {egress_macro_pipe[1][1:0], egress_pair};
+    egress_macro_pipe[0] <= {egress_macro_pipe[0][1:0], (WINDOWS == 3) ? shared_egress_word[0] : egress_word[0]};
+    egress_macro_pipe[1] <= {egress_macro_pipe[1][1:0], (WINDOWS == 3) ? shared_egress_word[1] : egress_pair};
   end
 
   assign eg_rd_data = macro_rdata[egress_buffer_pipe[2]][{egress_macro_pipe[1][2], egress_macro_pipe[0][2]}];
 
   // CHECKS
-  // Decision words are written by the windows and read only by egress.
+  // Decision words are written by the windows and read only by egress. At
+  // three windows each window's decision words start 42 words after the
+  // previous window's.
+  localparam int DECISION_FIRST  = (WINDOWS == 3) ? 840 : DECISION_BASE;
+  localparam int DECISION_STRIDE = (WINDOWS == 3) ? 42 : 1024;
+  localparam int DECISION_LAST   = (WINDOWS == 3) ? 840 + 2 * 42 + DECISION_WORDS - 1
+                                                  : DECISION_BASE + DECISION_WORDS - 1;
+
   for (genvar w = 0; w < WINDOWS; w++) begin : g_window_check
+    int read_word;
+
+    assign read_word = int'(win_addr[w * ADDRESS_BITS +: ADDRESS_BITS]);
+
     window_reads_no_decision: assert property (
       @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
-      !(win_en[w] && !win_we[w])
-        || win_addr[w * ADDRESS_BITS +: ADDRESS_BITS] < ADDRESS_BITS'(DECISION_BASE)
-        || win_addr[w * ADDRESS_BITS +: ADDRESS_BITS] >= ADDRESS_BITS'(DECISION_BASE + DECISION_WORDS)
+      !(win_en[w] && !win_we[w]) || read_word < DECISION_FIRST || read_word > DECISION_LAST
+        || (read_word - DECISION_FIRST) % DECISION_STRIDE >= DECISION_WORDS
     );
   end
 

@@ -1,6 +1,7 @@
 // Decode sequencing: codeword start, half-iterations, early stop and the window-boundary metrics.
 module decode_control #(
-    parameter int WINDOWS = 2
+    parameter int WINDOWS = 2,
+    parameter int SEAMS   = (WINDOWS == 3) ? 2 : 1
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -15,24 +16,24 @@ module decode_control #(
 
     // INNER SISO
     output logic                  inner_start,
-    output logic [23:0]           inner_forward_boundary,
-    output logic [23:0]           inner_backward_boundary,
+    output logic [24*SEAMS-1:0]   inner_forward_boundary,
+    output logic [24*SEAMS-1:0]   inner_backward_boundary,
     input  logic                  inner_done,
-    input  logic                  inner_forward_capture,
-    input  logic [23:0]           inner_forward_end,
-    input  logic                  inner_backward_capture,
-    input  logic [23:0]           inner_backward_end,
+    input  logic [SEAMS-1:0]      inner_forward_capture,
+    input  logic [24*SEAMS-1:0]   inner_forward_end,
+    input  logic [SEAMS-1:0]      inner_backward_capture,
+    input  logic [24*SEAMS-1:0]   inner_backward_end,
 
     // OUTER SISO
     output logic                  outer_start,
-    output logic [35:0]           outer_forward_boundary,
-    output logic [35:0]           outer_backward_boundary,
+    output logic [36*SEAMS-1:0]   outer_forward_boundary,
+    output logic [36*SEAMS-1:0]   outer_backward_boundary,
     input  logic                  outer_done,
     input  logic                  outer_syndrome_zero,
-    input  logic                  outer_forward_capture,
-    input  logic [35:0]           outer_forward_end,
-    input  logic                  outer_backward_capture,
-    input  logic [35:0]           outer_backward_end,
+    input  logic [SEAMS-1:0]      outer_forward_capture,
+    input  logic [36*SEAMS-1:0]   outer_forward_end,
+    input  logic [SEAMS-1:0]      outer_backward_capture,
+    input  logic [36*SEAMS-1:0]   outer_backward_end,
 
     // SHARED SETTINGS
     output logic                  first,
@@ -41,20 +42,21 @@ module decode_control #(
     // WINDOW PORTS: ONE SISO AT A TIME
     input  logic [WINDOWS-1:0]    inner_win_en,
     input  logic [WINDOWS-1:0]    inner_win_we,
-    input  logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] inner_win_addr,
+    input  logic [WINDOWS*(WINDOWS == 2 ? 9 : 10)-1:0] inner_win_addr,
     input  logic [WINDOWS*64-1:0] inner_win_wdata,
     input  logic [WINDOWS-1:0]    outer_win_en,
     input  logic [WINDOWS-1:0]    outer_win_we,
-    input  logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] outer_win_addr,
+    input  logic [WINDOWS*(WINDOWS == 2 ? 9 : 10)-1:0] outer_win_addr,
     input  logic [WINDOWS*64-1:0] outer_win_wdata,
     output logic [WINDOWS-1:0]    win_en,
     output logic [WINDOWS-1:0]    win_we,
-    output logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] win_addr,
+    output logic [WINDOWS*(WINDOWS == 2 ? 9 : 10)-1:0] win_addr,
     output logic [WINDOWS*64-1:0] win_wdata
 );
 
-    // Window port addresses take a tenth bit when one window spans all four macros.
-    localparam int ADDRESS_BITS = (WINDOWS == 1) ? 10 : 9;
+    // Window port addresses take a tenth bit where a window reaches all four macros
+    // of a buffer (one window, or three that share them).
+    localparam int ADDRESS_BITS = (WINDOWS == 2) ? 9 : 10;
 
     // STATE
     typedef enum logic [2:0] {
@@ -156,30 +158,66 @@ module decode_control #(
     logic [35:0] outer_backward_used;
 
     always_ff @(posedge clk) begin
-        if (inner_forward_capture) begin
-            inner_forward_stored <= inner_forward_end;
+        if (inner_forward_capture[0]) begin
+            inner_forward_stored <= inner_forward_end[23:0];
         end
-        if (inner_backward_capture) begin
-            inner_backward_stored <= inner_backward_end;
+        if (inner_backward_capture[0]) begin
+            inner_backward_stored <= inner_backward_end[23:0];
         end
         if (inner_start) begin
             inner_backward_used <= inner_backward_stored;
         end
-        if (outer_forward_capture) begin
-            outer_forward_stored <= outer_forward_end;
+        if (outer_forward_capture[0]) begin
+            outer_forward_stored <= outer_forward_end[35:0];
         end
-        if (outer_backward_capture) begin
-            outer_backward_stored <= outer_backward_end;
+        if (outer_backward_capture[0]) begin
+            outer_backward_stored <= outer_backward_end[35:0];
         end
         if (outer_start) begin
             outer_backward_used <= outer_backward_stored;
         end
     end
 
-    assign inner_forward_boundary = first ? 24'd0 : inner_forward_stored;
-    assign inner_backward_boundary = first ? 24'd0 : inner_backward_used;
-    assign outer_forward_boundary = first ? 36'd0 : outer_forward_stored;
-    assign outer_backward_boundary = first ? 36'd0 : outer_backward_used;
+    assign inner_forward_boundary[23:0] = first ? 24'd0 : inner_forward_stored;
+    assign inner_backward_boundary[23:0] = first ? 24'd0 : inner_backward_used;
+    assign outer_forward_boundary[35:0] = first ? 36'd0 : outer_forward_stored;
+    assign outer_backward_boundary[35:0] = first ? 36'd0 : outer_backward_used;
+
+    // Second seam, between windows 1 and 2
+    if (SEAMS > 1) begin : g_second_seam
+        logic [23:0] inner_forward_second;
+        logic [23:0] inner_backward_second;
+        logic [23:0] inner_backward_second_used;
+        logic [35:0] outer_forward_second;
+        logic [35:0] outer_backward_second;
+        logic [35:0] outer_backward_second_used;
+
+        always_ff @(posedge clk) begin
+            if (inner_forward_capture[1]) begin
+                inner_forward_second <= inner_forward_end[47:24];
+            end
+            if (inner_backward_capture[1]) begin
+                inner_backward_second <= inner_backward_end[47:24];
+            end
+            if (inner_start) begin
+                inner_backward_second_used <= inner_backward_second;
+            end
+            if (outer_forward_capture[1]) begin
+                outer_forward_second <= outer_forward_end[71:36];
+            end
+            if (outer_backward_capture[1]) begin
+                outer_backward_second <= outer_backward_end[71:36];
+            end
+            if (outer_start) begin
+                outer_backward_second_used <= outer_backward_second;
+            end
+        end
+
+        assign inner_forward_boundary[47:24] = first ? 24'd0 : inner_forward_second;
+        assign inner_backward_boundary[47:24] = first ? 24'd0 : inner_backward_second_used;
+        assign outer_forward_boundary[71:36] = first ? 36'd0 : outer_forward_second;
+        assign outer_backward_boundary[71:36] = first ? 36'd0 : outer_backward_second_used;
+    end
 
     // WINDOW PORT SELECTION
     always_comb begin

@@ -88,7 +88,8 @@ module egress #(
   logic [7:0]   popped_count;
   logic [127:0] placed_word;
 
-  assign word_short  = (WINDOWS > 1 && arrived_words == 6'(WINDOW_WORDS)) || arrived_words == WORDS;
+  assign word_short  = (WINDOWS > 1 && arrived_words == 6'(WINDOW_WORDS)) || arrived_words == WORDS ||
+                       (WINDOWS > 2 && arrived_words == 6'(2 * WINDOW_WORDS));
   assign word_masked = word_short ? {{(64 - SHORT_WIDTH){1'b0}}, word[SHORT_WIDTH-1:0]} : word;
   assign beat_write  = draining && out_slot && !fifo_full &&
                        (pack_count >= 8'd32 || (arrived_words == WORDS && !word_valid && pack_count != 8'd0));
@@ -108,6 +109,11 @@ module egress #(
       8'd64:   placed_word = {word_masked, 64'd0};
       default: placed_word = {64'd0, word_masked};
     endcase
+    // At three windows each window's last word holds 8 bits, and words land
+    // at any multiple of 8 up to 64.
+    if (WINDOWS == 3) begin
+      placed_word = {64'd0, word_masked} << popped_count;
+    end
   end
 
   always_ff @(posedge clk_dec_root) begin
@@ -226,7 +232,8 @@ module egress #(
   packer_offset: assert property (
     @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !word_valid || popped_count == 8'd0 || popped_count == 8'd12 || popped_count == 8'd32 ||
-    popped_count == 8'd44 || popped_count == 8'd64
+    popped_count == 8'd44 || popped_count == 8'd64 ||
+    (WINDOWS == 3 && popped_count[2:0] == 3'd0 && popped_count <= 8'd64)
   );
 
 endmodule

@@ -1,5 +1,7 @@
 // Datapath of one inner SISO window, stepped by the sequencer in inner_siso.
-module inner_window (
+module inner_window #(
+    parameter int WRITER_BUFFERS = 2
+) (
     input  logic        clk,
     input  logic [2:0]  spill,
     input  logic        first,
@@ -36,11 +38,11 @@ module inner_window (
 
     // EXTRINSIC OUTPUT
     input  logic        writer_write,
-    input  logic        writer_write_buffer,
+    input  logic [$clog2(WRITER_BUFFERS)-1:0] writer_write_buffer,
     input  logic [3:0]  writer_lane,
     input  logic [1:0]  writer_group,
     input  logic        writer_read,
-    input  logic        writer_read_buffer,
+    input  logic [$clog2(WRITER_BUFFERS)-1:0] writer_read_buffer,
     input  logic [3:0]  writer_read_word,
     output logic [63:0] extrinsic_wdata
 );
@@ -549,7 +551,9 @@ module inner_window (
     end
 
     // EXTRINSIC WRITER ARRAY
-    logic [5:0] writer_array [2][9][10];
+    // A window that starts inside an interleaver sub-window fills two of them
+    // while a third is written back, so it needs a third buffer.
+    logic [5:0] writer_array [WRITER_BUFFERS][9][10];
 
     always_ff @(posedge clk) begin
         if (writer_write) begin
@@ -562,10 +566,10 @@ module inner_window (
     // Words leave in lane order, wired through the lane map ahead of the word
     // select. Word numbers 9 to 15 never occur. They read word 0, so that the
     // select spans every 4-bit number and no read falls past the end.
-    logic [59:0] writer_lanes [2][16];
+    logic [59:0] writer_lanes [WRITER_BUFFERS][16];
 
     always_comb begin
-        for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int buffer = 0; buffer < WRITER_BUFFERS; buffer++) begin
             for (int j = 0; j < 16; j++) begin
                 logic [3:0] word;
                 word = (j < 9) ? 4'(j) : 4'd0;

@@ -23,8 +23,8 @@ module interleaver #(
     input  logic [WINDOWS*64-1:0] outer_extrinsic_wdata
 );
 
-    if (WINDOWS < 1 || WINDOWS > 2) begin : g_windows_check
-        $fatal(1, "interleaver supports WINDOWS = 1 and 2: three windows in step would meet two banks");
+    if (WINDOWS < 1 || WINDOWS > 3) begin : g_windows_check
+        $fatal(1, "interleaver supports WINDOWS = 1, 2 and 3");
     end
 
     // Word a of a direction sits in bank a >= 252, at macro word a - 252 * bank.
@@ -130,6 +130,7 @@ module interleaver #(
             logic [1:0] pending;
             logic [1:0] pending_bank;
             logic       select;
+            logic [63:0] kept_word;
 
             always_ff @(posedge clk) begin
                 if (rst) begin
@@ -145,7 +146,30 @@ module interleaver #(
                 end
             end
 
-            assign read_data[d][64*w +: 64] = bank_rdata[select];
+            assign read_data[d][64*w +: 64] = (WINDOWS == 3) ? kept_word : bank_rdata[select];
+
+            // At three windows another window's read can replace the bank's
+            // word while this window still takes lanes from it, so each window
+            // keeps its own copy from the cycle the word arrives.
+            if (WINDOWS == 3) begin : g_keep
+                logic        arrived;
+                logic [63:0] kept;
+
+                always_ff @(posedge clk) begin
+                    if (rst) begin
+                        arrived <= 1'b0;
+                    end else begin
+                        arrived <= pending[1];
+                    end
+                    if (arrived) begin
+                        kept <= bank_rdata[select];
+                    end
+                end
+
+                assign kept_word = arrived ? bank_rdata[select] : kept;
+            end else begin : g_bank_word
+                assign kept_word = '0;
+            end
         end
     end
 

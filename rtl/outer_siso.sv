@@ -1,6 +1,7 @@
 // Outer SISO: half-iteration sequencer, decision words, syndrome and the gated windows.
 module outer_siso #(
-    parameter int WINDOWS = 2
+    parameter int WINDOWS = 2,
+    parameter int SEAMS   = (WINDOWS == 3) ? 2 : 1
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -9,19 +10,19 @@ module outer_siso #(
     // CONTROL
     input  logic                  start,
     input  logic                  first,
-    input  logic [35:0]           forward_boundary,
-    input  logic [35:0]           backward_boundary,
+    input  logic [36*SEAMS-1:0]   forward_boundary,
+    input  logic [36*SEAMS-1:0]   backward_boundary,
     output logic                  done,
     output logic                  syndrome_zero,
-    output logic                  forward_capture,
-    output logic [35:0]           forward_capture_data,
-    output logic                  backward_capture,
-    output logic [35:0]           backward_capture_data,
+    output logic [SEAMS-1:0]      forward_capture,
+    output logic [36*SEAMS-1:0]   forward_capture_data,
+    output logic [SEAMS-1:0]      backward_capture,
+    output logic [36*SEAMS-1:0]   backward_capture_data,
 
     // CHANNEL MEMORY WINDOW PORTS
     output logic [WINDOWS-1:0]    win_en,
     output logic [WINDOWS-1:0]    win_we,
-    output logic [WINDOWS*(WINDOWS == 1 ? 10 : 9)-1:0] win_addr,
+    output logic [WINDOWS*(WINDOWS == 2 ? 9 : 10)-1:0] win_addr,
     output logic [WINDOWS*64-1:0] win_wdata,
     input  logic [WINDOWS*64-1:0] win_rdata,
 
@@ -36,8 +37,9 @@ module outer_siso #(
 
     localparam logic [11:0] RULED_OUT = 12'hF00;    // -256
 
-    // Window port addresses take a tenth bit when one window spans all four macros.
-    localparam int ADDRESS_BITS = (WINDOWS == 1) ? 10 : 9;
+    // Window port addresses take a tenth bit where a window reaches all four macros
+    // of a buffer (one window, or three that share them).
+    localparam int ADDRESS_BITS = (WINDOWS == 2) ? 9 : 10;
 
     // SIZES
     // A window holds STEPS steps in BLOCKS sub-windows of 30 and its decided
@@ -50,8 +52,59 @@ module outer_siso #(
     localparam int WORD_BITS      = $clog2(STEPS / 5);
     localparam int DECISION_WORDS = (STEPS + 63) / 64;
     localparam int DECISION_BITS  = $clog2(DECISION_WORDS + 1);
-    localparam int DECISION_BASE  = 840 / WINDOWS;
-    localparam int METRIC_BASE    = DECISION_BASE + DECISION_WORDS + (1680 / WINDOWS + 29) / 30;
+    localparam int DECISION_BASE  = (WINDOWS == 3) ? 840 : 840 / WINDOWS;
+    localparam int METRIC_BASE    = (WINDOWS == 3) ? DECISION_BASE + DECISION_WORDS
+                                                   : DECISION_BASE + DECISION_WORDS + (1680 / WINDOWS + 29) / 30;
+
+    // THREE WINDOWS
+    // Window w runs as window 0 delayed by LATE[w] cycles. The delays put the
+    // windows' interleaver requests in distinct cycles modulo 5 and their
+    // channel requests (phases 2, 7, 9 and 10 of 30) in distinct cycles.
+    // Window w's channel words lie 42 w above those of window 0.
+    localparam int LATE [3] = '{0, 4, 13};
+    localparam int WINDOW_WORDS = 42;
+
+    typedef struct packed {
+        logic [2:0] apriori_lane;
+        logic       forward_init;
+        logic [4:0] lifo_branch_address;
+        logic       lifo_branch_write;
+        logic [4:0] lifo_metric_address;
+        logic       lifo_metric_write;
+        logic       backward_init;
+        logic [1:0] backward_source;
+        logic       backward_end;
+        logic [2:0] extrinsic_lane;
+        logic       extrinsic_load;
+        logic       decision_clear;
+        logic       decision_load;
+        logic       output_valid;
+        logic [6:0] decision_index;
+        logic       crc_clear;
+        logic       crc_first;
+        logic       crc_tail;
+        logic       write_decision_word;
+        logic       forward_capture;
+        logic       backward_capture;
+        logic       done;
+    } strobes_t;
+
+    typedef struct packed {
+        logic                    reader_issue;
+        logic [8:0]              reader_word;
+        logic                    writer_issue;
+        logic [8:0]              writer_word;
+        logic                    win_en;
+        logic                    win_we;
+        logic [ADDRESS_BITS-1:0] win_addr;
+    } requests_t;
+
+    strobes_t         late_strobes [WINDOWS];
+    requests_t        late_requests [WINDOWS];
+    logic [SEAMS-1:0] late_forward_capture;
+    logic [SEAMS-1:0] late_backward_capture;
+    logic             late_done;
+    logic             late_active;
 
     // CRC weight x^(2520 - first decided bit) mod P of each window: at two
     // windows x^2520 = D8E3_0F9D and x^1260 = 0432_9CDA, at one window x^2520.
@@ -152,6 +205,12 @@ module outer_siso #(
             apriori_addr[9*w +: 9] <= 9'(reader_word) + 9'(STEPS / 5 * w);
         end
         apriori_lane <= (fifth >= 3'd3) ? (fifth - 3'd3) : (fifth + 3'd2);
+        if (WINDOWS == 3) begin
+            for (int w = 0; w < WINDOWS; w++) begin
+                apriori_en[w] <= !rst && late_requests[w].reader_issue;
+                apriori_addr[9*w +: 9] <= late_requests[w].reader_word + 9'(STEPS / 5 * w);
+            end
+        end
     end
 
     // RECURSION STROBES
@@ -169,18 +228,22 @@ module outer_siso #(
             forward_init <= 1'b0;
             lifo_branch_write <= 1'b0;
             lifo_metric_write <= 1'b0;
-            forward_capture <= 1'b0;
+            forward_capture <= '0;
             backward_init <= 1'b0;
             backward_end <= 1'b0;
-            backward_capture <= 1'b0;
+            backward_capture <= '0;
         end else begin
             forward_init <= active && (count == COUNT_BITS'(4));
             lifo_branch_write <= active && (count >= COUNT_BITS'(4)) && (count <= COUNT_BITS'(STEPS + 3));
             lifo_metric_write <= active && (count >= COUNT_BITS'(5)) && (count <= COUNT_BITS'(STEPS + 4));
-            forward_capture <= active && (count == COUNT_BITS'(STEPS + 5));
+            forward_capture <= SEAMS'(active && (count == COUNT_BITS'(STEPS + 5)));
             backward_init <= active && (phase == 5'd5) && (block >= BLOCK_BITS'(1)) && (block <= BLOCK_BITS'(BLOCKS));
             backward_end <= active && (phase == 5'd5) && (block >= BLOCK_BITS'(2)) && (block <= BLOCK_BITS'(BLOCKS + 1));
-            backward_capture <= active && (phase == 5'd7) && (block == BLOCK_BITS'(2));
+            backward_capture <= SEAMS'(active && (phase == 5'd7) && (block == BLOCK_BITS'(2)));
+        end
+        if (WINDOWS == 3) begin
+            forward_capture <= rst ? '0 : late_forward_capture;
+            backward_capture <= rst ? '0 : late_backward_capture;
         end
         lifo_branch_address <= lifo_address(phase, block[0], 4);
         lifo_metric_address <= lifo_address(phase, block[0], 5);
@@ -253,6 +316,12 @@ module outer_siso #(
         extrinsic_addr[8:0] <= 9'(writer_word);
         for (int w = 1; w < WINDOWS; w++) begin
             extrinsic_addr[9*w +: 9] <= 9'(writer_word) + 9'(STEPS / 5 * w);
+        end
+        if (WINDOWS == 3) begin
+            for (int w = 0; w < WINDOWS; w++) begin
+                extrinsic_en[w] <= !rst && late_requests[w].writer_issue;
+                extrinsic_addr[9*w +: 9] <= late_requests[w].writer_word + 9'(STEPS / 5 * w);
+            end
         end
     end
 
@@ -338,6 +407,14 @@ module outer_siso #(
         end
         win_addr <= {WINDOWS{address}};
         write_decision_word <= decision_write;
+        if (WINDOWS == 3) begin
+            for (int w = 0; w < WINDOWS; w++) begin
+                win_en[w] <= !rst && late_requests[w].win_en;
+                win_we[w] <= !rst && late_requests[w].win_we;
+                win_addr[ADDRESS_BITS*w +: ADDRESS_BITS] <= late_requests[w].win_addr
+                                                          + ADDRESS_BITS'(WINDOW_WORDS * w);
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -345,6 +422,9 @@ module outer_siso #(
             done <= 1'b0;
         end else begin
             done <= active && (count == COUNT_BITS'(STEPS + 39));
+        end
+        if (WINDOWS == 3) begin
+            done <= !rst && late_done;
         end
     end
 
@@ -360,12 +440,14 @@ module outer_siso #(
         logic [63:0] window_extrinsic_wdata;
         logic [63:0] decision_wdata;
 
-        assign forward_start = (w == 0) ? {RULED_OUT, RULED_OUT, RULED_OUT} : forward_boundary;
-        assign backward_last = (w < WINDOWS - 1) ? backward_boundary : {RULED_OUT, RULED_OUT, RULED_OUT};
+        assign forward_start = (w == 0) ? {RULED_OUT, RULED_OUT, RULED_OUT}
+                                        : forward_boundary[36*((w == 0) ? 0 : w - 1) +: 36];
+        assign backward_last = (w < WINDOWS - 1) ? backward_boundary[36*((w < WINDOWS - 1) ? w : 0) +: 36]
+                                                 : {RULED_OUT, RULED_OUT, RULED_OUT};
 
         clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (active),
+            .enable      ((WINDOWS == 3) ? late_active : active),
             .test_enable (scan_en),
             .gclk        (window_clk)
         );
@@ -375,42 +457,48 @@ module outer_siso #(
         ) u_window (
             .clk                 (window_clk),
             .apriori_rdata       (apriori_rdata[64*w +: 64]),
-            .apriori_lane        (apriori_lane),
-            .forward_init        (forward_init),
+            .apriori_lane        ((WINDOWS == 3) ? late_strobes[w].apriori_lane : apriori_lane),
+            .forward_init        ((WINDOWS == 3) ? late_strobes[w].forward_init : forward_init),
             .forward_start       (forward_start),
             .forward_end         (forward_end[w]),
-            .lifo_branch_address (lifo_branch_address),
-            .lifo_branch_write   (lifo_branch_write),
-            .lifo_metric_address (lifo_metric_address),
-            .lifo_metric_write   (lifo_metric_write),
+            .lifo_branch_address ((WINDOWS == 3) ? late_strobes[w].lifo_branch_address : lifo_branch_address),
+            .lifo_branch_write   ((WINDOWS == 3) ? late_strobes[w].lifo_branch_write : lifo_branch_write),
+            .lifo_metric_address ((WINDOWS == 3) ? late_strobes[w].lifo_metric_address : lifo_metric_address),
+            .lifo_metric_write   ((WINDOWS == 3) ? late_strobes[w].lifo_metric_write : lifo_metric_write),
             .memory_rdata        (win_rdata[64*w +: 64]),
-            .backward_init       (backward_init),
-            .backward_source     (backward_source),
+            .backward_init       ((WINDOWS == 3) ? late_strobes[w].backward_init : backward_init),
+            .backward_source     ((WINDOWS == 3) ? late_strobes[w].backward_source : backward_source),
             .backward_last       (backward_last),
-            .backward_end        (backward_end),
+            .backward_end        ((WINDOWS == 3) ? late_strobes[w].backward_end : backward_end),
             .metric_wdata        (metric_wdata[w]),
-            .extrinsic_lane      (extrinsic_lane),
-            .extrinsic_load      (extrinsic_load),
+            .extrinsic_lane      ((WINDOWS == 3) ? late_strobes[w].extrinsic_lane : extrinsic_lane),
+            .extrinsic_load      ((WINDOWS == 3) ? late_strobes[w].extrinsic_load : extrinsic_load),
             .extrinsic_wdata     (window_extrinsic_wdata),
-            .decision_clear      (decision_clear),
-            .decision_shift      (decision_load),
-            .decision_write      (output_valid),
-            .decision_index      (decision_index),
-            .decision_load       (decision_load),
+            .decision_clear      ((WINDOWS == 3) ? late_strobes[w].decision_clear : decision_clear),
+            .decision_shift      ((WINDOWS == 3) ? late_strobes[w].decision_load : decision_load),
+            .decision_write      ((WINDOWS == 3) ? late_strobes[w].output_valid : output_valid),
+            .decision_index      ((WINDOWS == 3) ? late_strobes[w].decision_index : decision_index),
+            .decision_load       ((WINDOWS == 3) ? late_strobes[w].decision_load : decision_load),
             .decision_wdata      (decision_wdata),
-            .crc_clear           (crc_clear),
-            .crc_enable          (output_valid),
-            .crc_first           (crc_first),
-            .crc_mask            ((w == WINDOWS - 1) && crc_tail),
+            .crc_clear           ((WINDOWS == 3) ? late_strobes[w].crc_clear : crc_clear),
+            .crc_enable          ((WINDOWS == 3) ? late_strobes[w].output_valid : output_valid),
+            .crc_first           ((WINDOWS == 3) ? late_strobes[w].crc_first : crc_first),
+            .crc_mask            ((w == WINDOWS - 1) && ((WINDOWS == 3) ? late_strobes[w].crc_tail : crc_tail)),
             .syndrome            (syndrome[w])
         );
 
-        assign win_wdata[64*w +: 64] = write_decision_word ? decision_wdata : metric_wdata[w];
+        assign win_wdata[64*w +: 64] = ((WINDOWS == 3) ? late_strobes[w].write_decision_word : write_decision_word)
+                                       ? decision_wdata : metric_wdata[w];
         assign extrinsic_wdata[64*w +: 64] = window_extrinsic_wdata;
     end
 
-    assign forward_capture_data = forward_end[0];
-    assign backward_capture_data = metric_wdata[WINDOWS-1][35:0];
+    assign forward_capture_data[35:0] = forward_end[0];
+    assign backward_capture_data[35:0] = metric_wdata[(WINDOWS == 3) ? 1 : WINDOWS - 1][35:0];
+
+    if (SEAMS > 1) begin : g_second_seam
+        assign forward_capture_data[71:36] = forward_end[1];
+        assign backward_capture_data[71:36] = metric_wdata[2][35:0];
+    end
     always_comb begin
         logic [31:0] total;
         total = 32'd0;
@@ -418,6 +506,113 @@ module outer_siso #(
             total = total ^ syndrome[w];
         end
         syndrome_zero = (total == 32'd0);
+    end
+
+    // DELAYED WINDOWS
+    // Window 0 takes the strobes and requests above. The others take them from
+    // two delay lines: registered strobes, and requests ahead of their output
+    // registers.
+    if (WINDOWS == 3) begin : g_three
+        localparam int DEPTH = LATE[2];
+
+        strobes_t  base;
+        requests_t now;
+        logic      base_backward_capture;
+        logic      base_done;
+        strobes_t  strobe_line [DEPTH];
+        requests_t request_line [DEPTH];
+        logic [DEPTH-1:0] active_line;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                base_backward_capture <= 1'b0;
+                base_done <= 1'b0;
+            end else begin
+                base_backward_capture <= active && (phase == 5'd7) && (block == BLOCK_BITS'(2));
+                base_done <= active && (count == COUNT_BITS'(STEPS + 39));
+            end
+        end
+
+        assign base.apriori_lane = apriori_lane;
+        assign base.forward_init = forward_init;
+        assign base.lifo_branch_address = lifo_branch_address;
+        assign base.lifo_branch_write = lifo_branch_write;
+        assign base.lifo_metric_address = lifo_metric_address;
+        assign base.lifo_metric_write = lifo_metric_write;
+        assign base.backward_init = backward_init;
+        assign base.backward_source = backward_source;
+        assign base.backward_end = backward_end;
+        assign base.extrinsic_lane = extrinsic_lane;
+        assign base.extrinsic_load = extrinsic_load;
+        assign base.decision_clear = decision_clear;
+        assign base.decision_load = decision_load;
+        assign base.output_valid = output_valid;
+        assign base.decision_index = decision_index;
+        assign base.crc_clear = crc_clear;
+        assign base.crc_first = crc_first;
+        assign base.crc_tail = crc_tail;
+        assign base.write_decision_word = write_decision_word;
+        assign base.forward_capture = forward_capture[0];
+        assign base.backward_capture = base_backward_capture;
+        assign base.done = base_done;
+
+        always_comb begin
+            now.reader_issue = reader_issue;
+            now.reader_word = 9'(reader_word);
+            now.writer_issue = writer_issue;
+            now.writer_word = 9'(writer_word);
+            now.win_en = metric_read || metric_write || decision_write;
+            now.win_we = metric_write || decision_write;
+            if (metric_read) begin
+                now.win_addr = ADDRESS_BITS'(METRIC_BASE) + ADDRESS_BITS'(block);
+            end else if (metric_write) begin
+                now.win_addr = ADDRESS_BITS'(METRIC_BASE - 2) + ADDRESS_BITS'(block);
+            end else begin
+                now.win_addr = ADDRESS_BITS'(DECISION_BASE) + ADDRESS_BITS'(decision_word);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                strobe_line <= '{default: '0};
+                request_line <= '{default: '0};
+                active_line <= '0;
+            end else begin
+                strobe_line[0] <= base;
+                request_line[0] <= now;
+                for (int k = 1; k < DEPTH; k++) begin
+                    strobe_line[k] <= strobe_line[k - 1];
+                    request_line[k] <= request_line[k - 1];
+                end
+                active_line <= {active_line[DEPTH-2:0], active};
+            end
+        end
+
+        // Registered window strobes lag by LATE; the outputs that leave a
+        // register take the line one stage earlier.
+        assign late_strobes[0] = base;
+        assign late_requests[0] = now;
+        for (genvar w = 1; w < 3; w++) begin : g_late
+            assign late_strobes[w] = strobe_line[LATE[w] - 1];
+            assign late_requests[w] = request_line[LATE[w] - 1];
+        end
+
+        assign late_forward_capture = {strobe_line[LATE[1] - 2].forward_capture,
+                                        active && (count == COUNT_BITS'(STEPS + 5))};
+        assign late_backward_capture = {strobe_line[LATE[2] - 2].backward_capture,
+                                         strobe_line[LATE[1] - 2].backward_capture};
+        assign late_done = strobe_line[LATE[2] - 2].done;
+        assign late_active = active || (active_line != '0);
+    end else begin : g_in_step
+        for (genvar w = 0; w < WINDOWS; w++) begin : g_idle
+            assign late_strobes[w] = '0;
+            assign late_requests[w] = '0;
+        end
+
+        assign late_forward_capture = '0;
+        assign late_backward_capture = '0;
+        assign late_done = 1'b0;
+        assign late_active = 1'b0;
     end
 
 endmodule

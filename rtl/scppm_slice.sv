@@ -28,13 +28,17 @@ module scppm_slice #(
     output logic [15:0] scan_out
 );
 
-    if (WINDOWS < 1 || WINDOWS > 2) begin : g_windows_check
-        $fatal(1, "scppm_slice supports WINDOWS = 1 and 2: at 3 windows the inner windows start inside an interleaver sub-window, two windows write the words at each seam, three windows meet two interleaver banks and share the four macros of a channel buffer, which the RTL does not implement");
+    if (WINDOWS < 1 || WINDOWS > 3) begin : g_windows_check
+        $fatal(1, "scppm_slice supports WINDOWS = 1, 2 and 3");
     end
 
     // Channel word address of a window: a single window spans both pairs of
-    // macros of a buffer and takes a tenth bit.
-    localparam int ADDRESS_BITS = (WINDOWS == 1) ? 10 : 9;
+    // macros of a buffer, and three windows share all four, so both take a
+    // tenth bit.
+    localparam int ADDRESS_BITS = (WINDOWS == 2) ? 9 : 10;
+
+    // Window seams whose boundary metrics decode control holds
+    localparam int SEAMS = (WINDOWS == 3) ? 2 : 1;
 
     // The chains are stitched after placement.
     assign scan_out = 16'd0;
@@ -141,21 +145,21 @@ module scppm_slice #(
     logic [2:0]            spill;
     logic                  inner_start;
     logic                  inner_done;
-    logic [23:0]           inner_forward_boundary;
-    logic [23:0]           inner_backward_boundary;
-    logic                  inner_forward_capture;
-    logic [23:0]           inner_forward_end;
-    logic                  inner_backward_capture;
-    logic [23:0]           inner_backward_end;
+    logic [24*SEAMS-1:0]   inner_forward_boundary;
+    logic [24*SEAMS-1:0]   inner_backward_boundary;
+    logic [SEAMS-1:0]      inner_forward_capture;
+    logic [24*SEAMS-1:0]   inner_forward_end;
+    logic [SEAMS-1:0]      inner_backward_capture;
+    logic [24*SEAMS-1:0]   inner_backward_end;
     logic                  outer_start;
     logic                  outer_done;
     logic                  outer_syndrome_zero;
-    logic [35:0]           outer_forward_boundary;
-    logic [35:0]           outer_backward_boundary;
-    logic                  outer_forward_capture;
-    logic [35:0]           outer_forward_end;
-    logic                  outer_backward_capture;
-    logic [35:0]           outer_backward_end;
+    logic [36*SEAMS-1:0]   outer_forward_boundary;
+    logic [36*SEAMS-1:0]   outer_backward_boundary;
+    logic [SEAMS-1:0]      outer_forward_capture;
+    logic [36*SEAMS-1:0]   outer_forward_end;
+    logic [SEAMS-1:0]      outer_backward_capture;
+    logic [36*SEAMS-1:0]   outer_backward_end;
     logic [WINDOWS-1:0]    inner_win_en;
     logic [WINDOWS-1:0]    inner_win_we;
     logic [WINDOWS*ADDRESS_BITS-1:0] inner_win_addr;

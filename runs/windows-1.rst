@@ -1,18 +1,19 @@
-windows-1: WINDOWS = 1 in the RTL, the model's windows at 1, 2 and 3
-=====================================================================
+windows-1: WINDOWS = 1 and 3 in the RTL, the model's windows at 1, 2 and 3
+===========================================================================
 
 The sizing parameter ``WINDOWS`` (planned 2, accepted 1 to 3) was taken
-further. The RTL now decodes at ``WINDOWS`` = 1 as well as 2, bit for bit
-with the model, and still stops elaboration at 3, which this run did not
-finish (see the last section). At 2 the synthesized netlist is byte for
-byte the signed-off one. The work sits on commit 41a9e98, not yet
-committed; every figure below comes from that working tree, in the build
-folder ``/var/cache/scppm_h1``.
+further. The RTL now decodes at ``WINDOWS`` = 1 and 3 as well as 2, bit for
+bit with the model. At 2 the synthesized netlist is byte for byte the
+signed-off one. The part at 1 is commit b8e054e, with its figures from the
+build folder ``/var/cache/scppm_h1``. The part at 3 sits on b8e054e, not
+yet committed, with its figures from ``/var/cache/scppm_w3_build`` and
+``/var/cache/scppm_w3_synth3``.
 
 What changed
 ------------
 
-RTL (at 2 every change reduces to the old text; see the identity below):
+RTL at one window (at 2 every change reduces to the old text; see the
+identity below):
 
 - ``scppm_slice``, ``interleaver``: the elaboration stop now refuses only
   values outside 1 and 2. ``inner_siso``, ``outer_siso`` and
@@ -35,6 +36,48 @@ RTL (at 2 every change reduces to the old text; see the identity below):
   one cycle were already written over every window and source; they hold at
   1 and 2 in every run below.
 
+RTL at three windows. Every addition sits in a generate branch that is built
+only at 3, or in a term that is constant at 2, so the netlist at 2 stays the
+same:
+
+- ``scppm_slice``, ``interleaver``: the elaboration stop accepts 1 to 3.
+  Window addresses have ten bits at 1 and 3.
+- ``decode_control``, both SISOs: parameter ``SEAMS`` (2 at three windows).
+  The boundary ports widen to two seams, and decode control holds a second
+  set of forward, backward and used-backward registers for the seam between
+  windows 1 and 2.
+- ``inner_siso``: each window runs on its own schedule, computed from the
+  half-iteration count. Windows 1 and 2 start their recursions 30 cycles
+  after window 0. A window reads and writes back by interleaver group
+  (windows 1 and 2 start 20 and 10 symbols into groups 18 and 37), 10w
+  cycles after window 0 modulo 30, with its own pi stepping from group 0, 18
+  or 37. The last sub-window of 20 symbols loads its backward recursion from
+  the boundary metric 10 cycles late and drops its first 10 outputs. The
+  later window of groups 18 and 37 keeps its part (nine words) from its
+  first write-back instead of writing it, and the earlier window merges it
+  by lane into its last write-back. The half-iteration ends at 700 cycles.
+- ``inner_window``: parameter ``WRITER_BUFFERS`` (3 at three windows), as a
+  window that starts inside a group fills two groups while a third is
+  written back.
+- ``outer_siso``: windows 1 and 2 take window 0's registered strobes and its
+  requests from two delay lines, 4 and 13 cycles long, with channel words
+  42w and interleaver words 168w higher. Their clock gates stay open for the
+  13 extra cycles, and ``done`` comes from window 2.
+- ``interleaver``: each window keeps the word its read returned, as a read
+  by another window can replace the bank's capture flop while the outer
+  window still takes lanes from the word.
+- ``channel_memory``: the three windows share the four macros of a buffer
+  (word ``A`` at macro ``A mod 4``). Symbol word ``a`` of window ``w`` goes to
+  macro ``(a + w) mod 4``; decided word ``e`` is read at 840 + 42 (e div 14)
+  + e mod 14. A new assertion checks that at most one window reaches a macro
+  in a cycle.
+- ``egress``: each window's last word holds 8 bits, and words land at any
+  multiple of 8 up to 64, placed by a shift at three windows.
+
+The specification (sections Windows and boundaries, Memories, Interleaver,
+Schedule and cycle budget, Decoder pipelines, Decisions and syndrome), the
+units and interface notes and the README follow.
+
 Model and cases: ``model/scppm.py`` already took a ``windows`` argument
 (``decode``, ``run_stream``, ``output_beats``) and is unchanged.
 ``model/make_cases.py`` takes ``--windows``, ``--out`` and ``--only``; the
@@ -56,7 +99,8 @@ windows`` (in ``tools/tools.mk``) writes each value's cases into
 Synthesis: ``make synth WINDOWS=N`` passes ``-parameter WINDOWS=N`` to
 synthesis ahead of the source files that ``tools/synth.tcl`` reads, and adds
 a stamp of the value to the inputs only when ``WINDOWS`` is given.
-``tools/synth.tcl`` is unchanged.
+``tools/synth.tcl`` is unchanged. Commit b8e054e does not hold these two
+additions to the tool include; the runs at 3 used them as described here.
 
 Identity at 2
 -------------
@@ -74,12 +118,19 @@ stands in a generate branch that is not built at 2, and so does the pair
 bit that travels with a read of the single window, which would otherwise
 be a flop with a constant input at 2, where registers are kept.
 
-Verilator lints the RTL at 1 and 2 with ``-Wall`` and no warning, and the
+With the changes for three windows, ``make synth
+BUILD=/var/cache/scppm_w3_build`` again gives sha256 ``0c21c78b...``, and
+``cmp`` against the netlist of b8e054e finds no difference. ``make synth
+WINDOWS=1`` still gives 47,678 cells. The signals that only three windows
+drive are tied to 0 at 1 and 2 in branches of their own.
+
+Verilator lints the RTL at 1, 2 and 3 with ``-Wall`` and no warning, and the
 sign-off bench built by Verilator passes ``clean``, ``noisy``, ``workload``
-(17,612), ``hard`` and ``reset``. ``make sim`` (the simulator, ten runs)
-passes all ten at 2 with ``FIGURE codeword_cycles 17612``. ``make cases`` in
-a scratch copy of the repository with this model writes ``tests/cases``
-byte for byte as committed, ``README.rst`` included.
+(17,612), ``hard`` and ``reset``, also after the changes for three windows.
+``make sim`` (the simulator, ten runs) passes all ten at 2 with ``FIGURE
+codeword_cycles 17612``, before and after those changes. ``make cases`` in a scratch copy of the
+repository with this model writes ``tests/cases`` byte for byte as
+committed, ``README.rst`` included.
 
 Bench runs
 ----------
@@ -97,27 +148,27 @@ model at that value. Every output beat was compared with the model's.
    * - ``clean``
      - pass, 4,304
      - pass, 3,360
-     - not run
+     - pass, 3,360
    * - ``noisy``
      - pass, 12,968
      - pass, 6,664
-     - not run
+     - pass, 4,720
    * - ``reset`` (reset in mid-codeword)
      - pass, 12,896
      - pass, 6,540
-     - not run
+     - pass, 4,736
    * - ``workload`` (8 iterations)
      - every beat equal, 34,412: over the 18,000-cycle budget, so the bench fails it
      - pass, 17,612
-     - not run
+     - pass, 12,756
    * - ``hard``
      - pass, 12,916
      - pass, 6,648
-     - not run
+     - pass, 4,996
    * - ``config``
      - pass, 9,372
      - pass, 7,280
-     - not run
+     - pass, 6,748
 
 The figures are ``FIGURE codeword_cycles``. Outside ``workload`` they count
 fill time, early stops and back-pressure as well and are not throughput
@@ -125,13 +176,32 @@ figures. At 1 the ``workload`` run needs about 142,000 cycles, past its
 watchdog of 120,000, so it ran with ``+watchdog_cycles=300000``; it then
 compares all 316 beats and fails only on the budget, as the plan expected
 (about twice 18,000). The other runs of the bench (``limit1``,
-``backpressure``, ``credits``, ``fifo``) also pass at 1 with cases made at 1.
+``backpressure``, ``credits``, ``fifo``) also pass at 1 with cases made at 1,
+and at 3 with cases made at 3.
+
+At 3 the six runs also pass in the simulator's four-state mode (``poppy
+sim``, which stops on a failed assertion). There the figures of
+``noisy``, ``reset``, ``hard`` and ``config`` come out as 4,896, 4,724,
+4,944 and 6,700, and ``clean`` and ``workload`` as above. The four-state
+reset check passes at 3 as at 2 (107 and 119 cycles). Verilator itself
+does not take the top above (a ``defparam`` through two levels is not
+supported), so a scratch copy of the bench with ``WINDOWS`` = 3 on its
+instance was built there, and it passes the six runs (``workload``
+12,756).
 
 The codewords of ``clean``, ``noisy``, ``reset``, ``workload`` and
 ``limit1`` decode to the same bits at 1 and at 2, so their expected beats
 are the same and these runs show the timing at 1 but do not tell the
 windows apart. The runs that do are ``hard`` (40 of 237 beats differ
-between 1 and 2) and ``config`` (1 beat).
+between 1 and 2) and ``config`` (1 beat). At 3 the expected beats differ
+from those at 2 in ``hard`` (111 beats), ``config`` (2) and the second
+stream of ``reset`` (79).
+
+While the first failures at 3 were found, the interleaver words were
+compared with the model's extrinsics after every half-iteration of the
+first ``noisy`` codeword. That check showed a wrong pi step at the start
+of each window (the step of 115 wrapped at 512 instead of 504); after the
+fix all 504 words of both directions matched in all eight half-iterations.
 
 Cells after synthesis
 ---------------------
@@ -144,80 +214,65 @@ Cells after synthesis
    * - unit
      - ``WINDOWS`` = 1
      - ``WINDOWS`` = 2
+     - ``WINDOWS`` = 3
    * - ``u_inner_siso``
      - 26,716
      - 53,169
+     - 87,559
    * - ``u_outer_siso``
      - 10,416
      - 19,204
+     - 31,722
    * - ``u_channel_memory`` (8 macros)
      - 4,870
      - 4,939
+     - 5,680
    * - ``u_interleaver`` (4 macros)
      - 1,731
      - 2,239
+     - 3,614
    * - ``u_egress``
      - 1,631
      - 1,598
+     - 2,159
    * - ``u_ingress``
      - 1,638
      - 1,657
+     - 1,546
    * - ``u_decode_control``
      - 113
      - 599
+     - 1,071
    * - top and ``u_clock_reset``
      - 563
      - 1,066
+     - 1,899
    * - total
      - 47,678 (12,758 registers, 15,354.6 um2)
      - 84,471 (22,788 registers, 20,895.8 um2)
+     - 135,250 (36,500 registers, 28,605.0 um2)
 
-At 1 the synthesis estimate meets 1.0 GHz with 4 ps to spare (13 ps at 2);
-the latest path is the inner backward recursion into the output stage. At 3
-synthesis stops at the elaboration check, so there is no count.
+At 1 the synthesis estimate meets 1.0 GHz with 4 ps to spare (13 ps at 2,
+22 ps at 3); the latest path is the inner backward recursion. At 3 the
+synthesis log reads::
+
+   Note: [FLOW-040] 135250 cells, 36500 of them registers, area 28605.0;
+   the clock of 1000 ps is met with 22 ps to spare, by an estimate of the
+   layout (wires, clock tree, buffers at the ports)
+
+Most of the growth at 3 is the third window of each SISO. The rest is the
+per-window schedules and hold words of the inner SISO, the third writer
+buffer of each inner window, the delay lines of the outer SISO and the
+shared macro selection.
 
 Not run
 -------
 
 - No layout at 1 or 3, and no sign-off, equivalence, gate-level simulation
-  or own checks at 1. The layout, floorplan, constraints and limits are
-  those of 2.
-- Nothing at 3 in the RTL: synthesis and the simulator stop at the
-  elaboration check. The model decodes at 3 (its self-checks compare it at
-  3 with the step-by-step SISO), and ``make_cases.py --windows 3`` writes
-  cases, but no RTL checks them.
-
-What 3 still needs
-------------------
-
-The specification's schedule lists the parts. In short, with the numbers
-checked against the model's map:
-
-- The inner windows 1 and 2 start 20 and 10 symbols into a 30-symbol
-  interleaver sub-window, so their a-priori reads and extrinsic writes must
-  follow the interleaver's sub-windows (groups of nine words) rather than
-  their own. The extrinsic array then fills two groups at once, which needs
-  three buffers instead of two, and the first group of windows 1 and 2 must
-  be read before their own start (a start 30 cycles after window 0 gives
-  that, and puts the nine reads of the three windows in cycles 0 to 8, 10
-  to 18 and 20 to 28 of each 30, so no bank sees two).
-- 18 words of the inner-to-outer direction (groups 18 and 37) hold
-  extrinsics of two windows. Without a write mask each must be written once,
-  by the window that finishes its part last, with the other window's part
-  kept until then (a fourth buffer of 540 bits in windows 1 and 2).
-- The last inner sub-window has 20 symbols: its backward pass starts at its
-  20th symbol from the boundary metric, and nothing may be taken from the
-  ten steps after it.
-- The outer windows use words ``168w`` to ``168w + 167``; in step, window 1
-  shares a bank with window 0 or 2 in all 168 read cycles. Staggering window
-  ``w`` by ``w`` cycles separates the accesses, but the bank's capture flop
-  then changes while a window still uses its word, so each window keeps the
-  word it read.
-- Channel buffers: three windows of 341 words (280 symbol, 14 decision, 19
-  inner and 28 outer metric words) fill 1,023 of 1,024 words, so the
-  windows share the four macros. The three symbol reads of one cycle need
-  three different macros, and the metric and decision accesses of the
-  windows need cycles or macros of their own.
-- Decode control needs a boundary register set for the second seam; the
-  syndrome adds three parts (start weights x^2520, x^1680, x^840); egress
-  packs 3 x 14 words, each window's last word holding 8 bits.
+  or own checks at 1 or 3 beyond the four-state reset check at 3. The
+  layout, floorplan, constraints and limits are those of 2. At 3 the cells
+  and macros take 28,605 um2, against 20,896 um2 in the die of 40,810 um2 at
+  2, so the outline would have to grow; this was not tried.
+- The timing of the new logic at 3 is only the synthesis estimate. The
+  per-window schedules compute their phases from the count with constant
+  divisions, which a layout at 3 may want as counters.
