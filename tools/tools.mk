@@ -213,7 +213,7 @@ sim: $(SIM_DIR)/obj/Vscppm_slice_tb
 # one window eight iterations take about 34,400 cycles, so the workload run
 # gets a longer watchdog and its only allowed failure is the 18,000-cycle
 # budget.
-WINDOWS_RUNS  ?= 1 2
+WINDOWS_RUNS  ?= 1 2 3
 WINDOWS_TESTS ?= clean noisy reset workload hard config
 WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,config
 WINDOWS_DIR   := $(BUILD)/windows
