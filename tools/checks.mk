@@ -151,7 +151,7 @@ check-views:
 # Mutation survivors that the RTL assertions answer, each replayed in a
 # scratch copy of the RTL against every bench run. CHECKS_SURVIVORS can name
 # the others (92, 98 and 99), which still survive and fail the target.
-CHECKS_SURVIVORS    ?= 12 15 29 104 110
+CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100
 CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps \
 	--top-module scppm_slice_tb -I{work}/sim {files} --Mdir {work}/obj
 
