@@ -202,6 +202,51 @@ Its mutants are made in a flat netlist read without assertions, so the new
 checks cannot catch them there, and the sign-off draw will keep listing 12,
 15, 29, 104 and 110. The replay above is the answer to them.
 
+Draws on the final RTL
+----------------------
+
+The mutation check ran with the default draw in the whole sign-off run
+``signoff-6`` and with seeds 2 and 3, each with its own output folder
+(``mutants-s2``, ``mutants-s3``), on the RTL with ``WINDOWS`` 1 to 3 built.
+Each passed its bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all
+     - control
+     - survivors
+     - answered
+   * - ``signoff-6`` (default)
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - all: 12, 15, 29. control: 92, 99, 104, 110
+     - 12, 15, 29, 104 and 110 by the replay above. 92 (``word_valid`` in
+       ``beat_write``) and 99 (the spill after ``rst_dec``, the earlier 98)
+       keep their arguments.
+   * - ``mutants-s2``
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - all: 5, 9, 30. control: 100
+     - 5 (pin ``ENA`` of the inner window 0 clock gate stuck at 1) and 100
+       (``outer_win_en[0]`` stuck at 1) by the replay, as ``s2-5`` and
+       ``s2-100``: 8 of 8 verdicts pass. 9 and 30 (bits of the outer
+       window's metric compares) have no test and no argument yet.
+   * - ``mutants-s3``
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+     - all: 2, 6, 12, 17. control: 92, 100, 103, 105
+     - none yet
+
+The survivors of seed 3 were found at the end of this work and are listed
+open: 2 (a bit of the inner writer array's lane write), 6
+(``u_channel_memory.win_en[1]`` stuck at 1, the window 1 twin of 110), 12
+and 103 (``clear`` of a window's CRC syndrome stuck at 0), 17 (the inner
+LIFO branch address compare inverted), 92 (ingress ``read_slot``
+inverted), 100 (the spill after ``last_symbol``) and 105 (a constant in
+``decision_load``). Survivor numbers are those of each draw.
+
 Not run or not checked
 ----------------------
 

@@ -103,6 +103,20 @@ MUTANTS = {
                 "(((count == 11'd1269) && !replay_target) || (count == 11'd1270))")]),
 }
 
+# Survivors of the draw with seed 2, keyed by seed and number
+MUTANTS["s2-5"] = Mutant(
+    file="rtl/clock_gate.sv",
+    instance="u_inner_siso.g_window[0].u_clock_gate",
+    change="pin ENA of u_icg stuck at 1",
+    edits=[("    .ENA  (enable),\n", "    .ENA  (enable | replay_target),\n")],
+    message="gated clock pulsed in a disabled cycle")
+MUTANTS["s2-100"] = Mutant(
+    file="rtl/decode_control.sv",
+    instance="u_decode_control",
+    change="outer_win_en[0] stuck at 1 in the window 0 enable",
+    edits=[("win_en[w] = inner_win_en[w] || outer_win_en[w];",
+            "win_en[w] = inner_win_en[w] || (outer_win_en[w] || (replay_target && w == 0));")])
+
 DEFAULT_MUTANTS = [12, 15, 29, 104]
 
 
@@ -257,7 +271,7 @@ def main():
     args.work = args.work.resolve()
     args.tests = args.tests.split()
 
-    numbers = [int(word) for word in args.mutants.split()]
+    numbers = [int(word) if word.isdigit() else word for word in args.mutants.split()]
     unknown = [number for number in numbers if number not in MUTANTS]
     if unknown:
         sys.exit(f"no replay for survivor {' '.join(map(str, unknown))}")
@@ -268,7 +282,7 @@ def main():
     results.append(("unmutated", *judge_unmutated(runs, messages)))
     for number in numbers:
         mutant = MUTANTS[number]
-        runs = replay(args, f"mutant_{number}", mutant, messages)
+        runs = replay(args, f"mutant_{number}".replace("-", "_"), mutant, messages)
         results.append((f"{number} ({mutant.change})", *judge_mutant(runs, mutant)))
 
     for name, good, text in results:
