@@ -25,7 +25,7 @@ define content_stamp
 endef
 
 help:
-	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | signoff"
+	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | final | views | handoff | signoff | own-checks"
 
 # MODEL AND CASES
 model:
@@ -38,6 +38,7 @@ cases:
 # SIGN-OFF
 SIGNOFF        := signoff run signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?=
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(SIGNOFF_CORES)
@@ -49,15 +50,25 @@ early: $(PLACED_DEF)
 # The whole sign-off: every stage rebuilt where its inputs changed, through
 # the GDS and the hand-off views, then every check of the sign-off command in
 # both modes at both corners, and the project's own checks. Both run before
-# the verdict; either failing fails the target.
+# the verdict; either failing fails the target. A release passes
+# SIGNOFF_FLAGS="--release --record".
 signoff: final views
 	@status=0; \
-	$(SIGNOFF) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Windows that sign-off's DRC drew in the runs named, mapped onto the
+# floorplan by region class (run folders under build/signoff)
+DRC_RUNS      ?= full
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+drc-coverage:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/flow/final/$(TOP).def $(BUILD)/signoff/drc_windows \
+		$(addprefix $(BUILD)/signoff/,$(DRC_RUNS))
 
 # The test command: function checks, the model's self-checks, the layout
 # through placement with its checks, and equivalence of the placed netlist.
 ci: model function place check-floorplan equivalence-placed early
 
-.PHONY: help model cases function early signoff ci
+.PHONY: help model cases function early signoff drc-coverage ci
