@@ -252,4 +252,19 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/views.tcl constraints/func
 
 views: $(VIEWS_DIR)/$(TOP).lef
 
-.PHONY: views
+# HAND-OFF FOLDER
+# Everything chip integration takes, in one folder with a list of its files,
+# their hashes and the commit that made them. Where a whole sign-off run has
+# left its report, each mode's SDC must be the one that the run read.
+HANDOFF_DIR    := $(abspath $(BUILD))/handoff
+HANDOFF_REPORT ?= $(abspath $(BUILD))/signoff/full/report.json
+
+handoff: $(VIEWS_DIR)/$(TOP).lef
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(FINAL_DIR)/$(TOP).def $(VIEWS_DIR)/* $(HANDOFF_DIR)/
+	@$(FLOW_PYTHON) scripts/handoff_list.py $(HANDOFF_DIR) $(HANDOFF_REPORT) > $(HANDOFF_DIR)/MANIFEST.txt; \
+		status=$$?; cat $(HANDOFF_DIR)/MANIFEST.txt; exit $$status
+
+.PHONY: views handoff
