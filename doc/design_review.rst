@@ -151,7 +151,8 @@ it stands (see the README for the figures and the run that made them).
      - serious
      - A capture timing run with all registers on ``clk_scan``, repaired and
        checked for hold at both corners.
-     - Not built yet: the capture run joins the routed-layout scripts.
+     - Sign-off's ``shift`` mode, which leaves ``scan_en`` free and so
+       times capture at SS and FF (see C-1).
    * - R3-1
      - With lane ``l`` of every word holding inner offset ``j + 9l``, two outer
        words of one inner sub-window whose input errors sit at the same place
@@ -164,3 +165,73 @@ it stands (see the README for the figures and the run that made them).
        failing.
      - Model check ``weight_two_distance`` (fails below 12); bench run
        ``noisy`` compared bit for bit.
+
+Closure findings
+----------------
+
+Reading the signed-off repository against the requirements found the cases
+C-1 to C-5 and H-1. The table gives each failing case, the fix and the test
+or run that covers it. The README gives the figures and runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - C-1
+     - The scan mode held ``scan_en`` at 1 and the capture constraints held it
+       at 0, so the enable's paths from its port through its tree to about
+       22,800 scan-enable pins and the clock gates' test enables were timed in
+       no signed-off mode. A tree arriving after 10 ns less the 3.0 ns budget
+       and 0.30 ns uncertainty at SS, or a capture hold miss at FF, passed.
+     - ``shift`` keeps ``scan_mode`` at 1 and leaves ``scan_en`` free, so one
+       mode times shift, capture and the enable at both corners. The own
+       capture check is retired.
+     - Sign-off runs ``shift-1`` (old layout) and the whole sign-off runs;
+       ``make report-scan-timing`` gives the enable's latest arrival and the
+       shift and capture slack apart.
+   * - C-2
+     - The static IR drop had no figure and no split of the 3% between the
+       block and the chip's grid.
+     - The specification gives the block 1.0% per rail and the chip 2.0%,
+       with the M7 strap pins as ideal sources for the block's analysis.
+     - Sign-off's ``ir`` check, figures per rail in the README and the
+       integration notes.
+   * - C-3
+     - Sign-off's DRC drew 84 of the die's 416 windows of 10 um, so the
+       channels between macro pairs, their mouths, the macro and pin edges
+       and the densest logic were not all known to be checked.
+     - Further draws with other seeds until each of those regions was drawn
+       (at least four further draws), each marker a finding.
+     - Runs ``drc2-s11`` to ``drc2-s14`` and the whole run's draw, mapped by
+       ``scripts/drc_windows.py`` (run record ``drc-1``).
+   * - C-4
+     - Mutation survivors 12, 104 and 110 (reads or read-data loads that no
+       unit uses), 15 (a bank's clock gate held open) and 29 (the ingress
+       read pointer) changed nothing at the ports, so no test caught them.
+     - The specification states the rules they break, and the memory
+       wrapper, the clock gate wrapper, ingress and the channel memory
+       assert them.
+     - ``make check-survivors`` replays each mutant in the RTL and fails
+       unless the bench fails through its assertion (run ``mutants-2``).
+   * - C-5
+     - Hold repair had grown the block from 84,459 to 104,306 cells, and shift
+       paths between clock-gate branches took 1.7 hold buffers each against
+       0.4 inside a branch, because the chains ignored the branches.
+     - The stitch keeps each clock-gate branch whole inside a chain, and the
+       flow gives ``scan_en`` no setup budget on ``clk_dec``.
+     - ``make report-growth`` (run record ``growth-1``): cross-branch shift
+       paths 2,668 to 10, routed cells 101,000.
+   * - H-1
+     - ``WINDOWS`` accepted only 2, where the requirements accept 1 to 3.
+     - ``WINDOWS`` = 1 and 3 are built and decode bit for bit with the
+       model. At 3 the windows start staggered, the inner windows take the
+       interleaver by its 30-symbol groups, the two shared groups are
+       written once, and the last inner sub-window has 20 symbols. At 2
+       synthesis gives the signed-off netlist byte for byte.
+     - ``make windows`` (clean, noisy, reset, workload, hard and config at
+       1, 2 and 3, run ``windows-1``); the one-access-per-macro and per-bank
+       assertions at every value.

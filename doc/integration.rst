@@ -3,13 +3,15 @@ SCPPM decoder slice: integration notes
 
 These notes are for the chip team that places twelve ``scppm_slice`` blocks.
 Port behaviour is in the interface notes and the budgets in the
-specification; this page gives what the chip must provide and what it gets.
+specification; this page gives what the chip must provide, what it gets,
+and the block's figures from its final layout. Every figure names the run
+that measured it, and the README gives the commit of that layout.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 1.6:1 with its long edge east-west. The
-figures of the current layout are in the README. Pins are on M4 and M5:
+The block is 255.312 x 159.840 um (40,809 um2), long edge east-west, with
+2.16 um between die and core on every side. Pins are on M4 and M5:
 
 - west: ``in_data``, ``in_tag``, ``in_valid``, ``in_credit``, ``clk_in_phase``
 - east: ``out_data``, ``out_last``, ``out_crc_pass``, ``out_valid``,
@@ -23,21 +25,158 @@ Clocks
 ------
 
 The chip supplies ``clk_dec`` (1.0 GHz) and ``clk_scan`` (100 MHz, test
-only). ``clk_in`` and ``clk_out`` are divided inside the block, so the chip
-cannot balance them to the front end or the frame processor. The west and
-east budgets therefore count from the ``clk_dec`` pin and already include
-the divided trees' insertion delay. ``clk_in_phase`` and ``clk_out_phase``
-tell the neighbours which ``clk_dec`` edges are divided edges.
+only). ``clk_in`` (500 MHz) and ``clk_out`` (250 MHz) are divided inside the
+block, so the chip cannot balance them to the front end or the frame
+processor. The west and east budgets therefore count from the ``clk_dec``
+pin and already include the divided trees' insertion delay.
+``clk_in_phase`` and ``clk_out_phase`` tell the neighbours which ``clk_dec``
+edges are divided edges.
 
-Reset and phase across slices
------------------------------
+Clock figures from the final layout (run ``own-checks-6``, ``make
+check-skew``), at SS and FF. Insertion is the latest arrival at a register
+or macro clock pin from the ``clk_dec`` pin. Skew within a domain is the
+spread of the arrivals over its sinks. Skew between two domains is the worst
+difference in arrival over the register pairs that a path joins, with the
+sign of the path's capture minus launch.
 
-The twelve slices and their neighbours must share one divided-clock phase.
-A reset realigns a slice's dividers to the edge ``E0`` at which ``rst`` is
-first sampled high, so the chip must assert ``rst`` at every slice on an
-edge with the same phase modulo four ``clk_dec`` cycles, also when it resets
-one slice alone. After a slice's reset the front end must drop the credits
-it held for that slice and restart at a codeword boundary.
+.. list-table::
+   :header-rows: 1
+
+   * - domain or crossing
+     - sinks or pairs
+     - insertion SS / FF (ps)
+     - skew SS / FF (ps)
+     - limits (ps)
+   * - ``clk_dec``
+     - 22,373 sinks
+     - 305.3 / 182.2
+     - 38.4 / 27.0
+     - insertion 350, skew 80
+   * - ``clk_in``
+     - 388 sinks
+     - 307.2 / 178.5
+     - 10.0 / 6.1
+     - insertion 420, skew 80
+   * - ``clk_out``
+     - 39 sinks
+     - 287.3 / 157.9
+     - 2.6 / 1.6
+     - insertion 420, skew 80
+   * - ``clk_dec`` with ``clk_in``
+     - 4,031 pairs
+     - 305.3 and 307.2 / 182.2 and 178.5
+     - 31.1 / 16.7
+     - skew 80
+   * - ``clk_dec`` with ``clk_out``
+     - 1,471 pairs
+     - 305.3 and 287.3 / 182.2 and 157.9
+     - 15.1 / -8.1
+     - skew 80
+
+In ``shift`` every register is on ``clk_scan``. Its mean arrival at the
+registers is 269 ps at SS and 163 ps at FF, and the dividers' own flops,
+which are clocked ahead of the tree, are the earliest at 34 and 19 ps
+(sign-off run ``signoff-6``, ``clocks`` items).
+
+Interfaces
+----------
+
+Each interface's budget is the time that the chip's side may take, counted
+as the SDC counts it. The slack is the block's worst at that interface,
+from the extracted final layout with the sign-off constraints.
+
+Figures from ``make report-ports`` on the final layout, with the
+extracted parasitics at each corner. Every interface meets its budget in
+both modes at both corners.
+
+.. list-table:: ``func``
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+   * - west inputs (``in_data``, ``in_tag``, ``in_valid``)
+     - input 0.10 to 1.30 ns from the ``clk_dec`` pin, on ``clk_in``
+     - +527.6 / +600.7
+     - +104.1 / +82.1
+   * - west outputs (``in_credit``, ``clk_in_phase``)
+     - ``in_credit`` output 0 to 1.30 ns on ``clk_in``; ``clk_in_phase`` 0 to 0.50 ns from the mean ``clk_dec`` arrival
+     - +340.1 / +407.3
+     - +106.8 / +50.1
+   * - east input (``out_ready``)
+     - input 0 to 1.80 ns from the ``clk_dec`` pin, on ``clk_out``
+     - +1728.9 / +1891.5
+     - +124.3 / +60.9
+   * - east outputs (``out_*``, ``clk_out_phase``)
+     - output 0 to 1.80 ns on ``clk_out``; ``clk_out_phase`` 0 to 0.50 ns from the mean ``clk_dec`` arrival
+     - +285.6 / +369.8
+     - +160.6 / +82.2
+   * - reset (``rst``)
+     - input 0 to 0.50 ns from the mean ``clk_dec`` arrival
+     - +281.3 / +362.5
+     - +56.6 / +28.6
+   * - scan inputs (``scan_in``, ``scan_en``)
+     - ``scan_in`` input 0 to 0.50 ns from the mean ``clk_dec`` arrival; ``scan_en`` held at 0
+     - +187.6 / +301.1
+     - +64.8 / +32.4
+   * - scan outputs (``scan_out``)
+     - output 0 to 0.50 ns from the mean ``clk_dec`` arrival
+     - +241.2 / +363.2
+     - +95.1 / +42.9
+
+.. list-table:: ``shift``
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+   * - west inputs (``in_data``, ``in_tag``, ``in_valid``)
+     - input or output 0 to 3.0 ns from the mean ``clk_scan`` arrival
+     - +6438.7 / +6568.3
+     - +87.8 / +38.4
+   * - west outputs (``in_credit``, ``clk_in_phase``)
+     - input or output 0 to 3.0 ns from the mean ``clk_scan`` arrival
+     - +6560.3 / +6620.3
+     - +104.8 / +49.5
+   * - east input (``out_ready``)
+     - input or output 0 to 3.0 ns from the mean ``clk_scan`` arrival
+     - +6275.6 / +6462.4
+     - +122.7 / +68.8
+   * - east outputs (``out_*``, ``clk_out_phase``)
+     - input or output 0 to 3.0 ns from the mean ``clk_scan`` arrival
+     - +6470.9 / +6584.7
+     - +153.8 / +78.9
+   * - reset (``rst``)
+     - input or output 0 to 3.0 ns from the mean ``clk_scan`` arrival
+     - +6511.6 / +6592.3
+     - +58.1 / +29.1
+   * - scan inputs (``scan_in``, ``scan_en``)
+     - input or output 0 to 3.0 ns from the mean ``clk_scan`` arrival
+     - +6110.1 / +6355.6
+     - +66.3 / +32.9
+   * - scan outputs (``scan_out``)
+     - input or output 0 to 3.0 ns from the mean ``clk_scan`` arrival
+     - +6469.4 / +6589.3
+     - +93.1 / +42.2
+
+Rules for the chip
+------------------
+
+- Reset phase. The twelve slices and their neighbours must share one
+  divided-clock phase. A reset realigns a slice's dividers to the edge
+  ``E0`` at which ``rst`` is first sampled high, so the chip must assert
+  ``rst`` at every slice on an edge with the same phase modulo four
+  ``clk_dec`` cycles, also when it resets one slice alone.
+- Credits after a reset. After a slice's reset the front end must drop the
+  credits it held for that slice and restart at a codeword boundary. After
+  reset the slice grants 8 credits, one per ``clk_in`` cycle (interface
+  notes, Beats and credits).
+- Test pins. In functional use ``scan_mode`` and ``scan_en`` must be held
+  at 0 and ``clk_scan`` may be held at either level. ``scan_mode`` at 1
+  moves every register onto ``clk_scan``, and ``scan_en`` at 1 opens every
+  clock gate and turns every flop into a shift stage.
 
 Power
 -----
@@ -45,26 +184,161 @@ Power
 The block's grid has M1 and M2 rails and straps on M5, M6 and M7. Its pins
 are the M7 straps, 0.544 um wide at a pitch of 10.8 um: VSS at
 x = 4.16 + 10.8k um and VDD at x = 9.56 + 10.8k um in die coordinates. The
-chip's M8 straps land on these; the static IR-drop analysis of the block
-feeds the grid where they cross. The limit of 3% per rail, with 3 mW per
-macro, is shared between the block and the chip's grid, since their drops
-add: the block's own drop is reported in the README, and the chip's grid
-may use the rest.
+chip's M8 straps land on these.
+
+The static IR-drop limit is 3% of 0.7 V per rail, split as the
+specification's power section gives it: 1.0% (7 mV) for the block, from the
+M7 strap pins to every cell and macro pin, and 2.0% (14 mV) for the chip's
+bumps, M9 and M8 straps and the vias down to the block's M7 straps. The
+block is analysed with its M7 strap pins as ideal sources, at the
+workload's activity and 3 mW per macro (sign-off run ``signoff-6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - share of the block
+     - left to the chip
+     - worst point
+   * - VDD
+     - 0.495% (3.46 mV)
+     - 1.0% (7 mV)
+     - 2.0% (14 mV)
+     - macro ``u_channel_memory.g_buffer[1].g_macro[2]`` at (80.6, 23.3) um
+   * - VSS
+     - 0.515% (3.61 mV)
+     - 1.0% (7 mV)
+     - 2.0% (14 mV)
+     - macro ``u_channel_memory.g_buffer[1].g_macro[3]`` at (97.4, 22.9) um
+
+The workload's power is 89.1 mW at TT (``signoff-6``), with 6.3 mW in the
+clock trees and 1.7 mW of leakage. The activity comes from a zero-delay
+run, so glitch power is left out, and the macros' power is an estimate from
+their views.
 
 Scan
 ----
 
-Sixteen chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,424 or 1,425
-flops, stitched by location. The chain list (order and the inversion of
-each flop, since the kit's scan flop has only an inverted output) is written
-beside the netlist by the stitching stage. Two lock-up latches sit where a
-chain crosses from one clock tree to another. In functional use
-``scan_mode`` and ``scan_en`` must be 0.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,424 or
+1,425 flops (22,788 in all). They are stitched after the first placement,
+by clock tree, then by clock-gate branch, then by location, so that a chain
+changes branch only a few times. Two lock-up latches (``DLLx1``) sit where a
+chain crosses from one clock tree to another. The kit's scan flop has only
+an inverted output, so a chain inverts at every flop. The stitching stage
+writes the ordered list, with each flop's inversion and tree, as
+``scan_chains.tsv`` beside the placed netlist in the flow's results folder.
+
+Constraints
+-----------
+
+Sign-off reads two modes, ``func`` (``constraints/func.sdc``) and ``shift``
+(``constraints/shift.sdc``), at SS and FF. Both source
+``constraints/ports.tcl`` for the port drivers and loads, and both take the
+mean clock arrival at the registers from the sign-off tool's own SDC helper
+for the budgets that count from it. The tables list every case analysis,
+disabled arc and timing exception with its reason.
+
+.. list-table:: ``func``
+   :header-rows: 1
+
+   * - constraint
+     - object
+     - reason
+   * - case analysis 0
+     - ``scan_mode``
+     - Functional use holds it low, so every clock mux passes ``clk_dec`` or
+       its divided clock.
+   * - case analysis 0
+     - ``scan_en``
+     - Functional use holds it low, so every scan flop loads its functional
+       input and every clock gate follows its enable.
+   * - case analysis 0
+     - ``clk_scan``
+     - It reaches only the idle inputs of the clock muxes. Holding it low
+       cuts no path and leaves no input without a delay.
+   * - generated clocks
+     - ``clk_in`` (divide by 2), ``clk_out`` (divide by 4)
+     - Defined at the outputs of their clock muxes, with ``clk_dec`` as
+       source. They are not exceptions.
+
+.. list-table:: ``shift``
+   :header-rows: 1
+
+   * - constraint
+     - object
+     - reason
+   * - case analysis 1
+     - ``scan_mode``
+     - In scan every clock mux passes ``clk_scan``, so every register and
+       macro is on one root.
+   * - case analysis 0
+     - ``clk_dec``
+     - It reaches only the idle input of its clock mux in scan. Holding it
+       low cuts no path.
+   * - none
+     - ``scan_en``
+     - Left free, so that one mode times shift (``scan_en`` high), capture
+       (low) and the enable itself from its port, with its 3.0 ns budget,
+       to every scan flop and clock gate.
+
+Neither mode has a disabled timing arc, a false path, a multicycle path, a
+min or max delay, or a clock group. ``clk_dec``, ``clk_in`` and ``clk_out``
+come from one root and are timed against each other as synchronous clocks
+in both directions. Both modes carry the same derates (5% early and late on
+cells and nets, 10% on the macros, which have a typical view only) and the
+specification's uncertainties.
+
+The constraints that the flow uses for placement, the tree and repair
+(``constraints/flow.sdc``) are not handed off. They time scan paths on
+``clk_dec`` so that the flow repairs them, and leave ``scan_en`` free.
 
 Hand-off views
 --------------
 
-``make final`` writes the routed database and its DEF, the GDS, and the
-netlist; ``make views`` adds the LEF abstract, the Liberty timing views at
-SS and FF (each written in a session with one corner loaded), the SPEF at
-each corner and the SDC for both modes.
+``make handoff`` builds everything below into ``build/handoff`` with a list
+of the files, their hashes and the commit that made them, and fails when a
+mode's SDC differs from the one that the last whole sign-off run read.
+``make final`` alone gives the routed database, DEF, netlist and GDS, and
+``make views`` the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - corner and session
+   * - ``scppm_slice.odb``, ``scppm_slice.def``
+     - routed database after the hold ECO and fill, and its DEF
+     - not corner-specific
+   * - ``scppm_slice.gds``
+     - GDS with every cell's layout. The ``fakeram_256x64`` macros have no
+       layout in the kit and stay empty cells, to be replaced at the top.
+     - not corner-specific
+   * - ``scppm_slice.lef``
+     - abstract: pins on M4 and M5, supply pins on M7, every layer up to M7
+       blocked over the core
+     - written in the SS session
+   * - ``scppm_slice_slow.lib``, ``scppm_slice_fast.lib``
+     - Liberty timing view in ``func`` mode
+     - one session per corner with only that corner loaded, SS with maximum
+       and FF with minimum RC
+   * - ``scppm_slice_slow.spef``, ``scppm_slice_fast.spef``
+     - parasitics extracted from the final layout
+     - the same sessions
+   * - ``scppm_slice.v``
+     - final netlist, scan stitched, hold buffers included
+     - not corner-specific
+   * - ``func.sdc``, ``shift.sdc``, ``ports.tcl``
+     - the two sign-off modes and the port drivers and loads
+     - the files that sign-off read, byte for byte
+
+Conventions of the timing views:
+
+- The port driving cell of ``ports.tcl`` is left out when the views are
+  written, so that no arc carries a driver. The top adds its own.
+- Delay arcs carry no derate, while setup and hold arcs do. A top must
+  apply the block's 5% early and late cell derates to the block's arcs.
+- The views are read back against the flat layout at a one-instance top by
+  ``make check-views``, which compares the worst edge at each port. Clock
+  arcs are not compared.

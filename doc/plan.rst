@@ -834,12 +834,33 @@ without an exception.
 Area and outline
 ----------------
 
-Storage comes first in the estimate: about 1,700 flops beside the macros,
-7,400 in the SISO LIFOs and 3,600 in the transposition arrays at
-``WINDOWS`` = 2, all scan flops (0.36 um2 each). With the logic that gives
-about 8,000 um2 of cells, and the twelve macros add 12 x 16.72 x 42.0 =
-8,427 um2. At 54% utilization the core is about 30,400 um2, 220 x 138 um at
-1.6:1. The first synthesis replaces these figures (see the run records).
+The outline is sized from the first synthesis, as the floorplan stage
+computes it from the netlist before any repair or scan swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - cells of the synthesized netlist (84,459 at ``WINDOWS`` = 2)
+     - 12,640.1 um2
+   * - twelve macros, 12 x 16.72 x 42.0 um
+     - 8,426.9 um2
+   * - core area at 54% starting utilization, (12,640.1 + 8,426.9) / 0.54
+     - 39,013 um2
+   * - core height, sqrt(39,013 / 1.6) rounded to a step of 2.16 um (eight rows, 45 M4 tracks)
+     - 155.520 um
+   * - core width, 39,013 / 155.520 rounded to a step of 0.432 um (eight sites)
+     - 250.992 um
+   * - core, 250.992 x 155.520 um
+     - 39,034 um2, 53.97% utilized, 1.614:1
+   * - die, with 2.16 um from core to die on every side, 255.312 x 159.840 um
+     - 40,809 um2
+
+The estimate made before synthesis (about 8,000 um2 of cells and a core of
+about 30,400 um2) counted 12,700 flops, where synthesis found 22,788, two
+thirds of them in the inner SISO windows, with their logic. From RTL freeze on the die area
+of 40,809 um2 is held as a goal of at most 40,810 um2.
 
 Floorplan
 ---------

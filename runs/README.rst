@@ -116,3 +116,57 @@ macros.
      - 0
      - 0
      - 16,013 cells
+   * - ``shift-1`` (scan mode with ``scan_en`` free, on the ``eco-1`` layout)
+     - e030cae
+     - timing groups of sign-off
+     - +61.1
+     - 0
+     - +14.8 (FF), ``scan_en`` +27.9 (SS)
+     -
+     -
+     - 16,013 cells
+   * - ``growth-1`` (cells by class; chains by clock-gate branch, sign-off ``layout-2``)
+     - 029c449
+     - GDS after the hold ECO, timing and layout groups
+     - +170.7
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 15,720 cells
+   * - ``mutants-2`` (survivor replay, 8 of 8 verdicts)
+     - bfb91f3, aa089c7
+     - RTL, bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``windows-1`` (``WINDOWS`` 1, 2, 3 against the model)
+     - b8e054e, aa089c7
+     - RTL, bench, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 47,678 / 84,459 / 135,250 cells after synthesis
+   * - ``drc-1`` (four further draws, 235 of 416 windows)
+     - 029c449
+     - DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``signoff-6`` (recorded, PASS; ``own-checks-6``, all 7 pass)
+     - 029c449 layout; RTL of cf397d7 (sign-off), aa089c7 (own checks)
+     - whole sign-off, recorded, own checks
+     - +170.7
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 15,720 cells
