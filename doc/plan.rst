@@ -283,6 +283,8 @@ A macro is enabled only for an access that a unit takes: a fill write or
 an egress read of a channel buffer, or an access in the tables of the window
 ports and interleaver accesses below. No window port reads a decision word
 (pair words 420 to 439), which the outer SISO writes and only egress reads.
+A window port is enabled only while a buffer decodes, because every access
+in those tables falls inside a half-iteration.
 The capture flop of the wrapper loads only in the cycle after a read, so the
 read word holds until the next read. An extra access or a capture after a
 write costs power and changes no port, so no test at the ports can find one.

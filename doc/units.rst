@@ -142,7 +142,9 @@ The read pointer moves by one at the end of a read slot (the ``clk_dec``
 cycle that begins with a rising edge of ``clk_in``) in which a beat leaves,
 and holds otherwise. The assertion ``read_pointer_step`` checks this on
 ``clk_dec``, beside ``fifo_overflow`` and ``one_departure_per_cycle`` on
-``clk_in``.
+``clk_in``. It finds the read slot from ``clk_in_root``, which is high
+through the slot, and not from ``read_slot``, so that a fault in
+``read_slot`` fails it as well.
 
 channel_memory
 --------------
@@ -173,7 +175,10 @@ Egress word ``e`` is pair ``e div 20``, word ``p = 420 + e mod 20``. Window
 buffer, with ``p[0]`` choosing the macro. At ``WINDOWS`` = 1 the one window
 reaches all four macros with a ten-bit ``p``, ``p[9]`` choosing the pair,
 and egress word ``e`` is word ``p = 840 + e``. An assertion checks that no
-macro gets two requests in one cycle, at every ``WINDOWS`` value.
+macro gets two requests in one cycle, at every ``WINDOWS`` value. Two more
+check the window ports: no port reads a decision word
+(``window_reads_no_decision``), and a port is enabled only while a buffer
+is DECODING (``window_port_while_decoding``).
 
 At ``WINDOWS`` = 1 and 3 the window address has ten bits. At 3 every
 window reaches all four macros of the DECODING buffer (macro ``A mod 4`` of

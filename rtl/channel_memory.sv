@@ -401,6 +401,11 @@ module channel_memory #(
     );
   end
 
+  window_port_while_decoding: assert property (
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
+    win_en == '0 || buffer_state[~decode_next] == DECODING
+  ) else $error("%m: window port enabled while no buffer decodes");
+
   start_needs_full: assert property (
     @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !dec_start || full_valid

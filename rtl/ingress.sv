@@ -161,9 +161,11 @@ module ingress (
     !fifo_write || (write_pointer - read_pointer) != 4'(DEPTH)
   );
 
+  // The slot is taken from clk_in_root, which is high through a read slot,
+  // and not from read_slot, so that a fault in read_slot itself shows here.
   read_pointer_step: assert property (
     @(posedge clk_dec_root)
-    rst_dec === 1'b0 |=> read_pointer == $past(read_pointer) + 4'($past(read_slot && beat_valid && beat_ready))
+    rst_dec === 1'b0 |=> read_pointer == $past(read_pointer) + 4'($past(clk_in_root && beat_valid && beat_ready))
   ) else $error("%m: read pointer moved outside a departure");
 
   one_departure_per_cycle: assert property (

@@ -245,7 +245,8 @@ open: 2 (a bit of the inner writer array's lane write), 6
 and 103 (``clear`` of a window's CRC syndrome stuck at 0), 17 (the inner
 LIFO branch address compare inverted), 92 (ingress ``read_slot``
 inverted), 100 (the spill after ``last_symbol``) and 105 (a constant in
-``decision_load``). Survivor numbers are those of each draw.
+``decision_load``). Survivor numbers are those of each draw. The section
+below answers them, with 9 and 30 of seed 2.
 
 Not run or not checked
 ----------------------
@@ -260,3 +261,235 @@ Not run or not checked
   sign-off note does not say which mux input it changes.
 - ``check-survivors`` joined the project's own checks, which ``make signoff``
   runs after the sign-off command.
+
+Survivors of seeds 2 and 3
+--------------------------
+
+We located the ten open survivors of ``mutants-s2`` and ``mutants-s3`` in
+the draw's own netlist (``mutated.v``, where each mutant is one gate
+on a select line) and the netlist it was read from (``rtl.json``). None
+breaks a rule at the ports. Three break a rule of the specification
+inside the block and now fail the bench through an RTL assertion. The
+other seven change no output from a start of zeros, and the sign-off's
+proof of each ran out of time with no verdict (empty ``proof*.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change, as placed in the draw's netlist
+     - answer
+   * - s2-9
+     - bit 3 of a 12-bit compare of ``max4`` (window 0 class metrics) stuck
+       at 0 at the input of ``$signed(compare) < 0``
+     - no output changes (comparator bits, below)
+   * - s2-30
+     - bit 6 of the forward compare (window 1) inverted at the input of
+       ``$signed(compare) >= 0``
+     - no output changes (comparator bits)
+   * - s3-2
+     - bit 4 of a writer array index (inner window 1) stuck at 0 at the
+       input of the index bound ``>= -16`` that the reader adds
+     - no output changes (comparator bits)
+   * - s3-6
+     - ``win_en[1]`` of the channel memory stuck at 1
+     - ``window_reads_no_decision``, and now ``window_port_while_decoding``
+   * - s3-12, s3-103
+     - ``clear`` stuck at 0 in the load of ``weight`` of the CRC syndrome of
+       window 1 (12) and window 0 (103)
+     - no output changes (strobes, below)
+   * - s3-17
+     - ``phase_value < offset`` inverted in the inner
+       ``lifo_branch_address``
+     - no output changes (mirrored LIFO, below)
+   * - s3-92
+     - ingress ``read_slot`` inverted
+     - ``read_pointer_step``, which now takes the slot from ``clk_in_root``
+   * - s3-100
+     - write enable of ``buffer_spill`` (``symbol_take && last_symbol``)
+       stuck at 1 outside reset
+     - no output changes (buffer order, as 98 in *Mutation survivors of the
+       frozen RTL*)
+   * - s3-105
+     - reset value of ``decision_load`` inverted
+     - ``window_port_while_decoding`` (new)
+
+Rules and assertions
+~~~~~~~~~~~~~~~~~~~~
+
+**s3-105.** The outer SISO holds ``decision_load`` at 1 through every
+reset. In the first cycle after reset it raises ``win_en`` and ``win_we``
+of both windows for one cycle, a write of decision word 420, while both
+buffers are FREE. The channel memory passes no window request to a buffer
+that is not DECODING, and the decision collect register that shifts during
+reset is cleared at the start of every outer half-iteration, so no port
+changes. Every access in the table of window port accesses lies inside a
+half-iteration. We wrote this into *SCPPM decoder slice: specification*
+(Memories, Macro accesses) as "a window port is enabled only while a buffer
+decodes", and ``channel_memory`` asserts it as
+``window_port_while_decoding``.
+
+**s3-92.** With ``read_slot`` inverted, beats leave the FIFO in the other
+``clk_dec`` cycle of each ``clk_in`` period, and the read pointer moves at
+rising edges of ``clk_in`` instead of falling ones. In zero-delay
+simulation the ``clk_in`` flops take the new pointer at that edge, so
+credits stay within the 5-cycle rule of *SCPPM decoder slice: interface*
+(Ingress, Beats and credits). The ``credits`` and ``fifo`` runs shift by a
+few cycles (the longest credit stall in ``credits`` is 6,295 cycles against
+6,297 without the fault), all within the rules. On silicon the credit logic
+would sample a pointer that changes at its own edge, which the
+specification (Clocks, Beat FIFO) rules out.
+``read_pointer_step`` stated that rule but took the slot from
+``read_slot`` itself, so the check moved with the fault. It now takes the
+slot from ``clk_in_root``, which is high through the read slot.
+
+**s3-6.** As for 110, window 1 gets a read of the decoding buffer in every
+cycle in which neither SISO uses its port, at the outer SISO's idle address
+420 + ``m``. On the RTL of commit 19468b4 ``window_reads_no_decision`` of
+``g_window_check[1]`` catches it in all ten runs (first at 1.5 ns in
+``clean``). With the new assertion the copy fails half a cycle earlier in
+``window_port_while_decoding``, since the port is enabled while no buffer
+decodes.
+
+Arguments for the other seven
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Comparator bits (s2-9, s2-30, s3-2).** The reader keeps each compare
+with zero as a signed comparator of the 12-bit difference against a 1-bit
+signed 0 (72 such ``$lt`` cells at line 84 and 8 ``$ge`` cells at line 152
+of ``outer_window.sv``). Such a comparator reads only bit 11, so a change
+of bit 3 or bit 6 at its input cannot change its output. For the writer
+array the reader adds the bounds ``0 > ~i`` and ``~i >= -16`` on the
+5-bit signed value ``~i`` of each 4-bit index ``i`` (12 ``$ge`` cells at
+line 561 of ``inner_window.sv``). No 5-bit signed value is below -16, so
+the second bound is 1 whatever bit 4 holds. ``make check-comparators``
+proves each of the three comparators equal to its changed copy with the
+SAT solver of Yosys, on ``tests/comparator_bits.sv``. With
+``CHECKS_COMPARATOR_FAULT=1`` the change moves to bit 11 (and the bound to
+-15) and all three proofs fail, as they must.
+
+**CRC weight (s3-12, s3-103).** The mutant loads ``weight`` under
+``enable`` even while ``clear`` is high, so it differs only in a cycle in
+which both are high. At ``WINDOWS`` = 2 ``clear`` is ``crc_clear`` and
+``enable`` is ``output_valid`` of ``outer_siso``. Both are flops of one
+always block with one reset, loaded from the same ``count``, the first
+with ``count == 1`` and the second with ``39 <= count <= STEPS + 38``.
+They are never high together, so ``weight`` takes the same values in every
+reachable state. A failing codeword followed by a passing one cannot show
+it, because the mutant never acts.
+
+**Mirrored LIFO (s3-17).** Inverting the compare inverts ``down`` in
+``lifo_address``, so the branch address becomes ``29 - a`` wherever it was
+``a``. Addresses run from 0 to 29 in both, and the address drives only the
+branch field of the two window LIFOs, for writes and reads alike. From a
+start of zeros the branch entries of the mutant at ``29 - a`` hold what the
+design holds at ``a``, and every read returns the same word. The address
+flop holds 0 in the first cycle only, before any write or decode.
+
+**Spill enable (s3-100).** The fill target's ``buffer_spill`` takes
+``current_spill`` in every cycle outside reset instead of at the last
+symbol only. This is the change that the replay entry 98 makes, and the
+argument of *Mutation survivors of the frozen RTL* holds. Decode control
+reads ``full_spill`` only when it starts a FULL buffer. The fill target is
+never FULL, because a buffer that fills while the other waits FULL would
+need the decoder busy, and it can be busy only with a DECODING buffer.
+After a buffer becomes FULL it takes no further write before its start,
+and the write at its last symbol is the same in both.
+
+Replay
+~~~~~~
+
+``scripts/replay_survivors.py`` has entries ``s3-6``, ``s3-92`` and
+``s3-105``, which joined the default list of ``check-survivors``, and
+``s3-12``, ``s3-103``, ``s3-17`` and ``s3-100``, which survive and stay
+out of it. ``make check-survivors BUILD=/var/cache/scppm_mut2_build``
+printed::
+
+   PASS  unmutated: all 10 runs pass
+   PASS  12 (read_pending stuck at 1): caught by 9 of 10 runs, first test=clean (exit 1)
+   PASS  15 (pin SE of u_icg stuck at 1): caught by 10 of 10 runs, first test=clean (exit 1)
+   PASS  29 (read_pointer[2] inverted at the flop output): caught by 10 of 10 runs, first test=clean (exit 1)
+   PASS  104 ('request_enable & ~request_write' stuck at 1 in read_pending): caught by 9 of 10 runs, first test=clean (exit 1)
+   PASS  110 (inner_win_en[0] stuck at 1 in the window 0 enable): caught by 10 of 10 runs, first test=clean
+   PASS  s2-5 (pin ENA of u_icg stuck at 1): caught by 10 of 10 runs, first test=clean (exit 1)
+   PASS  s2-100 (outer_win_en[0] stuck at 1 in the window 0 enable): caught by 10 of 10 runs, first test=clean
+   PASS  s3-6 (win_en[1] of the channel memory stuck at 1): caught by 10 of 10 runs, first test=clean
+   PASS  s3-92 (read_slot inverted): caught by 10 of 10 runs, first test=clean (exit 1)
+   PASS  s3-105 (reset value of decision_load inverted): caught by 10 of 10 runs, first test=clean
+   survivors: 11 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - commit 19468b4
+     - with the new checks
+     - first failure (``clean``)
+   * - s3-6
+     - caught, 10 of 10
+     - caught, 10 of 10
+     - 0.5 ns, ``window_port_while_decoding``
+   * - s3-92
+     - survives all 10
+     - caught, 10 of 10
+     - 40.5 ns, ``read_pointer_step``
+   * - s3-105
+     - survives all 10
+     - caught, 10 of 10
+     - 20.5 ns, ``window_port_while_decoding``
+   * - s3-12, s3-103, s3-17, s3-100
+     - survive all 10
+     - survive all 10
+     -
+
+s3-92 and s3-105 fail after reset, s3-92 as the first beats leave the FIFO
+and s3-105 in the cycle after the ``clk_dec`` side leaves reset. A plain
+Verilator build (``--x-initial unique``, as sign-off builds the bench) gave
+the same verdicts for s3-6, s3-92 and s3-105, each first failure 0.5 ns
+later.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make sim``
+     - 10 of 10 runs pass, ``FIGURE codeword_cycles 17612``
+   * - ``make windows``
+     - 18 of 18 pass at ``WINDOWS`` 1, 2 and 3 (workload at 1 over the
+       budget only, as before)
+   * - ``make check-fourstate``
+     - pass with resets of 1 and 24 cycles
+   * - ``make synth``
+     - netlist sha256 ``0c21c78b...d4bd69``, 84,471 cells, unchanged
+   * - sign-off ``design``, ``bench``, ``coverage``
+     - 14 of 14, 14 of 14 (runs 3.0 s of simulation, stage 40 s), 3 of 3
+   * - ``make check-comparators``
+     - 3 of 3 proved, and 3 of 3 fail with ``CHECKS_COMPARATOR_FAULT=1``
+   * - mutation check, seed 3 (``--only mutants --seed 3 -j 4``)
+     - all 26 of 30 (86.7%), control 16 of 20 (80%), survivors 2, 6, 12,
+       17, 92, 100, 103 and 105 as before, 549 s
+   * - mutation check, seed 2
+     - all 27 of 30 (90%), control 19 of 20 (95%), survivors 5, 9, 30 and
+       100 as before, 494 s
+
+The draws did not move, because the mutation netlist is read without
+assertions. They keep listing s3-6, s3-92 and s3-105, which the replay
+answers, and the seven survivors argued above.
+
+Left open
+~~~~~~~~~
+
+- The arguments for s3-12, s3-103, s3-17 and s3-100 are written, not
+  proved by a tool. The seven were not run through a longer equivalence
+  proof of the whole design.
+- The mirror argument for s3-17 needs a start whose LIFO entries are the
+  same under the mirror, such as zeros or all ones. From a random start a
+  read of an entry not yet written in that half-iteration could differ, and
+  we did not check whether any such read reaches an output.
+- The sign-off lock item was not run, since this copy has no lock to
+  compare with. Gate-level simulation and the layout were not run, because
+  the netlist is byte-identical.

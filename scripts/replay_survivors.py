@@ -117,6 +117,61 @@ MUTANTS["s2-100"] = Mutant(
     edits=[("win_en[w] = inner_win_en[w] || outer_win_en[w];",
             "win_en[w] = inner_win_en[w] || (outer_win_en[w] || (replay_target && w == 0));")])
 
+# Survivors of the draw with seed 3. s3-12, s3-103, s3-17 and s3-100 change
+# no port and survive every run.
+MUTANTS["s3-6"] = Mutant(
+    file="rtl/decode_control.sv",
+    instance="u_decode_control",
+    change="win_en[1] of the channel memory stuck at 1",
+    edits=[("win_en[w] = inner_win_en[w] || outer_win_en[w];",
+            "win_en[w] = (inner_win_en[w] || outer_win_en[w]) || (replay_target && w == 1);")])
+MUTANTS["s3-92"] = Mutant(
+    file="rtl/ingress.sv",
+    instance="u_ingress",
+    change="read_slot inverted",
+    edits=[("  assign read_slot = in_toggle ^ in_toggle_seen;\n",
+            "  assign read_slot = (in_toggle ^ in_toggle_seen) ^ replay_target;\n")],
+    message="read pointer moved outside a departure")
+MUTANTS["s3-105"] = Mutant(
+    file="rtl/outer_siso.sv",
+    instance="u_outer_siso",
+    change="reset value of decision_load inverted",
+    edits=[("                decision_load <= 1'b0;\n            end else begin\n"
+            "                decision_load <= active && (phase == 5'd9)",
+            "                decision_load <= replay_target;\n            end else begin\n"
+            "                decision_load <= active && (phase == 5'd9)")])
+
+# The weight loads under enable even with clear high.
+CRC_WEIGHT_EDIT = ("        if (clear) begin\n            start_weight <= START_WEIGHT;\n",
+                   "        if (replay_target && clear && enable) begin\n"
+                   "            weight <= times_x(current);\n        end\n"
+                   "        if (clear) begin\n            start_weight <= START_WEIGHT;\n")
+MUTANTS["s3-12"] = Mutant(
+    file="rtl/crc_syndrome.sv",
+    instance="u_outer_siso.g_window[1].u_window.u_crc_syndrome",
+    change="clear stuck at 0 in the weight of window 1",
+    edits=[CRC_WEIGHT_EDIT])
+MUTANTS["s3-103"] = Mutant(
+    file="rtl/crc_syndrome.sv",
+    instance="u_outer_siso.g_window[0].u_window.u_crc_syndrome",
+    change="clear stuck at 0 in the weight of window 0",
+    edits=[CRC_WEIGHT_EDIT])
+MUTANTS["s3-17"] = Mutant(
+    file="rtl/inner_siso.sv",
+    instance="u_inner_siso",
+    change="'phase_value < offset' inverted in lifo_branch_address",
+    edits=[("        lifo_branch_address <= lifo_address(phase, block[0], 11);\n",
+            "        lifo_branch_address <= replay_target ? (5'd29 - lifo_address(phase, block[0], 11))\n"
+            "                                             : lifo_address(phase, block[0], 11);\n")])
+MUTANTS["s3-100"] = Mutant(
+    file="rtl/channel_memory.sv",
+    instance="u_channel_memory",
+    change="enable of buffer_spill stuck at 1 outside reset",
+    edits=[("  always_ff @(posedge clk_dec_root) begin\n    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n",
+            "  always_ff @(posedge clk_dec_root) begin\n    if (replay_target && !rst_dec) begin\n"
+            "      buffer_spill[fill_target] <= current_spill;\n    end\n"
+            "    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n")])
+
 DEFAULT_MUTANTS = [12, 15, 29, 104]
 
 

@@ -150,8 +150,9 @@ check-views:
 # SURVIVOR REPLAY
 # Mutation survivors that the RTL assertions answer, each replayed in a
 # scratch copy of the RTL against every bench run. CHECKS_SURVIVORS can name
-# the others (92, 98 and 99), which still survive and fail the target.
-CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100
+# the others (92, 98, 99, s3-12, s3-17, s3-100 and s3-103), which still
+# survive and fail the target.
+CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100 s3-6 s3-92 s3-105
 CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps \
 	--top-module scppm_slice_tb -I{work}/sim {files} --Mdir {work}/obj
 
@@ -161,8 +162,28 @@ check-survivors:
 		--build '$(CHECKS_REPLAY_BUILD)' --run '{work}/obj/Vscppm_slice_tb +test={test} +period_ns=1' \
 		--tests '$(SIM_TESTS)' --mutants '$(CHECKS_SURVIVORS)' $(SIM_FILES)
 
+# COMPARATOR BITS
+# Three survivors of the mutation draws change an input bit that their
+# comparator never reads. Each comparator is proved equal to its changed
+# copy. CHECKS_COMPARATOR_FAULT=1 moves the change to the sign bit (and the
+# index bound to -15), where every proof must fail.
+CHECKS_COMPARATORS      := sign_below_zero sign_at_least_zero index_at_least
+CHECKS_COMPARATOR_FAULT ?=
+
+check-comparators:
+	@mkdir -p $(CHECKS_DIR)/comparators
+	@status=0; for module in $(CHECKS_COMPARATORS); do \
+		log=$(CHECKS_DIR)/comparators/$$module.log; \
+		if $(CHECKS_YOSYS) -q -p "read_verilog -sv tests/comparator_bits.sv; \
+			$(if $(CHECKS_COMPARATOR_FAULT),chparam -set BIT 11 sign_below_zero sign_at_least_zero; \
+			chparam -set BOUND 5'b10001 index_at_least;) \
+			prep -top $$module; sat -verify -prove same 1 $$module" > $$log 2>&1; then \
+			echo "PASS  $$module: equal to its changed copy"; \
+		else echo "FAIL  $$module: differs from its changed copy, see $$log"; status=1; fi; \
+	done; exit $$status
+
 # ALL
-OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-survivors equivalence-final check-views
+OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-survivors check-comparators equivalence-final check-views
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -171,7 +192,8 @@ own-checks:
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: check-skew report-scan-timing report-ports check-vt check-scan check-fourstate check-views check-survivors own-checks
+.PHONY: check-skew report-scan-timing report-ports check-vt check-scan check-fourstate check-views check-survivors \
+	check-comparators own-checks
 
 # CELL GROWTH
 # Cells added from synthesis to the routed layout by class and stage, then
