@@ -19,9 +19,10 @@ which later commits leave unchanged because synthesis at `WINDOWS` = 2
 still gives the same netlist byte for byte: the whole sign-off run
 `signoff-6` in both modes at SS and FF ended `SIGNOFF PASS` with `--record`
 (28 passed, none failed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults`
-and `record` had nothing to judge), and the project's seven own checks
-passed on the same layout (`own-checks-6`). The release run on the release
-commit, from a clean checkout and an empty build folder, is recorded in
+and `record` had nothing to judge), and the project's own checks passed on
+the same layout (`own-checks-6`, seven checks; the comparator proofs joined
+them later as the eighth). The release run on the release commit, from a
+clean checkout and an empty build folder, with `--release`, is recorded in
 `runs/release-1.0.rst`. Earlier layouts (`signoff-2` to `signoff-5`) also
 passed sign-off, and `runs/` records them.
 
@@ -73,8 +74,8 @@ ECO on the routed database included (`make eco`), and the hand-off views
 (`make views`: LEF abstract, Liberty and SPEF at SS and FF, both modes'
 SDC), and runs the whole sign-off and the project's own checks
 (`make own-checks`: skew, threshold share, scan flush, four-state reset,
-the replay of the mutation survivors, equivalence of the final netlist and
-the views read back against the flat layout). A release passes
+the replay of the mutation survivors, the comparator proofs, equivalence of
+the final netlist and the views read back against the flat layout). A release passes
 `SIGNOFF_FLAGS="--release --record"`. `make handoff` collects the routed
 database, GDS, LEF, Liberty and SPEF at SS and FF, the final netlist and
 both modes' SDC into `build/handoff` with a list of files and the commit,
