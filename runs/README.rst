@@ -170,3 +170,12 @@ macros.
      - 0
      - 0
      - 15,720 cells
+   * - ``release-1.0`` (``--release``, PASS; own checks 8 of 8; review draws ``review-mutants``, ``review-drc``)
+     - b5ac48b
+     - clean checkout to GDS, whole sign-off, own checks, hand-off
+     - +170.7
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 15,720 cells

@@ -89,13 +89,17 @@ windows and on one holding a single window.
    dense logic   11 of  13 drawn  covered
 
 The table of every window with its class and the runs that drew it is
-``runs/excerpts/drc_windows.tsv``, and the map is ``doc/drc_windows.svg``;
-both are written by ``make drc-coverage``.
+``runs/excerpts/drc_windows.tsv``, and the map is ``doc/drc_windows.svg``.
+Both are written by ``scripts/drc_windows.py`` (``make drc-coverage``) and
+also hold the release's review draw (``review-drc``, seed 15, 0 judged
+markers), which brings this layout to 252 drawn windows: 17 channel
+windows, 7 mouths, 38 macro edges, 8 pin edges and 12 of the 13 densest.
 
 Not checked
 -----------
 
-- 181 of the 416 windows were drawn by none of these runs.
+- 181 of the 416 windows were drawn by none of these five runs, and 164 by
+  none with the review draw.
 - The macros have no layout in the kit and are checked as their LEF pins
   only.
 - The layout of ``eco-1`` (before the chains were re-ordered) had four draws

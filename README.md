@@ -21,9 +21,10 @@ still gives the same netlist byte for byte: the whole sign-off run
 (28 passed, none failed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults`
 and `record` had nothing to judge), and the project's own checks passed on
 the same layout (`own-checks-6`, seven checks; the comparator proofs joined
-them later as the eighth). The release run on the release commit, from a
-clean checkout and an empty build folder, with `--release`, is recorded in
-`runs/release-1.0.rst`. Earlier layouts (`signoff-2` to `signoff-5`) also
+them later as the eighth). The release run on the release commit b5ac48b, from a
+clean checkout and an empty build folder, with `--release`, ended
+`SIGNOFF PASS` (29 passed) with all eight own checks passing, and rebuilt
+the same layout (`runs/release-1.0.rst`). Earlier layouts (`signoff-2` to `signoff-5`) also
 passed sign-off, and `runs/` records them.
 
 ## Targets and results
@@ -33,7 +34,7 @@ passed sign-off, and `runs/` records them.
 | cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | bench run `workload`, `signoff-6` |
 | `WINDOWS` accepted | 1 to 3 | 1, 2 and 3, bit for bit with the model; 34,412 / 17,612 / 12,756 cycles | `make windows`, `windows-1` |
 | lock, design, bench (10 runs), coverage | pass | pass; lines 99.8%, branches 99.0% | `signoff-6` |
-| mutants, default draw and seeds 2, 3 | 85% / 70% | 90 / 80%, 90 / 95%, 86.7 / 80% | `signoff-6`, `mutants-s2`, `mutants-s3` |
+| mutants, default draw and seeds 2, 3, 4 | 85% / 70% | 90 / 80%, 90 / 95%, 86.7 / 80%, 86.7 / 90% | `signoff-6`, `mutants-s2`, `mutants-s3`, `review-mutants` |
 | mutation survivors answered by assertions | fail the bench | 10 of 10 replayed mutants fail it | `make check-survivors`, `mutants-2` |
 | gate-level simulation, equivalence (final netlist) | pass | pass | `signoff-6` |
 | equivalence of the final netlist, every compare point | proven | proven | `make equivalence-final`, `own-checks-6` |
@@ -45,7 +46,7 @@ passed sign-off, and `runs/` records them.
 | hold slack, worst of both modes and corners | met | +13.1 ps (FF, a macro data pin, both modes) | `signoff-6` |
 | `scan_en` from its port, `shift`, SS / FF | 3.0 ns budget in 10 ns | latest arrival 3.63 / 3.37 ns, setup +6.11 / +6.36 ns, hold +66.3 / +41.6 ps | `make report-scan-timing` |
 | routing, LVS (metal to pins), antenna | clean | pass (antenna: no rules in the kit) | `signoff-6` |
-| DRC | clean | 0 judged markers in 5 draws, 235 of 416 windows | `signoff-6`, `drc-1` |
+| DRC | clean | 0 judged markers in 6 draws, 252 of 416 windows | `signoff-6`, `drc-1`, `review-drc` |
 | global-route overflow, router violations | 0 | 0, 0 (route and ECO) | `make final` at 029c449 |
 | clock skew within a domain, SS / FF | at most 80 ps | `clk_dec` 38.4 / 27.0, `clk_in` 10.0 / 6.1, `clk_out` 2.6 / 1.6 ps | `make check-skew`, `own-checks-6` |
 | clock skew `clk_dec` with `clk_in` / `clk_out`, SS / FF | at most 80 ps | 31.1 / 16.7 and 15.1 / -8.1 ps | `make check-skew`, `own-checks-6` |
@@ -56,7 +57,8 @@ passed sign-off, and `runs/` records them.
 | static IR drop, VDD / VSS | 1.0% block share of 3% | 0.495% / 0.515% (3.46 / 3.61 mV) | `signoff-6` |
 | power, workload at TT | | 89.1 mW | `signoff-6` |
 | Liberty views against the flat layout, each port | within 2 ps | 0.76 ps (SS), 0.32 ps (FF) | `make check-views`, `own-checks-6` |
-| continuous integration (`make ci`, fresh checkout) | pass, about 20 minutes | see `runs/release-1.0.rst` | `.ci/run` |
+| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), 8 of 8 own checks | `release-1.0` on b5ac48b |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 11 min 23 s | `.ci/run` on b5ac48b |
 
 ## Using it
 
@@ -123,8 +125,14 @@ KLayout and Python 3 with NumPy, all from the ASAP7 kit's machine image.
   gives 135,250 cells (28,605 um2 against 20,896 um2 at 2), which the
   present outline would not hold; at 1 eight iterations take 34,412
   cycles, over the 18,000 budget (`runs/windows-1.rst`).
-- DRC: 181 of the die's 416 windows were drawn by none of the five runs
+- DRC: 164 of the die's 416 windows were drawn by none of the six runs
   (`runs/drc-1.rst`).
+- The release's review draw of the mutation check (seed 4) left six
+  survivors without a test: 3, 14, 24, 25 (all) and 100, 109 (control)
+  (`runs/release-1.0.rst`).
+- The release run could not write the record itself: the sign-off command
+  refuses `--record` with `--release`, so its record check compares with
+  the figures that `signoff-6` recorded.
 - The views: delay arcs carry no derate while setup and hold arcs do, so a
   top applies the block's 5% cell derates to the block's arcs. The
   read-back compares only the worst edge of each port and no clock arcs
