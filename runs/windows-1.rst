@@ -179,8 +179,8 @@ compares all 316 beats and fails only on the budget, as the plan expected
 ``backpressure``, ``credits``, ``fifo``) also pass at 1 with cases made at 1,
 and at 3 with cases made at 3.
 
-At 3 the six runs also pass in the simulator's four-state mode (``poppy
-sim``, which stops on a failed assertion). There the figures of
+At 3 the six runs also pass in the simulator's four-state mode, which
+stops on a failed assertion. There the figures of
 ``noisy``, ``reset``, ``hard`` and ``config`` come out as 4,896, 4,724,
 4,944 and 6,700, and ``clean`` and ``workload`` as above. The four-state
 reset check passes at 3 as at 2 (107 and 119 cycles). Verilator itself
