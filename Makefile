@@ -58,6 +58,57 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# FIXED-ITERATION ECO
+# The ECO's RTL, model, cases and bench stand in a patch, which is applied to
+# a copy of the checkout in the build folder. The copy synthesizes and runs
+# its bench with its own Makefile. The layout stage is in the flow include,
+# and the ECO has a sign-off configuration of its own.
+ECO_PATCH      := eco/fixed_iterations.patch
+ECO_DIR        := $(BUILD)/eco
+ECO_SOURCE     := $(ECO_DIR)/source
+ECO_MAKE        = $(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_DIR))/build
+ECO_SIGNOFF    := signoff run signoff/$(TOP)_eco.toml
+
+$(ECO_DIR)/source.sha: FORCE
+	@mkdir -p $(ECO_DIR)
+	@find . -path ./build -prune -o -path ./.git -prune -o -type f -print | LC_ALL=C sort \
+		| xargs cat | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SOURCE)
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	@touch $@
+
+$(ECO_DIR)/design.json: $(ECO_SOURCE)/design.json scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SOURCE) $@
+
+eco-source: $(ECO_DIR)/design.json
+
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+eco-sim: eco-source
+	$(ECO_MAKE) sim
+
+eco-model: eco-source
+	$(ECO_MAKE) model
+
+# Sign-off of the ECO: the changed design's function checks, or every check
+# on the ECO's layout.
+eco-function: eco-source
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function -j $(SIGNOFF_CORES)
+
+eco-signoff: eco-synth eco-layout eco-views
+	@status=0; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+.PHONY: eco-source eco-synth eco-sim eco-model eco-function eco-signoff
+
 # Windows that sign-off's DRC drew in the runs named, mapped onto the
 # floorplan by region class (run folders under build/signoff)
 DRC_RUNS      ?= full

@@ -269,6 +269,17 @@ when the syndrome is zero (CRC pass) or when the iteration count reaches the
 codeword's iteration limit (1 to 8). The decided bits of the last outer
 half-iteration and the CRC result go out.
 
+From release 1.1, bit 3 of the limit beat sets fixed iterations. A codeword
+that takes the setting with the bit at 1 decodes exactly its limit of
+iterations: the syndrome no longer ends it early, and the CRC result is that
+of the last iteration's decided bits. The bit is part of the setting, so it
+is copied into the channel buffer with the limit when the codeword's 1,680th
+symbol is taken, and into the decoder with the limit when the codeword's
+decoding starts. Reset clears it. Release 1.0 ignores the bit, so a stream
+that leaves it at 0 decodes exactly as in release 1.0. The change is made as
+an ECO on the release 1.0 layout (*SCPPM decoder slice: fixed-iteration
+ECO*).
+
 Memories
 --------
 
