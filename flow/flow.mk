@@ -348,3 +348,18 @@ $(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_FINAL_DIR)/$(TOP).def flow/views.tcl constrai
 eco-views: $(ECO_VIEWS_DIR)/$(TOP).lef
 
 .PHONY: eco-layout eco-views
+
+# README PICTURE
+# The released layout, small enough for the repository. The ECO's layout is
+# the latest release.
+DOC_IMAGE_WIDTH ?= 1200
+
+picture: $(ECO_FINAL_DIR)/$(TOP).def flow/doc_image.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/doc_image.tcl) \
+		OPENROAD_EXE=$$(command -v $(FLOW_VIEWER)) DOC_IMAGE_DEF=$(ECO_FINAL_DIR)/$(TOP).def \
+		DOC_IMAGE=$(abspath doc/layout.jpg) DOC_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) > $(FLOW_BUILD)/doc_image.log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/doc_image.log; exit 1; }
+	@test -s doc/layout.jpg || { echo "no picture"; exit 1; }
+	@ls -l doc/layout.jpg
+
+.PHONY: picture

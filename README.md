@@ -11,7 +11,7 @@ after synthesis (sign-off run `signoff-6`) and twelve `fakeram_256x64`
 macros. The sizing parameter `WINDOWS` takes 1, 2 or 3; the layout is made
 at 2.
 
-![Routed layout](doc/layout.png)
+![Routed layout](doc/layout.jpg)
 
 The block is **signed off** at release 1.0. The figures below come from the
 layout of commit 029c449 (scan chains kept by clock-gate branch, hold ECO),
