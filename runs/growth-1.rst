@@ -40,7 +40,7 @@ growth or when its counts differ from sign-off's ``placed_cells`` and
 
 ::
 
-   make report-growth CHECKS_DIR=/var/cache/scppm_c5/checks
+   make report-growth CHECKS_DIR=SCRATCH/checks
 
 The target then loads the layout at FF before the ECO (5_3_fillcell with
 ``5_4_eco_before.spef``) and after it (final DEF and ``6_final.spef``) in

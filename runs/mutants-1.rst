@@ -181,7 +181,7 @@ Results
 The closing run, with the bench as it stood, was::
 
    signoff run signoff/scppm_slice.toml --only lock,design,bench,coverage,mutants \
-       --out /var/cache/scppm_mut/sig-1 -j 6
+       --out SCRATCH/sig-1 -j 6
 
 ::
 

@@ -15,7 +15,7 @@ wrappers, and 110 through a fourth assertion at the window ports of
 The first runs used commit 41a9e98 with this change applied, in a scratch
 copy. The replay, the bench and synthesis were then run again on the
 integrated RTL (``WINDOWS`` = 1 added, the ``channel_memory`` assertion
-added) in the build folder ``/var/cache/scppm_int``, with the results below.
+added) in a build folder of its own, with the results below.
 
 Rules and assertions
 --------------------
@@ -54,7 +54,7 @@ Implication with sequence expression"), so the check is written with
 Replay of the survivors
 -----------------------
 
-``make check-survivors BUILD=/var/cache/scppm_c4`` copies the bench's
+``make check-survivors`` with a build folder of its own copies the bench's
 sources into ``checks/survivors`` of the build folder, one copy per mutant,
 and changes only the instance that the sign-off note names. Each changed
 module compares its own ``%m`` with the instance path, and the check fails
@@ -191,7 +191,7 @@ Bench and sign-off
 
 The mutation check, run as
 ``signoff run signoff/scppm_slice.toml --only mutants -j 4`` (out folder
-``/var/cache/scppm_c4/signoff-mutants``), drew the same mutants as
+``signoff-mutants`` in that build folder), drew the same mutants as
 ``signoff-5`` and left the same eight survivors::
 
    PASS  mutants      2 of 2 items passed, 545 s
@@ -402,7 +402,7 @@ Replay
 ``scripts/replay_survivors.py`` has entries ``s3-6``, ``s3-92`` and
 ``s3-105``, which joined the default list of ``check-survivors``, and
 ``s3-12``, ``s3-103``, ``s3-17`` and ``s3-100``, which survive and stay
-out of it. ``make check-survivors BUILD=/var/cache/scppm_mut2_build``
+out of it. ``make check-survivors`` in a build folder of its own
 printed::
 
    PASS  unmutated: all 10 runs pass

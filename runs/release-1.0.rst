@@ -2,11 +2,12 @@ release-1.0: the release run
 ============================
 
 Release 1.0 is commit b5ac48b. We cloned it into a clean checkout, linked
-an empty build folder, and ran the whole flow and sign-off from nothing:
+an empty build folder as ``build``, and ran the whole flow and sign-off from
+nothing:
 
 ::
 
-   git clone /work/main rel2 && cd rel2 && ln -s /var/cache/scppm_rel2_build build
+   git clone REPOSITORY release && cd release && ln -s EMPTY_FOLDER build
    make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8
 
 ``make signoff`` synthesized the RTL, ran every layout stage to GDS with the
@@ -63,8 +64,8 @@ On the release checkout, ``make handoff`` collected the views into
 ``build/handoff`` and found that both modes' SDC equal the files that the
 release run read (``runs/excerpts/release-1.0-handoff.txt``)::
 
-   PASS  func.sdc is the constraints/func.sdc that sign-off read (/work/rel2/build/signoff/full/report.json)
-   PASS  shift.sdc is the constraints/shift.sdc that sign-off read (/work/rel2/build/signoff/full/report.json)
+   PASS  func.sdc is the constraints/func.sdc that sign-off read (build/signoff/full/report.json)
+   PASS  shift.sdc is the constraints/shift.sdc that sign-off read (build/signoff/full/report.json)
 
 Review runs
 -----------

@@ -4,10 +4,9 @@ windows-1: WINDOWS = 1 and 3 in the RTL, the model's windows at 1, 2 and 3
 The sizing parameter ``WINDOWS`` (planned 2, accepted 1 to 3) was taken
 further. The RTL now decodes at ``WINDOWS`` = 1 and 3 as well as 2, bit for
 bit with the model. At 2 the synthesized netlist is byte for byte the
-signed-off one. The part at 1 is commit b8e054e, with its figures from the
-build folder ``/var/cache/scppm_h1``. The part at 3 sits on b8e054e, not
-yet committed, with its figures from ``/var/cache/scppm_w3_build`` and
-``/var/cache/scppm_w3_synth3``.
+signed-off one. The part at 1 is commit b8e054e, with its figures from a
+build folder of its own. The part at 3 sits on b8e054e, not yet committed,
+with its figures from two more build folders of its own.
 
 What changed
 ------------
@@ -105,7 +104,7 @@ additions to the tool include; the runs at 3 used them as described here.
 Identity at 2
 -------------
 
-``make synth BUILD=/var/cache/scppm_h1`` on the working tree wrote
+``make synth`` with a build folder of its own on the working tree wrote
 ``synth/scppm_slice.v`` with sha256
 ``0c21c78b108d5c640818e249c46a1b86dc32e9408ae7b091773515f3d6d4bd69``, the
 sign-off netlist's, and ``cmp`` against ``build/synth/scppm_slice.v`` finds
@@ -118,8 +117,8 @@ stands in a generate branch that is not built at 2, and so does the pair
 bit that travels with a read of the single window, which would otherwise
 be a flop with a constant input at 2, where registers are kept.
 
-With the changes for three windows, ``make synth
-BUILD=/var/cache/scppm_w3_build`` again gives sha256 ``0c21c78b...``, and
+With the changes for three windows, ``make synth`` in another build
+folder again gives sha256 ``0c21c78b...``, and
 ``cmp`` against the netlist of b8e054e finds no difference. ``make synth
 WINDOWS=1`` still gives 47,678 cells. The signals that only three windows
 drive are tied to 0 at 1 and 2 in branches of their own.
