@@ -26,6 +26,7 @@ endef
 
 help:
 	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | final | views | handoff | signoff | own-checks"
+	@echo "make eco-source | eco-synth | eco-sim | eco-layout | eco-views | eco-function | eco-signoff | eco-own-checks | picture"
 
 # MODEL AND CASES
 model:
@@ -46,17 +47,6 @@ function:
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-
-# The whole sign-off: every stage rebuilt where its inputs changed, through
-# the GDS and the hand-off views, then every check of the sign-off command in
-# both modes at both corners, and the project's own checks. Both run before
-# the verdict; either failing fails the target. A release passes
-# SIGNOFF_FLAGS="--release --record".
-signoff: final views
-	@status=0; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
 
 # FIXED-ITERATION ECO
 # The ECO's RTL, model, cases and bench stand in a patch, which is applied to
@@ -96,10 +86,13 @@ eco-sim: eco-source
 eco-model: eco-source
 	$(ECO_MAKE) model
 
-# Sign-off of the ECO: the changed design's function checks, or every check
-# on the ECO's layout.
+# Sign-off of the ECO: the changed design's function checks, the ones that
+# CI runs, or every check on the ECO's layout.
 eco-function: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function -j $(SIGNOFF_CORES)
+
+eco-ci: eco-source
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_ci -j $(SIGNOFF_CORES)
 
 eco-signoff: eco-synth eco-layout eco-views
 	@status=0; \
@@ -107,7 +100,21 @@ eco-signoff: eco-synth eco-layout eco-views
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-.PHONY: eco-source eco-synth eco-sim eco-model eco-function eco-signoff
+.PHONY: eco-source eco-synth eco-sim eco-model eco-function eco-ci eco-signoff
+
+# The whole sign-off of both releases: every stage of release 1.0 rebuilt
+# where its inputs changed, through the GDS and the hand-off views, the
+# fixed-iteration ECO on its final database, then every check of the
+# sign-off command on each layout in both modes at both corners, and the
+# project's own checks on each. All run before the verdict; any failing
+# fails the target. A release passes SIGNOFF_FLAGS=--release.
+signoff: final views eco-synth eco-layout eco-views
+	@status=0; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 # Windows that sign-off's DRC drew in the runs named, mapped onto the
 # floorplan by region class (run folders under build/signoff)
@@ -119,7 +126,8 @@ drc-coverage:
 		$(addprefix $(BUILD)/signoff/,$(DRC_RUNS))
 
 # The test command: function checks, the model's self-checks, the layout
-# through placement with its checks, and equivalence of the placed netlist.
-ci: model function place check-floorplan equivalence-placed early
+# through placement with its checks, equivalence of the placed netlist, and
+# the ECO's lock, design and bench checks on the patched copy.
+ci: model function place check-floorplan equivalence-placed early eco-ci
 
 .PHONY: help model cases function early signoff drc-coverage ci
