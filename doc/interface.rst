@@ -196,11 +196,12 @@ Beat formats
      - bits 2:0 = ``c``, 0 to 7, in eighths
    * - 3
      - iteration limit
-     - bits 2:0 = limit - 1 (limit 1 to 8)
+     - bits 2:0 = limit - 1 (limit 1 to 8); bit 3 = fixed iterations (release 1.1)
 
-Bits not named are ignored. The LLR table maps a photon count (0 to 15) to a
-slot value (0 to 15). After reset the table is the identity (entry ``k``
-holds ``k``), ``c`` = 0 and the limit is 8.
+Bits not named are ignored. Release 1.0 ignores bit 3 of the limit beat as
+well. The LLR table maps a photon count (0 to 15) to a slot value (0 to 15).
+After reset the table is the identity (entry ``k`` holds ``k``), ``c`` = 0,
+the limit is 8 and fixed iterations are off (bit 3 = 0).
 
 Configuration order
 ~~~~~~~~~~~~~~~~~~~
@@ -215,6 +216,9 @@ Configuration follows stream order.
   the previous codeword's last symbol and its first, applies to that
   codeword, and a later beat of the same kind wins. A codeword that gets no
   beat keeps the setting of the one before.
+- Bit 3 of the limit beat (release 1.1) is part of the limit setting. It is
+  loaded with the limit and copied with it, so the rules above apply to it
+  unchanged.
 - Beats for the next codeword have no effect on a codeword already decoding
   or waiting to decode.
 
@@ -256,6 +260,12 @@ spill coefficient and iteration limit given above. Decoding stops after the
 first iteration whose decided bits give a zero CRC syndrome, or after the
 limit. The decided bits are those of the last iteration. Codewords leave in
 the order in which they came in.
+
+A codeword whose setting has fixed iterations (release 1.1) has no early
+stop and decodes exactly its limit of iterations. ``out_crc_pass`` still
+gives the syndrome check after the last iteration. Its latency is therefore
+that of a codeword that never meets the syndrome at the same limit. With
+the bit at its reset value 0 a stream decodes exactly as in release 1.0.
 
 Throughput
 ~~~~~~~~~~
