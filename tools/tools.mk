@@ -180,7 +180,9 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_TIMER_TCL)
 # The testbench built by the simulator's Verilator-compatible front end; each
 # run must end with BENCH PASS.
 SIM_DIR   := $(BUILD)/sim
-SIM_TESTS := clean noisy workload config limit1 backpressure credits reset hard fifo
+# The runs are design.json's, so that a patched copy runs its own list.
+SIM_TESTS ?= $(shell $(PYTHON) -c "import json; print(' '.join(entry.split()[0].split('=', 1)[1] \
+	for entry in json.load(open('design.json'))['bench']['plusargs']))")
 SIM_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv
 
 $(SIM_DIR)/sources.sha: FORCE
