@@ -235,3 +235,93 @@ or run that covers it. The README gives the figures and runs.
      - ``make windows`` (clean, noisy, reset, workload, hard and config at
        1, 2 and 3, run ``windows-1``); the one-access-per-macro and per-bank
        assertions at every value.
+
+ECO review
+----------
+
+The fixed-iteration ECO of release 1.1 changes the architecture, so its plan
+(*SCPPM decoder slice: fixed-iteration ECO*) was reviewed with only the
+requirements, the specification and the interface notes beside it. The
+review worked streams with the bit set and cleared, setting beats while
+both buffers are taken, resets between a beat and its codeword and in mid
+decode, limit 1 with the bit set, the gate equations, the scan chains and
+the goals. It found no fault in the function or the gate equations. The
+findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - E-1
+     - The interface notes still gave release 1.0: bit 3 of the limit beat
+       ignored, no stop rule with the bit, no reset value. A bench written
+       from them expects a clean codeword with limit 8 and the bit set out
+       after one iteration, where 1.1 takes eight.
+     - The notes give the bit in Beat formats, Configuration order,
+       Decoding and Where requests meet, marked release 1.1.
+     - Runs ``fixed`` and ``fixed_reset`` of the patched bench, written from
+       the notes; both fail on the 1.0 RTL.
+   * - E-2
+     - A front end written for 1.0 that sets bit 3 (a limit packed as four
+       bits, spare bits high) gets no early stop on 1.1, and up to 15,407
+       more cycles of latency.
+     - The notes tell such a front end to clear the bit; bits 31:4 stay
+       ignored.
+     - Run ``fixed``, whose ignored bits 31:4 are random.
+   * - E-3
+     - Nothing tells 1.0 from 1.1: ports, pins and outline are frozen.
+     - A probe at the ports in the notes (limit beat 0x0000000F and a clean
+       codeword: ready 17,942 or 2,535 cycles after its last symbol), and
+       the hand-off manifest names its release.
+     - Run ``fixed`` (codeword 0) checks the 1.1 figure to the cycle;
+       ``make handoff``.
+   * - E-4
+     - The plan said every net it reads follows from the limit registers'
+       cones, but bit 3 reaches none. Had the FIFO held a mapped bit, a
+       table write would set fixed iterations with bit 3 at 0.
+     - The plan says how the net was found and why it is the raw bit (only
+       symbols are mapped, at ingress).
+     - ``equiv`` of the ECO sign-off proves the ECO's netlist equal to the
+       changed RTL.
+   * - E-5
+     - The stage stopped only at six buffers at one end, while the goals
+       allow 12 hold buffers in all: 16 buffers would pass the stage and
+       fail sign-off.
+     - The stage stops at three buffers an end and 12 in all.
+     - The ECO stage's log (5 buffers, at most 3 at one end).
+   * - E-6
+     - The latency of a codeword was not given, and with fixed iterations it
+       is known in advance.
+     - The notes give it (Latency), with the model's rule.
+     - The bench checks every codeword's ``out_last`` cycle in runs
+       ``fixed`` and ``fixed_reset`` against the model.
+   * - E-7
+     - Four chains grow from 1,424 to 1,425 flops, so a tester program of
+       1.0 fails on them: ``scan_out`` changes polarity.
+     - The notes name chains 4, 5, 6 and 10; the hand-off carries the 1.1
+       chain table.
+     - The scan flush of the ECO's own checks, which reads the new table.
+   * - E-8
+     - The plan's net table listed ``rst_dec`` itself, which no new cell
+       reads, against a count of 13.
+     - ``rst_dec`` left the table and the script.
+     - ``nets_rerouted`` in the ECO sign-off.
+   * - E-9
+     - The placement rule had no order: the flops' nets reach only new
+       cells.
+     - The plan gives the order: gates, then inverters and flops, then the
+       chain places.
+     - The ECO stage's placement log.
+   * - E-10
+     - The stop path's slack and the new flops' slack were only asserted.
+     - The stage prints the worst setup and hold slack through each new
+       cell, and the run record gives them.
+     - Run record *Fixed-iteration ECO*.
+   * - E-11
+     - The new cells' threshold flavour was not named.
+     - The plan names LVT (``_L``) for every new cell.
+     - ``make check-vt`` on the ECO layout.

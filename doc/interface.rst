@@ -199,7 +199,9 @@ Beat formats
      - bits 2:0 = limit - 1 (limit 1 to 8); bit 3 = fixed iterations (release 1.1)
 
 Bits not named are ignored. Release 1.0 ignores bit 3 of the limit beat as
-well. The LLR table maps a photon count (0 to 15) to a slot value (0 to 15).
+well, so a front end written for release 1.0 that sets it (a limit packed as
+four bits, or spare bits driven high) must clear it for release 1.1. Bits
+31:4 of the limit beat stay ignored. The LLR table maps a photon count (0 to 15) to a slot value (0 to 15).
 After reset the table is the identity (entry ``k`` holds ``k``), ``c`` = 0,
 the limit is 8 and fixed iterations are off (bit 3 = 0).
 
@@ -267,6 +269,29 @@ gives the syndrome check after the last iteration. Its latency is therefore
 that of a codeword that never meets the syndrome at the same limit. With
 the bit at its reset value 0 a stream decodes exactly as in release 1.0.
 
+Latency
+~~~~~~~
+
+A codeword is decoded once its 1,680th symbol is taken and the decoder is
+free. Decoding takes 2,201 ``clk_dec`` cycles an iteration. Codeword ``n``
+is ready at the later of:
+
+- the cycle that takes its 1,680th symbol, plus 334 + 2,201 × ``i``;
+- the ready cycle of codeword ``n`` - 1, plus 3 + 2,201 × ``i``;
+
+where ``i`` is the number of iterations that it takes (at ``WINDOWS`` = 2;
+346 in place of 334 at 3). Its ``out_last`` beat leaves at the first
+``clk_out`` edge at or after that cycle, with ``out_ready`` held at 1. With
+fixed iterations ``i`` is the limit, so the latency is known in advance: at
+limit 8 with an idle decoder the codeword is ready 17,942 cycles after its
+1,680th symbol, and ``out_last`` follows within one ``clk_out`` period.
+
+Which release a slice holds can be seen at its ports. After reset, send a
+limit beat of 0x0000000F (limit 8, fixed iterations) and then a codeword
+that meets the syndrome after its first iteration. Release 1.1 makes it
+ready 17,942 cycles after its 1,680th symbol, and release 1.0 after 2,535.
+The hand-off views name their release as well.
+
 Throughput
 ~~~~~~~~~~
 
@@ -298,7 +323,7 @@ Where requests meet
    * - LLR table
      - table write and a symbol in flight
      - stream order: the symbol after a write uses the new entry
-   * - spill and limit setting
+   * - spill and limit setting (with fixed iterations from release 1.1)
      - beat and a buffer turning full
      - the setting is copied when the 1,680th symbol is taken; a beat after it belongs to the next codeword
    * - egress FIFO
@@ -355,7 +380,10 @@ Scan
 With ``scan_mode`` = 1 every flop, the dividers included, is clocked by
 ``clk_scan`` through the clock muxes, and with ``scan_en`` = 1 it shifts.
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``; their lengths
-and order are given by the stitching run and written with the netlist.
+and order are given by the stitching run and written with the netlist. In
+release 1.1 the ECO adds one flop to each of chains 4, 5, 6 and 10, so
+those chains hold 1,425 flops in place of 1,424 and their ``scan_out``
+changes polarity; the hand-off carries the chain table of each release.
 Scan chains invert where the kit's scan flop has only an inverted output, so
 a pattern is checked against the chain's own inversion count. Functional
 use requires ``scan_mode`` = 0 and ``scan_en`` = 0.
