@@ -84,7 +84,6 @@ proc add_cell {name master pins} {
 }
 
 # Nets of the released layout that the new logic reads
-set reset              [net_of net5276]                      ;# rst_dec
 set reset_n            [net_of net4498]                      ;# rst_dec inverted
 set limit_load         [net_of {u_channel_memory._0986_}]    ;# limit beat taken, or reset
 set limit_load_n       [net_of {u_channel_memory._0987_}]
@@ -406,6 +405,9 @@ foreach miss [hold_misses $margin] {
     if {$count > $::env(ECO_HOLD_BUFFERS_MAX)} {
       error "ECO: $pin still misses hold after $::env(ECO_HOLD_BUFFERS_MAX) buffers"
     }
+    if {$hold_buffers >= $::env(ECO_HOLD_BUFFERS_TOTAL)} {
+      error "ECO: more than $::env(ECO_HOLD_BUFFERS_TOTAL) hold buffers needed"
+    }
     # The buffer goes on sites claimed beside its load before it is made,
     # so that nothing has to make room for it.
     set load [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_property $end instance]]]]
@@ -476,6 +478,23 @@ foreach miss [hold_misses 0] {
 }
 foreach miss [setup_misses 0] {
   puts "ECO setup miss: [lindex $miss 0]"
+}
+
+# Worst slack through each new cell, or into each new flop, both corners
+foreach inst $added_cells {
+  set name [string map {\\ {}} [$inst getName]]
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$cell eq ""} {
+    continue
+  }
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set where [list -to [get_pins -of_objects $cell -filter "direction == input"]]
+  } else {
+    set where [list -through [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  set setup [get_property [lindex [find_timing_paths {*}$where -path_delay max] 0] slack]
+  set hold [get_property [lindex [find_timing_paths {*}$where -path_delay min] 0] slack]
+  puts [format "ECO path: %s setup %.1f ps hold %.1f ps" $name $setup $hold]
 }
 
 write_db $::env(RESULTS_DIR)/6_final.odb

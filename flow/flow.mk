@@ -280,7 +280,8 @@ ECO_REPORTS   := $(FLOW_BUILD)/reports/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_FINAL_DIR := $(FLOW_BUILD)/eco_final
 ECO_VIEWS_DIR := $(FLOW_BUILD)/eco_views
 ECO_HOLD_BUFFER      ?= BUFx2_ASAP7_75t_L
-ECO_HOLD_BUFFERS_MAX ?= 6
+ECO_HOLD_BUFFERS_MAX   ?= 3
+ECO_HOLD_BUFFERS_TOTAL ?= 12
 
 $(FLOW_BUILD)/eco_layout.sha: $(FLOW_BUILD)/final.sha flow/eco_fixed_iterations.tcl flow/eco_place.tcl
 	$(content_stamp)
@@ -293,9 +294,10 @@ $(ECO_FINAL_DIR)/$(TOP).def: $(FLOW_BUILD)/eco_layout.sha | $(FINAL_DIR)/$(TOP).
 		RUN_LOG_NAME_STEM=eco ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(abspath $(FLOW_SDC)) \
 		ECO_PLACE_TCL=$(abspath flow/eco_place.tcl) ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv \
 		ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
-		ECO_HOLD_BUFFERS_MAX=$(ECO_HOLD_BUFFERS_MAX) > $(FLOW_BUILD)/eco_layout.log 2>&1 \
+		ECO_HOLD_BUFFERS_MAX=$(ECO_HOLD_BUFFERS_MAX) ECO_HOLD_BUFFERS_TOTAL=$(ECO_HOLD_BUFFERS_TOTAL) \
+		> $(FLOW_BUILD)/eco_layout.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/eco_layout.log; exit 1; }
-	@grep -E '^ECO (before|routed|after|cells|nets|scan|hold|clock|filler|removed|moved|resized)|^worst slack' \
+	@grep -E '^ECO (before|routed|after|cells|nets|scan|hold|clock|filler|removed|moved|resized|path)|^worst slack' \
 		$(FLOW_BUILD)/eco_layout.log
 	@test -s $(ECO_RESULTS)/6_final.odb || { echo "no ECO database"; exit 1; }
 	@count=$$(grep -c '^violation type' $(ECO_REPORTS)/eco_drc.rpt || true); \
