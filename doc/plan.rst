@@ -541,6 +541,15 @@ following identities cut the work, and change no result:
   best total per ``f``, and ``max(A(S1), A(S2) + s[0])`` stands in for both
   states with ``a`` = 1. ``M`` is then a comparison of two candidates.
 
+The backward pass of sub-window ``k`` starts in cycle 46 + ``30k``. Except
+in the last sub-window it starts from the stored metric word read in cycle
+42 + ``30k`` (from zero in the first iteration), which a hold register takes
+in cycle 45 + ``30k`` as it returns. The register loads in no other cycle.
+A load in another cycle changes no result, because only the backward start
+reads the register, but it costs power, since the window's read data
+changes with every symbol word. The inner SISO asserts that each load is
+followed by a backward start.
+
 Outer window
 ~~~~~~~~~~~~
 

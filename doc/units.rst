@@ -197,7 +197,9 @@ windows, and the syndrome; it starts each half-iteration and raises
 and decisions); in each cycle only one SISO drives them. Each SISO window and
 each interleaver bank has its own ``clock_gate``. An assertion in
 ``interleaver`` checks that no bank gets two requests in one cycle, at every
-``WINDOWS`` value.
+``WINDOWS`` value. In ``inner_siso``, ``held_word_taken_next`` checks for
+each window that the held backward metric word is loaded only in the cycle
+before a backward start.
 
 At ``WINDOWS`` = 3 ``decode_control`` holds a second set of boundary
 metrics for the seam between windows 1 and 2. Each inner window then runs
@@ -224,3 +226,9 @@ words, the last of which holds 44; at one window 40 words, the last holding
 ``clk_out``. ``drain_done`` is raised once all 40 words are read. The port
 registers are on ``clk_out``. At ``WINDOWS`` = 3 it reads 42 words, 14 from
 each window, the last of which holds 8 bits.
+
+The read address is loaded only when a read is issued, so ``eg_rd_addr``
+holds the word of the last read until the next one. The channel memory uses
+the address only with ``eg_rd_en``, and an address that moves between reads
+changes no port. The assertion ``read_address_with_read`` fails when
+``eg_rd_addr`` changes in a cycle where ``eg_rd_en`` is 0.

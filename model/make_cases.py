@@ -268,19 +268,26 @@ def reset_pre_case():
 
 
 def reset_post_case():
+    # The second codeword fails its CRC at the reset limit, so that the last
+    # iteration's decisions go out and a wrong reset entry of the table
+    # reaches them.
     codewords = [
         find_codeword(701, WEAK, passes_within(model.RESET_TABLE, 1, 8, 4, 8)),
-        find_codeword(721, WEAK, passes_within(model.RESET_TABLE, 1, 8, 2, 8)),
+        find_codeword(703, WEAK, fails(model.RESET_TABLE, 1, 8)),
     ]
     body = codewords[0].beats + codewords[1].beats
     beats = [model.spill_beat(1)] + body
     stale = configuration(THRESHOLD, 1, 3)
+    wrong_entry = list(model.RESET_TABLE)
+    wrong_entry[7] ^= 4
     checks = [
         ("settings of the cut stream kept", outputs_differ(beats, stale + beats)),
         ("limit of the cut stream kept",
          outputs_differ(beats, [model.limit_beat(3)] + beats)),
         ("table of the cut stream kept",
          outputs_differ(beats, model.table_beats(THRESHOLD) + beats)),
+        ("bit 2 of reset entry 7 inverted (3 for 7)",
+         outputs_differ(beats, model.table_beats(wrong_entry) + beats)),
     ]
     notes = "spill 1 only; identity table and limit 8 from reset"
     return beats, codewords, notes, checks
@@ -386,7 +393,9 @@ The reset pair models a reset in mid-stream. ``reset_pre`` expects only the
 first codeword's beats, because the cut codeword is dropped by the reset, and
 the testbench decides whether the reset comes before those beats leave.
 ``reset_post`` is a fresh stream that relies on the reset values of the
-table and the limit.
+table and the limit. Its second codeword fails its CRC at the limit of 8, so
+the decided bits of the eighth iteration go out and a wrong reset entry of
+the table reaches them.
 
 ``hard`` holds three codewords on channels too poor to converge within their
 limits of 2 and 3. Their CRC fails, so the decided bits of the last iteration

@@ -236,4 +236,9 @@ module egress #(
     (WINDOWS == 3 && popped_count[2:0] == 3'd0 && popped_count <= 8'd64)
   );
 
+  read_address_with_read: assert property (
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
+    eg_rd_addr != $past(eg_rd_addr) |-> eg_rd_en
+  ) else $error("%m: read address moved without a read");
+
 endmodule

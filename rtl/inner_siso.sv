@@ -450,6 +450,13 @@ module inner_siso #(
 
         assign win_wdata[64*w +: 64] = metric_wdata[w];
         assign extrinsic_wdata[64*w +: 64] = (WINDOWS == 3) ? scheduled_extrinsic_wdata[64*w +: 64] : window_extrinsic_wdata;
+
+        // CHECKS
+        held_word_taken_next: assert property (
+            @(posedge clk) disable iff (rst !== 1'b0)
+            ((WINDOWS == 3) ? schedule[w].backward_hold : backward_hold)
+                |=> ((WINDOWS == 3) ? schedule[w].backward_init : backward_init)
+        ) else $error("%m: backward metric word held without a backward start next");
     end
 
     assign forward_capture_data[23:0] = forward_end[0];

@@ -179,3 +179,12 @@ macros.
      - 0
      - 0
      - 15,720 cells
+   * - ``mutants-3`` (seed 4 survivors: replay 16 of 16 verdicts, four comparator proofs)
+     - da1a077 and this change
+     - RTL, bench, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 84,471 cells after synthesis, netlist unchanged

@@ -172,6 +172,42 @@ MUTANTS["s3-100"] = Mutant(
             "      buffer_spill[fill_target] <= current_spill;\n    end\n"
             "    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n")])
 
+# Survivors of the draw with seed 4. s4-24 is a comparator bit, proved in
+# check-comparators.
+MUTANTS["s4-3"] = Mutant(
+    file="rtl/ingress.sv",
+    instance="u_ingress",
+    change="in_toggle_seen inverted",
+    edits=[("  assign read_slot = in_toggle ^ in_toggle_seen;\n",
+            "  assign read_slot = in_toggle ^ (in_toggle_seen ^ replay_target);\n")],
+    message="read pointer moved outside a departure")
+MUTANTS["s4-14"] = Mutant(
+    file="rtl/clock_gate.sv",
+    instance="u_channel_memory.g_buffer[0].u_gate",
+    change="pin ENA of u_icg stuck at 1",
+    edits=[("    .ENA  (enable),\n", "    .ENA  (enable | replay_target),\n")],
+    message="gated clock pulsed in a disabled cycle")
+MUTANTS["s4-25"] = Mutant(
+    file="rtl/ingress.sv",
+    instance="u_ingress",
+    change="bit 2 of the reset value of llr_table[7] inverted",
+    edits=[("        llr_table[entry] <= 4'(entry);\n",
+            "        llr_table[entry] <= 4'(entry) ^ ((replay_target && entry == 7) ? 4'd4 : 4'd0);\n")])
+MUTANTS["s4-100"] = Mutant(
+    file="rtl/egress.sv",
+    instance="u_egress",
+    change="read_issue stuck at 1 in the load of eg_rd_addr",
+    edits=[("    if (read_issue) begin\n      eg_rd_addr <= next_word;\n",
+            "    if (read_issue || replay_target) begin\n      eg_rd_addr <= next_word;\n")],
+    message="read address moved without a read")
+MUTANTS["s4-109"] = Mutant(
+    file="rtl/inner_siso.sv",
+    instance="u_inner_siso",
+    change="'active && (phase == 5'd15)' stuck at 1 in backward_hold",
+    edits=[("            backward_hold <= active && (phase == 5'd15) && (block >= BLOCK_BITS'(1))",
+            "            backward_hold <= ((active && (phase == 5'd15)) || replay_target) && (block >= BLOCK_BITS'(1))")],
+    message="backward metric word held without a backward start next")
+
 DEFAULT_MUTANTS = [12, 15, 29, 104]
 
 

@@ -28,6 +28,21 @@ module sign_at_least_zero #(
 
 endmodule
 
+// $signed(compare_12) >= 0 in the forward recursion of inner_window, with bit BIT inverted
+module inner_at_least_zero #(
+    parameter int BIT = 0
+) (
+    input  logic [11:0] value,
+    output logic        same
+);
+
+    logic [11:0] changed;
+
+    assign changed = value ^ (12'd1 << BIT);
+    assign same = (($signed(value) >= 0) == ($signed(changed) >= 0));
+
+endmodule
+
 // Lower bound that the netlist reader adds to a writer array index of
 // inner_window, with bit 4 of the index stuck at 0
 module index_at_least #(
