@@ -210,8 +210,9 @@ sim: $(SIM_DIR)/obj/Vscppm_slice_tb
 # sets the decoder's WINDOWS from the command line and prints FIGURE
 # codeword_cycles for every run. The model writes each value's cases into
 # the build folder (same input streams, expected beats at that value). The
-# codewords of clean, noisy, reset and workload decode to the same bits at
-# every value; hard and config are the runs whose expected beats differ. At
+# codewords of clean, noisy and workload decode to the same bits at every
+# value. The expected beats of hard and config differ, and those of reset at
+# three windows, where both reset_post codewords fail their CRC. At
 # one window eight iterations take about 34,400 cycles, so the workload run
 # gets a longer watchdog and its only allowed failure is the 18,000-cycle
 # budget.
