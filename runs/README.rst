@@ -180,11 +180,11 @@ macros.
      - 0
      - 15,720 cells
    * - ``mutants-3`` (seed 4 survivors: replay 16 of 16 verdicts, four comparator proofs)
-     - da1a077 and this change
+     - ecb2f11
      - RTL, bench, synthesis
      -
      -
      -
      -
      -
-     - 84,471 cells after synthesis, netlist unchanged
+     - netlist byte for byte unchanged

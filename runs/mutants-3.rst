@@ -16,7 +16,7 @@ line) and read the RTL around it. None changes a port in any bench run.
 - 24 is a comparator input bit that the comparator never reads. It is
   proved with the other comparator bits.
 
-The work was done on da1a077 in the build folder ``build`` of this checkout.
+The work was done on da1a077 in a build folder of its own and landed as ecb2f11.
 Synthesis still gives the signed-off netlist byte for byte.
 
 .. list-table::
@@ -209,7 +209,7 @@ Checks of the change
      - pass with resets of 1 and 24 cycles
    * - ``make synth``
      - netlist sha256 ``0c21c78b108d5c640818e249c46a1b86dc32e9408ae7b091773515f3d6d4bd69``,
-       84,471 cells, unchanged
+       the signed-off netlist, byte for byte
    * - sign-off ``design``, ``bench``, ``coverage``
      - 14 of 14, 14 of 14 (runs 2.8 s of simulation, stage 44 s), 3 of 3
    * - ``make check-comparators``
