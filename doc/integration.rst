@@ -236,8 +236,9 @@ Sign-off reads two modes, ``func`` (``constraints/func.sdc``) and ``shift``
 (``constraints/shift.sdc``), at SS and FF. Both source
 ``constraints/ports.tcl`` for the port drivers and loads, and both take the
 mean clock arrival at the registers from the sign-off tool's own SDC helper
-for the budgets that count from it. The tables list every case analysis,
-disabled arc and timing exception with its reason.
+for the budgets that count from it. The chip cannot read that helper, so it
+reads the standalone SDC of each mode and corner instead (below). The tables
+list every case analysis, disabled arc and timing exception with its reason.
 
 .. list-table:: ``func``
    :header-rows: 1
@@ -293,12 +294,56 @@ The constraints that the flow uses for placement, the tree and repair
 (``constraints/flow.sdc``) are not handed off. They time scan paths on
 ``clk_dec`` so that the flow repairs them, and leave ``scan_en`` free.
 
+Standalone SDC
+~~~~~~~~~~~~~~
+
+The chip times the block with one standalone SDC per mode and corner from
+the hand-off folder: ``scppm_slice_func_slow.sdc``,
+``scppm_slice_func_fast.sdc``, ``scppm_slice_shift_slow.sdc`` and
+``scppm_slice_shift_fast.sdc``. Each contains its mode's sign-off SDC with
+the port drivers and loads of ``ports.tcl`` inlined, and every budget that
+counts from the mean clock arrival is given against one register clock pin
+by name (``-reference_pin``). Each file also propagates the clocks, as the
+helper does. They need no other file.
+
+The reference pin is the one that the helper chooses on the final layout,
+in a session with only that corner loaded and the parasitics that sign-off
+extracted, which is how sign-off times it. The SS and FF pins differ, so a
+file must only be used at its own corner. With the flow's own
+``6_final.spef`` in place of sign-off's parasitics, the helper chooses other
+pins in both modes at both corners.
+
+.. list-table:: Reference pins (1.0 layout)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - SS
+     - FF
+   * - ``func``
+     - ``clk_dec``
+     - ``u_inner_siso.g_window[0].u_window.u_backward_branch.branch[200]$_DFF_P_/CLK``
+     - ``u_inner_siso.g_window[0].u_window.reader_array[1][203]$_DFFE_PP_/CLK``
+   * - ``shift``
+     - ``clk_scan``
+     - ``u_outer_siso.g_window[1].u_window.u_lifo.metric_entry[1][15]$_DFFE_PP_/CLK``
+     - ``u_outer_siso.g_window[1].u_window.beta_start[3][1]$_DFFE_PP_/CLK``
+
+``make handoff`` writes the four files with ``scripts/handoff_sdc.tcl`` from
+the last whole sign-off run's parasitics, and fails when a pin differs from
+the one in that run's record of its constraints. ``make check-handoff-sdc``
+times the final layout with each standalone file and with its sign-off SDC,
+and fails when any interface's worst setup or hold slack differs by more
+than 0.01 ps (run ``handoff-sdc-1``).
+
 Hand-off views
 --------------
 
 ``make handoff`` builds everything below into ``build/handoff`` with a list
 of the files, their hashes and the commit that made them, and fails when a
-mode's SDC differs from the one that the last whole sign-off run read.
+mode's SDC differs from the one that the last whole sign-off run read. It
+takes that run's parasitics for the standalone SDC, so it must follow the
+sign-off run.
 ``make final`` alone gives the routed database, DEF, netlist and GDS, and
 ``make views`` the views.
 
@@ -329,8 +374,14 @@ mode's SDC differs from the one that the last whole sign-off run read.
    * - ``scppm_slice.v``
      - final netlist, scan stitched, hold buffers included
      - not corner-specific
+   * - ``scppm_slice_func_slow.sdc``, ``scppm_slice_func_fast.sdc``,
+       ``scppm_slice_shift_slow.sdc``, ``scppm_slice_shift_fast.sdc``
+     - standalone SDC of each mode, which the chip reads
+     - one file per corner, reference pins from a session with only that
+       corner loaded
    * - ``func.sdc``, ``shift.sdc``, ``ports.tcl``
-     - the two sign-off modes and the port drivers and loads
+     - the two sign-off modes and the port drivers and loads, for reference.
+       They need the sign-off tool's helper.
      - the files that sign-off read, byte for byte
 
 Conventions of the timing views:

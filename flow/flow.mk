@@ -252,22 +252,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/views.tcl constraints/func
 
 views: $(VIEWS_DIR)/$(TOP).lef
 
-# HAND-OFF FOLDER
-# Everything chip integration takes, in one folder with a list of its files,
-# their hashes and the commit that made them. Where a whole sign-off run has
-# left its report, each mode's SDC must be the one that the run read.
-HANDOFF_DIR    := $(abspath $(BUILD))/handoff
-HANDOFF_REPORT ?= $(abspath $(BUILD))/signoff/full/report.json
-
-handoff: $(VIEWS_DIR)/$(TOP).lef
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(FINAL_DIR)/$(TOP).def $(VIEWS_DIR)/* $(HANDOFF_DIR)/
-	@$(FLOW_PYTHON) scripts/handoff_list.py $(HANDOFF_DIR) $(HANDOFF_REPORT) > $(HANDOFF_DIR)/MANIFEST.txt; \
-		status=$$?; cat $(HANDOFF_DIR)/MANIFEST.txt; exit $$status
-
-.PHONY: views handoff
+.PHONY: views
 
 # FIXED-ITERATION ECO
 # The release's final database takes the netlist change of the ECO, with its
@@ -365,3 +350,64 @@ picture: $(ECO_FINAL_DIR)/$(TOP).def flow/doc_image.tcl
 	@ls -l doc/layout.jpg
 
 .PHONY: picture
+
+# HAND-OFF FOLDER
+# Everything chip integration takes, in one folder with a list of its files,
+# their hashes, the release and the commit that made them. Where a whole
+# sign-off run has left its report, each mode's SDC must be the one that the
+# run read. The latest release, 1.1, is the ECO's layout; HANDOFF_RELEASE=1.0
+# hands off the layout before the ECO.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_DIR     := $(abspath $(BUILD))/handoff
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_RESULTS := $(FLOW_RESULTS)
+HANDOFF_VIEWS   := $(VIEWS_DIR)
+HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff/full
+HANDOFF_DEF     ?= $(FINAL_DIR)/$(TOP).def
+else
+HANDOFF_RESULTS := $(ECO_RESULTS)
+HANDOFF_VIEWS   := $(ECO_VIEWS_DIR)
+HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff/eco
+HANDOFF_DEF     ?= $(ECO_FINAL_DIR)/$(TOP).def
+endif
+HANDOFF_REPORT  ?= $(HANDOFF_SIGNOFF)/report.json
+
+# STANDALONE SDC
+# The chip cannot read the sign-off tool's SDC helper, so each mode also gets
+# a standalone SDC at each corner, written from a session on the layout that
+# HANDOFF_DEF and HANDOFF_SPEF_SS or _FF name. The session loads it as the
+# checks do.
+# The parasitics must be the ones that sign-off extracted. With the flow's
+# 6_final.spef the arrivals move by enough for the helper to choose another
+# register. Where the sign-off run recorded its constraints, each pin must
+# equal the one that it used.
+HANDOFF_SPEF_SS  ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+HANDOFF_SPEF_FF  ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef
+HANDOFF_SDC_WORK := $(abspath $(BUILD))/handoff_sdc
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_THREADS  ?= 4
+
+handoff: $(HANDOFF_VIEWS)/$(TOP).lef
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SDC_WORK)
+	cp $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(HANDOFF_RESULTS)/scan_chains.tsv $(HANDOFF_DIR)/$(TOP)_scan_chains.tsv
+	cp $(HANDOFF_DEF) $(HANDOFF_VIEWS)/* $(HANDOFF_DIR)/
+	@for mode in func shift; do for corner in ss ff; do \
+		libs="$(call checks_libs,SS)"; spef=$(abspath $(HANDOFF_SPEF_SS)); view=slow; \
+		if [ $$corner = ff ]; then libs="$(call checks_libs,FF)"; spef=$(abspath $(HANDOFF_SPEF_FF)); view=fast; fi; \
+		log=$(HANDOFF_SDC_WORK)/$${mode}_$$view.log; \
+		LAYOUT_THREADS=$(HANDOFF_THREADS) LAYOUT_CORNER=$$corner LAYOUT_LIBS="$$libs" \
+		LAYOUT_LEFS="$(CHECKS_LEFS)" LAYOUT_DEF=$(abspath $(HANDOFF_DEF)) LAYOUT_SPEF=$$spef \
+		LAYOUT_SDC=$(abspath constraints)/$$mode.sdc LAYOUT_WORK=$(HANDOFF_SDC_WORK) \
+		HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$view.sdc \
+		HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/timing/$$mode/$$(echo $$corner | tr a-z A-Z)/effective.sdc \
+		$(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_sdc.tcl > $$log 2>&1 \
+		|| { tail -n 20 $$log; exit 1; }; \
+		grep -E '^(HANDOFF|PASS|FAIL)' $$log; \
+	done; done
+	@HANDOFF_RELEASE=$(HANDOFF_RELEASE) $(FLOW_PYTHON) scripts/handoff_list.py $(HANDOFF_DIR) $(HANDOFF_REPORT) \
+		> $(HANDOFF_DIR)/MANIFEST.txt; \
+		status=$$?; cat $(HANDOFF_DIR)/MANIFEST.txt; exit $$status
+
+.PHONY: handoff

@@ -188,3 +188,12 @@ macros.
      -
      -
      - netlist byte for byte unchanged
+   * - ``handoff-sdc-1`` (standalone SDC per mode and corner, read back against sign-off's)
+     - 1.0 layout (b5ac48b), sign-off ``signoff-6``
+     - hand-off SDC read back
+     -
+     -
+     -
+     -
+     -
+     -

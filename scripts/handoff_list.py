@@ -27,6 +27,11 @@ REQUIRED = [
     ("func.sdc", "constraints, functional mode"),
     ("shift.sdc", "constraints, scan mode"),
     ("ports.tcl", "port drivers and loads, sourced by both SDC files"),
+    ("scppm_slice_scan_chains.tsv", "scan chains: order, clock tree and inversion of every bit"),
+    ("scppm_slice_func_slow.sdc", "standalone constraints, functional mode, SS"),
+    ("scppm_slice_func_fast.sdc", "standalone constraints, functional mode, FF"),
+    ("scppm_slice_shift_slow.sdc", "standalone constraints, scan mode, SS"),
+    ("scppm_slice_shift_fast.sdc", "standalone constraints, scan mode, FF"),
 ]
 SDC_SOURCES = {"func.sdc": "constraints/func.sdc", "shift.sdc": "constraints/shift.sdc"}
 
@@ -55,16 +60,17 @@ def main():
         sys.exit(__doc__)
     folder, report_path = sys.argv[1:]
     status = 0
+    print(f"release: {os.environ.get('HANDOFF_RELEASE', 'unknown')}")
     print(f"commit: {commit()}")
     print()
-    print(f"{'file':24s} {'bytes':>12s}  sha256{' ' * 60}content")
+    print(f"{'file':27s} {'bytes':>12s}  sha256{' ' * 60}content")
     for name, what in REQUIRED:
         path = os.path.join(folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
-            print(f"{name:24s} {'MISSING':>12s}  {'-':66s}{what}")
+            print(f"{name:27s} {'MISSING':>12s}  {'-':66s}{what}")
             status = 1
             continue
-        print(f"{name:24s} {os.path.getsize(path):12d}  {digest(path)}  {what}")
+        print(f"{name:27s} {os.path.getsize(path):12d}  {digest(path)}  {what}")
 
     print()
     if os.path.isfile(report_path):

@@ -2,7 +2,8 @@
 # Worst setup and hold slack of each interface, from or to its ports
 source [file join [file dirname [info script]] load_layout.tcl]
 
-set mode [file rootname [file tail [layout_env LAYOUT_SDC]]]
+set mode [layout_env PORTS_MODE [file rootname [file tail [layout_env LAYOUT_SDC]]]]
+set table {}
 
 proc report_group {name direction ports} {
   set objects [get_ports -quiet $ports]
@@ -19,9 +20,11 @@ proc report_group {name direction ports} {
     }
     if {[llength $paths] == 0} {
       lappend figures "$kind untimed"
+      lappend ::table [list $name $kind untimed]
       continue
     }
     set slack [get_property [lindex $paths 0] slack]
+    lappend ::table [list $name $kind [format %.4f $slack]]
     if {$slack < 0} {
       incr ::failures
     }
@@ -42,6 +45,16 @@ report_group "east outputs (out_*, clk_out_phase)" out {out_data[*] out_last out
 report_group "reset (rst)" in {rst}
 report_group "scan inputs (scan_in, scan_en)" in {scan_in[*] scan_en}
 report_group "scan outputs (scan_out)" out {scan_out[*]}
+
+# Full precision for comparing two SDC files
+set table_file [layout_env PORTS_TABLE none]
+if {$table_file ne "none"} {
+  set handle [open $table_file w]
+  foreach row $table {
+    puts $handle [join $row "\t"]
+  }
+  close $handle
+}
 
 if {$failures > 0} {
   puts "PORTS FAIL at $layout_corner in $mode ($failures failing)"
