@@ -69,6 +69,47 @@ report-ports:
 	$(call checks_layout_session,scripts/port_timing.tcl,constraints/func.sdc,ports_func)
 	$(call checks_layout_session,scripts/port_timing.tcl,constraints/shift.sdc,ports_shift)
 
+# STANDALONE SDC
+# Each mode's sign-off SDC and the hand-off folder's standalone SDC of that
+# mode and corner, each in a session of its own, on the parasitics that
+# sign-off extracted. Every interface's worst setup and hold slack must agree
+# within CHECKS_HANDOFF_TOLERANCE ps. CHECKS_HANDOFF_CROSS=1 reads each corner
+# with the other corner's file, whose reference pins are wrong there, and
+# must fail.
+CHECKS_HANDOFF           ?= $(abspath $(BUILD))/handoff
+CHECKS_HANDOFF_SIGNOFF   ?= $(HANDOFF_SIGNOFF)
+CHECKS_HANDOFF_TOLERANCE ?= 0.01
+CHECKS_HANDOFF_CROSS     ?=
+
+check-handoff-sdc:
+	@mkdir -p $(CHECKS_DIR)/handoff_sdc $(CHECKS_DIR)/layout
+	@status=0; pairs=""; for mode in func shift; do for corner in ss ff; do \
+		libs="$(call checks_libs,SS)"; spef=$(CHECKS_HANDOFF_SIGNOFF)/parasitics/SS.spef; view=slow; other=fast; \
+		if [ $$corner = ff ]; then \
+			libs="$(call checks_libs,FF)"; spef=$(CHECKS_HANDOFF_SIGNOFF)/parasitics/FF.spef; view=fast; other=slow; \
+		fi; \
+		$(if $(CHECKS_HANDOFF_CROSS),view=$$other;) \
+		for sdc in signoff standalone; do \
+			file=$(abspath constraints)/$$mode.sdc; \
+			if [ $$sdc = standalone ]; then file=$(CHECKS_HANDOFF)/$(TOP)_$${mode}_$$view.sdc; fi; \
+			log=$(CHECKS_DIR)/handoff_sdc/$${mode}_$${corner}_$$sdc; \
+			echo "$$mode at $$corner: $$file"; \
+			LAYOUT_THREADS=$(CHECKS_THREADS) LAYOUT_CORNER=$$corner LAYOUT_LIBS="$$libs" \
+			LAYOUT_LEFS="$(CHECKS_LEFS)" LAYOUT_DEF=$(abspath $(HANDOFF_DEF)) LAYOUT_SPEF=$$spef \
+			LAYOUT_SDC=$$file LAYOUT_WORK=$(CHECKS_DIR)/layout PORTS_MODE=$$mode PORTS_TABLE=$$log.tsv \
+			LAYOUT_WIRE_RC=$(ASAP7_PLATFORM)/setRC.tcl LAYOUT_RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules \
+			$(CHECKS_RUN_OPENROAD) scripts/port_timing.tcl > $$log.log 2>&1 || status=1; \
+			grep -E '^(LAYOUT|FAIL)' $$log.log || tail -n 20 $$log.log; \
+		done; \
+		pairs="$$pairs $$mode/$$corner $(CHECKS_DIR)/handoff_sdc/$${mode}_$${corner}_signoff.tsv \
+			$(CHECKS_DIR)/handoff_sdc/$${mode}_$${corner}_standalone.tsv"; \
+	done; done; \
+	$(PYTHON) scripts/compare_slack.py --tolerance $(CHECKS_HANDOFF_TOLERANCE) $$pairs \
+		> $(CHECKS_DIR)/handoff_sdc/table.txt || status=1; \
+	cat $(CHECKS_DIR)/handoff_sdc/table.txt; exit $$status
+
+.PHONY: check-handoff-sdc
+
 # THRESHOLD SHARE
 CHECKS_VT_LAYOUT ?= $(firstword $(wildcard $(CHECKS_FINAL_DEF)) $(CHECKS_PLACED).def)
 
