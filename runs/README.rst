@@ -197,3 +197,12 @@ macros.
      -
      -
      -
+   * - ``eco-fixed-1`` (fixed-iteration ECO stage; sign-off ``eco-2`` recorded, PASS; ``eco-own-checks-1``, all 6 pass)
+     - ECO stage of 94988fd, rebuilt byte for byte by 4b30907; patched copy of 10ab9e5
+     - ECO on the release 1.0 database to GDS, whole sign-off of the ECO configuration, own checks
+     - +170.7
+     - 0
+     - +13.1 (FF)
+     - 0 (incremental)
+     - 0
+     - 15,723 cells

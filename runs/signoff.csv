@@ -12,3 +12,16 @@ scppm_slice,setup_slack_ns,0.170661
 scppm_slice,synth_cells,84459
 scppm_slice,timed_endpoints,115366
 scppm_slice,wire_length_um,604981
+scppm_slice_eco,bench_codeword_cycles,17612
+scppm_slice_eco,cell_area_um2,15722.5
+scppm_slice_eco,core_area_um2,39034.3
+scppm_slice_eco,die_area_um2,40809.1
+scppm_slice_eco,excepted_endpoints,0
+scppm_slice_eco,exceptions,5
+scppm_slice_eco,hold_slack_ns,0.013056
+scppm_slice_eco,period_ns,1
+scppm_slice_eco,power_mw,89.1353
+scppm_slice_eco,setup_slack_ns,0.170661
+scppm_slice_eco,synth_cells,84063
+scppm_slice_eco,timed_endpoints,115386
+scppm_slice_eco,wire_length_um,605308
