@@ -5,7 +5,12 @@ These notes are for the chip team that places twelve ``scppm_slice`` blocks.
 Port behaviour is in the interface notes and the budgets in the
 specification; this page gives what the chip must provide, what it gets,
 and the block's figures from its final layout. Every figure names the run
-that measured it, and the README gives the commit of that layout.
+that measured it, and the README gives the commit of that layout. Release
+1.1 is the layout of release 1.0 with the fixed-iteration ECO (14 cells and
+five hold buffers, *SCPPM decoder slice: fixed-iteration ECO*). Its ports,
+pins, outline, clock tree and power grid are those of release 1.0, and
+every figure below holds for both releases unless a release is named
+(sign-off runs ``signoff-6`` and ``eco-2``).
 
 Outline and pins
 ----------------
@@ -221,13 +226,18 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,424 or
-1,425 flops (22,788 in all). They are stitched after the first placement,
+1,425 flops (22,788 in all in release 1.0, 22,792 in release 1.1, where
+chains 4, 5, 6 and 10 gained a flop each and their ``scan_out`` changed
+polarity). They are stitched after the first placement,
 by clock tree, then by clock-gate branch, then by location, so that a chain
 changes branch only a few times. Two lock-up latches (``DLLx1``) sit where a
 chain crosses from one clock tree to another. The kit's scan flop has only
 an inverted output, so a chain inverts at every flop. The stitching stage
 writes the ordered list, with each flop's inversion and tree, as
-``scan_chains.tsv`` beside the placed netlist in the flow's results folder.
+``scan_chains.tsv`` beside the placed netlist in the flow's results folder,
+and the ECO stage writes release 1.1's list in the ECO's results folder. The
+hand-off carries the list of its release as ``scppm_slice_scan_chains.tsv``;
+a tester program of release 1.0 fails on the four chains that changed.
 
 Constraints
 -----------
@@ -313,21 +323,38 @@ file must only be used at its own corner. With the flow's own
 ``6_final.spef`` in place of sign-off's parasitics, the helper chooses other
 pins in both modes at both corners.
 
-.. list-table:: Reference pins (1.0 layout)
+.. list-table:: Reference pins
    :header-rows: 1
 
-   * - mode
+   * - release
+     - mode
      - clock
      - SS
      - FF
-   * - ``func``
+   * - 1.0
+     - ``func``
      - ``clk_dec``
      - ``u_inner_siso.g_window[0].u_window.u_backward_branch.branch[200]$_DFF_P_/CLK``
      - ``u_inner_siso.g_window[0].u_window.reader_array[1][203]$_DFFE_PP_/CLK``
-   * - ``shift``
+   * - 1.0
+     - ``shift``
      - ``clk_scan``
      - ``u_outer_siso.g_window[1].u_window.u_lifo.metric_entry[1][15]$_DFFE_PP_/CLK``
      - ``u_outer_siso.g_window[1].u_window.beta_start[3][1]$_DFFE_PP_/CLK``
+   * - 1.1
+     - ``func``
+     - ``clk_dec``
+     - ``u_outer_siso.g_window[1].u_window.forward_options[2]$_DFF_P_/CLK``
+     - ``u_inner_siso.g_window[0].u_window.u_backward_branch.scaled[0][2]$_DFF_P_/CLK``
+   * - 1.1
+     - ``shift``
+     - ``clk_scan``
+     - ``u_outer_siso.g_window[1].u_window.u_lifo.metric_entry[20][15]$_DFFE_PP_/CLK``
+     - ``u_inner_siso.g_window[1].u_window.u_lifo.branch_entry[20][27]$_DFFE_PP_/CLK``
+
+The ECO's four new sinks move the mean arrival by a fraction of a
+picosecond, enough for the helper to choose other registers, so each
+release's files hold only for that release.
 
 ``make handoff`` writes the four files with ``scripts/handoff_sdc.tcl`` from
 the last whole sign-off run's parasitics, and fails when a pin differs from
@@ -339,13 +366,16 @@ than 0.01 ps (run ``handoff-sdc-1``).
 Hand-off views
 --------------
 
-``make handoff`` builds everything below into ``build/handoff`` with a list
-of the files, their hashes and the commit that made them, and fails when a
-mode's SDC differs from the one that the last whole sign-off run read. It
+``make handoff`` builds everything below for release 1.1 into
+``build/handoff`` with a list of the files, their hashes, the release and
+the commit that made them, and fails when a mode's SDC differs from the one
+that the last whole sign-off run of that release read
+(``HANDOFF_RELEASE=1.0`` builds release 1.0's). It
 takes that run's parasitics for the standalone SDC, so it must follow the
 sign-off run.
-``make final`` alone gives the routed database, DEF, netlist and GDS, and
-``make views`` the views.
+``make eco-layout`` alone gives release 1.1's routed database, DEF, netlist
+and GDS, and ``make eco-views`` its views (``make final`` and
+``make views`` for release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +384,8 @@ sign-off run.
      - view
      - corner and session
    * - ``scppm_slice.odb``, ``scppm_slice.def``
-     - routed database after the hold ECO and fill, and its DEF
+     - routed database after the hold ECO, fill and, in release 1.1, the
+       fixed-iteration ECO, and its DEF
      - not corner-specific
    * - ``scppm_slice.gds``
      - GDS with every cell's layout. The ``fakeram_256x64`` macros have no
@@ -383,6 +414,9 @@ sign-off run.
      - the two sign-off modes and the port drivers and loads, for reference.
        They need the sign-off tool's helper.
      - the files that sign-off read, byte for byte
+   * - ``scppm_slice_scan_chains.tsv``
+     - scan chains: every bit's chain, place, clock tree and inversion
+     - not corner-specific
 
 Conventions of the timing views:
 
