@@ -286,7 +286,7 @@ ECO_CHECKS_LAYOUT = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_FINAL_DIR)/$(T
 	CHECKS_VT_LAYOUT=$(ECO_FINAL_DIR)/$(TOP).def CHECKS_SCAN_NETLISTS=$(ECO_FINAL_DIR)/$(TOP).v \
 	CHECKS_VIEWS=$(ECO_VIEWS_DIR)
 
-eco-check-skew eco-check-vt eco-check-scan eco-check-views:
+eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-report-scan-timing eco-report-ports:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(patsubst eco-%,%,$@) $(ECO_CHECKS_LAYOUT)
 
 eco-check-fourstate: eco-source
@@ -305,4 +305,4 @@ eco-own-checks:
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "ECO checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-check-fourstate eco-equivalence-final eco-own-checks
+.PHONY: eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-report-scan-timing eco-report-ports eco-check-fourstate eco-equivalence-final eco-own-checks
