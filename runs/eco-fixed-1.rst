@@ -158,6 +158,44 @@ layout with each standalone file and with its sign-off SDC: all 56 worst
 slacks (seven interfaces, setup and hold, two modes, two corners) agree to
 0.0000 ps (``runs/excerpts/handoff-sdc-eco.txt``).
 
+Bench
+-----
+
+The patch adds two runs to the bench, so it has 12, which take 17.9 s of
+simulation together. ``fixed`` sends six codewords at full rate: a clean
+codeword with the bit set and limit 8 (eight iterations), one that keeps
+the setting, one whose clearing beat waited while both buffers were taken
+(early stop again), limit 1 with the bit set, a noisy codeword whose limit
+beat with the bit comes just before its last symbol (six iterations in
+place of three) and one after the clear. ``fixed_reset`` resets the block
+between a limit beat with the bit set and its codeword, which then stops
+early. The bench checks every beat, and every codeword's ``out_last``
+cycle against the model's latency rule.
+
+Each new run fails on the release 1.0 RTL and passes on the patched copy,
+and the ten runs of release 1.0 pass on both:
+
+::
+
+   1.0 RTL:  FAIL  fixed
+             FAIL  fixed_reset
+             BENCH FAIL: codeword 0: out_last at 5948, the model's 8 iterations give 21356
+   patched:  codeword 0: 8 iterations, last symbol at 3412, model ready at 21354, out_last at 21356
+             codeword 2: 1 iterations, last symbol at 24708, model ready at 41169, out_last at 41172
+             codeword 3: 1 iterations, last symbol at 42320, model ready at 44855, out_last at 44856
+             configuration beats taken while both buffers were busy: 2
+             BENCH PASS
+
+Four faulty copies of the changed RTL were caught too: ``current_fixed``
+without its reset (by ``fixed_reset``), ``out_crc_pass`` forced low with
+the bit set, a fixed codeword always taking eight iterations, and the bit
+copied at the first symbol (by ``fixed``). The model's self-checks pass
+(37 of 37). The two new runs were also run at ``WINDOWS`` 1 and 3 by hand
+and matched the model; ``make windows`` does not list them. Sign-off's
+bench, coverage (lines 99.8%, branches 99.0%), gate-level simulation and
+mutation checks ran on the patched copy in ``eco-2``, the mutation draw at
+90% of all mutants and 80% of control mutants.
+
 Not run
 -------
 
