@@ -206,3 +206,12 @@ macros.
      - 0 (incremental)
      - 0
      - 15,723 cells
+   * - ``release-1.1`` (``--release``, PASS for both configurations; own checks 8 of 8 and 6 of 6; hand-off)
+     - eb09f8e
+     - clean checkout to GDS, ECO, both whole sign-offs, own checks, hand-off
+     - +170.7
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 15,723 cells

@@ -26,9 +26,12 @@ or removed, the clock tree unchanged but for the four new sinks) and its
 goals met; its own checks passed (`eco-own-checks-1`). Release 1.0 is the
 layout of commit 029c449, signed off by `signoff-6` and by its release run
 on b5ac48b (`runs/release-1.0.rst`).
-The release run of release 1.1, from a clean checkout and an empty build
-folder with `--release`, follows the release commit and is recorded in
-`runs/release-1.1.rst`.
+Release 1.1 is commit eb09f8e. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder,
+rebuilt both layouts byte for byte (GDS but its dates), ended `SIGNOFF PASS`
+for release 1.0 (29 passed) and for the ECO (30 passed), and passed all
+eight own checks of release 1.0 and all six of the ECO layout
+(`runs/release-1.1.rst`).
 
 ## Targets and results
 
@@ -66,8 +69,8 @@ checks `eco-own-checks-1`), those of release 1.0 from `signoff-6` and
 | power, workload at TT | | 89.1 mW | 89.1 mW | `eco-2`, `signoff-6` |
 | Liberty views against the flat layout, each port | within 2 ps | 0.76 ps (SS), 0.32 ps (FF) | the same | `make eco-check-views`, `make check-views` |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 equal | `make check-handoff-sdc`, `eco-fixed-1`, `handoff-sdc-1` |
-| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | recorded in `release-1.1` | `SIGNOFF PASS` (29 passed), 8 of 8 own checks | `release-1.1`, `release-1.0` |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | recorded in `release-1.1` | pass in 11 min 23 s | `.ci/run` |
+| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` for both configurations (29 and 30 passed), 8 of 8 and 6 of 6 own checks, 73.5 minutes | `SIGNOFF PASS` (29 passed), 8 of 8 own checks | `release-1.1` on eb09f8e, `release-1.0` on b5ac48b |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 10 min 55 s, with the ECO's lock, design and bench | pass in 11 min 23 s | `.ci/run` on 2183cc2 and b5ac48b |
 
 ## Using it
 
