@@ -215,3 +215,12 @@ macros.
      - 0
      - 0
      - 15,723 cells
+   * - ``eco-replay-1`` (survivor replay 16 of 16 and comparator proofs 4 of 4 in the patched copy)
+     - dadffec
+     - patched RTL and bench
+     -
+     -
+     -
+     -
+     -
+     -

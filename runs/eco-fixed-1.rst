@@ -199,10 +199,13 @@ mutation checks ran on the patched copy in ``eco-2``, the mutation draw at
 Not run
 -------
 
-- The replay of mutation survivors and the comparator proofs ran on the
-  release 1.0 RTL only. The ECO's mutation draw left the survivors that the
-  replay answers on 1.0 (12, 15, 29, 104 and 111, the last being 110 of
-  1.0's draw) and 92 and 99, which keep their arguments.
+- The release run's own checks of the ECO did not include the replay of
+  mutation survivors and the comparator proofs. They ran after it in the
+  patched copy (run ``eco-replay-1``, ``runs/excerpts/eco-replay-1.txt``):
+  16 of 16 verdicts with the 12 runs of the patched bench, and 4 of 4
+  proofs, and are now among the ECO's own checks. The ECO's mutation draw
+  left the survivors that the replay answers (12, 15, 29, 104 and 111, the
+  last being 110 of 1.0's draw) and 92 and 99, which keep their arguments.
 - The ECO's sign-off DRC drew its own windows; the map of windows
   (``make drc-coverage``) was not made for the ECO layout. The ECO touched
   the region of about (34 to 55 um, 96 to 109 um) and the routes of its 43

@@ -83,6 +83,8 @@ Not run
 - No review draw of the mutation or DRC checks was made on the release
   checkout; the ECO's sign-off drew its mutants and DRC windows with the
   default seeds, as ``eco-2`` did.
-- The survivor replay and the comparator proofs ran on release 1.0's RTL
-  only.
+- In this run the survivor replay and the comparator proofs ran on release
+  1.0's RTL only. They ran on the patched copy after it (run
+  ``eco-replay-1``: 16 of 16 verdicts, 4 of 4 proofs) and are now among the
+  ECO's own checks.
 - ``WINDOWS`` = 1 and 3 were not laid out or signed off.

@@ -46,7 +46,7 @@ checks `eco-own-checks-1`), those of release 1.0 from `signoff-6` and
 | `WINDOWS` accepted | 1 to 3 | not run at 1 and 3 | 1, 2 and 3, bit for bit with the model; 34,412 / 17,612 / 12,756 cycles | `make windows`, `windows-1` |
 | lock, design, bench, coverage | pass | pass, 12 runs; lines 99.8%, branches 99.0% | pass, 10 runs; lines 99.8%, branches 99.0% | `eco-2`, `signoff-6` |
 | mutants, default draw | 85% / 70% | 90 / 80% | 90 / 80% (seeds 2, 3, 4: 90 / 95%, 86.7 / 80%, 90 / 90%) | `eco-2`, `signoff-6`, `mutants-3` |
-| mutation survivors answered by assertions or the bench | fail the bench | on 1.0's RTL | 15 of 15 replayed mutants fail it | `make check-survivors`, `mutants-2`, `mutants-3` |
+| mutation survivors answered by assertions or the bench | fail the bench | 15 of 15 replayed mutants fail the patched bench | 15 of 15 replayed mutants fail it | `make eco-check-survivors` (`eco-replay-1`), `make check-survivors`, `mutants-3` |
 | gate-level simulation, equivalence, structure, crossings | pass | pass | pass | `eco-2`, `signoff-6` |
 | equivalence of the final netlist, every compare point | proven | proven, against the patched RTL | proven | `make eco-equivalence-final`, `make equivalence-final` |
 | ECO: cells added, nets rerouted, moved, removed | at most 26, 59, 0, 0 | 19, 43, 0, 0 | | `eco-2`, `eco-fixed-1` |
@@ -94,8 +94,9 @@ It runs the whole sign-off of each layout (`signoff/scppm_slice.toml` and
 (`make own-checks`: skew, threshold share, scan flush, four-state reset, the
 replay of the mutation survivors, the comparator proofs, equivalence of the
 final netlist and the views read back against the flat layout;
-`make eco-own-checks`: the same on the ECO, less the replay and the
-proofs). A release passes `SIGNOFF_FLAGS=--release`. `make handoff`
+`make eco-own-checks`: the same on the ECO, the replay and the proofs in
+the patched copy; the release run of 1.1 ran the six others, and the replay
+and the proofs were added after it). A release passes `SIGNOFF_FLAGS=--release`. `make handoff`
 collects release 1.1's routed database, GDS, LEF, Liberty and SPEF at SS and
 FF, final netlist, scan chain table, both modes' SDC and the standalone SDC
 of each mode and corner into `build/handoff`, with a manifest of files,
@@ -138,9 +139,9 @@ kit's machine image.
   assertions, so its draws keep listing the survivors that the RTL
   assertions answer (12, 15, 29, 104, 110 of the default draw, 111 in the
   ECO's; 5 and 100 of seed 2; 6, 92 and 105 of seed 3; 3, 14, 100 and 109
-  of seed 4), which the own replay shows failing the bench on release 1.0's
-  RTL. The replay and the comparator proofs were not run on the patched
-  RTL. Default-draw survivors 92 and 99 keep written arguments
+  of seed 4), which the own replay shows failing the bench on both
+  releases' RTL (`eco-replay-1` for the patched copy, run after the release
+  run). Default-draw survivors 92 and 99 keep written arguments
   (`runs/mutants-1.rst`). Seed 2's survivors 9 and 30, seed 3's 2, 12, 17,
   100 and 103 and seed 4's 24 change no output: the four comparator bits
   are proved by `make check-comparators` and the other four are argued
