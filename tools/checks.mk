@@ -278,8 +278,9 @@ report-growth: $(GROWTH_DIR)/5_3_fillcell.def
 
 # ECO CHECKS
 # The same checks on the fixed-iteration ECO's layout, with its chains and
-# views, in a folder of their own. The four-state reset and the equivalence
-# run in the patched copy against its RTL.
+# views, in a folder of their own. The four-state reset, the survivor
+# replay, the comparator proofs and the equivalence run in the patched copy
+# against its RTL and bench.
 ECO_CHECKS_DIR := $(abspath $(BUILD))/eco/checks
 ECO_CHECKS_LAYOUT = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_FINAL_DIR)/$(TOP).def \
 	CHECKS_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_CHAINS=$(ECO_RESULTS)/scan_chains.tsv \
@@ -292,11 +293,15 @@ eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-report-scan-timin
 eco-check-fourstate: eco-source
 	$(ECO_MAKE) check-fourstate CHECKS_DIR=$(ECO_CHECKS_DIR)
 
+eco-check-survivors eco-check-comparators: eco-source
+	$(ECO_MAKE) $(patsubst eco-%,%,$@)
+
 eco-equivalence-final: eco-synth
 	$(ECO_MAKE) eqcheck EQCHECK_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
 		EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
 
-ECO_OWN_CHECKS := eco-check-skew eco-check-vt eco-check-scan eco-check-fourstate eco-equivalence-final eco-check-views
+ECO_OWN_CHECKS := eco-check-skew eco-check-vt eco-check-scan eco-check-fourstate eco-check-survivors \
+	eco-check-comparators eco-equivalence-final eco-check-views
 
 eco-own-checks:
 	@passed=0; failed=0; for check in $(ECO_OWN_CHECKS); do \
@@ -305,4 +310,4 @@ eco-own-checks:
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "ECO checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-report-scan-timing eco-report-ports eco-check-fourstate eco-equivalence-final eco-own-checks
+.PHONY: eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-report-scan-timing eco-report-ports eco-check-fourstate eco-check-survivors eco-check-comparators eco-equivalence-final eco-own-checks
