@@ -86,6 +86,14 @@ eco-sim: eco-source
 eco-model: eco-source
 	$(ECO_MAKE) model
 
+# The patched bench at every WINDOWS value, with the two runs of fixed
+# iterations and their cases. At one window the six codewords of fixed take
+# longer than the bench's watchdog, as the workload does.
+eco-windows: eco-source
+	$(ECO_MAKE) windows WINDOWS_TESTS='$(WINDOWS_TESTS) fixed fixed_reset' \
+		WINDOWS_CASES='$(WINDOWS_CASES),fixed,fixed_reset_pre,fixed_reset_post' \
+		WINDOWS_LONG_TESTS='$(WINDOWS_LONG_TESTS) fixed'
+
 # Sign-off of the ECO: the changed design's function checks, the ones that
 # CI runs, or every check on the ECO's layout.
 eco-function: eco-source
@@ -100,7 +108,7 @@ eco-signoff: eco-synth eco-layout eco-views
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-.PHONY: eco-source eco-synth eco-sim eco-model eco-function eco-ci eco-signoff
+.PHONY: eco-source eco-synth eco-sim eco-model eco-windows eco-function eco-ci eco-signoff
 
 # The whole sign-off of both releases: every stage of release 1.0 rebuilt
 # where its inputs changed, through the GDS and the hand-off views, the

@@ -224,3 +224,12 @@ macros.
      -
      -
      -
+   * - ``eco-windows-1`` (patched bench at ``WINDOWS`` 1, 2 and 3 with the fixed runs: 24 of 24 pass)
+     - 7ebe8a9 and the watchdog change that follows it
+     - patched RTL and bench
+     -
+     -
+     -
+     -
+     -
+     -

@@ -190,8 +190,11 @@ Four faulty copies of the changed RTL were caught too: ``current_fixed``
 without its reset (by ``fixed_reset``), ``out_crc_pass`` forced low with
 the bit set, a fixed codeword always taking eight iterations, and the bit
 copied at the first symbol (by ``fixed``). The model's self-checks pass
-(37 of 37). The two new runs were also run at ``WINDOWS`` 1 and 3 by hand
-and matched the model; ``make windows`` does not list them. Sign-off's
+(37 of 37). ``make eco-windows`` runs the patched bench at ``WINDOWS`` 1,
+2 and 3 with the two new runs and their cases: 24 of 24 pass, bit for bit
+and cycle for cycle with the model (run ``eco-windows-1``,
+``runs/excerpts/eco-windows-1.txt``). At one window ``fixed`` needs the
+workload's longer watchdog. Sign-off's
 bench, coverage (lines 99.8%, branches 99.0%), gate-level simulation and
 mutation checks ran on the patched copy in ``eco-2``, the mutation draw at
 90% of all mutants and 80% of control mutants.

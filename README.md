@@ -43,7 +43,7 @@ checks `eco-own-checks-1`), those of release 1.0 from `signoff-6` and
 | --- | --- | --- | --- | --- |
 | cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | 17,612 | bench run `workload` |
 | fixed iterations (bit 3 of the limit beat) | decodes exactly the limit | runs `fixed` and `fixed_reset` pass, each `out_last` at the model's cycle; both fail on 1.0 | bit ignored | `eco-2`, `eco-fixed-1` |
-| `WINDOWS` accepted | 1 to 3 | not run at 1 and 3 | 1, 2 and 3, bit for bit with the model; 34,412 / 17,612 / 12,756 cycles | `make windows`, `windows-1` |
+| `WINDOWS` accepted | 1 to 3 | 1, 2 and 3, bit for bit with the model, fixed runs included; a fixed codeword at limit 8 takes 34,412 / 17,612 / 12,756 cycles | 1, 2 and 3, bit for bit with the model; 34,412 / 17,612 / 12,756 cycles | `make eco-windows` (`eco-windows-1`), `make windows` (`windows-1`) |
 | lock, design, bench, coverage | pass | pass, 12 runs; lines 99.8%, branches 99.0% | pass, 10 runs; lines 99.8%, branches 99.0% | `eco-2`, `signoff-6` |
 | mutants, default draw | 85% / 70% | 90 / 80% | 90 / 80% (seeds 2, 3, 4: 90 / 95%, 86.7 / 80%, 90 / 90%) | `eco-2`, `signoff-6`, `mutants-3` |
 | mutation survivors answered by assertions or the bench | fail the bench | 15 of 15 replayed mutants fail the patched bench | 15 of 15 replayed mutants fail it | `make eco-check-survivors` (`eco-replay-1`), `make check-survivors`, `mutants-3` |
@@ -104,6 +104,7 @@ release and commit, and checks the SDC against the last whole sign-off run;
 `HANDOFF_RELEASE=1.0` hands off the earlier layout. `make check-handoff-sdc`
 reads the standalone SDC back. `make picture` draws `doc/layout.jpg`,
 `make windows` runs the testbench at `WINDOWS` 1, 2 and 3, and
+`make eco-windows` runs the patched bench at the three values, and
 `make drc-coverage` maps the windows that sign-off's DRC drew.
 
 Required tools: the machine's `signoff` command (the project's sign-off),
@@ -153,9 +154,9 @@ kit's machine image.
   buffered copy cannot be seen at the ports (for the limit as for the new
   bit), since a setting beat cannot reach the current setting while a
   codeword waits full.
-- `WINDOWS` 1 and 3 are simulated against the model and synthesized only at
-  release 1.0: neither is laid out, equivalence-checked or signed off, and
-  the patched bench was run at 1 and 3 by hand only. At 3 synthesis gives
+- `WINDOWS` 1 and 3 are simulated against the model (both releases,
+  `windows-1` and `eco-windows-1`) and synthesized (release 1.0) only:
+  neither is laid out, equivalence-checked or signed off. At 3 synthesis gives
   135,250 cells, which the present outline would not hold; at 1 eight
   iterations take 34,412 cycles, over the 18,000 budget
   (`runs/windows-1.rst`).
