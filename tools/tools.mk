@@ -213,12 +213,13 @@ sim: $(SIM_DIR)/obj/Vscppm_slice_tb
 # codewords of clean, noisy and workload decode to the same bits at every
 # value. The expected beats of hard and config differ, and those of reset at
 # three windows, where both reset_post codewords fail their CRC. At
-# one window eight iterations take about 34,400 cycles, so the workload run
-# gets a longer watchdog and its only allowed failure is the 18,000-cycle
-# budget.
+# one window eight iterations take about 34,400 cycles, so the runs in
+# WINDOWS_LONG_TESTS (the workload) get a longer watchdog, and the
+# workload's only allowed failure is the 18,000-cycle budget.
 WINDOWS_RUNS  ?= 1 2 3
 WINDOWS_TESTS ?= clean noisy reset workload hard config
 WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,config
+WINDOWS_LONG_TESTS ?= workload
 WINDOWS_DIR   := $(BUILD)/windows
 WINDOWS_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv tests/scppm_slice_windows.sv
 
@@ -232,7 +233,7 @@ windows:
 			|| { tail -n 30 $$dir/build.log; exit 1; }; \
 		for test in $(WINDOWS_TESTS); do \
 			log=$$dir/$$test.log; watchdog=; \
-			if [ $$test = workload ]; then watchdog=+watchdog_cycles=300000; fi; \
+			case " $(WINDOWS_LONG_TESTS) " in *" $$test "*) watchdog=+watchdog_cycles=300000;; esac; \
 			$$dir/obj/Vscppm_slice_windows +test=$$test +period_ns=1 +cases=$$dir/cases \
 				$$watchdog > $$log 2>&1; \
 			if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
