@@ -102,10 +102,10 @@ FF, final netlist, scan chain table, both modes' SDC and the standalone SDC
 of each mode and corner into `build/handoff`, with a manifest of files,
 release and commit, and checks the SDC against the last whole sign-off run;
 `HANDOFF_RELEASE=1.0` hands off the earlier layout. `make check-handoff-sdc`
-reads the standalone SDC back. `make picture` draws `doc/layout.jpg`,
+reads the standalone SDC back. `make picture` draws `doc/layout.jpg`.
 `make windows` runs the testbench at `WINDOWS` 1, 2 and 3, and
-`make eco-windows` runs the patched bench at the three values, and
-`make drc-coverage` maps the windows that sign-off's DRC drew.
+`make eco-windows` the patched bench. `make drc-coverage` maps the windows
+that sign-off's DRC drew.
 
 Required tools: the machine's `signoff` command (the project's sign-off),
 the synthesis, place-and-route, simulation and equivalence tools named in
