@@ -114,7 +114,7 @@ inverter and flop then follows the placed new cells on its nets, and the
 scan chain places are chosen last, from the flops' places. Those fillers are removed, and the gaps left beside
 the new cell are filled again at the end of the stage. No other cell moves.
 The cells land within 1.2 um of their targets, in the channel memory's and
-decode control's logic at about (41 to 47 um, 96 to 108 um).
+decode control's logic at about (34 to 47 um, 96 to 109 um).
 
 Clock and scan
 --------------
