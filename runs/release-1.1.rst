@@ -75,7 +75,8 @@ tool notes on the ECO) with an empty environment, with only ``PATH`` and
 the KLayout Python path set. It installed nothing, because every package
 was present, and it passed ``make ci`` in 10 min 55 s, the ECO's lock,
 design and bench checks on the patched copy included (16 of 16 bench
-items).
+items). After the records and two more make targets landed, it passed
+again on 744580f in 11 min 7 s.
 
 Not run
 -------

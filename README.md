@@ -70,7 +70,7 @@ checks `eco-own-checks-1`), those of release 1.0 from `signoff-6` and
 | Liberty views against the flat layout, each port | within 2 ps | 0.76 ps (SS), 0.32 ps (FF) | the same | `make eco-check-views`, `make check-views` |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 equal | `make check-handoff-sdc`, `eco-fixed-1`, `handoff-sdc-1` |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` for both configurations (29 and 30 passed), 8 of 8 and 6 of 6 own checks, 73.5 minutes | `SIGNOFF PASS` (29 passed), 8 of 8 own checks | `release-1.1` on eb09f8e, `release-1.0` on b5ac48b |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 10 min 55 s, with the ECO's lock, design and bench | pass in 11 min 23 s | `.ci/run` on 2183cc2 and b5ac48b |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 11 min 7 s, with the ECO's lock, design and bench | pass in 11 min 23 s | `.ci/run` on 744580f and b5ac48b |
 
 ## Using it
 
