@@ -233,3 +233,12 @@ macros.
      -
      -
      -
+   * - ``eco-review-mutants`` (ECO mutation check, seed 5: 29 of 30 and 20 of 20; survivor 15 open)
+     - 744580f
+     - patched RTL and bench
+     -
+     -
+     -
+     -
+     -
+     -

@@ -78,12 +78,25 @@ design and bench checks on the patched copy included (16 of 16 bench
 items). After the records and two more make targets landed, it passed
 again on 744580f in 11 min 7 s.
 
+Review draw
+-----------
+
+After the release run, one more draw of the ECO's mutation check ran on
+the patched copy with ``--seed 5`` (run ``eco-review-mutants``,
+``runs/excerpts/eco-review-mutants.txt``): 29 of 30 caught (96.7%) and 20
+of 20 in control logic. The one survivor, 15, ties the scan clock input of
+``clk_in``'s clock mux (``u_clock_reset.u_in_mux.u_mux``, pin B1) to 0. It
+shows only with ``scan_mode`` at 1, which the bench never sets: the RTL has
+no scan chains, since they are stitched in the layout, and the project's
+scan flush, which does clock the ``clk_in`` tree's flops of chain 0 from
+``clk_scan``, runs on netlists. It has no test and is listed open.
+
 Not run
 -------
 
-- No review draw of the mutation or DRC checks was made on the release
-  checkout; the ECO's sign-off drew its mutants and DRC windows with the
-  default seeds, as ``eco-2`` did.
+- No review draw of the DRC check was made on the release checkout; the
+  ECO's sign-off drew its DRC windows with the default seed, as ``eco-2``
+  did.
 - In this run the survivor replay and the comparator proofs ran on release
   1.0's RTL only. They ran on the patched copy after it (run
   ``eco-replay-1``: 16 of 16 verdicts, 4 of 4 proofs) and are now among the

@@ -147,6 +147,10 @@ kit's machine image.
   100 and 103 and seed 4's 24 change no output: the four comparator bits
   are proved by `make check-comparators` and the other four are argued
   (`runs/mutants-2.rst`, `runs/mutants-3.rst`).
+- The ECO's review draw of the mutation check (seed 5, 29 of 30 and 20 of
+  20) left survivor 15, the scan clock input of `clk_in`'s clock mux tied
+  to 0, without a test: it shows only in scan mode, which the RTL bench
+  never enters (`runs/release-1.1.rst`).
 - The bench checks each fixed codeword's `out_last` cycle against the
   model's latency rule, whose 334-cycle term was measured on this RTL, so a
   later change of the pipeline's latency fails those runs even with correct
