@@ -15,7 +15,7 @@ and twelve `fakeram_256x64` macros. The sizing parameter `WINDOWS` takes 1,
 ![Routed layout](doc/layout.jpg)
 
 Release 1.1 is made as an ECO on the routed database of release 1.0
-(*SCPPM decoder slice: fixed-iteration ECO*, `doc/eco.rst`): the RTL, model,
+(*SCPPM decoder slice: fixed-iteration ECO*): the RTL, model,
 cases and bench changes are one patch (`eco/fixed_iterations.patch`) that
 `make` applies to a copy of the checkout, and a scripted stage adds 14 cells
 and five hold buffers to the release 1.0 layout and routes only the 43
@@ -26,6 +26,7 @@ or removed, the clock tree unchanged but for the four new sinks) and its
 goals met; its own checks passed (`eco-own-checks-1`). Release 1.0 is the
 layout of commit 029c449, signed off by `signoff-6` and by its release run
 on b5ac48b (`runs/release-1.0.rst`).
+
 Release 1.1 is commit eb09f8e. Its release run, `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder,
 rebuilt both layouts byte for byte (GDS but its dates), ended `SIGNOFF PASS`
