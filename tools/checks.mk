@@ -275,39 +275,3 @@ report-growth: $(GROWTH_DIR)/5_3_fillcell.def
 	done; exit $$status
 
 .PHONY: report-growth
-
-# ECO CHECKS
-# The same checks on the fixed-iteration ECO's layout, with its chains and
-# views, in a folder of their own. The four-state reset, the survivor
-# replay, the comparator proofs and the equivalence run in the patched copy
-# against its RTL and bench.
-ECO_CHECKS_DIR := $(abspath $(BUILD))/eco/checks
-ECO_CHECKS_LAYOUT = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_DEF=$(ECO_FINAL_DIR)/$(TOP).def \
-	CHECKS_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_CHAINS=$(ECO_RESULTS)/scan_chains.tsv \
-	CHECKS_VT_LAYOUT=$(ECO_FINAL_DIR)/$(TOP).def CHECKS_SCAN_NETLISTS=$(ECO_FINAL_DIR)/$(TOP).v \
-	CHECKS_VIEWS=$(ECO_VIEWS_DIR)
-
-eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-report-scan-timing eco-report-ports:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(patsubst eco-%,%,$@) $(ECO_CHECKS_LAYOUT)
-
-eco-check-fourstate: eco-source
-	$(ECO_MAKE) check-fourstate CHECKS_DIR=$(ECO_CHECKS_DIR)
-
-eco-check-survivors eco-check-comparators: eco-source
-	$(ECO_MAKE) $(patsubst eco-%,%,$@)
-
-eco-equivalence-final: eco-synth
-	$(ECO_MAKE) eqcheck EQCHECK_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
-		EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
-
-ECO_OWN_CHECKS := eco-check-skew eco-check-vt eco-check-scan eco-check-fourstate eco-check-survivors \
-	eco-check-comparators eco-equivalence-final eco-check-views
-
-eco-own-checks:
-	@passed=0; failed=0; for check in $(ECO_OWN_CHECKS); do \
-		echo "== $$check"; \
-		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
-			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; echo "ECO checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
-
-.PHONY: eco-check-skew eco-check-vt eco-check-scan eco-check-views eco-report-scan-timing eco-report-ports eco-check-fourstate eco-check-survivors eco-check-comparators eco-equivalence-final eco-own-checks

@@ -214,12 +214,13 @@ sim: $(SIM_DIR)/obj/Vscppm_slice_tb
 # value. The expected beats of hard and config differ, and those of reset at
 # three windows, where both reset_post codewords fail their CRC. At
 # one window eight iterations take about 34,400 cycles, so the runs in
-# WINDOWS_LONG_TESTS (the workload) get a longer watchdog, and the
-# workload's only allowed failure is the 18,000-cycle budget.
+# WINDOWS_LONG_TESTS (the workload and the six fixed codewords) get a longer
+# watchdog, and the workload's only allowed failure is the 18,000-cycle
+# budget.
 WINDOWS_RUNS  ?= 1 2 3
-WINDOWS_TESTS ?= clean noisy reset workload hard config
-WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,config
-WINDOWS_LONG_TESTS ?= workload
+WINDOWS_TESTS ?= clean noisy reset workload hard config fixed fixed_reset
+WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,config,fixed,fixed_reset_pre,fixed_reset_post
+WINDOWS_LONG_TESTS ?= workload fixed
 WINDOWS_DIR   := $(BUILD)/windows
 WINDOWS_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv tests/scppm_slice_windows.sv
 
