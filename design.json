@@ -58,7 +58,9 @@
       "+test=credits",
       "+test=reset",
       "+test=hard",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=fixed",
+      "+test=fixed_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -254,96 +254,13 @@ views: $(VIEWS_DIR)/$(TOP).lef
 
 .PHONY: views
 
-# FIXED-ITERATION ECO
-# The release's final database takes the netlist change of the ECO, with its
-# cells placed on filler sites, its flops stitched into the shortest scan
-# chains, and only the changed nets routed again. It is a flow variant of
-# its own, so that the GDS merge and the views run on it unchanged.
-ECO_VARIANT   := eco
-ECO_RESULTS   := $(FLOW_BUILD)/results/asap7/$(TOP)/$(ECO_VARIANT)
-ECO_REPORTS   := $(FLOW_BUILD)/reports/asap7/$(TOP)/$(ECO_VARIANT)
-ECO_FINAL_DIR := $(FLOW_BUILD)/eco_final
-ECO_VIEWS_DIR := $(FLOW_BUILD)/eco_views
-ECO_HOLD_BUFFER      ?= BUFx2_ASAP7_75t_L
-ECO_HOLD_BUFFERS_MAX   ?= 3
-ECO_HOLD_BUFFERS_TOTAL ?= 12
-
-$(FLOW_BUILD)/eco_layout.sha: $(FLOW_BUILD)/final.sha flow/eco_fixed_iterations.tcl flow/eco_place.tcl
-	$(content_stamp)
-
-$(ECO_FINAL_DIR)/$(TOP).def: $(FLOW_BUILD)/eco_layout.sha | $(FINAL_DIR)/$(TOP).def
-	$(check_pnr_exe)
-	@rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
-	@mkdir -p $(ECO_RESULTS)
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_fixed_iterations.tcl) \
-		RUN_LOG_NAME_STEM=eco ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(abspath $(FLOW_SDC)) \
-		ECO_PLACE_TCL=$(abspath flow/eco_place.tcl) ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv \
-		ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
-		ECO_HOLD_BUFFERS_MAX=$(ECO_HOLD_BUFFERS_MAX) ECO_HOLD_BUFFERS_TOTAL=$(ECO_HOLD_BUFFERS_TOTAL) \
-		> $(FLOW_BUILD)/eco_layout.log 2>&1 \
-		|| { tail -n 30 $(FLOW_BUILD)/eco_layout.log; exit 1; }
-	@grep -E '^ECO (before|routed|after|cells|nets|scan|hold|clock|filler|removed|moved|resized|path)|^worst slack' \
-		$(FLOW_BUILD)/eco_layout.log
-	@test -s $(ECO_RESULTS)/6_final.odb || { echo "no ECO database"; exit 1; }
-	@count=$$(grep -c '^violation type' $(ECO_REPORTS)/eco_drc.rpt || true); \
-		echo "ECO route violations: $$count"; test "$$count" = 0
-	@! grep -qE '^ECO (hold|setup) miss' $(FLOW_BUILD)/eco_layout.log || { echo "ECO leaves timing misses"; exit 1; }
-	cp $(ECO_RESULTS)/eco_after.spef $(ECO_RESULTS)/6_final.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-gds > $(FLOW_BUILD)/eco_gds.log 2>&1 \
-		|| { tail -n 30 $(FLOW_BUILD)/eco_gds.log; exit 1; }
-	@mkdir -p $(ECO_FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/$(TOP).gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/$(TOP).v
-	cp $(ECO_RESULTS)/6_final.def $@
-	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/route_image.tcl) \
-		OPENROAD_EXE=$$(command -v $(FLOW_VIEWER)) ROUTE_DEF=$@ ROUTE_IMAGE=$(FLOW_BUILD)/eco_final.png \
-		> $(FLOW_BUILD)/eco_final_image.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/eco_final_image.log; exit 1; }
-
-# Each mode's timing of the ECO's database at both corners, as for the
-# release's final stage
-$(ECO_REPORTS)/6_final_timing.txt: $(ECO_FINAL_DIR)/$(TOP).def flow/report_stage.tcl
-	@for mode in $(REPORT_MODES); do \
-		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
-			RUN_LOG_NAME_STEM=report_6_final_$$mode REPORT_STAGE=6_final REPORT_MODE=$$mode \
-			REPORT_SDC=$(abspath constraints)/$$mode.sdc \
-			REPORT_RELEASE="$$(test $$mode = shift && echo scan_en)" REPORT_PARASITICS=extraction \
-			REPORT_FILE=$(ECO_REPORTS)/6_final_$$mode.txt > $(FLOW_BUILD)/eco_report_$$mode.log 2>&1 \
-			|| { tail -n 30 $(FLOW_BUILD)/eco_report_$$mode.log; exit 1; }; \
-	done
-	@cat $(foreach mode,$(REPORT_MODES),$(ECO_REPORTS)/6_final_$(mode).txt) > $@
-
-eco-layout: $(ECO_REPORTS)/6_final_timing.txt
-	@cat $<
-	@echo "routed picture: $(FLOW_BUILD)/eco_final.png"
-
-# The ECO's views, written as the release's
-$(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_FINAL_DIR)/$(TOP).def flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
-	$(check_pnr_exe)
-	@rm -rf $(ECO_VIEWS_DIR)
-	@for corner in fast slow; do \
-		$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEWS_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS_DIR) \
-			VIEWS_SDC=$(abspath constraints/func.sdc) > $(FLOW_BUILD)/eco_views_$$corner.log 2>&1 \
-			|| { tail -n 30 $(FLOW_BUILD)/eco_views_$$corner.log; exit 1; }; \
-		grep -E '^Views' $(FLOW_BUILD)/eco_views_$$corner.log; \
-	done
-	cp constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(ECO_VIEWS_DIR)/
-	cp $(ECO_FINAL_DIR)/$(TOP).v $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_VIEWS_DIR)/
-	@test -s $@ || { echo "no LEF abstract"; exit 1; }
-
-eco-views: $(ECO_VIEWS_DIR)/$(TOP).lef
-
-.PHONY: eco-layout eco-views
-
 # README PICTURE
-# The released layout, small enough for the repository. The ECO's layout is
-# the latest release.
+# The layout of the trunk, small enough for the repository
 DOC_IMAGE_WIDTH ?= 1200
 
-picture: $(ECO_FINAL_DIR)/$(TOP).def flow/doc_image.tcl
-	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/doc_image.tcl) \
-		OPENROAD_EXE=$$(command -v $(FLOW_VIEWER)) DOC_IMAGE_DEF=$(ECO_FINAL_DIR)/$(TOP).def \
+picture: $(FINAL_DIR)/$(TOP).def flow/doc_image.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/doc_image.tcl) \
+		OPENROAD_EXE=$$(command -v $(FLOW_VIEWER)) DOC_IMAGE_DEF=$(FINAL_DIR)/$(TOP).def \
 		DOC_IMAGE=$(abspath doc/layout.jpg) DOC_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) > $(FLOW_BUILD)/doc_image.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/doc_image.log; exit 1; }
 	@test -s doc/layout.jpg || { echo "no picture"; exit 1; }
@@ -355,21 +272,13 @@ picture: $(ECO_FINAL_DIR)/$(TOP).def flow/doc_image.tcl
 # Everything chip integration takes, in one folder with a list of its files,
 # their hashes, the release and the commit that made them. Where a whole
 # sign-off run has left its report, each mode's SDC must be the one that the
-# run read. The latest release, 1.1, is the ECO's layout; HANDOFF_RELEASE=1.0
-# hands off the layout before the ECO.
-HANDOFF_RELEASE ?= 1.1
+# run read. Earlier releases are handed off from their own commits.
+HANDOFF_RELEASE ?= 1.2
 HANDOFF_DIR     := $(abspath $(BUILD))/handoff
-ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_RESULTS := $(FLOW_RESULTS)
 HANDOFF_VIEWS   := $(VIEWS_DIR)
 HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff/full
 HANDOFF_DEF     ?= $(FINAL_DIR)/$(TOP).def
-else
-HANDOFF_RESULTS := $(ECO_RESULTS)
-HANDOFF_VIEWS   := $(ECO_VIEWS_DIR)
-HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff/eco
-HANDOFF_DEF     ?= $(ECO_FINAL_DIR)/$(TOP).def
-endif
 HANDOFF_REPORT  ?= $(HANDOFF_SIGNOFF)/report.json
 
 # STANDALONE SDC

@@ -131,8 +131,24 @@ def observable_table_write(codeword, old_table, new_table, spill, limit):
     raise RuntimeError("no table write position is observable")
 
 
-def configuration(table, spill, limit):
-    return model.table_beats(table) + [model.spill_beat(spill), model.limit_beat(limit)]
+def configuration(table, spill, limit, fixed=False):
+    return model.table_beats(table) + [model.spill_beat(spill), model.limit_beat(limit, fixed=fixed)]
+
+
+def iterations_change(beats, variant):
+    expected = [result.iterations for result in model.run_stream(beats)[1]]
+    found = [result.iterations for result in model.run_stream(variant)[1]]
+    if found == expected:
+        return "no"
+    changed = "iterations %s become %s" % (", ".join(map(str, expected)), ", ".join(map(str, found)))
+    if model.output_beats(variant) == model.output_beats(beats):
+        return "no, but " + changed
+    return "yes, " + changed
+
+
+def without_fixed(beats):
+    return [(tag, data & ~(1 << model.LIMIT_FIXED_BIT)) if tag == model.TAG_LIMIT else (tag, data)
+            for tag, data in beats]
 
 
 # DECODER VARIANTS
@@ -318,6 +334,54 @@ def hard_case():
     return beats, [first, second, third], notes, checks
 
 
+def fixed_case():
+    first, second, third, fourth, last = [make_codeword(seed, CLEAR) for seed in (901, 902, 903, 904, 905)]
+    noisy = find_codeword(941, WEAK, passes_within(WEIGHT_TWO, 1, 6, 2, 4))
+    fixed_six = model.limit_beat(6, fixed=True)
+    clear = model.limit_beat(8)
+
+    # The beat that clears bit 3 after the second codeword waits while the
+    # first decodes and the second is full.
+    def stream(before_last, after_last, head_end=()):
+        return (configuration(WEIGHT_TWO, 1, 8, fixed=True) + first.beats + second.beats[:1679]
+                + list(head_end) + second.beats[1679:] + [clear] + third.beats
+                + [model.limit_beat(1, fixed=True)] + fourth.beats
+                + [model.limit_beat(6)] + noisy.beats[:1679] + before_last + noisy.beats[1679:]
+                + after_last + last.beats)
+
+    beats = stream([fixed_six], [clear])
+    checks = [
+        ("bit 3 ignored (release 1.0)", iterations_change(beats, without_fixed(beats))),
+        ("limit 8 after the second codeword taken before its last symbol",
+         iterations_change(beats, stream([fixed_six], [clear], [clear]))),
+        ("limit 6 fixed before the last symbol of the fifth codeword ignored",
+         iterations_change(beats, stream([], [clear]))),
+        ("limit 8 after the fifth codeword taken before its last symbol",
+         iterations_change(beats, stream([fixed_six, clear], []))),
+    ]
+    notes = ("table weight 2, spill 1, limit 8 fixed; limit 8 after the second codeword; "
+             "limit 1 fixed before the fourth; limit 6 before the fifth, limit 6 fixed before "
+             "its last symbol and limit 8 after it")
+    return beats, [first, second, third, fourth, noisy, last], notes, checks
+
+
+def fixed_reset_pre_case():
+    codeword = make_codeword(951, CLEAR)
+    beats = configuration(WEIGHT_TWO, 1, 8, fixed=True) + codeword.beats + [model.limit_beat(8, fixed=True)]
+    notes = "table weight 2, spill 1, limit 8 fixed; limit 8 fixed after the codeword"
+    return beats, [codeword], notes, []
+
+
+def fixed_reset_post_case():
+    first = make_codeword(961, CLEAR)
+    second = make_codeword(962, CLEAR)
+    beats = first.beats + [model.limit_beat(3, fixed=True)] + second.beats
+    checks = [("bit 3 of the cut stream kept",
+               iterations_change(beats, [model.limit_beat(8, fixed=True)] + beats))]
+    notes = "identity table, spill 0, limit 8 from reset; limit 3 fixed before the second codeword"
+    return beats, [first, second], notes, checks
+
+
 CASE_MAKERS = [
     ("clean", clean_case),
     ("noisy", noisy_case),
@@ -327,7 +391,12 @@ CASE_MAKERS = [
     ("reset_pre", reset_pre_case),
     ("reset_post", reset_post_case),
     ("hard", hard_case),
+    ("fixed", fixed_case),
+    ("fixed_reset_pre", fixed_reset_pre_case),
+    ("fixed_reset_post", fixed_reset_post_case),
 ]
+
+TIMED_CASES = {"fixed", "fixed_reset_pre", "fixed_reset_post"}
 
 
 # README
@@ -344,7 +413,10 @@ reads them with ``$readmemh``.
   (``{{2'b00, tag, data}}``).
 - ``NAME.expect.hex`` holds one output beat per line as nine hex digits
   (``{{2'b00, out_crc_pass, out_last, out_data}}``).
-- Both files end with the line ``fffffffff``.
+- ``NAME.timing.hex`` is written for the cases whose runs check timing. It
+  holds one line per codeword as nine hex digits (``{{iterations, latency,
+  spacing}}``, 4, 16 and 16 bits).
+- Every file ends with the line ``fffffffff``.
 
 The cases are made by ``python3 model/make_cases.py`` from fixed seeds, and
 ``python3 model/test_model.py`` checks that the files still match the model.
@@ -389,6 +461,18 @@ table write and the limit beat before the last symbol carry the pattern
 """
 
 README_TAIL = """
+Timing is given in ``clk_dec`` cycles with ``out_ready`` held high. A
+codeword is ready for egress ``latency`` cycles after the ``clk_in`` edge
+that takes its last symbol, or ``spacing`` cycles after the codeword before
+it was ready, whichever is later, and its ``out_last`` beat moves at the
+first rising edge of ``clk_out`` at or after that time. The latency holds
+only for a last symbol that finds the beat FIFO empty. An iteration takes
+{iteration} cycles (900 inner and 1,301 outer at ``WINDOWS`` = 2), the
+latency adds {latency} cycles for the buffer, the decoder start and egress,
+and the spacing adds {handover} for the hand-over between codewords. The
+latency was measured in simulation ({latency_one} at ``WINDOWS`` = 1 and
+{latency_three} at 3), and the rest comes from the schedule.
+
 The reset pair models a reset in mid-stream. ``reset_pre`` expects only the
 first codeword's beats, because the cut codeword is dropped by the reset, and
 the testbench decides whether the reset comes before those beats leave.
@@ -402,6 +486,17 @@ limits of 2 and 3. Their CRC fails, so the decided bits of the last iteration
 go out, and these depend on the extrinsic values of every iteration before
 it. The second codeword would pass at limit 8. The last one runs at the
 largest spill coefficient.
+
+``fixed`` sets bit 3 of the limit beat (release 1.1), so that a clean
+codeword that would stop after one iteration takes all eight. The second
+codeword keeps the bit, and the beat that clears it arrives while the first
+decodes and the second waits, so the third codeword stops early again. The
+fourth takes limit 1 with the bit set. The fifth, a noisy codeword that
+would pass after three iterations, gets the bit only from a beat just before
+its last symbol and loses it in the beat just after. ``fixed_reset_pre``
+ends with a limit beat that sets the bit, and ``fixed_reset_post`` starts
+after a reset without one, so its first codeword stops early. Release 1.0
+ignores the bit and decodes these cases to the same beats, only earlier.
 
 Some configuration beats are placed so that a misplaced or ignored beat
 changes the output, and the ``hard`` case shows small faults in the decoder
@@ -425,7 +520,11 @@ TABLE_NAMES = [
 
 
 def describe_codeword(codeword, result):
-    outcome = "%d" % result.iterations if result.crc_pass else "%d, fail" % result.iterations
+    outcome = "%d" % result.iterations
+    if result.fixed:
+        outcome += " fixed"
+    if not result.crc_pass:
+        outcome += ", fail"
     crc = ", CRC wrong" if codeword.crc_error else ""
     return "%d (%s%s): %s" % (codeword.seed, codeword.channel.describe(), crc, outcome)
 
@@ -447,7 +546,10 @@ def write_readme(rows, checks, folder=CASES, windows=2):
                          for name, variant, changed in checks)
     with open(os.path.join(folder, "README.rst"), "w") as handle:
         handle.write(README_HEAD.format(tables=tables, rows=row_text))
-        handle.write(README_TAIL.format(checks=check_text))
+        handle.write(README_TAIL.format(
+            checks=check_text, iteration="{:,}".format(model.ITERATION_CYCLES[2]),
+            latency=model.OUT_LAST_LATENCY[2], latency_one=model.OUT_LAST_LATENCY[1],
+            latency_three=model.OUT_LAST_LATENCY[3], handover=model.DECODE_HANDOVER))
         if windows != 2:
             handle.write(README_WINDOWS.format(windows=windows))
 
@@ -492,6 +594,8 @@ def main(argv=None):
         assert len(results) == len(codewords)
         model.write_beats(os.path.join(folder, name + ".beats.hex"), beats)
         model.write_expect(os.path.join(folder, name + ".expect.hex"), expected)
+        if name in TIMED_CASES:
+            model.write_timing(os.path.join(folder, name + ".timing.hex"), results, options.windows)
 
         summary = "; ".join(describe_codeword(codeword, result)
                             for codeword, result in zip(codewords, results))
@@ -500,7 +604,7 @@ def main(argv=None):
         print("%-10s %5d beats, %3d out; %s" % (name, len(beats), len(expected), summary))
         for variant, changed in checks:
             if isinstance(changed, str):
-                print("%-10s   %s: output changes %s" % ("", variant, changed))
+                print("%-10s   %s: %s" % ("", variant, changed))
             else:
                 print("%-10s   %s: output %s" % ("", variant, "changes" if changed else "SAME"))
 

@@ -29,6 +29,8 @@ TAG_LIMIT = 3
 RESET_TABLE = tuple(range(16))
 RESET_SPILL = 0
 RESET_LIMIT = 8
+RESET_FIXED = False
+LIMIT_FIXED_BIT = 3                         # release 1.1
 
 
 # CRC
@@ -493,10 +495,11 @@ class DecodeResult:
     iterations: int
     spill: int
     limit: int
+    fixed: bool = False
     history: list = field(default_factory=list)
 
 
-def decode(lam, spill, limit, windows=2):
+def decode(lam, spill, limit, windows=2, fixed=False):
     if not 1 <= limit <= 8:
         raise ValueError("iteration limit %d outside 1..8" % limit)
     inner_boundaries = Boundaries()
@@ -511,11 +514,36 @@ def decode(lam, spill, limit, windows=2):
         inner_apriori = interleave(outer_extrinsic)
         check = syndrome(decided)
         history.append(IterationRecord(inner_extrinsic, outer_extrinsic, decided, check))
-        if check == 0:
+        if check == 0 and not fixed:
             break
 
     return DecodeResult(decided=decided, crc_pass=(check == 0), iterations=iteration,
-                        spill=spill, limit=limit, history=history)
+                        spill=spill, limit=limit, fixed=fixed, history=history)
+
+
+# TIMING
+# Cycles of clk_dec with out_ready held high. An iteration is one inner and
+# one outer half-iteration of the schedule. out_last is taken at the first
+# rising edge of clk_out at or after the time given here.
+
+ITERATION_CYCLES = {1: 1740 + 2561, 2: 900 + 1301, 3: 700 + 894}
+DECODE_HANDOVER = 3
+OUT_LAST_LATENCY = {1: 334, 2: 334, 3: 346}   # measured in simulation, less the iterations
+
+
+def decode_cycles(iterations, windows=2):
+    return iterations * ITERATION_CYCLES[windows]
+
+
+def idle_latency(iterations, windows=2):
+    # From the clk_in edge that takes the last symbol, which must find the
+    # beat FIFO empty. A symbol queued behind others reaches its buffer later.
+    return OUT_LAST_LATENCY[windows] + decode_cycles(iterations, windows)
+
+
+def queued_spacing(iterations, windows=2):
+    # from the previous codeword's time, when this one waited for the decoder
+    return DECODE_HANDOVER + decode_cycles(iterations, windows)
 
 
 # BEATS
@@ -545,8 +573,9 @@ def spill_beat(spill, ignored=0):
     return (TAG_SPILL, (spill & 7) | (ignored & ~7 & 0xFFFFFFFF))
 
 
-def limit_beat(limit, ignored=0):
-    return (TAG_LIMIT, ((limit - 1) & 7) | (ignored & ~7 & 0xFFFFFFFF))
+def limit_beat(limit, ignored=0, fixed=False):
+    data = ((limit - 1) & 7) | (int(fixed) << LIMIT_FIXED_BIT)
+    return (TAG_LIMIT, data | (ignored & ~0xF & 0xFFFFFFFF))
 
 
 def egress_beats(decided, crc_pass):
@@ -565,6 +594,7 @@ def run_stream(beats, windows=2):
     table = list(RESET_TABLE)
     spill = RESET_SPILL
     limit = RESET_LIMIT
+    fixed = RESET_FIXED
     symbols = []
     results = []
     output = []
@@ -574,7 +604,7 @@ def run_stream(beats, windows=2):
             counts = [(data >> (4 * slot)) & 0xF for slot in range(SLOTS)]
             symbols.append([table[count] for count in counts])
             if len(symbols) == SYMBOLS:
-                result = decode(np.array(symbols), spill, limit, windows)
+                result = decode(np.array(symbols), spill, limit, windows, fixed)
                 results.append(result)
                 output.extend(egress_beats(result.decided, result.crc_pass))
                 symbols = []
@@ -586,6 +616,7 @@ def run_stream(beats, windows=2):
             spill = data & 7
         elif tag == TAG_LIMIT:
             limit = (data & 7) + 1
+            fixed = bool((data >> LIMIT_FIXED_BIT) & 1)
         else:
             raise ValueError("beat tag %r" % tag)
 
@@ -605,6 +636,18 @@ def write_beats(path, beats):
     with open(path, "w") as handle:
         for tag, data in beats:
             handle.write("%09x\n" % ((tag << 32) | data))
+        handle.write(SENTINEL + "\n")
+
+
+def timing_word(result, windows=2):
+    return ((result.iterations << 32) | (idle_latency(result.iterations, windows) << 16)
+            | queued_spacing(result.iterations, windows))
+
+
+def write_timing(path, results, windows=2):
+    with open(path, "w") as handle:
+        for result in results:
+            handle.write("%09x\n" % timing_word(result, windows))
         handle.write(SENTINEL + "\n")
 
 
@@ -629,6 +672,10 @@ def read_hex(path):
 
 def read_beats(path):
     return [(value >> 32, value & 0xFFFFFFFF) for value in read_hex(path)]
+
+
+def read_timing(path):
+    return [(value >> 32, (value >> 16) & 0xFFFF, value & 0xFFFF) for value in read_hex(path)]
 
 
 def read_expect(path):

@@ -10,7 +10,9 @@ import scppm as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["clean", "noisy", "workload", "config", "limit1", "reset_pre", "reset_post", "hard"]
+CASE_NAMES = ["clean", "noisy", "workload", "config", "limit1", "reset_pre", "reset_post", "hard",
+              "fixed", "fixed_reset_pre", "fixed_reset_post"]
+TIMED_CASES = ["fixed", "fixed_reset_pre", "fixed_reset_post"]
 WEIGHT_TWO = [min(15, 2 * count) for count in range(16)]
 
 TESTS = []
@@ -326,6 +328,52 @@ def limit_stops_decoding():
 
 
 @test
+def fixed_takes_every_iteration():
+    lam = received(21, 8.0, 0.05, 0.1)
+    early = model.decode(lam, 1, 8)
+    fixed = model.decode(lam, 1, 8, fixed=True)
+    assert early.iterations == 1 and fixed.iterations == 8 and fixed.crc_pass
+    assert np.array_equal(fixed.decided, early.decided)
+    assert all(record.syndrome == 0 for record in fixed.history)
+
+
+@test
+def fixed_at_limit_one():
+    result = model.decode(received(21, 8.0, 0.05, 0.1), 1, 1, fixed=True)
+    assert result.iterations == 1 and result.crc_pass
+
+
+@test
+def fixed_reports_last_syndrome():
+    result = model.decode(received(51, 3.5, 0.3, 0.1, crc_error=1), 1, 3, fixed=True)
+    assert result.iterations == 3 and not result.crc_pass
+
+
+@test
+def limit_beat_bit_three():
+    codeword = [model.symbol_beat(row) for row in
+                model.channel(model.encode(payload(21)), 8.0, 0.05, 0.1, 21 + 50000)]
+    table = model.table_beats(WEIGHT_TWO) + [model.spill_beat(1)]
+    assert model.limit_beat(3, fixed=True) == (model.TAG_LIMIT, 0xA)
+    assert model.limit_beat(3, 0xFFFFFFFF) == (model.TAG_LIMIT, 0xFFFFFFF2)
+    stream = (table + [model.limit_beat(8, fixed=True)] + codeword + codeword
+              + [model.limit_beat(8, 0xFFFFFFF0)] + codeword)
+    iterations = [result.iterations for result in model.run_stream(stream)[1]]
+    assert iterations == [8, 8, 1], iterations
+    assert [result.iterations for result in model.run_stream(table + codeword)[1]] == [1]
+
+
+@test
+def timing_follows_schedule():
+    # decode starts 8 x 2,201 + 3 cycles apart at two windows, as planned
+    spacing = {windows: model.queued_spacing(8, windows) for windows in (1, 2, 3)}
+    assert spacing == {1: 34411, 2: 17611, 3: 12755}, spacing
+    assert model.idle_latency(8) - model.idle_latency(1) == 7 * 2201
+    result = model.DecodeResult(decided=None, crc_pass=True, iterations=6, spill=1, limit=6)
+    assert model.timing_word(result) == (6 << 32) | ((334 + 6 * 2201) << 16) | (3 + 6 * 2201)
+
+
+@test
 def wrap_check_catches_spread():
     model.checked_max(np.array([[0, 2047]]))
     try:
@@ -376,8 +424,11 @@ def case_files_are_well_formed():
     found = sorted(os.path.basename(path).split(".")[0]
                    for path in glob.glob(os.path.join(CASES, "*.beats.hex")))
     assert found == sorted(CASE_NAMES), found
+    timed = sorted(os.path.basename(path).split(".")[0]
+                   for path in glob.glob(os.path.join(CASES, "*.timing.hex")))
+    assert timed == sorted(TIMED_CASES), timed
     for name in CASE_NAMES:
-        for kind in ("beats", "expect"):
+        for kind in ("beats", "expect", "timing") if name in TIMED_CASES else ("beats", "expect"):
             path = os.path.join(CASES, "%s.%s.hex" % (name, kind))
             assert os.path.getsize(path) < 1 << 20, path
             lines = open(path).read().split()
@@ -389,8 +440,12 @@ def case_test(name):
     def check():
         beats = model.read_beats(os.path.join(CASES, name + ".beats.hex"))
         expected = model.read_expect(os.path.join(CASES, name + ".expect.hex"))
-        output, _ = model.run_stream(beats)
+        output, results = model.run_stream(beats)
         assert output == expected, "%s differs from the model" % name
+        if name in TIMED_CASES:
+            timing = model.read_timing(os.path.join(CASES, name + ".timing.hex"))
+            assert timing == [(result.iterations, model.idle_latency(result.iterations),
+                               model.queued_spacing(result.iterations)) for result in results], name
     check.__name__ = "case_%s_matches_model" % name
     return check
 

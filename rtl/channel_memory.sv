@@ -12,6 +12,7 @@ module channel_memory #(
   output logic                  full_valid,
   output logic [2:0]            full_spill,
   output logic [3:0]            full_limit,
+  output logic                  full_fixed,
   input  logic                  dec_start,
   input  logic                  dec_done,
   input  logic                  dec_crc_pass,
@@ -60,11 +61,13 @@ module channel_memory #(
   logic          drain_next;
   logic [2:0]    buffer_spill [2];
   logic [3:0]    buffer_limit [2];
+  logic          buffer_fixed [2];
   logic          buffer_crc [2];
 
   logic [10:0]   symbol_count;
   logic [2:0]    current_spill;
   logic [3:0]    current_limit;
+  logic          current_fixed;   // limit beat bit 3: no early stop
 
   logic beat_take;
   logic symbol_take;
@@ -78,6 +81,7 @@ module channel_memory #(
   assign full_valid     = buffer_state[decode_next] == FULL;
   assign full_spill     = buffer_spill[decode_next];
   assign full_limit     = buffer_limit[decode_next];
+  assign full_fixed     = buffer_fixed[decode_next];
   assign drain_valid    = buffer_state[drain_next] == DRAINING;
   assign drain_crc_pass = buffer_crc[drain_next];
 
@@ -91,6 +95,7 @@ module channel_memory #(
       symbol_count    <= '0;
       current_spill   <= 3'd0;
       current_limit   <= 4'd8;
+      current_fixed   <= 1'b0;
     end else begin
       // Fill in stream order
       if (beat_take && beat_tag == TAG_SPILL) begin
@@ -98,12 +103,14 @@ module channel_memory #(
       end
       if (beat_take && beat_tag == TAG_LIMIT) begin
         current_limit <= {1'b0, beat_data[2:0]} + 4'd1;
+        current_fixed <= beat_data[3];
       end
       if (symbol_take) begin
         if (last_symbol) begin
           buffer_state[fill_target] <= FULL;
           buffer_spill[fill_target] <= current_spill;
           buffer_limit[fill_target] <= current_limit;
+          buffer_fixed[fill_target] <= current_fixed;
           fill_target               <= ~fill_target;
           symbol_count              <= '0;
         end else begin

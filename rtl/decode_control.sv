@@ -10,6 +10,7 @@ module decode_control #(
     input  logic                  full_valid,
     input  logic [2:0]            full_spill,
     input  logic [3:0]            full_limit,
+    input  logic                  full_fixed,
     output logic                  dec_start,
     output logic                  dec_done,
     output logic                  dec_crc_pass,
@@ -69,10 +70,11 @@ module decode_control #(
 
     state_t     state;
     logic [3:0] limit;
+    logic       fixed;           // decode exactly the limit, no early stop
     logic [3:0] iteration;
     logic       stop;            // CRC pass or iteration limit
 
-    assign stop = outer_syndrome_zero || (iteration == limit);
+    assign stop = (outer_syndrome_zero && !fixed) || (iteration == limit);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -85,6 +87,7 @@ module decode_control #(
             first <= 1'b1;
             spill <= 3'd0;
             limit <= 4'd8;
+            fixed <= 1'b0;
             iteration <= 4'd1;
         end else begin
             dec_start <= 1'b0;
@@ -97,6 +100,7 @@ module decode_control #(
                         dec_start <= 1'b1;
                         spill <= full_spill;
                         limit <= full_limit;
+                        fixed <= full_fixed;
                         state <= LAUNCH;
                     end
                 end

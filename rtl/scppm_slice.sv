@@ -96,6 +96,7 @@ module scppm_slice #(
     logic                  full_valid;
     logic [2:0]            full_spill;
     logic [3:0]            full_limit;
+    logic                  full_fixed;
     logic                  dec_start;
     logic                  dec_done;
     logic                  dec_crc_pass;
@@ -124,6 +125,7 @@ module scppm_slice #(
         .full_valid     (full_valid),
         .full_spill     (full_spill),
         .full_limit     (full_limit),
+        .full_fixed     (full_fixed),
         .dec_start      (dec_start),
         .dec_done       (dec_done),
         .dec_crc_pass   (dec_crc_pass),
@@ -189,6 +191,7 @@ module scppm_slice #(
         .full_valid              (full_valid),
         .full_spill              (full_spill),
         .full_limit              (full_limit),
+        .full_fixed              (full_fixed),
         .dec_start               (dec_start),
         .dec_done                (dec_done),
         .dec_crc_pass            (dec_crc_pass),

@@ -1,44 +1,53 @@
 # scppm_slice: SCPPM decoder slice with ISI equalization
 
-**Release 1.1.** `scppm_slice` decodes one serially concatenated PPM
-codeword at a time for an optical ground-terminal receiver: 1,680 8-PPM
-symbols of photon counts in, 2,520 decided bits out, after up to eight
-iterations of an equalizer SISO (max-log BCJR over accumulator state and
-last-slot spill) and an outer SISO (4-state rate-1/2 code), with CRC-32
-early stop. Release 1.1 adds fixed iterations: bit 3 of the limit beat turns
-early stop off, so a codeword decodes exactly its limit of iterations. It is
-one flat block in ASAP7 with `clk_dec` at 1.0 GHz, `clk_in` (500 MHz) and
-`clk_out` (250 MHz) divided inside it, about 84,000 cells after synthesis
-and twelve `fakeram_256x64` macros. The sizing parameter `WINDOWS` takes 1,
-2 or 3; the layout is made at 2.
+`scppm_slice` decodes one serially concatenated PPM codeword at a time for
+an optical ground-terminal receiver: 1,680 8-PPM symbols of photon counts
+in, 2,520 decided bits out, after up to eight iterations of an equalizer
+SISO (max-log BCJR over accumulator state and last-slot spill) and an outer
+SISO (4-state rate-1/2 code), with CRC-32 early stop. Bit 3 of the limit
+beat turns early stop off, so a codeword decodes exactly its limit of
+iterations. It is one flat block in ASAP7 with `clk_dec` at 1.0 GHz,
+`clk_in` (500 MHz) and `clk_out` (250 MHz) divided inside it, about 84,000
+cells after synthesis and twelve `fakeram_256x64` macros. The sizing
+parameter `WINDOWS` takes 1, 2 or 3; the layout is made at 2.
 
 ![Routed layout](doc/layout.jpg)
 
-Release 1.1 is made as an ECO on the routed database of release 1.0
-(*SCPPM decoder slice: fixed-iteration ECO*): the RTL, model,
-cases and bench changes are one patch (`eco/fixed_iterations.patch`) that
-`make` applies to a copy of the checkout, and a scripted stage adds 14 cells
-and five hold buffers to the release 1.0 layout and routes only the 43
-changed nets. Both releases are **signed off**. The ECO layout's whole
-sign-off run `eco-2` in both modes at SS and FF ended `SIGNOFF PASS` with
-`--record` (29 passed), with its frozen table (no cell of release 1.0 moved
-or removed, the clock tree unchanged but for the four new sinks) and its
-goals met; its own checks passed (`eco-own-checks-1`). Release 1.0 is the
-layout of commit 029c449, signed off by `signoff-6` and by its release run
-on b5ac48b (`runs/release-1.0.rst`).
+The trunk holds the function of release 1.1: its RTL, model, cases,
+testbench and design description are those of the fixed-iteration ECO,
+and the testbench and cases are fixed for the work that follows. Release
+1.2, a new layout of that function from synthesis that takes back area and
+power, is in progress, and the trunk's layout is **not signed off** yet.
+The picture shows release 1.1's layout.
 
-Release 1.1 is commit eb09f8e. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder,
-rebuilt both layouts byte for byte (GDS but its dates), ended `SIGNOFF PASS`
-for release 1.0 (29 passed) and for the ECO (30 passed), and passed all
-eight own checks of release 1.0 and all six of the ECO layout
-(`runs/release-1.1.rst`).
+## Releases
+
+| release | commit | what it is | sign-off | rebuilt from its commit by |
+| --- | --- | --- | --- | --- |
+| 1.0 | b5ac48b | first layout, 10 bench runs | `signoff-6` (`SIGNOFF PASS`, 29 passed), release run `release-1.0` | `make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | eb09f8e | fixed iterations, an ECO of 14 cells and 5 hold buffers on release 1.0's routed database, 12 bench runs | `eco-2` (`SIGNOFF PASS`, 29 passed), release run `release-1.1` (both layouts) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
+| 1.2 | | area and power recovery, a new layout of release 1.1's function | not yet | |
+
+Release 1.1 was made as an ECO on the routed database of release 1.0
+(*SCPPM decoder slice: fixed-iteration ECO*): its changes to the RTL, model,
+cases and bench were one patch that the build applied to a copy of the
+checkout, and a scripted stage added 14 cells and five hold buffers to the
+release 1.0 layout and routed only the 43 changed nets. The ECO layout's
+whole sign-off run `eco-2` in both modes at SS and FF ended `SIGNOFF PASS`
+with `--record`, with its frozen table (no cell of release 1.0 moved or
+removed, the clock tree unchanged but for the four new sinks) and its goals
+met. Its release run on eb09f8e, from a clean checkout and an empty build
+folder, rebuilt both layouts byte for byte (GDS but its dates), ended
+`SIGNOFF PASS` for each and passed their own checks (`runs/release-1.1.rst`).
+The trunk has folded the patch in, and the ECO stage and its configuration
+are left to their commit.
 
 ## Targets and results
 
-Figures of release 1.1 come from the ECO layout (sign-off run `eco-2`, own
-checks `eco-own-checks-1`), those of release 1.0 from `signoff-6` and
-`own-checks-6`.
+Figures of release 1.1 come from the ECO layout of commit eb09f8e (sign-off
+run `eco-2`, own checks `eco-own-checks-1`), those of release 1.0 from the
+layout of 029c449 (`signoff-6`, `own-checks-6`). The make targets named in
+the table for 1.1 are those of its commit.
 
 | target | limit | release 1.1 | release 1.0 | run |
 | --- | --- | --- | --- | --- |
@@ -82,60 +91,53 @@ The test command, which CI runs (`.ci/run`), is
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the model's self-checks, synthesis and the layout through global
 placement, equivalence of the placed netlist to the RTL, the sign-off
-command's early run on the placed DEF, the floorplan check, and the ECO's
-lock, design and bench checks on the patched copy (`make eco-ci`).
+command's early run on the placed DEF, and the floorplan check.
 
-`make signoff` rebuilds every stage of release 1.0 from a clean checkout to
-GDS, the hold ECO included, and its hand-off views; then it applies the
-patch to a copy of the checkout (`make eco-source`), synthesizes the changed
-RTL (`make eco-synth`), runs the fixed-iteration ECO on the release 1.0
-final database (`make eco-layout`) and writes its views (`make eco-views`).
-It runs the whole sign-off of each layout (`signoff/scppm_slice.toml` and
-`signoff/scppm_slice_eco.toml`) and the project's own checks on each
-(`make own-checks`: skew, threshold share, scan flush, four-state reset, the
-replay of the mutation survivors, the comparator proofs, equivalence of the
-final netlist and the views read back against the flat layout;
-`make eco-own-checks`: the same on the ECO, the replay and the proofs in
-the patched copy; the release run of 1.1 ran the six others, and the replay
-and the proofs were added after it). A release passes `SIGNOFF_FLAGS=--release`. `make handoff`
-collects release 1.1's routed database, GDS, LEF, Liberty and SPEF at SS and
-FF, final netlist, scan chain table, both modes' SDC and the standalone SDC
-of each mode and corner into `build/handoff`, with a manifest of files,
-release and commit, and checks the SDC against the last whole sign-off run;
-`HANDOFF_RELEASE=1.0` hands off the earlier layout. `make check-handoff-sdc`
-reads the standalone SDC back. `make picture` draws `doc/layout.jpg`.
-`make windows` runs the testbench at `WINDOWS` 1, 2 and 3, and
-`make eco-windows` the patched bench. `make drc-coverage` maps the windows
-that sign-off's DRC drew.
+`make signoff` rebuilds every stage from a clean checkout to GDS, the hold
+ECO included, and the hand-off views, then runs the whole sign-off
+(`signoff/scppm_slice.toml`) and the project's own checks (`make
+own-checks`: skew, threshold share, scan flush, four-state reset, the replay
+of the mutation survivors, the comparator proofs, equivalence of the final
+netlist and the views read back against the flat layout). A release passes
+`SIGNOFF_FLAGS=--release`. `make handoff` collects the routed database, GDS,
+LEF, Liberty and SPEF at SS and FF, final netlist, scan chain table, both
+modes' SDC and the standalone SDC of each mode and corner into
+`build/handoff`, with a manifest of files, release and commit, and checks
+the SDC against the last whole sign-off run. `make check-handoff-sdc` reads
+the standalone SDC back. `make picture` draws `doc/layout.jpg`.
+`make windows` runs the testbench at `WINDOWS` 1, 2 and 3, the fixed runs
+included. `make drc-coverage` maps the windows that sign-off's DRC drew.
 
 Required tools: the machine's `signoff` command (the project's sign-off),
 the synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD and OpenSTA, Verilator,
-KLayout, GNU patch and tar, and Python 3 with NumPy, all from the ASAP7
-kit's machine image.
+KLayout, GNU tar, and Python 3 with NumPy, all from the ASAP7 kit's
+machine image.
 
 ## Where things are
 
 | folder | content |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface notes, unit notes, ECO plan, integration notes, design review |
-| `rtl/` | SystemVerilog of release 1.0, one module per file; `sim/` holds the macro and kit-cell models for simulation |
-| `eco/` | the patch of release 1.1: RTL, model, case generator, cases and bench |
+| `doc/` | specification (`plan.rst`), interface notes, unit notes, ECO plan of release 1.1, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file; `sim/` holds the macro and kit-cell models for simulation |
 | `model/` | bit-exact reference model, case generator and self-checks |
-| `tb/`, `tests/cases/` | top-level testbench and the model's cases |
+| `tb/`, `tests/cases/` | top-level testbench and the model's cases, fixed since release 1.1 |
 | `constraints/` | SDC for `func`, `shift` and the flow |
-| `flow/` | floorplan, power grid, scan, placement and ECO scripts and settings |
+| `flow/` | floorplan, power grid, scan, placement and routing scripts and settings |
 | `tools/` | the tool include, synthesis script and tool notes |
 | `scripts/` | own checks and hand-off scripts |
-| `signoff/` | sign-off configurations of both releases, locked limits |
+| `signoff/` | sign-off configuration, locked limits |
 | `runs/` | table of runs and a record of each |
 
 ## Open items
 
+- Release 1.2: the trunk's own layout of release 1.1's function, from
+  synthesis, is not yet signed off. Figures above are from the releases'
+  commits.
 - Sign-off's `rtl` check leaves 40 of about 69,900 compare points on 20,000
   random cycles, not on a proof (`signoff-6`, `eco-2`). The project's own
   equivalence runs prove each final netlist equal to its RTL at every point
-  with `scan_en` held at 0 (`make equivalence-final`,
+  with `scan_en` held at 0 (`make equivalence-final`, at eb09f8e also
   `make eco-equivalence-final`).
 - Mutation survivors: sign-off's mutants are made in a flat netlist without
   assertions, so its draws keep listing the survivors that the RTL
