@@ -197,7 +197,7 @@ def master_kind(master):
         return "latch"
     if re.match(r"(BUF|HB)", master):
         return "buffer"
-    if re.match(r"INV", master):
+    if re.match(r"(CK)?INV", master):
         return "inverter"
     if re.match(r"(DFF|DHL|DLL)", master):
         return "register"
