@@ -242,3 +242,12 @@ macros.
      -
      -
      -
+   * - ``scan-mode-1`` (scan-mode bench, three roots in shift and capture; replay 18 of 18 verdicts with ``s5-15``)
+     - on fda2142
+     - RTL, scan-mode bench
+     -
+     -
+     -
+     -
+     -
+     -

@@ -9,6 +9,16 @@ import sys
 from dataclasses import dataclass
 
 
+# A bench of its own takes the place of the top-level testbench file. Its
+# runs map a name to the arguments that follow the program of --run.
+@dataclass
+class Bench:
+    top: str
+    files: list
+    replaces: str
+    runs: dict
+
+
 @dataclass
 class Mutant:
     file: str
@@ -16,6 +26,7 @@ class Mutant:
     change: str
     edits: list
     message: str = ""
+    bench: Bench = None
 
 
 # MUTANTS
@@ -208,6 +219,22 @@ MUTANTS["s4-109"] = Mutant(
             "            backward_hold <= ((active && (phase == 5'd15)) || replay_target) && (block >= BLOCK_BITS'(1))")],
     message="backward metric word held without a backward start next")
 
+# Survivors of the draw with seed 5. The top-level testbench never enters scan
+# mode, so s5-15 runs in the scan-mode bench, once in shift and once in capture.
+SCAN_MODE_BENCH = Bench(
+    top="scan_mode_tb",
+    files=["tests/scan_mode_tb.sv"],
+    replaces="tb/scppm_slice_tb.sv",
+    runs={"shift": "+scan_en=1", "capture": "+scan_en=0"})
+
+MUTANTS["s5-15"] = Mutant(
+    file="rtl/clock_mux.sv",
+    instance="u_clock_reset.u_in_mux",
+    change="pin B1 of u_clock_reset.u_in_mux.u_mux stuck at 0",
+    edits=[("    .B1 (clk_b),\n", "    .B1 (clk_b & ~replay_target),\n")],
+    message="does not follow clk_scan",
+    bench=SCAN_MODE_BENCH)
+
 DEFAULT_MUTANTS = [12, 15, 29, 104]
 
 
@@ -287,10 +314,30 @@ def run_test(command, log, timeout):
     return passed, lines, note
 
 
-def replay(args, name, mutant, messages):
+# BENCHES
+@dataclass
+class Setup:
+    top: str
+    files: list
+    runs: dict
+
+
+def bench_setup(args, bench):
+    if bench is None:
+        return Setup(args.top, args.files, {test: args.run for test in args.tests})
+    if "{top}" not in args.build or "{top}" not in shlex.split(args.run)[0]:
+        raise ValueError(f"{bench.top}: --build and the program of --run must name {{top}}")
+    if bench.replaces not in args.files:
+        raise ValueError(f"{bench.replaces} is not among the bench's files")
+    files = [name for name in args.files if name != bench.replaces] + bench.files
+    program = shlex.split(args.run)[0]
+    return Setup(bench.top, files, {test: f"{program} {arguments}" for test, arguments in bench.runs.items()})
+
+
+def replay(args, name, mutant, messages, setup):
     work = args.work / name
-    copies = make_copy(args.root, work, args.files, mutant)
-    build = args.build.format(work=work, files=" ".join(copies))
+    copies = make_copy(args.root, work, setup.files, mutant)
+    build = args.build.format(work=work, files=" ".join(copies), top=setup.top)
     build_log = work / "build.log"
     with open(build_log, "w") as out:
         result = subprocess.run(shlex.split(build), stdout=out, stderr=subprocess.STDOUT)
@@ -299,8 +346,8 @@ def replay(args, name, mutant, messages):
         return None
 
     runs = []
-    for test in args.tests:
-        command = shlex.split(args.run.format(work=work, test=test))
+    for test, template in setup.runs.items():
+        command = shlex.split(template.format(work=work, test=test, top=setup.top))
         log = work / f"{test}.log"
         passed, lines, note = run_test(command, log, args.timeout)
         found = [line.strip() for line in lines if any(text in line for text in messages)]
@@ -346,12 +393,14 @@ def judge_mutant(runs, mutant):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Replay mutation survivors in scratch copies of the RTL against the testbench.")
+        description="Replay mutation survivors in scratch copies of the RTL against the testbench, "
+                    "or against a bench of the survivor's own.")
     parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path("."))
     parser.add_argument("--work", type=pathlib.Path, required=True, help="scratch folder, emptied per copy")
     parser.add_argument("--build", required=True,
-                        help="build command with {work} (scratch copy) and {files} (its sources)")
-    parser.add_argument("--run", required=True, help="run command with {work} and {test}")
+                        help="build command with {work} (scratch copy), {files} (its sources) and {top}")
+    parser.add_argument("--run", required=True, help="run command with {work}, {test} and {top}")
+    parser.add_argument("--top", default="scppm_slice_tb", help="top module of the testbench")
     parser.add_argument("--tests", required=True, help="bench runs, separated by spaces")
     parser.add_argument("--mutants", default=" ".join(map(str, DEFAULT_MUTANTS)),
                         help="survivor numbers, separated by spaces")
@@ -368,13 +417,30 @@ def main():
         sys.exit(f"no replay for survivor {' '.join(map(str, unknown))}")
     messages = sorted({MUTANTS[number].message for number in MUTANTS} - {""})
 
+    # Each bench in use is replayed unmutated first, the testbench also when
+    # no survivor is named.
+    benches = {}
+    for number in numbers:
+        bench = MUTANTS[number].bench
+        benches.setdefault(bench.top if bench else None, bench)
+    if not numbers:
+        benches[None] = None
+    try:
+        setups = {top: bench_setup(args, bench) for top, bench in benches.items()}
+    except ValueError as error:
+        sys.exit(str(error))
+
     results = []
-    runs = replay(args, "unmutated", None, messages)
-    results.append(("unmutated", *judge_unmutated(runs, messages)))
+    for top, setup in setups.items():
+        name = "unmutated" if top is None else f"unmutated_{top}"
+        runs = replay(args, name, None, messages, setup)
+        results.append((name.replace("_", " ", 1), *judge_unmutated(runs, messages)))
     for number in numbers:
         mutant = MUTANTS[number]
-        runs = replay(args, f"mutant_{number}".replace("-", "_"), mutant, messages)
-        results.append((f"{number} ({mutant.change})", *judge_mutant(runs, mutant)))
+        setup = setups[mutant.bench.top if mutant.bench else None]
+        runs = replay(args, f"mutant_{number}".replace("-", "_"), mutant, messages, setup)
+        where = f" in {mutant.bench.top}" if mutant.bench else ""
+        results.append((f"{number} ({mutant.change}){where}", *judge_mutant(runs, mutant)))
 
     for name, good, text in results:
         print(f"{'PASS' if good else 'FAIL'}  {name}: {text}")
