@@ -189,19 +189,35 @@ check-views:
 	done; exit $$status
 
 # SURVIVOR REPLAY
-# Mutation survivors that the RTL assertions answer, each replayed in a
-# scratch copy of the RTL against every bench run. CHECKS_SURVIVORS can name
-# the others (92, 98, 99, s3-12, s3-17, s3-100 and s3-103), which still
-# survive and fail the target.
-CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100 s3-6 s3-92 s3-105 s4-3 s4-14 s4-25 s4-100 s4-109
+# Mutation survivors that the RTL assertions or the scan-mode bench answer,
+# each replayed in a scratch copy of the RTL against every run of its bench.
+# CHECKS_SURVIVORS can name the others (92, 98, 99, s3-12, s3-17, s3-100 and
+# s3-103), which still survive and fail the target.
+CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100 s3-6 s3-92 s3-105 s4-3 s4-14 s4-25 s4-100 s4-109 s5-15
 CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps \
-	--top-module scppm_slice_tb -I{work}/sim {files} --Mdir {work}/obj
+	--top-module {top} -I{work}/sim {files} --Mdir {work}/obj
 
 check-survivors:
 	@mkdir -p $(CHECKS_DIR)/survivors
 	$(PYTHON) scripts/replay_survivors.py --work $(CHECKS_DIR)/survivors \
-		--build '$(CHECKS_REPLAY_BUILD)' --run '{work}/obj/Vscppm_slice_tb +test={test} +period_ns=1' \
+		--build '$(CHECKS_REPLAY_BUILD)' --run '{work}/obj/V{top} +test={test} +period_ns=1' \
 		--tests '$(SIM_TESTS)' --mutants '$(CHECKS_SURVIVORS)' $(SIM_FILES)
+
+# SCAN MODE CLOCK ROOTS
+# The RTL in scan mode, once in shift and once in capture. Every clock root
+# must rise once per clk_scan cycle, and never while only clk_dec runs.
+CHECKS_SCAN_MODE_DIR := $(CHECKS_DIR)/scan_mode
+
+check-scan-mode:
+	@mkdir -p $(CHECKS_SCAN_MODE_DIR)
+	$(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps --top-module scan_mode_tb \
+		-Isim $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tests/scan_mode_tb.sv --Mdir $(CHECKS_SCAN_MODE_DIR)/obj \
+		> $(CHECKS_SCAN_MODE_DIR)/build.log 2>&1 || { tail -n 30 $(CHECKS_SCAN_MODE_DIR)/build.log; exit 1; }
+	@status=0; for scan_en in 1 0; do \
+		log=$(CHECKS_SCAN_MODE_DIR)/scan_en_$$scan_en.log; \
+		$(CHECKS_SCAN_MODE_DIR)/obj/Vscan_mode_tb +scan_en=$$scan_en > $$log 2>&1 || status=1; \
+		grep -m 4 -E '^(SCAN|BENCH)' $$log || tail -n 20 $$log; \
+	done; exit $$status
 
 # COMPARATOR BITS
 # Four survivors of the mutation draws change an input bit that their
@@ -224,7 +240,7 @@ check-comparators:
 	done; exit $$status
 
 # ALL
-OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-survivors check-comparators equivalence-final check-views
+OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-scan-mode check-survivors check-comparators equivalence-final check-views
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -234,7 +250,7 @@ own-checks:
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 .PHONY: check-skew report-scan-timing report-ports check-vt check-scan check-fourstate check-views check-survivors \
-	check-comparators own-checks
+	check-scan-mode check-comparators own-checks
 
 # CELL GROWTH
 # Cells added from synthesis to the routed layout by class and stage, then
