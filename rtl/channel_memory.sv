@@ -324,12 +324,13 @@ module channel_memory #(
       end
 
       sram_256x64 u_sram (
-        .clk       (gclk),
-        .req_en    (req_en),
-        .req_we    (req_we),
-        .req_addr  (req_addr),
-        .req_wdata (req_wdata),
-        .rdata     (macro_rdata[b][m])
+        .clk         (gclk),
+        .test_enable (scan_en),
+        .req_en      (req_en),
+        .req_we      (req_we),
+        .req_addr    (req_addr),
+        .req_wdata   (req_wdata),
+        .rdata       (macro_rdata[b][m])
       );
 
       one_request_per_macro: assert property (

@@ -1,6 +1,7 @@
 // One 256 x 64 macro with its request and capture registers.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        req_en,
   input  logic        req_we,
   input  logic [7:0]  req_addr,
@@ -23,11 +24,23 @@ module sram_256x64 (
     end
   end
 
+  // MACRO CLOCK
+  // The macro draws its clock energy at every edge it sees, accessed or not,
+  // so it is clocked only at the edges where it takes a request.
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (test_enable),
+    .gclk        (macro_clk)
+  );
+
   // MACRO
   logic [63:0] macro_data;
 
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (request_enable),
     .we_in   (request_write),
     .addr_in (request_address),
@@ -52,5 +65,9 @@ module sram_256x64 (
     @(posedge clk)
     !$past(request_enable && !request_write) |=> rdata === $past(rdata)
   ) else $error("%m: read word changed without a read");
+
+  macro_clock_with_request: assert property (
+    @(posedge macro_clk) request_enable !== 1'b0 || test_enable !== 1'b0
+  ) else $error("%m: macro clocked without a request");
 
 endmodule
