@@ -11,6 +11,10 @@ set ::dec_mux u_clock_reset.u_dec_mux.u_mux
 set ::divided_muxes {clk_in u_clock_reset.u_in_mux.u_mux clk_out u_clock_reset.u_out_mux.u_mux}
 set_dont_touch [get_cells [list $::dec_mux {*}[dict values $::divided_muxes]]]
 
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # DIVIDERS
 # Placement puts each divider flop beside its data logic, far from the root
 # of clk_dec. The divider, the cells between it and its clock mux, and the mux
@@ -98,9 +102,27 @@ detailed_placement
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a branch of their own, balanced
-# apart from their flops. Their clock pins leave the net here, together with
-# a list of the registers on that net, and the hook after the tree hangs each
-# macro on the tree beside the nearest leaf of those registers.
+# apart from their flops. Each macro is clocked through a gate of its own,
+# whose clock pin leaves the net here, together with a list of the registers
+# on that net. The gate moves beside the macro's clock pin, and the hook after
+# the tree hangs it on the tree near those registers.
+proc macro_clock_gate {macro_pin} {
+  set net [$macro_pin getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || ![string match ICG* [[$driver getMaster] getName]]} {
+    utl::error FLW 954 "Macro pin [[$macro_pin getInst] getName]/clk is not driven by a gate of its own."
+  }
+  return $driver
+}
+
 set ::macro_clock_pins {}
 array unset ::clock_net_registers
 foreach inst [$block getInsts] {
@@ -111,16 +133,26 @@ foreach inst [$block getInsts] {
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     utl::error FLW 950 "Macro [$inst getName] has no clock net."
   }
-  set net [$pin getNet]
+  set gate [macro_clock_gate $pin]
+  set gate_pin [$gate findITerm CLK]
+  set net [$gate_pin getNet]
   if {![info exists ::clock_net_registers([$net getName])]} {
     set ::clock_net_registers([$net getName]) {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
-        lappend ::clock_net_registers([$net getName]) [[$iterm getInst] getName]
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$load getMaster] isBlock] && [$load findITerm GCLK] eq "NULL"} {
+        lappend ::clock_net_registers([$net getName]) [$load getName]
       }
     }
   }
-  lappend ::macro_clock_pins [$inst getName] [$net getName]
-  $pin disconnect
+  # The macro's clock pin loads as much as 50 register pins. The wrapper's
+  # ICGx2 takes 72 ps to drive it at SS, an ICGx8DC 28 ps.
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+  lassign [center_of [$pin getBBox]] pin_x pin_y
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  lappend ::macro_clock_pins [$gate getName] [$net getName]
+  $gate_pin disconnect
 }
-puts "Macro clocks: [expr {[llength $::macro_clock_pins] / 2}] clock pins off their nets"
+detailed_placement
+puts "Macro clocks: [expr {[llength $::macro_clock_pins] / 2}] macro clock gates off their nets"

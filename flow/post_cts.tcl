@@ -1,8 +1,12 @@
-# MACRO CLOCK PINS
-# A macro clock pin loads as much as 60 register pins, so each macro gets a
-# buffer of its own beside its pin. The buffer hangs on the parent net of the
-# leaf, among those of the registers that shared the macro's clock net, whose
-# driver stands nearest to the pin, so that the macro sees the edge of a leaf.
+# MACRO CLOCK GATES
+# Each macro's gate hangs on the tree above the leaf, among those of the
+# registers that shared its clock net, whose driver stands nearest to the
+# macro's clock pin. Two levels above the leaf's net, the macro is clocked
+# early enough to meet most of its 50 ps input hold without buffers (recovery
+# plan, Macro clock arrival). Three levels up reaches the top of a gated
+# branch, whose gate then drives long wires to the macros. The climb stops at
+# a clock gate, which the macro must stay behind.
+set macro_clock_levels 2
 set block [ord::get_db_block]
 
 proc center_of {box} {
@@ -18,51 +22,55 @@ proc driver_of {net} {
   return ""
 }
 
-foreach {macro_name net_name} $::macro_clock_pins {
-  set macro [$block findInst $macro_name]
-  set clock_pin [$macro findITerm clk]
-  lassign [center_of [$clock_pin getBBox]] pin_x pin_y
+proc input_net_of {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+foreach {gate_name net_name} $::macro_clock_pins {
+  set gate [$block findInst $gate_name]
+  lassign [center_of [$gate getBBox]] gate_x gate_y
 
   set best ""
   set best_distance 0
   foreach register_name $::clock_net_registers($net_name) {
     set register [$block findInst $register_name]
-    set net [[$register findITerm CLK] getNet]
-    set driver [driver_of $net]
+    set register_net [[$register findITerm CLK] getNet]
+    set driver [driver_of $register_net]
     if {$driver eq ""} {
       continue
     }
     lassign [center_of [$driver getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $driver
+      set best_net $register_net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 951 "No leaf of a clocked register found for macro $macro_name."
+    utl::error FLW 951 "No leaf of a clocked register found for gate $gate_name."
   }
 
-  set parent ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
+  set net $best_net
+  set level 0
+  while {$level < $macro_clock_levels} {
+    set above [driver_of $net]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+      break
     }
+    set net [input_net_of $above]
+    incr level
   }
-  set name [string map {. _ [ _ ] _ $ _ \\ ""} $macro_name]
-  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_clock_buffer]
-  set macro_net [odb::dbNet_create $block ${name}_clock]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $macro_net
-  $clock_pin connect $macro_net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "Macro clocks: %s beside %s (%.1f um away), on %s" $macro_name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$parent getName]]
+  [$gate findITerm CLK] connect $net
+  puts [format "Macro clocks: %s beside %s (%.1f um away), %d levels up on %s" $gate_name [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $level [$net getName]]
 }
-global_connect
-detailed_placement
 
 # CONSTRAINTS WITH THE TREE
 # Port delays count from the mean arrival of the registers once the tree
@@ -148,7 +156,10 @@ set_case_analysis 0 [get_ports clk_scan]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+# Hold waits for the global route, whose wires read hold as the routed
+# layout does. On placement wires the repair here bought 3,681 hold buffers,
+# and the global route stage added 1,360 more.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
