@@ -13,7 +13,11 @@ create_generated_clock -name clk_out -source [get_ports clk_dec] -divide_by 4 \
 set_clock_uncertainty -setup 30 [get_clocks clk_dec]
 set_clock_uncertainty -setup 60 [get_clocks clk_in]
 set_clock_uncertainty -setup 120 [get_clocks clk_out]
-set_clock_uncertainty -hold 8 [get_clocks {clk_dec clk_in clk_out}]
+# Hold is repaired against the 8 ps of the sign-off modes plus a 9 ps margin
+# for what the layout timer reads above sign-off (recovery plan, Hold
+# margin). The margin sits here rather than in the repair's own margin,
+# because the repair pads every end that meets a positive margin narrowly.
+set_clock_uncertainty -hold 17 [get_clocks {clk_dec clk_in clk_out}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

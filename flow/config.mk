@@ -66,9 +66,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE := $(SDC_FILE)
 
 # TIMING REPAIR
-# Units are the SDC's (ps).
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Units are the SDC's (ps). The hold margin is in the flow's constraints,
+# and the repair's own is just under 0, which keeps it from padding ends
+# that meet hold.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = -0.01
+
+# POWER RECOVERY
+# The routed layout's hold ECO first sizes down, or moves to a higher
+# threshold, the cells on paths with setup slack beyond the margin. The
+# stock step at global route stops on a report that takes one corner only.
+export FINAL_RECOVER_POWER = 100
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

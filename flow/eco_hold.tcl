@@ -47,8 +47,41 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+
+# POWER RECOVERY
+puts "ECO power before:"
+report_power -corner slow
+repair_timing -recover_power $::env(FINAL_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+puts "ECO power after:"
+report_power -corner slow
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+# HOLD
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -verbose
+
+# SHIFT MODE
+# In shift the divided trees take clk_scan at their muxes, so the registers of
+# clk_in and clk_out see other skews than in the flow's own constraints. Their
+# hold is repaired once more in the scan mode's constraints, with the flow's
+# hold uncertainty of 17 ps.
+# Constraints add up in a session, so each mode's clocks and case analysis
+# go before the other mode's are read.
+delete_generated_clock -all
+delete_clock -all
+unset_case_analysis [get_ports {scan_mode clk_scan}]
+read_sdc $::env(ECO_SHIFT_SDC)
+set_clock_uncertainty -hold 17 [get_clocks clk_scan]
+set_propagated_clock [all_clocks]
+puts "ECO shift mode:"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -verbose
+delete_clock -all
+unset_case_analysis [get_ports {scan_mode clk_dec}]
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 # PLACEMENT OF THE NEW CELLS
 # Cells that kept their master are locked while the new and resized ones are

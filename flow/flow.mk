@@ -19,8 +19,15 @@ FLOW_PYTHON   ?= python3
 # stock options stand.
 FLOW_CTS_ARGS ?=
 
+# The platform bars every cell of fractional drive (*xp*), the hold buffers
+# HB1xp67 to HB4xp67 among them. Those give twice the delay per area of a
+# BUFx2, so they are freed for hold repair, and the bar stays on the other
+# families. The platform sets the list, so it goes on make's command line.
+FLOW_DONT_USE ?= *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
+
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_BUILD) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	$(if $(strip $(FLOW_CTS_ARGS)),CTS_ARGS='$(strip $(FLOW_CTS_ARGS))')
@@ -42,8 +49,13 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 PLACE_STAGES     := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 # FLOORPLAN
+$(FLOW_BUILD)/dont_use.list: FORCE
+	@mkdir -p $(@D)
+	@echo '$(FLOW_DONT_USE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_BUILD)/floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) constraints/ports.tcl flow/config.mk \
-		flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+		$(FLOW_BUILD)/dont_use.list flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 	$(content_stamp)
 
 # The flow reads a copy of the SDC in its results folder, and the SDC sources
@@ -174,13 +186,13 @@ route: $(FLOW_REPORTS)/5_route_timing.txt
 # router's database stays as 5_3_fillcell and the ECO's becomes 5_route,
 # which the final stage reads. The stage fails on any violation left in the
 # router's report.
-$(FLOW_BUILD)/eco.sha: $(FLOW_BUILD)/route.sha flow/eco_hold.tcl
+$(FLOW_BUILD)/eco.sha: $(FLOW_BUILD)/route.sha flow/eco_hold.tcl constraints/shift.sdc
 	$(content_stamp)
 
 $(FLOW_RESULTS)/5_4_eco.def: $(FLOW_BUILD)/eco.sha | $(FLOW_RESULTS)/5_route.def
 	$(check_pnr_exe)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SDC=$(abspath $(FLOW_SDC)) > $(FLOW_BUILD)/eco.log 2>&1 \
+		ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath constraints/shift.sdc) > $(FLOW_BUILD)/eco.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/eco.log; exit 1; }
 	@grep -E '^(ECO|worst slack)|Found [0-9]+ (net )?violations' $(FLOW_BUILD)/eco.log
 	@test -f $(FLOW_REPORTS)/5_4_eco_drc.rpt || { echo "no ECO route report"; exit 1; }
