@@ -56,3 +56,22 @@ load_ff = 5
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lock-up latches (DLLx1) where a scan chain crosses from one clock tree to another, added by the scan stitch"
+
+# AREA AND POWER RECOVERY
+# Release 1.2's targets: the power and cell area that release 1.1 spent, less
+# what the recovery plan takes back, and setup slack left for later ECOs.
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 15100
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
