@@ -1,7 +1,9 @@
-# OUTLINE FROM THE NETLIST
-# The core is sized from the netlist as read, before the flow repairs or swaps
-# anything, so the starting utilization is the synthesized cells and macros
-# over the core.
+# OUTLINE
+# The core was sized from the netlist of the frozen RTL at 54% starting
+# utilization and 1.6:1 (cells and macros over the core, before the flow
+# repairs or swaps anything). Later releases keep that outline, so the
+# macros, pins and grid stay where the chip expects them. Heights step by
+# 2.16 um (eight rows, 45 M4 tracks) and widths by eight sites (0.432 um).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -18,18 +20,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.54
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Heights step by 2.16 um, eight rows of 0.27 um and 45 M4 tracks of 0.048 um,
-# so that a macro flush with either core edge keeps its pins on track. Widths
-# step by eight sites (0.432 um), and the width then takes up the rounding of
-# the height.
-set height_step 2.16
-set width_step 0.432
-set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $width_step) * $width_step}]
+set core_width 250.992
+set core_height 155.520
 
 # Pins sit in the margin between die and core.
 set margin 2.16

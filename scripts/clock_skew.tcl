@@ -30,9 +30,18 @@ if {[dict size $dividers] != [llength $divided]} {
   verdict 0 "expected one divider flop per divided clock"
 }
 
+# MACROS
+# Every macro is clocked from clk_dec, through a gate of its own, and counts
+# as a sink of that clock.
+set macro_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+puts "CLOCK  [llength $macro_pins] macro clock pins counted with clk_dec"
+if {[llength $macro_pins] != 12} {
+  verdict 0 "expected 12 macro clock pins"
+}
+
 # SINKS
-# Each register's clock pin with the arrival of its rising edge, midway
-# between early and late.
+# Each register's and macro's clock pin with the arrival of its rising edge,
+# midway between early and late.
 set domain_of {}
 set arrival {}
 foreach clock [dict keys $insertion_limit] {
@@ -40,7 +49,11 @@ foreach clock [dict keys $insertion_limit] {
   set late_max ""
   set middle {}
   set unreached {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  if {$clock eq "clk_dec"} {
+    set pins [lsort -unique [concat $pins $macro_pins]]
+  }
+  foreach pin $pins {
     set cell [$pin instance]
     if {[dict exists $dividers [get_full_name $cell]]} continue
 
