@@ -224,8 +224,8 @@ sub-window's end from a stored metric.
 sub-windows) and 2,520 steps (84). At 3 a window holds 560 symbols and 840
 steps; the sub-windows count from the window's start, so the last inner
 sub-window of each window has 20 symbols (560 = 18 x 30 + 20) and the outer
-windows hold 28 whole sub-windows. The model decodes at every value; the
-RTL implements 1 and 2 (see the schedule).
+windows hold 28 whole sub-windows. The model and the RTL decode at every
+value (see the schedule).
 
 Initial metrics, with ``K = -256`` for a state that is ruled out:
 
@@ -710,6 +710,14 @@ Clock gates
 A window's gate is enabled from the start pulse to the end of its SISO's
 half-iteration. A bank's gate is enabled in the cycle of each request and
 the three cycles after it, for the request, macro and capture edges.
+
+From release 1.2 every macro also has a gate of its own, behind its buffer's
+or bank's gate, enabled by the registered request that drives ``ce_in``. The
+macro then sees an edge exactly in the cycles in which it takes a request,
+and a macro without an edge keeps its words and its read data as one clocked
+with ``ce_in`` low. In shift the test enable opens it, as the other gates.
+Two assertions check it: the macro is never clocked without a request, and
+every registered request gets its macro edge.
 
 In functional use (``scan_mode`` and ``scan_en`` low) a gated clock pulses
 only in cycles whose enable is high, so an idle window, buffer or bank gets

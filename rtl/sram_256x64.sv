@@ -70,4 +70,10 @@ module sram_256x64 (
     @(posedge macro_clk) request_enable !== 1'b0 || test_enable !== 1'b0
   ) else $error("%m: macro clocked without a request");
 
+  // A request registered at one edge is taken by the macro at the next, so
+  // its clock must have pulsed by the falling edge after that.
+  macro_clock_at_request: assert property (
+    @(negedge clk) $past(request_enable) === 1'b1 |-> macro_clk === 1'b1
+  ) else $error("%m: request without a macro clock edge");
+
 endmodule
