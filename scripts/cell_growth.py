@@ -387,6 +387,7 @@ def main():
     parser.add_argument("--signoff-report", help="sign-off's report.json, whose cell counts must match")
     parser.add_argument("--shift-table", help="write one row per SI pin for the timing session")
     parser.add_argument("--unclassified", help="write the names of unclassified cells")
+    parser.add_argument("--hold-limit", type=int, help="most hold buffers the final layout may hold")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -570,6 +571,14 @@ def main():
     if failures:
         return 1
     print(f"PASS  {placed} placed cells = {len(synth)} synthesized {growth:+d}, every cell in one class")
+
+    # HOLD BUFFERS
+    if args.hold_limit is not None:
+        count = len(hold_stage)
+        verdict = "PASS" if count <= args.hold_limit else "FAIL"
+        print(f"{verdict}  hold buffers {count} (limit {args.hold_limit})")
+        if count > args.hold_limit:
+            return 1
     return 0
 
 
