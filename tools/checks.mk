@@ -259,7 +259,8 @@ own-checks:
 # router writes one here.
 GROWTH_DIR    ?= $(CHECKS_DIR)/growth
 GROWTH_SDC    ?= constraints/shift.sdc
-GROWTH_REPORT ?= $(BUILD)/signoff/signoff-5/report.json
+GROWTH_REPORT ?= $(BUILD)/signoff/full/report.json
+GROWTH_HOLD_LIMIT ?= 4000
 GROWTH_STAGES ?= 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized \
 	3_place 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_final
 growth_def = $(if $(filter 5_3_fillcell,$(1)),$(GROWTH_DIR)/$(1).def,$(CHECKS_RESULTS)/$(1).def)
@@ -276,6 +277,7 @@ report-growth: $(GROWTH_DIR)/5_3_fillcell.def
 		--synth $(BUILD)/synth/$(TOP).v $(foreach stage,$(GROWTH_STAGES),--stage $(stage)=$(call growth_def,$(stage))) \
 		--eco-stage 5_route --chains $(CHECKS_CHAINS) $(if $(wildcard $(GROWTH_REPORT)),--signoff-report $(GROWTH_REPORT)) \
 		--shift-table $(GROWTH_DIR)/si_paths.tsv --unclassified $(GROWTH_DIR)/unclassified.txt \
+		--hold-limit $(GROWTH_HOLD_LIMIT) \
 		> $(GROWTH_DIR)/growth.txt || { cat $(GROWTH_DIR)/growth.txt; exit 1; }
 	@cat $(GROWTH_DIR)/growth.txt
 	@status=0; for layout in before after; do \
