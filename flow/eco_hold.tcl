@@ -49,9 +49,26 @@ remove_fillers
 global_route -start_incremental
 
 # POWER RECOVERY
+# The hold cells serve hold repair alone, and the cells next to the output
+# ports keep their size, so that the block's timing view stays exact there.
+# Sized down, the ports' inverters and an HB1xp67 in place of a port buffer
+# put the view 2.4 ps off the layout.
+set port_cells {}
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  foreach driver [get_fanin -to $port -flat -only_cells -levels 2] {
+    if {[get_full_name $driver] ne ""} {
+      lappend port_cells $driver
+    }
+  }
+}
+set_dont_touch $port_cells
+set_dont_use [get_lib_cells */HB*]
 puts "ECO power before:"
 report_power -corner slow
 repair_timing -recover_power $::env(FINAL_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_dont_use [get_lib_cells */HB*]
+unset_dont_touch $port_cells
+puts "ECO power: [llength $port_cells] cells at the output ports kept"
 puts "ECO power after:"
 report_power -corner slow
 report_worst_slack -min -digits 1
