@@ -325,3 +325,119 @@ findings and their fixes:
      - The new cells' threshold flavour was not named.
      - The plan names LVT (``_L``) for every new cell.
      - ``make check-vt`` on the ECO layout.
+
+Recovery review
+---------------
+
+The area and power recovery of release 1.2 changes the RTL (a clock gate in
+front of every macro) and the flow's margins, so its plan (*SCPPM decoder
+slice: area and power recovery plan*) was reviewed with only the
+requirements, the specification and the plan beside it. The review worked a
+macro's first access after reset and after an idle stretch, both buffers
+taken, reset in mid decode, scan shift, ``WINDOWS`` 1 and 3, hold at FF with
+the new margin, the macro clock's arrival against the read and input paths,
+and IR drop. Its findings, with what was done and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - A-1
+     - The plan's 20.8 mW for the macro gates did not follow from its own
+       figures: 1.345 pJ an edge on the stated clock rates gives about
+       10 mW.
+     - The plan derives the gain from each macro's internal power as the
+       power check measured it (2.03 and 2.54 mW for the channel buffers'
+       macros at 75% and 94% of edges, 1.54 and 1.50 mW for the banks), the
+       share of its edges without an access taken off. ``power_mw`` holds
+       the specification's 36 mW for the macros beside the view's figure.
+     - Power check of ``signoff-7``: 89.13 to 67.97 mW.
+   * - A-2
+     - Only an edge without a request was asserted, not a request without
+       an edge, so a lost write or read would have shown only through the
+       beats.
+     - Assertion ``macro_clock_at_request``: a request registered at one
+       edge must see a macro edge at the next. It fails when the gate is
+       enabled for reads only.
+     - All 12 bench runs, among them ``fifo`` and ``credits`` (both buffers
+       busy, then released) and ``make windows``.
+   * - A-3
+     - Reset in mid decode might leave a request registered, taken at the
+       first edge after reset.
+     - None needed: the request flop loads at every edge of its branch, and
+       each branch's gate stays open for the edges after a request (a
+       buffer's gate through reset and its hold cycles, a bank's gate for
+       three cycles after each request), so the flop is cleared before its
+       gate closes.
+     - Bench runs ``reset`` and ``fixed_reset`` with both assertions; the
+       four-state reset check (no X on the control outputs).
+   * - A-4
+     - The enable of each new gate launches at a leaf and is captured two
+       levels higher, so its setup loses that difference; the plan named no
+       check of it.
+     - The gates' enable pins are timed as every other endpoint.
+     - ``slack`` and ``constrained`` of ``signoff-7``: setup met everywhere
+       (+38.8 ps worst at SS), no endpoint unconstrained.
+   * - A-5
+     - Against the flow's 17 ps the macro inputs miss by 24 to 44 ps, more
+       than the advance, so "most" of their buffers would not go.
+     - The plan says "in part". Macro inputs keep 678 hold buffers in the
+       new layout, against about 2,300.
+     - Cell growth count ``growth-3``.
+   * - A-6
+     - No skew or insertion figure was given with the macros as sinks.
+     - The skew check counts the twelve macro clock pins as ``clk_dec``
+       sinks.
+     - ``make check-skew``: ``clk_dec`` skew 61.5 ps at SS and 37.9 ps at
+       FF, insertion 334.3 ps (limits 80 and 350).
+   * - A-7
+     - The 9 ps margin rests on the timer's error measured on the release
+       1.0 layout, with 1.6 ps to spare.
+     - Sign-off, not the margin, decides: hold is met at SS and FF in both
+       modes.
+     - ``signoff-7``: hold +10.2 ps worst (FF). The per-endpoint
+       correlation was not repeated on the new layout (open).
+   * - A-8
+     - The scan-mode pass of the hold ECO had no stated uncertainty.
+     - It reads the scan mode's constraints with the flow's 17 ps.
+     - ``signoff-7`` hold in shift mode, and the scan flush of all 16
+       chains on the placed and final netlists (``make check-scan``).
+   * - A-9
+     - The hold cells HB1xp67 to HB4xp67 were freed without knowing why the
+       platform barred them, and they are weak.
+     - Power recovery may not use them, so they stand only on hold paths.
+     - ``electrical``, ``drc`` and ``lvs`` of ``signoff-7``.
+   * - A-10
+     - The 30 ps setup margin of power recovery rests on one worst-slack
+       pair, not on each endpoint, and hold after recovery was not named.
+     - The hold repair runs after the recovery, in both modes.
+     - ``signoff-7``: setup +38.8 ps at SS (goal 20 ps), hold met. A
+       per-endpoint setup correlation was not made (open).
+   * - A-11
+     - The targets were not netted: 11,005 less 7,000 leaves 4,005 hold
+       buffers, and the area is close to its target.
+     - The run record gives each measure's effect.
+     - ``growth-3`` (3,410 hold buffers), ``signoff-7`` (14,934.9 um2).
+   * - A-12
+     - The specification said in one place that the RTL implements
+       ``WINDOWS`` 1 and 2 and in another 1, 2 and 3.
+     - The specification now says the RTL decodes at every value.
+     - ``make windows`` at 1, 2 and 3 with the new assertions.
+   * - A-13
+     - IR drop: the macros now draw current in bursts, which a static
+       analysis cannot show.
+     - None. Static drop is checked as before; dynamic drop is not run.
+     - ``ir`` of ``signoff-7`` (0.44%, 3.09 mV). Dynamic drop is open.
+   * - A-14
+     - The function's equality across the change rests on the macro
+       model's behaviour without an edge; mutants of the gate enable change
+       no port.
+     - The specification's clock gate section carries the rule, and the two
+       assertions answer mutants of the enable in the survivor replay.
+     - ``equiv`` and ``rtl`` of ``signoff-7`` and ``make
+       equivalence-final`` prove the netlist equal to the RTL; the default
+       mutation draw met its bars (93.3% and 80%).
