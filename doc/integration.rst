@@ -7,10 +7,80 @@ specification; this page gives what the chip must provide, what it gets,
 and the block's figures from its final layout. Every figure names the run
 that measured it, and the README gives the commit of that layout. Release
 1.1 is the layout of release 1.0 with the fixed-iteration ECO (14 cells and
-five hold buffers, *SCPPM decoder slice: fixed-iteration ECO*). Its ports,
-pins, outline, clock tree and power grid are those of release 1.0, and
-every figure below holds for both releases unless a release is named
-(sign-off runs ``signoff-6`` and ``eco-2``).
+five hold buffers, *SCPPM decoder slice: fixed-iteration ECO*). Release 1.2
+is a new layout of release 1.1's function with its area and power taken
+back (*SCPPM decoder slice: area and power recovery plan*). Its ports, pins,
+outline and power grid are those of release 1.1. The first section gives
+what release 1.2 changes for the chip. The sections after it give the
+figures of releases 1.0 and 1.1 (sign-off runs ``signoff-6`` and ``eco-2``)
+unless release 1.2 is named.
+
+Release 1.2
+-----------
+
+What changes for the chip:
+
+- Macro clock gating. Every macro is clocked through a clock gate of its
+  own (``u_macro_gate`` in each ``sram_256x64``, an ICGx8DC), enabled by the
+  registered request, so a macro sees a clock edge only in the cycles in
+  which it is accessed. In shift ``scan_en`` opens every gate, and the
+  macros are clocked by ``clk_scan`` as before. A chip-level power or IR
+  analysis must use the block's own activity: the macros' current comes in
+  bursts.
+- Clock insertion and skew. The macros are clocked 10 to 15 ps before the
+  mean of their registers. With the macros counted as ``clk_dec`` sinks,
+  insertion is 334.3 ps at SS and 191.3 ps at FF (limit 350), and skew
+  within ``clk_dec`` 61.5 and 37.9 ps (limit 80). ``clk_in`` and ``clk_out``
+  insertion is 303.5 and 307.9 ps at SS (limit 420), and the crossings
+  between ``clk_dec`` and them -9.9 and -20.3 ps at SS (``make check-skew``
+  on the layout of 101ff92).
+- Hold. Hold is repaired in the flow to 9 ps beyond the 8 ps uncertainty,
+  where release 1.1 aimed 15 ps beyond it. The block's worst hold slack at
+  sign-off is +10.2 ps at FF (``signoff-7``), against +13.1 ps. A top that
+  times the block flat should expect its own hold to be a few ps worse
+  than the block's alone.
+- Power. ``power_mw`` at TT on the workload is 67.97 mW, against 89.13 mW,
+  the specification's 36 mW for the macros included (``signoff-7``).
+- Chains. The 16 chains hold 1,424 or 1,425 flops, 22,792 in all, as in
+  release 1.1, but their order follows the new placement. A tester program
+  must use release 1.2's chain table (``scppm_slice_scan_chains.tsv`` of
+  its hand-off).
+- The reference pins of the standalone SDC differ, since the tree is new.
+  The hand-off's files hold only for release 1.2.
+
+Worst slack of each interface on the layout of aa2a3aa (``make
+report-ports``, the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ``func`` SS setup / hold, ps
+     - ``func`` FF setup / hold, ps
+   * - west inputs (``in_data``, ``in_tag``, ``in_valid``)
+     - +539.1 / +73.8
+     - +606.9 / +69.8
+   * - west outputs (``in_credit``, ``clk_in_phase``)
+     - +277.9 / +160.6
+     - +376.8 / +74.7
+   * - east input (``out_ready``)
+     - +1781.5 / +79.7
+     - +1909.6 / +33.4
+   * - east outputs (``out_*``, ``clk_out_phase``)
+     - +140.0 / +221.6
+     - +312.0 / +130.4
+   * - reset (``rst``)
+     - +263.1 / +38.9
+     - +361.3 / +24.1
+   * - scan inputs (``scan_in``, ``scan_en``)
+     - +213.6 / +59.9
+     - +309.7 / +27.1
+   * - scan outputs (``scan_out``)
+     - +227.4 / +121.0
+     - +340.7 / +57.7
+
+In ``shift`` every interface meets its budget at both corners with at least
+5.9 ns of setup and 38 ps of hold slack at SS.
 
 Outline and pins
 ----------------
@@ -366,16 +436,13 @@ than 0.01 ps (run ``handoff-sdc-1``).
 Hand-off views
 --------------
 
-``make handoff`` builds everything below for release 1.1 into
-``build/handoff`` with a list of the files, their hashes, the release and
-the commit that made them, and fails when a mode's SDC differs from the one
-that the last whole sign-off run of that release read
-(``HANDOFF_RELEASE=1.0`` builds release 1.0's). It
-takes that run's parasitics for the standalone SDC, so it must follow the
-sign-off run.
-``make eco-layout`` alone gives release 1.1's routed database, DEF, netlist
-and GDS, and ``make eco-views`` its views (``make final`` and
-``make views`` for release 1.0).
+``make handoff`` builds everything below for the trunk's layout, release
+1.2, into ``build/handoff`` with a list of the files, their hashes, the
+release and the commit that made them, and fails when a mode's SDC differs
+from the one that the last whole sign-off run read. It takes that run's
+parasitics for the standalone SDC, so it must follow the sign-off run.
+Releases 1.0 and 1.1 are handed off from their own commits (README,
+Releases).
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +451,8 @@ and GDS, and ``make eco-views`` its views (``make final`` and
      - view
      - corner and session
    * - ``scppm_slice.odb``, ``scppm_slice.def``
-     - routed database after the hold ECO, fill and, in release 1.1, the
-       fixed-iteration ECO, and its DEF
+     - routed database after the hold ECO and fill (in release 1.1 also the
+       fixed-iteration ECO), and its DEF
      - not corner-specific
    * - ``scppm_slice.gds``
      - GDS with every cell's layout. The ``fakeram_256x64`` macros have no
