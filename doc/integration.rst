@@ -30,17 +30,17 @@ What changes for the chip:
 - Clock insertion and skew. The macros are clocked 10 to 15 ps before the
   mean of their registers. With the macros counted as ``clk_dec`` sinks,
   insertion is 334.3 ps at SS and 191.3 ps at FF (limit 350), and skew
-  within ``clk_dec`` 61.5 and 37.9 ps (limit 80). ``clk_in`` and ``clk_out``
-  insertion is 303.5 and 307.9 ps at SS (limit 420), and the crossings
-  between ``clk_dec`` and them -9.9 and -20.3 ps at SS (``make check-skew``
-  on the layout of 101ff92).
+  within ``clk_dec`` 61.6 and 37.9 ps (limit 80). ``clk_in`` and ``clk_out``
+  insertion is 303.4 and 307.7 ps at SS (limit 420), and the crossings
+  between ``clk_dec`` and them -9.5 and -19.7 ps at SS, -7.6 and -8.6 ps at
+  FF (``make check-skew`` in the release run ``release-1.2``).
 - Hold. Hold is repaired in the flow to 9 ps beyond the 8 ps uncertainty,
   where release 1.1 aimed 15 ps beyond it. The block's worst hold slack at
-  sign-off is +10.2 ps at FF (``signoff-7``), against +13.1 ps. A top that
+  sign-off is +10.3 ps at FF (``release-1.2``), against +13.1 ps. A top that
   times the block flat should expect its own hold to be a few ps worse
   than the block's alone.
-- Power. ``power_mw`` at TT on the workload is 67.97 mW, against 89.13 mW,
-  the specification's 36 mW for the macros included (``signoff-7``).
+- Power. ``power_mw`` at TT on the workload is 67.98 mW, against 89.13 mW,
+  the specification's 36 mW for the macros included (``release-1.2``).
 - Chains. The 16 chains hold 1,424 or 1,425 flops, 22,792 in all, as in
   release 1.1, but their order follows the new placement. A tester program
   must use release 1.2's chain table (``scppm_slice_scan_chains.tsv`` of
