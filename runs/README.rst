@@ -243,7 +243,7 @@ macros.
      -
      -
    * - ``scan-mode-1`` (scan-mode bench, three roots in shift and capture; replay 18 of 18 verdicts with ``s5-15``)
-     - on fda2142
+     - ee33269
      - RTL, scan-mode bench
      -
      -
@@ -251,3 +251,66 @@ macros.
      -
      -
      -
+   * - ``power-1`` (power by class, unit, macro and clock gate of release 1.1, ``eco-2``)
+     - 6e3f831 (script); layout of eb09f8e
+     - power of a whole sign-off run
+     -
+     -
+     -
+     -
+     -
+     - 53.14 mW cells' part
+   * - ``hold-study-1`` (hold before each repair, flow timer against sign-off, macro inputs, placement buffers)
+     - 6e3f831 (scripts); layout of 029c449
+     - scratch timing sessions on the release 1.0 stages
+     -
+     -
+     - +13.1 (FF, sign-off)
+     -
+     -
+     -
+   * - ``layout-3`` (first whole sign-off of the release 1.2 layout; record failed, figures moved)
+     - a057445
+     - synthesis to GDS, whole sign-off
+     - +44.5
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,947 cells
+   * - ``signoff-7`` (release 1.2 layout, release 1.1's outline, ``--record``: PASS, 28 passed)
+     - 101ff92
+     - synthesis to GDS, whole sign-off
+     - +38.8
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 14,934.9 cells
+   * - ``growth-3``, ``growth-4`` (cell growth; 3,410 hold buffers in both)
+     - 101ff92 and aa2a3aa
+     - routed layouts
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``windows-2`` (bench at ``WINDOWS`` 1, 2 and 3 with the macro gates: 24 of 24)
+     - 5c45746
+     - RTL and bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-1.2`` (``--release``: PASS, 29 passed; own checks 8 of 9, views read-back fails at SS; hand-off, 56 of 56 SDC figures equal)
+     - aa2a3aa
+     - clean checkout to GDS, whole sign-off, own checks, hand-off
+     - +38.6
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 14,938.7 cells
