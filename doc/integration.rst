@@ -421,6 +421,16 @@ pins in both modes at both corners.
      - ``clk_scan``
      - ``u_outer_siso.g_window[1].u_window.u_lifo.metric_entry[20][15]$_DFFE_PP_/CLK``
      - ``u_inner_siso.g_window[1].u_window.u_lifo.branch_entry[20][27]$_DFFE_PP_/CLK``
+   * - 1.2
+     - ``func``
+     - ``clk_dec``
+     - ``u_outer_siso.g_window[0].u_window.u_crc_syndrome.syndrome[23]$_DFF_P_/CLK``
+     - ``u_inner_siso.g_window[0].u_window.backward_edge[2][2][2]$_DFF_P_/CLK``
+   * - 1.2
+     - ``shift``
+     - ``clk_scan``
+     - ``u_inner_siso.g_window[1].u_window.u_lifo.branch_entry[4][46]$_DFFE_PP_/CLK``
+     - ``u_inner_siso.g_window[1].u_window.u_lifo.metric_entry[10][20]$_DFFE_PP_/CLK``
 
 The ECO's four new sinks move the mean arrival by a fraction of a
 picosecond, enough for the helper to choose other registers, so each
@@ -431,7 +441,8 @@ the last whole sign-off run's parasitics, and fails when a pin differs from
 the one in that run's record of its constraints. ``make check-handoff-sdc``
 times the final layout with each standalone file and with its sign-off SDC,
 and fails when any interface's worst setup or hold slack differs by more
-than 0.01 ps (run ``handoff-sdc-1``).
+than 0.01 ps (run ``handoff-sdc-1``; 56 of 56 equal for release 1.2 in
+``release-1.2``).
 
 Hand-off views
 --------------
