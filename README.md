@@ -66,9 +66,9 @@ the table for 1.1 are those of its commit.
 | mutation survivors answered by assertions or the bench | fail the bench | 18 of 18 verdicts, survivor 15 of the seed-5 draw answered by the scan-mode bench | 15 of 15 replayed mutants fail the patched bench | 15 of 15 replayed mutants fail it | `make check-survivors`, `scan-mode-1`; `make eco-check-survivors` (`eco-replay-1`), `make check-survivors`, `mutants-3` |
 | gate-level simulation, equivalence, structure, crossings | pass | pass | pass | pass | `release-1.2`; `eco-2`, `signoff-6` |
 | equivalence of the final netlist, every compare point | proven | proven | proven, against the patched RTL | proven | `make equivalence-final` in `release-1.2`; `make eco-equivalence-final`, `make equivalence-final` |
-| ECO: cells added, nets rerouted, moved, removed | at most 26, 59, 0, 0 | (no ECO) | 19, 43, 0, 0 | `eco-2`; | `eco-2`, `eco-fixed-1` |
+| ECO: cells added, nets rerouted, moved, removed | at most 26, 59, 0, 0 | (no ECO) | 19, 43, 0, 0 | | `eco-2`, `eco-fixed-1` |
 | cells after synthesis | about 50,000 planned, corrected to 84,459 | 84,014 (macro gates added) | 84,063 (changed RTL) | 84,459 | `release-1.2`; `eco-2`, `signoff-6`, `runs/synth-1.rst` |
-| cells after layout (logic, no fill, taps or decap) | | 101,019 | 92,934 | 101,000 | `release-1.2`; `eco-2`, `signoff-6` |
+| cells after layout (logic, no fill, taps or decap) | | 92,934 | 101,019 | 101,000 | `release-1.2`; `eco-2`, `signoff-6` |
 | die area (goal) | at most 40,810 um2 | 40,809 um2, release 1.1's outline | 40,809 um2 (255.312 x 159.840 um) | 40,809 um2 | `release-1.2`; `eco-2`, `signoff-6` |
 | setup slack, worst of both modes and corners | met | +38.6 ps (SS, `func`) | +170.7 ps (SS, `func`) | +170.7 ps | `release-1.2`; `eco-2`, `signoff-6` |
 | hold slack, worst of both modes and corners | met | +10.3 ps (FF) | +13.1 ps (FF, a macro data pin) | +13.1 ps | `release-1.2`; `eco-2`, `signoff-6` |
@@ -83,9 +83,9 @@ the table for 1.1 are those of its commit.
 | scan chains | 16, equal within one flop | 1,424 to 1,425, new order, flushed | 1,424 to 1,425 (chains 4, 5, 6 and 10 grew by one), flushed | 1,424 to 1,425, flushed | `make check-scan` in `release-1.2`; `make eco-check-scan`, `make check-scan` |
 | control outputs known after reset | no X | pass | pass (patched RTL) | pass | `make check-fourstate` in `release-1.2`; `make eco-check-fourstate`, `make check-fourstate` |
 | static IR drop, VDD / VSS | 1.0% block share of 3% | 0.442% (3.09 mV) | 0.495% / 0.515% (3.46 / 3.61 mV) | the same | `release-1.2`; `eco-2`, `signoff-6` |
-| power, workload at TT | | 89.1 mW | 68.0 mW (goal at most 84.0) | 89.1 mW | `release-1.2`, `power-2`; `eco-2`, `signoff-6` |
+| power, workload at TT (goal) | at most 84.0 mW | 68.0 mW | 89.1 mW | 89.1 mW | `release-1.2`, `power-2`; `eco-2`, `signoff-6` |
 | cell area (goal) | at most 15,100 um2 | 14,938.7 um2 | 15,722.5 um2 | 15,719.8 um2 | `release-1.2`; `eco-2`, `signoff-6` |
-| hold buffers in the final layout | at most 4,000 | 3,410 | 11,005 | about 11,000 | `growth-4` (`make report-growth`); `power-1`, `growth-1` |
+| hold buffers in the final layout | at most 4,000 | 3,410 | 11,005 | 11,000 | `growth-4` (`make report-growth`); `power-1`, repair logs |
 | setup slack at SS, `func` / `shift` (goal) | at least +20 ps each | +38.6 ps / +4.44 ns | +170.7 ps / +4.45 ns | the same as 1.1 | `release-1.2`; `eco-2` |
 | Liberty views against the flat layout, each port | within 2 ps | **fails**: 2.26 ps (SS, `out_data[18]`), 0.80 ps (FF) | 0.76 ps (SS), 0.32 ps (FF) | the same | `make check-views` in `release-1.2`; `make eco-check-views`, `make check-views` |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 equal | 56 of 56 equal | `make check-handoff-sdc` on aa2a3aa; `make check-handoff-sdc`, `eco-fixed-1`, `handoff-sdc-1` |
