@@ -90,7 +90,7 @@ the table for 1.1 are those of its commit.
 | Liberty views against the flat layout, each port | within 2 ps | **fails**: 2.26 ps (SS, `out_data[18]`), 0.80 ps (FF) | 0.76 ps (SS), 0.32 ps (FF) | the same | `make check-views` in `release-1.2`; `make eco-check-views`, `make check-views` |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 equal | 56 of 56 equal | `make check-handoff-sdc` on aa2a3aa; `make check-handoff-sdc`, `eco-fixed-1`, `handoff-sdc-1` |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), 8 of 9 own checks, 31.9 minutes | `SIGNOFF PASS` for both configurations (29 and 30 passed), 8 of 8 and 6 of 6 own checks, 73.5 minutes | `SIGNOFF PASS` (29 passed), 8 of 8 own checks | `release-1.2` on aa2a3aa; `release-1.1` on eb09f8e, `release-1.0` on b5ac48b |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 9 min 52 s on 8cd72b1 (and in 10 min 36 s on 8ca3157, the fold) | pass in 11 min 7 s, with the ECO's lock, design and bench | pass in 11 min 23 s | `.ci/run`; `.ci/run` on 744580f and b5ac48b |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 10 min 17 s on 51ef686, 9 min 52 s on 8cd72b1 and 10 min 36 s on 8ca3157 (the fold) | pass in 11 min 7 s, with the ECO's lock, design and bench | pass in 11 min 23 s | `.ci/run`; `.ci/run` on 744580f and b5ac48b |
 
 ## Using it
 
