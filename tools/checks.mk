@@ -54,20 +54,20 @@ endef
 
 # CLOCK SKEW
 check-skew:
-	$(call checks_layout_session,scripts/clock_skew.tcl,constraints/func.sdc,skew)
+	$(call checks_layout_session,scripts/clock_skew.tcl,$(FUNC_SDC),skew)
 
 # SCAN MODE FIGURES
 # Sign-off times the scan mode with scan_en free, so this only reports the
 # enable's arrival and the shift and capture slack apart, for the records.
 report-scan-timing:
-	$(call checks_layout_session,scripts/scan_timing.tcl,constraints/shift.sdc,scan_timing)
+	$(call checks_layout_session,scripts/scan_timing.tcl,$(SHIFT_SDC),scan_timing)
 
 # PORT FIGURES
 # Worst slack of each interface in both modes at both corners, for the
 # integration notes
 report-ports:
-	$(call checks_layout_session,scripts/port_timing.tcl,constraints/func.sdc,ports_func)
-	$(call checks_layout_session,scripts/port_timing.tcl,constraints/shift.sdc,ports_shift)
+	$(call checks_layout_session,scripts/port_timing.tcl,$(FUNC_SDC),ports_func)
+	$(call checks_layout_session,scripts/port_timing.tcl,$(SHIFT_SDC),ports_shift)
 
 # STANDALONE SDC
 # Each mode's sign-off SDC and the hand-off folder's standalone SDC of that
@@ -90,7 +90,7 @@ check-handoff-sdc:
 		fi; \
 		$(if $(CHECKS_HANDOFF_CROSS),view=$$other;) \
 		for sdc in signoff standalone; do \
-			file=$(abspath constraints)/$$mode.sdc; \
+			file=$(abspath $(FUNC_SDC)); if [ $$mode = shift ]; then file=$(abspath $(SHIFT_SDC)); fi; \
 			if [ $$sdc = standalone ]; then file=$(CHECKS_HANDOFF)/$(TOP)_$${mode}_$$view.sdc; fi; \
 			log=$(CHECKS_DIR)/handoff_sdc/$${mode}_$${corner}_$$sdc; \
 			echo "$$mode at $$corner: $$file"; \
@@ -169,6 +169,9 @@ check-fourstate:
 CHECKS_VIEWS   ?= $(CHECKS_FLOW)/views
 CHECKS_VIEW_SS ?= $(CHECKS_VIEWS)/$(TOP)_slow.lib
 CHECKS_VIEW_FF ?= $(CHECKS_VIEWS)/$(TOP)_fast.lib
+# The top's clk_dec period and setup uncertainty in ps, the grade's
+CHECKS_VIEWS_PERIOD      ?= $(shell $(PYTHON) -c 'print(round($(CLK_DEC_NS) * 1000))')
+CHECKS_VIEWS_UNCERTAINTY ?= $(shell $(PYTHON) -c 'print(round($(CLK_DEC_NS) * 30))')
 
 check-views:
 	@mkdir -p $(CHECKS_DIR)/views
@@ -177,12 +180,13 @@ check-views:
 		if [ $$corner = ff ]; then view=$(CHECKS_VIEW_FF); libs="$(call checks_libs,FF)"; fi; \
 		LAYOUT_THREADS=$(CHECKS_THREADS) LAYOUT_CORNER=$$corner VIEWS_WORK=$(CHECKS_DIR)/views \
 		VIEWS_LIB=$$view VIEWS_LEFS="$(firstword $(CHECKS_LEFS)) $(CHECKS_VIEWS)/$(TOP).lef" \
-		VIEWS_NETLIST=$(CHECKS_VIEWS)/$(TOP).v \
+		VIEWS_NETLIST=$(CHECKS_VIEWS)/$(TOP).v VIEWS_PERIOD=$(CHECKS_VIEWS_PERIOD) \
+		VIEWS_SETUP_UNCERTAINTY=$(CHECKS_VIEWS_UNCERTAINTY) \
 		$(CHECKS_RUN_OPENROAD) scripts/views_top.tcl > $(CHECKS_DIR)/views_top_$$corner.log 2>&1 || status=1; \
 		grep -E '^(TOP|PASS|FAIL)' $(CHECKS_DIR)/views_top_$$corner.log || tail -n 20 $(CHECKS_DIR)/views_top_$$corner.log; \
 		LAYOUT_THREADS=$(CHECKS_THREADS) LAYOUT_CORNER=$$corner LAYOUT_LIBS="$$libs" \
 		LAYOUT_LEFS="$(CHECKS_LEFS)" LAYOUT_DEF=$(CHECKS_DEF) LAYOUT_SPEF="$(CHECKS_SPEF)" \
-		LAYOUT_SDC=$(abspath constraints/func.sdc) LAYOUT_WORK=$(CHECKS_DIR)/layout VIEWS_WORK=$(CHECKS_DIR)/views \
+		LAYOUT_SDC=$(abspath $(FUNC_SDC)) LAYOUT_WORK=$(CHECKS_DIR)/layout VIEWS_WORK=$(CHECKS_DIR)/views \
 		LAYOUT_WIRE_RC=$(ASAP7_PLATFORM)/setRC.tcl LAYOUT_RCX_RULES=$(ASAP7_PLATFORM)/rcx_patterns.rules \
 		$(CHECKS_RUN_OPENROAD) scripts/views_check.tcl > $(CHECKS_DIR)/views_$$corner.log 2>&1 || status=1; \
 		grep -E '^(LAYOUT|PORTS|PASS|FAIL|VIEWS)' $(CHECKS_DIR)/views_$$corner.log || tail -n 20 $(CHECKS_DIR)/views_$$corner.log; \
@@ -200,7 +204,7 @@ CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) 
 check-survivors:
 	@mkdir -p $(CHECKS_DIR)/survivors
 	$(PYTHON) scripts/replay_survivors.py --work $(CHECKS_DIR)/survivors \
-		--build '$(CHECKS_REPLAY_BUILD)' --run '{work}/obj/V{top} +test={test} +period_ns=1' \
+		--build '$(CHECKS_REPLAY_BUILD)' --run '{work}/obj/V{top} +test={test} +period_ns=$(CLK_DEC_NS)' \
 		--tests '$(SIM_TESTS)' --mutants '$(CHECKS_SURVIVORS)' $(SIM_FILES)
 
 # SCAN MODE CLOCK ROOTS
@@ -258,7 +262,7 @@ own-checks:
 # started from the filled database, which has no DEF of its own, so the
 # router writes one here.
 GROWTH_DIR    ?= $(CHECKS_DIR)/growth
-GROWTH_SDC    ?= constraints/shift.sdc
+GROWTH_SDC    ?= $(SHIFT_SDC)
 GROWTH_REPORT ?= $(BUILD)/signoff/full/report.json
 GROWTH_HOLD_LIMIT ?= 4000
 GROWTH_STAGES ?= 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized \

@@ -44,7 +44,7 @@ FORCE:
 # SYNTHESIS
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC     := constraints/flow.sdc
+SYNTH_SDC     := $(FLOW_SDC)
 RTL_FILES     := $(sort $(wildcard rtl/*.sv))
 
 $(SYNTH_DIR)/rtl.list: FORCE
@@ -88,8 +88,12 @@ SDC_MODES := func shift flow
 
 sdc: $(foreach mode,$(SDC_MODES),$(SYNTH_DIR)/sdc_$(mode).log)
 
-$(SYNTH_DIR)/sdc_%.log: constraints/%.sdc constraints/ports.tcl $(SYNTH_NETLIST) scripts/check_sdc.tcl
-	SDC_CHECK_SDC=$< SDC_CHECK_NETLIST=$(SYNTH_NETLIST) SDC_CHECK_LIBS='$(SYNTH_LIBS)' \
+$(SYNTH_DIR)/sdc_func.log: $(FUNC_SDC)
+$(SYNTH_DIR)/sdc_shift.log: $(SHIFT_SDC)
+$(SYNTH_DIR)/sdc_flow.log: $(FLOW_SDC)
+
+$(SYNTH_DIR)/sdc_%.log: constraints/ports.tcl $(SYNTH_NETLIST) scripts/check_sdc.tcl
+	SDC_CHECK_SDC=$(filter %.sdc,$^) SDC_CHECK_NETLIST=$(SYNTH_NETLIST) SDC_CHECK_LIBS='$(SYNTH_LIBS)' \
 	SDC_CHECK_RELEASE='$(if $(filter shift,$*),scan_en)' \
 	$(STA) -no_splash -exit scripts/check_sdc.tcl > $@.new 2>&1 \
 		|| { grep -v '^Warning 1212' $@.new | tail -n 40; exit 1; }
@@ -180,9 +184,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_TIMER_TCL)
 # The testbench built by the simulator's Verilator-compatible front end; each
 # run must end with BENCH PASS.
 SIM_DIR   := $(BUILD)/sim
-# The runs are design.json's, so that a patched copy runs its own list.
+# The runs are the grade's design description's, so that a patched copy runs
+# its own list. clk_dec runs at the grade's period.
 SIM_TESTS ?= $(shell $(PYTHON) -c "import json; print(' '.join(entry.split()[0].split('=', 1)[1] \
-	for entry in json.load(open('design.json'))['bench']['plusargs']))")
+	for entry in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 SIM_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv
 
 $(SIM_DIR)/sources.sha: FORCE
@@ -197,7 +202,7 @@ $(SIM_DIR)/obj/Vscppm_slice_tb: $(SIM_DIR)/sources.sha
 
 sim: $(SIM_DIR)/obj/Vscppm_slice_tb
 	@fail=0; for test in $(SIM_TESTS); do \
-		$< +test=$$test +period_ns=1 > $(SIM_DIR)/$$test.log 2>&1; \
+		$< +test=$$test +period_ns=$(CLK_DEC_NS) > $(SIM_DIR)/$$test.log 2>&1; \
 		if grep -q '^BENCH PASS' $(SIM_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.log; then \
 			echo "pass  $$test"; else echo "FAIL  $$test"; fail=1; fi; \
 		grep -h '^FIGURE' $(SIM_DIR)/$$test.log || true; \
@@ -235,7 +240,7 @@ windows:
 		for test in $(WINDOWS_TESTS); do \
 			log=$$dir/$$test.log; watchdog=; \
 			case " $(WINDOWS_LONG_TESTS) " in *" $$test "*) watchdog=+watchdog_cycles=300000;; esac; \
-			$$dir/obj/Vscppm_slice_windows +test=$$test +period_ns=1 +cases=$$dir/cases \
+			$$dir/obj/Vscppm_slice_windows +test=$$test +period_ns=$(CLK_DEC_NS) +cases=$$dir/cases \
 				$$watchdog > $$log 2>&1; \
 			if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 				echo "pass  WINDOWS=$$windows $$test"; \
