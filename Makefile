@@ -1,7 +1,35 @@
 # Top-level build of scppm_slice
 TOP        := scppm_slice
-BUILD      := build
-export TOP BUILD
+
+# SPEED GRADES
+# One trunk, two grades of the same RTL in the same outline and pins
+# (specification, Speed grade at 1.25 GHz). Each grade has its own build
+# folder, sign-off configuration, design description (the bench and the power
+# check take the clk_dec period from it), constraints and layout settings.
+# GRADE=1g0 (the default) is the 1.0 GHz grade, GRADE=1g25 the 1.25 GHz one.
+GRADES := 1g0 1g25
+GRADE  ?= 1g0
+ifeq ($(GRADE),1g0)
+BUILD          ?= build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+DESIGN_JSON    := design.json
+FUNC_SDC       := constraints/func.sdc
+FLOW_SDC       := constraints/flow.sdc
+FLOW_CONFIG    := flow/config.mk
+CLK_DEC_NS     := 1
+else ifeq ($(GRADE),1g25)
+BUILD          ?= build/1g25
+SIGNOFF_CONFIG := signoff/$(TOP)_1g25.toml
+DESIGN_JSON    := design_1g25.json
+FUNC_SDC       := constraints/func_1g25.sdc
+FLOW_SDC       := constraints/flow_1g25.sdc
+FLOW_CONFIG    := flow/config_1g25.mk
+CLK_DEC_NS     := 0.8
+else
+$(error GRADE is $(GRADE); the grades are $(GRADES))
+endif
+SHIFT_SDC := constraints/shift.sdc
+export TOP BUILD GRADE
 
 .DEFAULT_GOAL := help
 
@@ -26,6 +54,7 @@ endef
 
 help:
 	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | final | views | handoff | signoff | own-checks"
+	@echo "GRADE=1g0 (default) or GRADE=1g25; signoff, handoff and ci take both grades unless GRADE is given"
 	@echo "make windows | picture | drc-coverage | report-growth | check-handoff-sdc"
 
 # MODEL AND CASES
@@ -37,7 +66,7 @@ cases:
 	python3 model/make_cases.py
 
 # SIGN-OFF
-SIGNOFF        := signoff run signoff/$(TOP).toml
+SIGNOFF        := signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
@@ -53,11 +82,22 @@ early: $(PLACED_DEF)
 # both modes at both corners and the project's own checks. Both run before
 # the verdict, and either failing fails the target. A release passes
 # SIGNOFF_FLAGS=--release.
-signoff: final views
+signoff-grade: final views
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# EVERY GRADE
+# make signoff and make handoff take every grade in turn, each in a make of
+# its own. GRADE on the command line takes that grade alone.
+ALL_GRADES := $(if $(filter command line,$(origin GRADE)),$(GRADE),$(GRADES))
+
+signoff handoff:
+	@status=0; for grade in $(ALL_GRADES); do \
+		echo "== $@, grade $$grade"; \
+		$(MAKE) --no-print-directory GRADE=$$grade $@-grade || status=1; \
+	done; exit $$status
 
 # Windows that sign-off's DRC drew in the runs named, mapped onto the
 # floorplan by region class (run folders under build/signoff)
@@ -68,8 +108,16 @@ drc-coverage:
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(BUILD)/flow/final/$(TOP).def $(BUILD)/signoff/drc_windows \
 		$(addprefix $(BUILD)/signoff/,$(DRC_RUNS))
 
-# The test command: function checks, the model's self-checks, the layout
-# through placement with its checks, and equivalence of the placed netlist
-ci: model function place check-floorplan equivalence-placed early
+# The test command: function checks, the model's self-checks, and for each
+# grade its bench at its own clock, the layout through placement with its
+# checks, equivalence of the placed netlist and the early sign-off run
+ci: model function
+	@for grade in $(GRADES); do \
+		echo "== ci, grade $$grade"; \
+		$(MAKE) --no-print-directory GRADE=$$grade ci-grade || exit 1; \
+	done
 
-.PHONY: help model cases function early signoff drc-coverage ci
+ci-grade: place check-floorplan equivalence-placed early
+	$(if $(filter-out 1g0,$(GRADE)),$(SIGNOFF) --only design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES))
+
+.PHONY: help model cases function early signoff signoff-grade handoff drc-coverage ci ci-grade

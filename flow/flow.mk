@@ -9,6 +9,9 @@ FLOW_RESULTS  := $(FLOW_BUILD)/results/asap7/$(TOP)/base
 FLOW_REPORTS  := $(FLOW_BUILD)/reports/asap7/$(TOP)/base
 FLOW_NETLIST  ?= $(BUILD)/synth/$(TOP).v
 FLOW_SDC      ?= constraints/flow.sdc
+FLOW_CONFIG   ?= flow/config.mk
+FUNC_SDC      ?= constraints/func.sdc
+SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_THREADS  ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_VIEWER   ?= openroad
@@ -27,7 +30,7 @@ FLOW_DONT_USE ?= *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP
 	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	$(if $(strip $(FLOW_CTS_ARGS)),CTS_ARGS='$(strip $(FLOW_CTS_ARGS))')
@@ -54,7 +57,7 @@ $(FLOW_BUILD)/dont_use.list: FORCE
 	@echo '$(FLOW_DONT_USE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_BUILD)/floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) constraints/ports.tcl flow/config.mk \
+$(FLOW_BUILD)/floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) constraints/ports.tcl flow/config.mk $(FLOW_CONFIG) \
 		$(FLOW_BUILD)/dont_use.list flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 	$(content_stamp)
 
@@ -103,7 +106,7 @@ REPORT_MODES := func shift
 define report_stage
 	@for mode in $(REPORT_MODES); do \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(1)_$$mode \
-			REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_SDC=$(abspath constraints)/$$mode.sdc \
+			REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_SDC=$$(test $$mode = shift && echo $(abspath $(SHIFT_SDC)) || echo $(abspath $(FUNC_SDC))) \
 			REPORT_RELEASE="$$(test $$mode = shift && echo scan_en)" REPORT_PARASITICS=$(2) \
 			REPORT_FILE=$(FLOW_REPORTS)/$(1)_$$mode.txt > $(FLOW_BUILD)/report_$(1)_$$mode.log 2>&1 \
 			|| { tail -n 30 $(FLOW_BUILD)/report_$(1)_$$mode.log; exit 1; }; \
@@ -186,13 +189,13 @@ route: $(FLOW_REPORTS)/5_route_timing.txt
 # router's database stays as 5_3_fillcell and the ECO's becomes 5_route,
 # which the final stage reads. The stage fails on any violation left in the
 # router's report.
-$(FLOW_BUILD)/eco.sha: $(FLOW_BUILD)/route.sha flow/eco_hold.tcl constraints/shift.sdc
+$(FLOW_BUILD)/eco.sha: $(FLOW_BUILD)/route.sha flow/eco_hold.tcl $(SHIFT_SDC)
 	$(content_stamp)
 
 $(FLOW_RESULTS)/5_4_eco.def: $(FLOW_BUILD)/eco.sha | $(FLOW_RESULTS)/5_route.def
 	$(check_pnr_exe)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath constraints/shift.sdc) > $(FLOW_BUILD)/eco.log 2>&1 \
+		ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SHIFT_SDC)) > $(FLOW_BUILD)/eco.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/eco.log; exit 1; }
 	@grep -E '^(ECO|worst slack)|Found [0-9]+ (net )?violations' $(FLOW_BUILD)/eco.log
 	@test -f $(FLOW_REPORTS)/5_4_eco_drc.rpt || { echo "no ECO route report"; exit 1; }
@@ -248,17 +251,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # constraints. Each corner is written in a session of its own.
 VIEWS_DIR := $(FLOW_BUILD)/views
 
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.tcl
 	$(check_pnr_exe)
 	@rm -rf $(VIEWS_DIR)
 	@for corner in fast slow; do \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-			VIEWS_SDC=$(abspath constraints/func.sdc) > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
+			VIEWS_SDC=$(abspath $(FUNC_SDC)) > $(FLOW_BUILD)/views_$$corner.log 2>&1 \
 			|| { tail -n 30 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
 		grep -E '^Views' $(FLOW_BUILD)/views_$$corner.log; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.tcl $(VIEWS_DIR)/
 	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
 	@test -s $@ || { echo "no LEF abstract"; exit 1; }
 
@@ -308,7 +311,7 @@ HANDOFF_SDC_WORK := $(abspath $(BUILD))/handoff_sdc
 HANDOFF_OPENROAD ?= openroad
 HANDOFF_THREADS  ?= 4
 
-handoff: $(HANDOFF_VIEWS)/$(TOP).lef
+handoff-grade: $(HANDOFF_VIEWS)/$(TOP).lef
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SDC_WORK)
 	cp $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
@@ -318,17 +321,18 @@ handoff: $(HANDOFF_VIEWS)/$(TOP).lef
 		libs="$(call checks_libs,SS)"; spef=$(abspath $(HANDOFF_SPEF_SS)); view=slow; \
 		if [ $$corner = ff ]; then libs="$(call checks_libs,FF)"; spef=$(abspath $(HANDOFF_SPEF_FF)); view=fast; fi; \
 		log=$(HANDOFF_SDC_WORK)/$${mode}_$$view.log; \
+		sdc=$(abspath $(FUNC_SDC)); if [ $$mode = shift ]; then sdc=$(abspath $(SHIFT_SDC)); fi; \
 		LAYOUT_THREADS=$(HANDOFF_THREADS) LAYOUT_CORNER=$$corner LAYOUT_LIBS="$$libs" \
 		LAYOUT_LEFS="$(CHECKS_LEFS)" LAYOUT_DEF=$(abspath $(HANDOFF_DEF)) LAYOUT_SPEF=$$spef \
-		LAYOUT_SDC=$(abspath constraints)/$$mode.sdc LAYOUT_WORK=$(HANDOFF_SDC_WORK) \
+		LAYOUT_SDC=$$sdc LAYOUT_WORK=$(HANDOFF_SDC_WORK) \
 		HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$view.sdc \
 		HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/timing/$$mode/$$(echo $$corner | tr a-z A-Z)/effective.sdc \
 		$(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_sdc.tcl > $$log 2>&1 \
 		|| { tail -n 20 $$log; exit 1; }; \
 		grep -E '^(HANDOFF|PASS|FAIL)' $$log; \
 	done; done
-	@HANDOFF_RELEASE=$(HANDOFF_RELEASE) $(FLOW_PYTHON) scripts/handoff_list.py $(HANDOFF_DIR) $(HANDOFF_REPORT) \
+	@HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_GRADE=$(GRADE) HANDOFF_FUNC_SDC=$(FUNC_SDC) $(FLOW_PYTHON) scripts/handoff_list.py $(HANDOFF_DIR) $(HANDOFF_REPORT) \
 		> $(HANDOFF_DIR)/MANIFEST.txt; \
 		status=$$?; cat $(HANDOFF_DIR)/MANIFEST.txt; exit $$status
 
-.PHONY: handoff
+.PHONY: handoff-grade

@@ -14,6 +14,10 @@ import os
 import subprocess
 import sys
 
+# The grade's functional constraints (HANDOFF_FUNC_SDC); scan shift is the
+# same in every grade.
+FUNC_SDC = os.environ.get("HANDOFF_FUNC_SDC", "constraints/func.sdc")
+
 REQUIRED = [
     ("scppm_slice.odb", "routed database"),
     ("scppm_slice.def", "routed DEF"),
@@ -24,7 +28,7 @@ REQUIRED = [
     ("scppm_slice.v", "final netlist"),
     ("scppm_slice_slow.spef", "SPEF, SS"),
     ("scppm_slice_fast.spef", "SPEF, FF"),
-    ("func.sdc", "constraints, functional mode"),
+    (os.path.basename(FUNC_SDC), "constraints, functional mode"),
     ("shift.sdc", "constraints, scan mode"),
     ("ports.tcl", "port drivers and loads, sourced by both SDC files"),
     ("scppm_slice_scan_chains.tsv", "scan chains: order, clock tree and inversion of every bit"),
@@ -33,7 +37,7 @@ REQUIRED = [
     ("scppm_slice_shift_slow.sdc", "standalone constraints, scan mode, SS"),
     ("scppm_slice_shift_fast.sdc", "standalone constraints, scan mode, FF"),
 ]
-SDC_SOURCES = {"func.sdc": "constraints/func.sdc", "shift.sdc": "constraints/shift.sdc"}
+SDC_SOURCES = {os.path.basename(FUNC_SDC): FUNC_SDC, "shift.sdc": "constraints/shift.sdc"}
 
 
 def digest(path):
@@ -61,6 +65,7 @@ def main():
     folder, report_path = sys.argv[1:]
     status = 0
     print(f"release: {os.environ.get('HANDOFF_RELEASE', 'unknown')}")
+    print(f"grade: {os.environ.get('HANDOFF_GRADE', 'unknown')}")
     print(f"commit: {commit()}")
     print()
     print(f"{'file':27s} {'bytes':>12s}  sha256{' ' * 60}content")

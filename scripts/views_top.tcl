@@ -94,11 +94,17 @@ verdict [expr {[llength $missing] == 0}] \
   "[llength $view_pins] view pins for [llength [get_ports *]] port bits[expr {[llength $missing] ? ", missing: [lrange $missing 0 9]" : ""}]"
 
 # CLOCK AND PORTS
-# clk_dec at 1 GHz with the uncertainty that func mode gives it. Every other
+# clk_dec at the grade's period with the uncertainty that func mode gives it. Every other
 # port is held at delay 0 to it, min and max, and each output sees the 5 fF
 # of ports.tcl. No driving cell, as when the views were written.
-set period 1000
-set setup_uncertainty 30
+# The grade's period and setup uncertainty (VIEWS_PERIOD, VIEWS_SETUP_UNCERTAINTY, ps)
+foreach {name variable} {period VIEWS_PERIOD setup_uncertainty VIEWS_SETUP_UNCERTAINTY} {
+  if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+    puts "FAIL  $variable is not set to a number"
+    exit 1
+  }
+  set $name $::env($variable)
+}
 set hold_uncertainty 8
 create_clock -name clk_dec -period $period [get_ports clk_dec]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dec]
