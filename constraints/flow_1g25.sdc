@@ -80,12 +80,10 @@ set_input_delay {*}$dec_mean -min 0 [get_ports scan_en]
 # and hold without setup repair that shift never needs.
 set_input_delay {*}$dec_mean -max 0 [get_ports scan_en]
 
-# In shift, clk_scan reaches the clk_in and clk_out registers through the
-# scan side of their clock muxes, up to 40 ps later against the mean than
-# clk_dec does here, so sign-off read 10 ps less hold at FF from scan_in and
-# the ingress ports than this flow did (run signoff-2). The flow asks 15 ps
-# more at those inputs, against the shift budget of 0 from the mean arrival.
-set_input_delay {*}$dec_mean -min -15 [get_ports {scan_in[*]}]
-set_input_delay {*}$dec_mean -min -15 -add_delay [get_ports {in_data[*] in_tag[*] in_valid out_ready}]
+# The shift mode's later clk_scan arrival at the scan and ingress inputs is
+# left to the hold ECO, which repairs in shift mode as well. An extra 15 ps
+# here padded scan_in at FF for both modes, and at 0.8 ns the pad cost the
+# func budget of scan_in[1] its setup (grade study, scan inputs).
+set_input_delay {*}$dec_mean -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$dec_mean -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$dec_mean -min 0 [get_ports {scan_out[*]}]

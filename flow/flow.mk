@@ -77,14 +77,15 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 # PLACEMENT
 $(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.sha flow/pins.tcl flow/scan_stitch.tcl \
-		flow/scan_enable.tcl flow/report_place.tcl flow/place_image.tcl
+		flow/scan_enable.tcl flow/report_place.tcl flow/place_image.tcl \
+		flow/post_global_place.tcl flow/port_registers.tcl
 	$(content_stamp)
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_BUILD)/place.sha | $(FLOW_RESULTS)/2_floorplan.def
 	$(check_pnr_exe)
 	$(FLOW_MAKE) do-place > $(FLOW_BUILD)/place.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/place.log; exit 1; }
-	@grep -E '^(Pins|Scan stitch|Scan enable)' $(FLOW_BUILD)/place.log
+	@grep -E '^(Pins|Scan stitch|Scan enable|Port registers)' $(FLOW_BUILD)/place.log
 	$(call write_defs,$(PLACE_STAGES))
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report_place.tcl) > $(FLOW_BUILD)/report.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/report.log; exit 1; }

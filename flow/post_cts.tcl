@@ -7,6 +7,11 @@
 # branch, whose gate then drives long wires to the macros. The climb stops at
 # a clock gate, which the macro must stay behind.
 set macro_clock_levels 2
+
+# With MACRO_CLOCK_BELOW_GATES set, the climb also stops short of a net that a
+# clock gate drives. A shallow gated branch otherwise puts every macro gate of
+# the branch on its gate's output, whose slew then slows the whole branch.
+set below_gates [expr {[info exists ::env(MACRO_CLOCK_BELOW_GATES)] && $::env(MACRO_CLOCK_BELOW_GATES) == 1}]
 set block [ord::get_db_block]
 
 proc center_of {box} {
@@ -64,7 +69,12 @@ foreach {gate_name net_name} $::macro_clock_pins {
     if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
       break
     }
-    set net [input_net_of $above]
+    set next [input_net_of $above]
+    set next_driver [driver_of $next]
+    if {$below_gates && $next_driver ne "" && [string match ICG* [[$next_driver getMaster] getName]]} {
+      break
+    }
+    set net $next
     incr level
   }
   [$gate findITerm CLK] connect $net

@@ -1,0 +1,6 @@
+# AFTER GLOBAL PLACEMENT
+# The scan enable tree, then the grade's port registers beside their pins
+source [file join [file dirname [info script]] scan_enable.tcl]
+if {[info exists ::env(PORT_REGISTERS_AT_PINS)] && $::env(PORT_REGISTERS_AT_PINS) ne ""} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+}
