@@ -169,6 +169,10 @@ estimate_parasitics -placement
 # Hold waits for the global route, whose wires read hold as the routed
 # layout does. On placement wires the repair here bought 3,681 hold buffers,
 # and the global route stage added 1,360 more.
+# The scan_en port keeps the single buffer that the chip's port rule asks
+# for. At 0.8 ns the setup repair otherwise hung a divider's SE pin on the
+# port net beside a new rebuffer.
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
