@@ -952,3 +952,61 @@ stitched by location after the first global placement. A chain stays within
 one clock tree where it can, and gets a lock-up latch where it crosses
 trees. No chain ends on a flop that feeds a divider or a clock mux select.
 The scan ports stand in the RTL, with ``scan_out`` tied low until stitching.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The block comes in two grades of the same RTL, function and cycle counts, in
+the same outline, pins, macro placement, grid and chain plan, so that the
+chip can take either into one slot. The 1.0 GHz grade is described above.
+The 1.25 GHz grade differs only in its clocks, one port budget, its power
+figure and the placement of three port registers. Each grade has its own
+sign-off configuration, design description, constraints, layout settings and
+build folder, because the testbench and the power check run ``clk_dec`` at
+the period that the description gives.
+
+.. list-table:: Clocks of the 1.25 GHz grade
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_dec``
+     - 0.8 ns
+     - 24 ps
+     - 8 ps
+   * - ``clk_in``
+     - 1.6 ns
+     - 48 ps
+     - 8 ps
+   * - ``clk_out``
+     - 3.2 ns
+     - 96 ps
+     - 8 ps
+   * - ``clk_scan``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+- Every port keeps the 1.0 GHz delays, since the chip's wires are no
+  faster: west inputs 0.10 to 1.30 ns, east inputs and outputs 1.80 ns,
+  ``rst`` 0.50 ns, and the phase outputs and scan ports in ``func`` 0.50 ns
+  from the mean ``clk_dec`` arrival.
+- ``in_credit`` has an output budget of 1.04 ns (65% of ``clk_in``), because
+  the chip retimes the credit return with a register of its own. That leaves
+  1.60 - 1.04 - 0.048 = 0.51 ns for the ``clk_in`` insertion, clock to
+  output and the pin wire. Its register and buffer are placed at the pin.
+- ``clk_in_phase`` and ``clk_out_phase`` leave 0.276 ns after their budget,
+  which the wire from the clock and reset unit to the east pin would not
+  fit. Both phase registers are placed beside their pins, with the long wire
+  on their input, which has a whole ``clk_dec`` cycle from the dividers.
+- Tree targets stay absolute: skew at most 80 ps within a domain and across
+  exchanging registers, insertion at most 350 ps for ``clk_dec`` and 420 ps
+  for the divided clocks, with the macros counted as ``clk_dec`` sinks.
+- The SLVT share may rise to 28% of cells. Hold is repaired at FF after any
+  swap.
+- Power and IR drop are judged at the grade's clock with 3.75 mW per macro.
+  The IR split of the Power section holds in both grades.
+- The setup goal is +20 ps at SS in both modes, as in the 1.0 GHz grade,
+  with at most 4,000 hold buffers.
