@@ -441,3 +441,117 @@ and IR drop. Its findings, with what was done and what covers each:
      - ``equiv`` and ``rtl`` of ``signoff-7`` and ``make
        equivalence-final`` prove the netlist equal to the RTL; the default
        mutation draw met its bars (93.3% and 80%).
+
+Speed grade review
+------------------
+
+The 1.25 GHz grade (specification, Speed grade at 1.25 GHz) was reviewed
+twice with only the requirements, the specification and the grade's plan.
+The first review gave SG-1 to SG-3, which shaped the grade's limits and the
+plan. The second hunted failing cases at the new period by arithmetic from
+the same documents and gave G-1 to G-10. Runs named here are those of the
+grade's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - SG-1
+     - At the 1.0 GHz grade's 1.30 ns, ``in_credit`` would have 0.25 ns,
+       less than the ``clk_in`` insertion alone.
+     - Every port keeps its 1.0 GHz delays, and ``in_credit`` alone gets
+       1.04 ns because the chip retimes the credit return
+       (``func_1g25.sdc``).
+     - Sign-off port timing of the grade at SS and FF, and the interface
+       slacks in the integration notes.
+   * - SG-2
+     - The phase outputs and the scan ports in ``func`` keep 0.50 ns from
+       the mean ``clk_dec`` arrival, and ``clk_out_phase`` would miss by
+       about 54 ps with its register at the south.
+     - The plan and the configuration state these budgets, and both phase
+       registers (with the credit register) are placed beside their pins.
+     - Sign-off timing of ``clk_*_phase`` and the placed-timing table of
+       ``runs/grade-1.rst``.
+   * - SG-3
+     - A grade that shared the design description with the 1.0 GHz grade
+       would run the bench and power check at 1.0 ns, or sign off the other
+       grade's layout.
+     - Each grade has its own design description (``design_1g25.json``),
+       build folder, constraints and layout settings.
+     - The grade's whole sign-off run, whose power check takes the workload
+       at 0.8 ns.
+   * - G-1
+     - ``in_credit`` fails if ``clk_in`` insertion reaches the 420 ps
+       target: 0.512 - 0.441 - 0.075 ns leaves nothing.
+     - The credit register sits at its pin. ``clk_in`` insertion is
+       measured, not taken from the target.
+     - ``make check-skew GRADE=1g25`` (``clk_in`` insertion 334.5 ps at SS)
+       and sign-off's port timing of ``in_credit``.
+   * - G-2
+     - ``scan_in`` and ``scan_out`` in ``func`` have 0.276 ns, and chains are
+       stitched by location.
+     - Seen on trial-1 (-12.5 ps at ``scan_in[1]``, port skew 107 ps). Fixed
+       at its cause: a macro gate no longer hangs on its branch's clock gate
+       output, and the flow's extra 15 ps of hold at ``scan_in`` is left to
+       the shift-mode ECO. No head or tail register was added, so the chains
+       keep the 1.0 GHz grade's plan.
+     - Sign-off setup and port skew of the grade's whole run.
+   * - G-3
+     - A combinational path from ``out_ready`` to an ``out_*`` output would
+       need 3.60 ns against 3.104 ns.
+     - None needed: such a path would fail setup by at least 0.49 ns in
+       ``func``, and the grade's sign-off setup passes.
+     - Sign-off setup at SS in ``func`` of the grade's whole run.
+   * - G-4
+     - Crossing budgets must include the capture clock's uncertainty, and
+       ``clk_dec`` to ``clk_out`` is the tightest (0.624 ns before skew
+       derate).
+     - The SDC carries each clock's own uncertainty, so sign-off times each
+       pair with it. The crossings were not planned by hand: the trees came
+       within 44.2 ps at SS.
+     - Sign-off setup and hold of the grade at SS and FF, and the crossing
+       skews of ``make check-skew`` (-44.2 ps ``clk_dec``/``clk_in``, 25.1 ps
+       ``clk_dec``/``clk_out`` at SS).
+   * - G-5
+     - In shift and capture the divided trees lose the divider's path, and
+       hold cells for shift lengthen ``func`` crossings.
+     - The clock tree stage delays ``clk_scan`` at the divided muxes (12
+       cells), and the hold ECO repairs in shift mode as well as ``func``.
+     - Sign-off hold in ``shift`` at SS and FF, the scan shift simulation of
+       the routed netlist (``make check-scan``) and ``make report-growth``.
+   * - G-6
+     - The macro clock arrival has no target, and the macro's own gate
+       delays it.
+     - The macros arrive with their registers: 286 to 303 ps at SS against
+       a register mean of 283 ps. Read paths are outside the 3,889 worst
+       endpoints at SS.
+     - ``make check-skew GRADE=1g25`` with the macros as sinks, sign-off's
+       clock checks (pulse width included), and the cone table of
+       ``runs/grade-1.rst``.
+   * - G-7
+     - Every ``clk_dec`` path under +194 ps at 1.0 GHz fails at 0.8 ns, not
+       only the worst cone.
+     - The grade was synthesized at 0.8 ns rather than timed on release
+       1.2's netlist, so every cone was built for the new period.
+     - Cone table of ``runs/grade-1.rst`` and the grade's sign-off setup.
+   * - G-8
+     - The block's IR share is 1.0% (7 mV) while the limit is 3%, and the
+       current rises by at least 1.25.
+     - None needed: the grade reads 0.43% (3.0 mV) in trial-2.
+     - Sign-off IR of the grade's whole run, read against the block's 7 mV.
+   * - G-9
+     - The locked limits carry no budget for the phase outputs, the scan
+       ports or the shift mode.
+     - The grade's configuration adds them, as the 1.0 GHz grade's does.
+     - Sign-off's ``constrained`` and ``sdc`` checks of the grade.
+   * - G-10
+     - The chip's credit register adds one ``clk_in`` cycle for the front
+       end.
+     - The integration notes state that the five cycles count at the block
+       pin and that the chip's register comes on top.
+     - The integration notes of release 1.3. No bench case with the credit
+       return delayed was built, because the locked bench has none.

@@ -314,3 +314,30 @@ macros.
      - 0
      - 0
      - 14,938.7 cells
+   * - ``grade-1`` (1.25 GHz grade: synthesis at 0.8 ns, placed timing and cones, trials ``trial-1`` FAIL at -12.5 ps and port skew, ``trial-2`` FAIL at the ``scan_en`` port buffer)
+     - 46fddc6 to 1b01516
+     - whole sign-off without ``--record``
+     - +30.8 (trial-2)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 15,432.4 um2
+   * - ``margin-1`` (flow timer against sign-off per endpoint class on ``trial-1``)
+     - 46fddc6
+     - routed layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``views-3`` (views read-back of release 1.2 traced; check reads the layout as the views were written)
+     - aa2a3aa
+     - views and routed layout
+     -
+     -
+     -
+     -
+     -
+     -
