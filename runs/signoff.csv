@@ -12,6 +12,19 @@ scppm_slice,setup_slack_ns,0.038767
 scppm_slice,synth_cells,84014
 scppm_slice,timed_endpoints,115418
 scppm_slice,wire_length_um,618026
+scppm_slice_1g25,bench_codeword_cycles,17612
+scppm_slice_1g25,cell_area_um2,15432.7
+scppm_slice_1g25,core_area_um2,39034.3
+scppm_slice_1g25,die_area_um2,40809.1
+scppm_slice_1g25,excepted_endpoints,0
+scppm_slice_1g25,exceptions,5
+scppm_slice_1g25,hold_slack_ns,0.01007
+scppm_slice_1g25,period_ns,0.8
+scppm_slice_1g25,power_mw,85.0496
+scppm_slice_1g25,setup_slack_ns,0.049034
+scppm_slice_1g25,synth_cells,85854
+scppm_slice_1g25,timed_endpoints,115418
+scppm_slice_1g25,wire_length_um,610356
 scppm_slice_eco,bench_codeword_cycles,17612
 scppm_slice_eco,cell_area_um2,15722.5
 scppm_slice_eco,core_area_um2,39034.3
