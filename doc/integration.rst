@@ -10,10 +10,125 @@ that measured it, and the README gives the commit of that layout. Release
 five hold buffers, *SCPPM decoder slice: fixed-iteration ECO*). Release 1.2
 is a new layout of release 1.1's function with its area and power taken
 back (*SCPPM decoder slice: area and power recovery plan*). Its ports, pins,
-outline and power grid are those of release 1.1. The first section gives
-what release 1.2 changes for the chip. The sections after it give the
-figures of releases 1.0 and 1.1 (sign-off runs ``signoff-6`` and ``eco-2``)
-unless release 1.2 is named.
+outline and power grid are those of release 1.1. Release 1.3 adds a 1.25 GHz
+grade of release 1.2's RTL in the same outline and pins, and keeps release
+1.2's layout as its 1.0 GHz grade. The first section gives what differs for
+the chip between the grades, the second what release 1.2 changed. The
+sections after them give the figures of releases 1.0 and 1.1 (sign-off runs
+``signoff-6`` and ``eco-2``) unless a later release is named.
+
+Release 1.3: two speed grades
+-----------------------------
+
+The chip can take either grade into the same slot: both have the same RTL,
+function, cycle counts, outline (255.312 x 159.840 um), pins, macro
+placement and power grid. The 1.0 GHz grade's layout is release 1.2's, byte
+for byte. The 1.25 GHz grade is its own layout (*SCPPM decoder slice:
+specification*, Speed grade at 1.25 GHz). Figures of the 1.25 GHz grade are
+from the recorded whole run ``signoff-8`` and its own checks, those of the
+1.0 GHz grade from ``signoff-9`` on release 1.2's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz grade
+     - 1.25 GHz grade
+   * - ``clk_dec`` / ``clk_in`` / ``clk_out``
+     - 1.0 / 2.0 / 4.0 ns
+     - 0.8 / 1.6 / 3.2 ns
+   * - setup uncertainty (3%)
+     - 30 / 60 / 120 ps
+     - 24 / 48 / 96 ps
+   * - ``in_credit`` output budget
+     - 1.30 ns
+     - 1.04 ns: the chip retimes the credit return with a register of its
+       own, which adds one ``clk_in`` cycle for the front end. The block's
+       credit latency of at most five ``clk_in`` cycles counts at its pin.
+   * - other port budgets
+     - west 0.10 to 1.30 ns, east 1.80 ns, ``rst``, phase and scan ports
+       0.50 ns from the mean ``clk_dec`` arrival
+     - the same
+   * - registers at their pins
+     - ``in_credit`` where placement put it
+     - ``in_credit``, ``clk_in_phase`` and ``clk_out_phase`` beside their
+       pins
+   * - ``clk_dec`` insertion, SS / FF (limit 350)
+     - 334.3 / 191.3 ps
+     - 324.4 / 193.4 ps
+   * - ``clk_in`` / ``clk_out`` insertion, SS (limit 420)
+     - 303.4 / 307.7 ps
+     - 334.3 / 311.0 ps
+   * - ``clk_dec`` skew, SS / FF, macros counted (limit 80)
+     - 61.6 / 37.9 ps
+     - 40.4 / 25.6 ps
+   * - crossings ``clk_dec`` with ``clk_in`` / ``clk_out``, SS
+     - -9.5 / -19.7 ps
+     - -43.9 / +25.1 ps
+   * - worst setup, SS, ``func`` / ``shift``
+     - +38.6 ps / +4.44 ns
+     - +49.0 ps / +4.45 ns
+   * - worst hold, FF
+     - +10.3 ps
+     - +10.1 ps
+   * - hold repair margin in the flow
+     - 9 ps over the 8 ps uncertainty
+     - the same, measured again on the grade (7.4 ps needed)
+   * - power at TT on the workload, macros at the specification's figure
+     - 67.98 mW (3 mW a macro)
+     - 85.05 mW (3.75 mW a macro)
+   * - static IR drop
+     - 0.442%
+     - 0.431% (3.02 mV)
+   * - SLVT share of cells
+     - 0.0%
+     - 2.9%
+   * - scan chains
+     - 16 of 1,424 or 1,425 flops
+     - the same plan, in the grade's own order: a tester program takes the
+       chain table of the grade's hand-off
+   * - hand-off
+     - ``make handoff GRADE=1g0``
+     - ``make handoff GRADE=1g25``, into ``build/1g25/handoff``
+
+Worst slack of each interface of the 1.25 GHz grade (``make report-ports
+GRADE=1g25``, the flow's extraction), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ``func`` SS setup / hold
+     - ``func`` FF setup / hold
+   * - west inputs (``in_data``, ``in_tag``, ``in_valid``)
+     - +188.9 / +49.1
+     - +238.0 / +58.2
+   * - west outputs (``in_credit``, ``clk_in_phase``)
+     - +136.0 / +110.5
+     - +204.1 / +56.3
+   * - east input (``out_ready``)
+     - +957.5 / +140.6
+     - +1126.9 / +60.8
+   * - east outputs (``out_*``, ``clk_out_phase``)
+     - +136.2 / +108.7
+     - +199.1 / +56.8
+   * - reset (``rst``)
+     - +106.4 / +35.1
+     - +184.3 / +13.2
+   * - scan inputs (``scan_in``, ``scan_en``)
+     - +47.8 / +31.6
+     - +140.4 / +12.0
+   * - scan outputs (``scan_out``)
+     - +111.3 / +94.0
+     - +183.5 / +43.9
+
+In ``shift`` every interface of the 1.25 GHz grade meets its budget at both
+corners with at least 11.6 ps of hold. The standalone SDC of each grade
+names reference pins of its own layout, so a grade's files hold only for
+that grade. The timing views of both grades read each port within 2 ps of
+the flat layout once the arcs that case analysis disables are left out.
+With them, sign-off's own reading puts the ``clk_out`` registers up to
+1.5 ps later at SS, which is pessimism of the held clock-mux inputs.
 
 Release 1.2
 -----------
