@@ -117,7 +117,9 @@ ci: model function
 		$(MAKE) --no-print-directory GRADE=$$grade ci-grade || exit 1; \
 	done
 
+CI_BENCH_CHECKS := design,bench
+
 ci-grade: place check-floorplan equivalence-placed early
-	$(if $(filter-out 1g0,$(GRADE)),$(SIGNOFF) --only design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES))
+	$(if $(filter-out 1g0,$(GRADE)),$(SIGNOFF) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES))
 
 .PHONY: help model cases function early signoff signoff-grade handoff drc-coverage ci ci-grade
