@@ -1,14 +1,14 @@
 name,figure,value
 scppm_slice,bench_codeword_cycles,17612
-scppm_slice,cell_area_um2,14934.9
+scppm_slice,cell_area_um2,14938.7
 scppm_slice,core_area_um2,39034.3
 scppm_slice,die_area_um2,40809.1
 scppm_slice,excepted_endpoints,0
 scppm_slice,exceptions,5
-scppm_slice,hold_slack_ns,0.01016
+scppm_slice,hold_slack_ns,0.010335
 scppm_slice,period_ns,1
-scppm_slice,power_mw,67.9671
-scppm_slice,setup_slack_ns,0.038767
+scppm_slice,power_mw,67.9808
+scppm_slice,setup_slack_ns,0.038646
 scppm_slice,synth_cells,84014
 scppm_slice,timed_endpoints,115418
 scppm_slice,wire_length_um,618026
