@@ -273,14 +273,15 @@ views: $(VIEWS_DIR)/$(TOP).lef
 # README PICTURE
 # The layout of the trunk, small enough for the repository
 DOC_IMAGE_WIDTH ?= 1200
+DOC_IMAGE       ?= doc/layout$(if $(filter-out 1g0,$(GRADE)),_$(GRADE)).jpg
 
 picture: $(FINAL_DIR)/$(TOP).def flow/doc_image.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/doc_image.tcl) \
 		OPENROAD_EXE=$$(command -v $(FLOW_VIEWER)) DOC_IMAGE_DEF=$(FINAL_DIR)/$(TOP).def \
-		DOC_IMAGE=$(abspath doc/layout.jpg) DOC_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) > $(FLOW_BUILD)/doc_image.log 2>&1 \
+		DOC_IMAGE=$(abspath $(DOC_IMAGE)) DOC_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) > $(FLOW_BUILD)/doc_image.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/doc_image.log; exit 1; }
-	@test -s doc/layout.jpg || { echo "no picture"; exit 1; }
-	@ls -l doc/layout.jpg
+	@test -s $(DOC_IMAGE) || { echo "no picture"; exit 1; }
+	@ls -l $(DOC_IMAGE)
 
 .PHONY: picture
 
