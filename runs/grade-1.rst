@@ -232,6 +232,44 @@ The tree and the macro clock arrival were kept as in release 1.2 but for the
 gate rule above. The macros arrive at 286 to 303 ps at SS against a register
 mean of 283 ps.
 
+Exceptions at 0.8 ns
+--------------------
+
+Neither sign-off mode has a false path, a multicycle path, a clock group or
+a disabled arc, in either grade (sign-off's ``exceptions`` check of the
+grade counts five exceptions, the case analyses of both modes, each with
+its written reason, and no excepted endpoint). Each case
+analysis and each flow-only setting was read again at the new period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - modes
+     - reason at 0.8 ns
+   * - ``scan_mode`` at 0 and at 1
+     - ``func``, ``shift``
+     - selects the mode and does not depend on the period
+   * - ``scan_en`` at 0
+     - ``func``
+     - functional use holds it low, so every scan flop loads its functional
+       input and every clock gate follows its enable
+   * - ``clk_scan`` at 0 in ``func``, ``clk_dec`` at 0 in ``shift``
+     - both
+     - the idle clock reaches only the idle input of its mux, so no path is
+       cut
+   * - ``scan_en`` free with a budget of 0 from the mean arrival
+     - flow only
+     - builds the enable's tree for load and hold. Shift times it on
+       ``clk_scan`` with 7 ns left, so the whole ``clk_dec`` cycle that the
+       flow gives it still asks no setup repair that shift needs
+   * - extra 15 ps of hold at ``scan_in`` and the ingress inputs
+     - flow only
+     - dropped in the grade, see Scan inputs and ``runs/margin-1.rst``
+   * - 9 ps hold margin in the flow's uncertainty
+     - flow only
+     - measured again on the grade: 7.4 ps needed (``runs/margin-1.rst``)
+
 Not run
 -------
 
