@@ -9,8 +9,10 @@ TOP        := scppm_slice
 # GRADE=1g0 (the default) is the 1.0 GHz grade, GRADE=1g25 the 1.25 GHz one.
 GRADES := 1g0 1g25
 GRADE  ?= 1g0
+# BUILD is set here, not taken from the environment: a make that loops over
+# the grades exports its own, which a grade's make must not inherit.
 ifeq ($(GRADE),1g0)
-BUILD          ?= build
+BUILD          := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 DESIGN_JSON    := design.json
 FUNC_SDC       := constraints/func.sdc
@@ -18,7 +20,7 @@ FLOW_SDC       := constraints/flow.sdc
 FLOW_CONFIG    := flow/config.mk
 CLK_DEC_NS     := 1
 else ifeq ($(GRADE),1g25)
-BUILD          ?= build/1g25
+BUILD          := build/1g25
 SIGNOFF_CONFIG := signoff/$(TOP)_1g25.toml
 DESIGN_JSON    := design_1g25.json
 FUNC_SDC       := constraints/func_1g25.sdc
