@@ -341,3 +341,48 @@ macros.
      -
      -
      -
+   * - ``signoff-8`` (1.25 GHz grade, ``--record``: PASS, 28 passed; own checks 9 of 9)
+     - a4fac75
+     - clean stages to GDS in the working build, whole sign-off, own checks
+     - +49.0
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 15,432.7 um2
+   * - ``signoff-9`` (1.0 GHz grade, ``--record``: PASS, 28 passed; own checks 9 of 9)
+     - a4fac75 (layout of release 1.2)
+     - whole sign-off, own checks
+     - +38.6
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 14,938.7 um2
+   * - ``growth-5``, ``power-3`` (1.25 GHz grade: 3,969 hold buffers; power by class, 40.05 mW of cells)
+     - a4fac75
+     - routed layout, ``signoff-8``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``drc-s21`` (1.25 GHz grade, DRC with seed 21: 0 judged markers, 84 more windows)
+     - 1b01516
+     - routed layout
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``release-1.3`` (first attempt on 0d6e44d: 1.0 GHz PASS, 29 passed, own checks 9 of 9; 1.25 GHz FAIL, build folder fault)
+     - 0d6e44d
+     - clean checkout to GDS, whole sign-off, own checks
+     - +38.6 (1.0 GHz)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 14,938.7 um2
