@@ -369,7 +369,7 @@ macros.
      -
      -
    * - ``drc-s21`` (1.25 GHz grade, DRC with seed 21: 0 judged markers, 84 more windows)
-     - 1b01516
+     - a4fac75
      - routed layout
      -
      -
