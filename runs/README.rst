@@ -386,3 +386,12 @@ macros.
      - 0
      - 0
      - 14,938.7 um2
+   * - ``release-1.3`` (``--release`` on 1243353: PASS for both grades, 29 passed each; own checks 9 of 9 each; 86.5 min)
+     - 1243353
+     - clean checkout to GDS, whole sign-off, own checks
+     - +38.6 (1.0 GHz), +49.0 (1.25 GHz)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 14,938.7 and 15,432.7 um2

@@ -13,7 +13,8 @@ GHz). We cloned it into a clean checkout, linked an empty build folder as
 
 which, for each grade in turn, synthesized the RTL, ran every layout stage
 to GDS with the hold ECO, wrote the views, ran the whole sign-off with
-``--release`` and the nine own checks.
+``--release`` and the nine own checks. It took 86.5 minutes (5,191 s) and
+exited 0.
 
 The whole runs with ``--record`` that renewed ``runs/signoff.csv`` are
 ``signoff-8`` (1.25 GHz, layout of a4fac75) and ``signoff-9`` (1.0 GHz,
@@ -36,7 +37,31 @@ FAIL``, 25 checks not run). Each grade's make now sets its own folder
 ran both grades through placement, equivalence and the early run and passed
 in 17 min 7 s.
 
-{RESULTS2}
+The second release run, on 1243353, passed both grades
+(``runs/excerpts/release-1.3-signoff.txt``,
+``runs/excerpts/release-1.3-own-checks.txt``)::
+
+   == signoff, grade 1g0
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS scppm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: 9 passed, 0 failed
+   == signoff, grade 1g25
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS scppm_slice_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: 9 passed, 0 failed
+
+Its final DEFs are byte for byte those of the working build: 362e4da6...
+for the 1.0 GHz grade, which is release 1.2's, and 87bfd2d9... for the 1.25
+GHz grade, the layout that ``signoff-8`` recorded.
+
+``make handoff GRADE=1g0`` on the release checkout wrote the 1.0 GHz
+grade's database, DEF, GDS, LEF, Liberty and SPEF at SS and FF, netlist,
+both modes' SDC, the four standalone SDC files and the chain table, with
+both modes' SDC equal to those that sign-off read, and ``make
+check-handoff-sdc GRADE=1g0`` read the standalone SDC back: 56 of 56 slack
+figures equal within 0.01 ps. {HANDOFF_1G25}
 
 Layouts
 -------

@@ -28,10 +28,10 @@ folder (`build/1g25`). Both grades are **signed off**: the recorded whole runs
 `signoff-9` (1.0 GHz, release 1.2's layout) and `signoff-8` (1.25 GHz,
 layout of a4fac75) each ended `SIGNOFF PASS` (28 passed) in both modes at
 both corners with their goals met, and all nine own checks passed for each
-(`runs/release-1.3.rst`). The release run from a clean checkout is
-not yet recorded: its first attempt on 0d6e44d signed off the
-1.0 GHz grade (29 passed, own checks 9 of 9) and failed the 1.25 GHz grade,
-whose make ran in the other grade's build folder (fixed in 1243353).
+(`runs/release-1.3.rst`). The release run on commit 1243353, from a clean
+checkout and an empty build folder, ended `SIGNOFF PASS` (29 passed) for
+each grade, with its goals met and its record check passed, and all nine own
+checks passed for each; it rebuilt both final DEFs byte for byte.
 The 1.25 GHz grade meets setup with +49.0 ps at SS and spends 85.05 mW on
 the workload, against 67.98 mW at 1.0 GHz. The testbench and cases are
 those of release 1.1 in both grades.
@@ -43,7 +43,7 @@ those of release 1.1 in both grades.
 | 1.0 | b5ac48b | first layout, 10 bench runs | `signoff-6` (`SIGNOFF PASS`, 29 passed), release run `release-1.0` | `make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | eb09f8e | fixed iterations, an ECO of 14 cells and 5 hold buffers on release 1.0's routed database, 12 bench runs | `eco-2` (`SIGNOFF PASS`, 29 passed), release run `release-1.1` (both layouts) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
 | 1.2 | aa2a3aa | area and power recovery: macro clock gates, new layout from synthesis, 12 bench runs | `signoff-7` (`SIGNOFF PASS`, 28 passed, recorded), release run `release-1.2` (29 passed) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
-| 1.3 | 1243353 | two speed grades: release 1.2's layout at 1.0 GHz and a new layout at 1.25 GHz, 12 bench runs each | `signoff-9` (1.0 GHz) and `signoff-8` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.3` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
+| 1.3 | 1243353 | two speed grades: release 1.2's layout at 1.0 GHz and a new layout at 1.25 GHz, 12 bench runs each | `signoff-9` (1.0 GHz) and `signoff-8` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.3` (29 passed for each) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
 
 Release 1.1 was made as an ECO on the routed database of release 1.0
 (*SCPPM decoder slice: fixed-iteration ECO*): a patch to the RTL, model,
@@ -59,7 +59,9 @@ Figures of release 1.3 come from the recorded whole runs `signoff-8`
 (1.25 GHz, layout of a4fac75) and `signoff-9` (1.0 GHz, release 1.2's
 layout, byte for byte) with their own checks, run from the working build
 of commit a4fac75 and later commits that changed no layout. Own-check figures
-name their make target. The figures of releases 1.0 to 1.2 are in their run
+name their make target. The release run `release-1.3` on 1243353 rebuilt
+both layouts byte for byte and passed with the same figures. The figures of
+releases 1.0 to 1.2 are in their run
 records (`runs/release-1.0.rst` to `runs/release-1.2.rst`) and in this file
 at their commits.
 
@@ -92,8 +94,8 @@ at their commits.
 | cell area | 1.0 GHz goal at most 15,100 um2 | 15,432.7 um2 | 14,938.7 um2 | `signoff-8`, `signoff-9` |
 | hold buffers in the final layout | at most 4,000 | 3,969 | 3,410 | `make report-growth` of each grade |
 | Liberty views against the flat layout, each port | within 2 ps | 0.61 ps (SS), 0.61 ps (FF) | 1.08 ps (SS), 0.35 ps (FF) | `make check-views` |
-| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | not run for release 1.3 | 56 of 56 equal (release 1.2, the same layout) | `make check-handoff-sdc` of each grade |
-| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | first attempt on 0d6e44d failed (build folder fault) | `SIGNOFF PASS` (29 passed), 9 of 9 own checks, first attempt on 0d6e44d | `release-1.3` on 0d6e44d |
+| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | not run for release 1.3 | 56 of 56 equal | `make check-handoff-sdc` of each grade |
+| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), 9 of 9 own checks | `SIGNOFF PASS` (29 passed), 9 of 9 own checks; 86.5 minutes for both | `release-1.3` on 1243353 (a first attempt on 0d6e44d failed the 1.25 GHz grade on a build-folder fault) |
 | continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 17 min 7 s on 1243353, both grades | | `.ci/run` |
 
 ## Using it
