@@ -61,7 +61,11 @@ grade's database, DEF, GDS, LEF, Liberty and SPEF at SS and FF, netlist,
 both modes' SDC, the four standalone SDC files and the chain table, with
 both modes' SDC equal to those that sign-off read, and ``make
 check-handoff-sdc GRADE=1g0`` read the standalone SDC back: 56 of 56 slack
-figures equal within 0.01 ps. {HANDOFF_1G25}
+figures equal within 0.01 ps.``make handoff GRADE=1g25`` wrote the same set for the 1.25
+GHz grade into ``build/1g25/handoff``, with ``func_1g25.sdc`` and
+``shift.sdc`` equal to those that sign-off read, and ``make
+check-handoff-sdc GRADE=1g25`` read its standalone SDC back: 56 of 56 slack
+figures equal within 0.01 ps (``runs/excerpts/release-1.3-handoff.txt``).
 
 Layouts
 -------

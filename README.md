@@ -94,7 +94,7 @@ at their commits.
 | cell area | 1.0 GHz goal at most 15,100 um2 | 15,432.7 um2 | 14,938.7 um2 | `signoff-8`, `signoff-9` |
 | hold buffers in the final layout | at most 4,000 | 3,969 | 3,410 | `make report-growth` of each grade |
 | Liberty views against the flat layout, each port | within 2 ps | 0.61 ps (SS), 0.61 ps (FF) | 1.08 ps (SS), 0.35 ps (FF) | `make check-views` |
-| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | not run for release 1.3 | 56 of 56 equal | `make check-handoff-sdc` of each grade |
+| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 equal | `make check-handoff-sdc` of each grade on 1243353 |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), 9 of 9 own checks | `SIGNOFF PASS` (29 passed), 9 of 9 own checks; 86.5 minutes for both | `release-1.3` on 1243353 (a first attempt on 0d6e44d failed the 1.25 GHz grade on a build-folder fault) |
 | continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 17 min 7 s on 1243353, both grades | | `.ci/run` |
 
