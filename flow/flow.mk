@@ -78,14 +78,14 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def
 # PLACEMENT
 $(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.sha flow/pins.tcl flow/scan_stitch.tcl \
 		flow/scan_enable.tcl flow/report_place.tcl flow/place_image.tcl \
-		flow/post_global_place.tcl flow/port_registers.tcl
+		flow/post_global_place.tcl flow/port_registers.tcl flow/spares.tcl
 	$(content_stamp)
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_BUILD)/place.sha | $(FLOW_RESULTS)/2_floorplan.def
 	$(check_pnr_exe)
 	$(FLOW_MAKE) do-place > $(FLOW_BUILD)/place.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/place.log; exit 1; }
-	@grep -E '^(Pins|Scan stitch|Scan enable|Port registers)' $(FLOW_BUILD)/place.log
+	@grep -E '^(Pins|Scan stitch|Scan enable|Port registers|Spares: [0-9])' $(FLOW_BUILD)/place.log
 	$(call write_defs,$(PLACE_STAGES))
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report_place.tcl) > $(FLOW_BUILD)/report.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/report.log; exit 1; }
@@ -132,7 +132,7 @@ $(FLOW_BUILD)/cts.sha: $(FLOW_BUILD)/place.sha $(FLOW_BUILD)/cts_args.txt flow/c
 $(FLOW_RESULTS)/4_cts.def: $(FLOW_BUILD)/cts.sha | $(FLOW_RESULTS)/3_place.def
 	$(check_pnr_exe)
 	$(FLOW_MAKE) do-cts > $(FLOW_BUILD)/cts.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/cts.log; exit 1; }
-	@grep -E '^(Clock roots|Macro clocks|Divided clocks)|CTS-0901' $(FLOW_BUILD)/cts.log
+	@grep -E '^(Clock roots|Macro clocks|Divided clocks|Spares)|CTS-0901' $(FLOW_BUILD)/cts.log
 	$(call write_defs,4_cts)
 
 $(FLOW_REPORTS)/4_cts_timing.txt: $(FLOW_RESULTS)/4_cts.def flow/report_stage.tcl
@@ -290,13 +290,31 @@ picture: $(FINAL_DIR)/$(TOP).def flow/doc_image.tcl
 # their hashes, the release and the commit that made them. Where a whole
 # sign-off run has left its report, each mode's SDC must be the one that the
 # run read. Earlier releases are handed off from their own commits.
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 HANDOFF_DIR     := $(abspath $(BUILD))/handoff
 HANDOFF_RESULTS := $(FLOW_RESULTS)
 HANDOFF_VIEWS   := $(VIEWS_DIR)
 HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff/full
 HANDOFF_DEF     ?= $(FINAL_DIR)/$(TOP).def
 HANDOFF_REPORT  ?= $(HANDOFF_SIGNOFF)/report.json
+
+# SPARE LIST
+# Every spare with its master, place and island, and each island's nearest
+# clock leaf of every gated branch and of the ungated trees, read from the
+# routed DEF. $(1) DEF, $(2) folder.
+define spare_list
+	@mkdir -p $(2)
+	SPARE_LIST_LEFS="$(CHECKS_LEFS)" SPARE_LIST_DEF=$(abspath $(1)) SPARE_LIST_OUT=$(abspath $(2)) \
+		$(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/spare_list.tcl > $(2)/spare_list.log 2>&1 \
+		|| { tail -n 20 $(2)/spare_list.log; exit 1; }
+	@grep -E '^(SPARES|FAIL)' $(2)/spare_list.log
+	@rm -f $(2)/spare_list.log
+endef
+
+spare-list: $(FINAL_DIR)/$(TOP).def scripts/spare_list.tcl
+	$(call spare_list,$(FINAL_DIR)/$(TOP).def,$(abspath $(BUILD))/spares)
+
+.PHONY: spare-list
 
 # STANDALONE SDC
 # The chip cannot read the sign-off tool's SDC helper, so each mode also gets
@@ -319,6 +337,7 @@ handoff-grade: $(HANDOFF_VIEWS)/$(TOP).lef
 	cp $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(HANDOFF_RESULTS)/scan_chains.tsv $(HANDOFF_DIR)/$(TOP)_scan_chains.tsv
 	cp $(HANDOFF_DEF) $(HANDOFF_VIEWS)/* $(HANDOFF_DIR)/
+	$(call spare_list,$(HANDOFF_DEF),$(HANDOFF_DIR))
 	@for mode in func shift; do for corner in ss ff; do \
 		libs="$(call checks_libs,SS)"; spef=$(abspath $(HANDOFF_SPEF_SS)); view=slow; \
 		if [ $$corner = ff ]; then libs="$(call checks_libs,FF)"; spef=$(abspath $(HANDOFF_SPEF_FF)); view=fast; fi; \

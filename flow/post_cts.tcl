@@ -173,6 +173,13 @@ estimate_parasitics -placement
 # for. At 0.8 ns the setup repair otherwise hung a divider's SE pin on the
 # port net beside a new rebuffer.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+# Spare flops are kept out of every repair from here on, by name. They are
+# not dont_touch before the tree, since that stops the tree builder.
+set spare_flops [get_cells -quiet spare_*_SDFH*]
+if {[llength $spare_flops] > 0} {
+  set_dont_touch $spare_flops
+}
+puts "Spares: [llength $spare_flops] spare flops kept from repair"
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

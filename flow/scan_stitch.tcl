@@ -124,6 +124,10 @@ foreach inst [$block getInsts] {
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} {
     continue
   }
+  # Spare flops belong to no chain (a metal-only fix splices the ones it uses).
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   lappend flops $inst
   set tree [clock_root [[$inst findITerm CLK] getNet]]
   set tree_of($inst) $tree

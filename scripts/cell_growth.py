@@ -349,6 +349,9 @@ def behind_port(layout, inst, port):
 
 
 def classify(name, master, stage, layout):
+    spare = re.match(r"spare_(c?)\w*?_", name)
+    if spare:
+        return f"spares: {'channel' if spare.group(1) else 'grid'} islands"
     if name.startswith("clkbuf_"):
         return f"clock tree: tree builder, {tree_domain(layout, name)}"
     if name.endswith("_clock_buffer"):
@@ -458,7 +461,9 @@ def main():
     growth = placed - len(synth)
     print(f"synthesized cells: {len(synth)}")
     print(f"placed cells: {placed} (fill, decap and tap cells {physical} and macros {macros} not counted)")
-    print(f"placed cell area: {sum(area for label, (_, area) in rows.items() if not label.startswith('physical')):.1f} um2")
+    placed_area = sum(area for label, (_, area) in rows.items() if not label.startswith('physical'))
+    spare_area = sum(area for label, (_, area) in rows.items() if label.startswith('spares'))
+    print(f"placed cell area: {placed_area:.1f} um2 (logic {placed_area - spare_area:.1f}, spares {spare_area:.1f})")
     print(f"growth: {growth:+d}")
     print()
     print(f"{'class':60s} {'cells':>8s} {'area um2':>9s}")

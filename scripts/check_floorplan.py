@@ -471,8 +471,13 @@ def main():
     report.check("16 scan chains", not errors, "; ".join(errors[:4]) or f"{len(lengths)} traced from scan_in to scan_out")
     report.check("equal chain lengths", len(lengths) == CHAINS and max(lengths) - min(lengths) <= 1,
                  f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
-    report.check("every scan flop chained", bool(flops) and chained == flops,
-                 f"{len(chained)} of {len(flops)} scan flops")
+    # Spare flops belong to no chain until a metal-only fix splices one in, so
+    # the unused ones are left out by name.
+    spares = {n for n in flops if plain(n).startswith("spare_")}
+    required = flops - spares
+    report.check("every scan flop chained", bool(required) and required <= chained <= flops,
+                 f"{len(chained & required)} of {len(required)} scan flops; {len(spares - chained)} unused "
+                 f"spare flops left out, {len(spares & chained)} spliced")
     if args.chains:
         if not os.path.isfile(args.chains):
             report.check("chain list", False, f"{args.chains} is missing")
