@@ -82,14 +82,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # In shift the divided trees take clk_scan at their muxes, so the registers of
 # clk_in and clk_out see other skews than in the flow's own constraints. Their
 # hold is repaired once more in the scan mode's constraints, with the flow's
-# hold uncertainty of 17 ps.
+# hold targets (17 ps where the grade has none).
 # Constraints add up in a session, so each mode's clocks and case analysis
 # go before the other mode's are read.
 delete_generated_clock -all
 delete_clock -all
 unset_case_analysis [get_ports {scan_mode clk_scan}]
 read_sdc $::env(ECO_SHIFT_SDC)
-set_clock_uncertainty -hold 17 [get_clocks clk_scan]
+set_hold_targets clk_scan 17
 set_propagated_clock [all_clocks]
 puts "ECO shift mode:"
 report_worst_slack -min -digits 1

@@ -145,7 +145,7 @@ cts: $(FLOW_REPORTS)/4_cts_timing.txt
 # Repair on global-route wires, then antenna repair. The stage fails on any
 # overflow left in the last congestion report, so that detailed routing
 # starts only from a clean global route.
-$(FLOW_BUILD)/grt.sha: $(FLOW_BUILD)/cts.sha flow/route.tcl
+$(FLOW_BUILD)/grt.sha: $(FLOW_BUILD)/cts.sha flow/route.tcl flow/hold_targets.tcl
 	$(content_stamp)
 
 $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_BUILD)/grt.sha | $(FLOW_RESULTS)/4_cts.def
@@ -153,7 +153,7 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_BUILD)/grt.sha | $(FLOW_RESULTS)/4_cts.def
 	$(FLOW_MAKE) do-5_1_grt > $(FLOW_BUILD)/grt.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/grt.log; exit 1; }
 	@awk '/Final congestion report/ {found = 1} found && /^Total/ {last = $$NF; found = 0} \
 		END {print "global route overflow: " last; exit (last != "0")}' $(FLOW_BUILD)/grt.log
-	@grep -E 'GRT-9011|GRT-0018|Found [0-9]+ antenna' $(FLOW_BUILD)/grt.log | tail -n 3
+	@grep -E 'GRT-9011|GRT-0018|Found [0-9]+ antenna|^Hold targets' $(FLOW_BUILD)/grt.log | tail -n 4
 	$(call write_defs,5_1_grt)
 
 $(FLOW_REPORTS)/5_1_grt_timing.txt: $(FLOW_RESULTS)/5_1_grt.def flow/report_stage.tcl
@@ -198,7 +198,7 @@ $(FLOW_RESULTS)/5_4_eco.def: $(FLOW_BUILD)/eco.sha | $(FLOW_RESULTS)/5_route.def
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SHIFT_SDC)) > $(FLOW_BUILD)/eco.log 2>&1 \
 		|| { tail -n 30 $(FLOW_BUILD)/eco.log; exit 1; }
-	@grep -E '^(ECO|worst slack)|Found [0-9]+ (net )?violations' $(FLOW_BUILD)/eco.log
+	@grep -E '^(ECO|worst slack|Hold targets)|Found [0-9]+ (net )?violations' $(FLOW_BUILD)/eco.log
 	@test -f $(FLOW_REPORTS)/5_4_eco_drc.rpt || { echo "no ECO route report"; exit 1; }
 	@count=$$(grep -c '^violation type' $(FLOW_REPORTS)/5_4_eco_drc.rpt || true); \
 		echo "ECO route violations: $$count"; test "$$count" = 0
@@ -357,3 +357,50 @@ handoff-grade: $(HANDOFF_VIEWS)/$(TOP).lef
 		status=$$?; cat $(HANDOFF_DIR)/MANIFEST.txt; exit $$status
 
 .PHONY: handoff-grade
+
+# HOLD NEED BY ENDPOINT CLASS
+# The flow's timer against sign-off's, endpoint by endpoint, on the grade's
+# routed layout: the router's own session with the flow's parasitics and
+# constraints (and each mode's), and one session a mode and corner on
+# sign-off's extraction. MARGIN_SIGNOFF names a whole sign-off run of this
+# layout. The class table sets the hold targets (flow/hold_targets.tcl).
+MARGIN_DIR     := $(abspath $(BUILD))/margin
+MARGIN_SIGNOFF ?= $(abspath $(BUILD))/signoff/full
+MARGIN_THREADS ?= 4
+
+# The layout is read as it stands, so the target rebuilds no stage.
+margin:
+	@mkdir -p $(MARGIN_DIR)
+	@test -f $(FINAL_DIR)/$(TOP).def || { echo "no routed layout in $(FINAL_DIR)"; exit 1; }
+	@test -f $(MARGIN_SIGNOFF)/parasitics/SS.spef || { echo "no sign-off extraction in $(MARGIN_SIGNOFF)"; exit 1; }
+	$(FLOW_PYTHON) scripts/margin_relations.py $(addprefix --lef ,$(CHECKS_LEFS)) --def $(FINAL_DIR)/$(TOP).def \
+		--out $(MARGIN_DIR)/relations.tsv
+	@status=0; for view in flow:$(FLOW_SDC) timer_func:$(FUNC_SDC) timer_shift:$(SHIFT_SDC); do \
+		name=$${view%%:*}; sdc=$${view#*:}; mkdir -p $(MARGIN_DIR)/$$name; \
+		HOLD_STUDY_THREADS=$(MARGIN_THREADS) HOLD_STUDY_LEFS="$(CHECKS_LEFS)" \
+		HOLD_STUDY_SLOW_LIBS="$(call checks_libs,SS)" HOLD_STUDY_FAST_LIBS="$(call checks_libs,FF)" \
+		HOLD_STUDY_WIRE_RC=$(ASAP7_PLATFORM)/setRC.tcl HOLD_STUDY_DEF=$(FINAL_DIR)/$(TOP).def \
+		HOLD_STUDY_SDC=$(abspath $$sdc) HOLD_STUDY_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
+		HOLD_STUDY_OUT=$(MARGIN_DIR)/$$name/ends.tsv \
+		$(PNR_EXE) -threads $(MARGIN_THREADS) -no_splash -exit scripts/hold_study_session.tcl \
+		> $(MARGIN_DIR)/$$name.log 2>&1 & \
+	done; \
+	for mode in func shift; do for corner in ss ff; do \
+		sdc=$(abspath $(FUNC_SDC)); if [ $$mode = shift ]; then sdc=$(abspath $(SHIFT_SDC)); fi; \
+		libs="$(call checks_libs,SS)"; spef=SS; \
+		if [ $$corner = ff ]; then libs="$(call checks_libs,FF)"; spef=FF; fi; \
+		name=signoff_$${mode}_$$spef; mkdir -p $(MARGIN_DIR)/$$name; \
+		LAYOUT_THREADS=$(MARGIN_THREADS) LAYOUT_CORNER=$$corner LAYOUT_LIBS="$$libs" LAYOUT_LEFS="$(CHECKS_LEFS)" \
+		LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_SPEF=$(MARGIN_SIGNOFF)/parasitics/$$spef.spef LAYOUT_SDC=$$sdc \
+		LAYOUT_WORK=$(MARGIN_DIR)/$$name VIEW_OUT=$(MARGIN_DIR)/$$name/ends.tsv \
+		$(HANDOFF_OPENROAD) -threads $(MARGIN_THREADS) -no_splash -exit scripts/margin_view.tcl \
+		> $(MARGIN_DIR)/$$name.log 2>&1 || status=1; \
+	done; done; wait; \
+	for view in flow timer_func timer_shift; do test -s $(MARGIN_DIR)/$$view/ends.tsv || { echo "no $$view view"; status=1; }; done; \
+	exit $$status
+	$(FLOW_PYTHON) scripts/margin_classes.py --runs $(MARGIN_DIR) --relations $(MARGIN_DIR)/relations.tsv \
+		--signoff $(MARGIN_SIGNOFF)/timing --built-flow flow --new-flow flow > $(MARGIN_DIR)/classes.txt \
+		|| { cat $(MARGIN_DIR)/classes.txt; exit 1; }
+	@sed -n '/^HOLD MARGIN, flow constraints as built/,/^all classes/p' $(MARGIN_DIR)/classes.txt
+
+.PHONY: margin

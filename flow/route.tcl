@@ -11,3 +11,9 @@
 # The other layers keep theirs.
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.15
+
+# HOLD TARGETS
+# Read before the repair that follows the global route, and by the routed
+# layout's hold ECO, which sources this file too.
+source [file join [file dirname [info script]] hold_targets.tcl]
+set_hold_targets {clk_dec clk_in clk_out}

@@ -12,8 +12,9 @@
 #   halves.
 # - Channel islands: a channel is the gap between a macro's pin edge and the
 #   next macro or the core edge, at most SPARE_CHANNEL_MAX um wide. Each gets
-#   a small island of flops, hold buffers and buffers at its middle, and grid
-#   islands whose anchor falls inside a channel are dropped.
+#   a small island of flops, hold buffers and buffers at its middle, beside
+#   any grid island whose anchor falls there (the edge channels hold ingress
+#   and interleaver logic, which needs gates within reach).
 #
 # Every input of a spare gate is tied to its island's TIEHI cell, and the
 # flops' clock, data, scan input and scan enable to its TIELO cell; outputs
@@ -160,17 +161,6 @@ foreach y [lsort -integer [array names macro_row]] {
   }
 }
 
-proc in_channel {x y} {
-  global channels
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # LOGIC BY BIN
 set nx [expr {max(1, round(double([$core dx]) / $pitch))}]
 set ny [expr {max(1, round(double([$core dy]) / $pitch))}]
@@ -245,9 +235,6 @@ for {set j 0} {$j < $ny} {incr j} {
     set k 0
     foreach part $parts {
       lassign [centroid $part] ax ay
-      if {[in_channel $ax $ay]} {
-        continue
-      }
       lappend anchors [list [format "g%02d%d%s" $i $j [lindex {a b} $k]] grid $ax $ay]
       incr k
     }

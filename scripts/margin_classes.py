@@ -26,7 +26,7 @@ def read_ends(path, side, offset=0.0):
 
 
 def corner_view(ends, corner):
-    return {pin: slack for (name, pin), slack in ends.items() if name == corner}
+    return {pin: slack for (name, pin), slack in ends.items() if name.lower() == corner.lower()}
 
 
 def worst_view(*views):
@@ -109,6 +109,8 @@ def main():
     parser.add_argument("--hold-offset", type=float, default=9.0,
                         help="hold uncertainty of the flow constraints above sign-off's, ps")
     parser.add_argument("--setup-target", type=float, default=20.0)
+    parser.add_argument("--built-flow", default="flow_trial1", help="session folder of the flow constraints as built")
+    parser.add_argument("--new-flow", default="flow_new", help="session folder of the changed flow constraints")
     args = parser.parse_args()
     relation = read_relations(args.relations)
     out = sys.stdout
@@ -131,9 +133,9 @@ def main():
 
     # FLOW VIEWS
     offset = args.hold_offset
-    flow_built = {side: read_ends(f"{runs}/flow_trial1/ends.tsv", side, offset if side == "min" else 0.0)
+    flow_built = {side: read_ends(f"{runs}/{args.built_flow}/ends.tsv", side, offset if side == "min" else 0.0)
                   for side in ("min", "max")}
-    flow_new = {side: read_ends(f"{runs}/flow_new/ends.tsv", side, offset if side == "min" else 0.0)
+    flow_new = {side: read_ends(f"{runs}/{args.new_flow}/ends.tsv", side, offset if side == "min" else 0.0)
                 for side in ("min", "max")}
     timer = {mode: {side: read_ends(f"{runs}/timer_{mode}/ends.tsv", side) for side in ("min", "max")}
              for mode in ("func", "shift")}

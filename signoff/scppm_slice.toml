@@ -64,9 +64,12 @@ reason = "lock-up latches (DLLx1) where a scan chain crosses from one clock tree
 figure = "power_mw"
 max = 84.0
 
+# The logic keeps 15,100 um2. The spares come on top with their own Liberty
+# area: 94 grid islands and 6 channel islands, 2,892 cells and 293.816 um2
+# (specification, Spare cells and metal-only fixes, Cell area).
 [[goal]]
 figure = "cell_area_um2"
-max = 15100
+max = 15393.9
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
