@@ -174,6 +174,10 @@ def unit_of(instance):
 
 # CLASSES
 def classify(name, cell, pins, trace):
+    # Spares sit on tie nets, so their flops trace to no clock.
+    spare = re.match(r'spare_(c?)[^_]*_', name)
+    if spare:
+        return 'spares', 'channel islands' if spare.group(1) else 'grid islands'
     if cell.startswith('fakeram'):
         return 'macros', None
     if cell.startswith('ICG'):
