@@ -49,6 +49,10 @@ remove_fillers
 global_route -start_incremental
 
 # POWER RECOVERY
+# The recovery aims 1 ps above the repair's setup margin. The router takes
+# back a recovery whose last step leaves any endpoint under its margin, and
+# on the 1.0 GHz spare base one endpoint 0.05 ps short undid 8,344 resizes
+# (1.3% of the area).
 # The hold cells serve hold repair alone, and the cells next to the output
 # ports keep their size, so that the block's timing view stays exact there.
 # Sized down, the ports' inverters and an HB1xp67 in place of a port buffer
@@ -65,7 +69,7 @@ set_dont_touch $port_cells
 set_dont_use [get_lib_cells */HB*]
 puts "ECO power before:"
 report_power -corner slow
-repair_timing -recover_power $::env(FINAL_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -recover_power $::env(FINAL_RECOVER_POWER) -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 1}] -verbose
 unset_dont_use [get_lib_cells */HB*]
 unset_dont_touch $port_cells
 puts "ECO power: [llength $port_cells] cells at the output ports kept"
