@@ -44,6 +44,7 @@ PLACED_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_S
 include flow/flow.mk
 include tools/tools.mk
 include tools/checks.mk
+include flow/rehearsal.mk
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages

@@ -555,3 +555,74 @@ grade's run record.
        pin and that the chip's register comes on top.
      - The integration notes of release 1.3. No bench case with the credit
        return delayed was built, because the locked bench has none.
+
+Spare cell review
+-----------------
+
+The spare-cell plan (specification, Spare cells and metal-only fixes) was
+reviewed with the requirements, the plan, release 1.3's README and run
+record, the flow and sign-off configurations and the sign-off command's
+notes on frozen designs and ECOs. The review gave SP-1 to SP-5. Runs named
+here are those of ``runs/spares-1.rst``, ``runs/rehearsal-1.rst`` and
+``runs/release-1.4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - SP-1
+     - Sign-off's cell area counts the spares, so the 1.0 GHz grade's
+       15,100 um2 goal, set for release 1.2's 14,938.7 um2 of logic, would
+       fail with any growth of the rebuild.
+     - The goal keeps 15,100 um2 for the logic and takes the spares' own
+       Liberty area on top (293.816 um2 for 2,892 spare cells, so 15,393.9
+       um2), stated with its derivation in the grade's configuration.
+     - The goals check of the 1.0 GHz base's whole sign-off runs, and the
+       split of logic and spare area in the base record (``make
+       report-growth``). The first spare base failed it at 15,217 um2
+       under the old goal, and a second at 15,399 um2 under the new one,
+       which led to the power recovery fix.
+   * - SP-2
+     - Reordering the chains after the tree would not remove the shift-path
+       hold buffers, which buy the last few ps of a uniform 17 ps target,
+       and would move chain ends away from the scan pins.
+     - The chain order stays. The repair's hold target is set per class of
+       capturing cell from the measured difference of the flow's timer to
+       sign-off on each grade's first spare base, with a 2 ps cushion
+       (1.0 GHz 15.5 and 16 ps, 1.25 GHz 16.5 and 15.5 ps).
+     - ``make margin`` on both first spare bases
+       (``runs/excerpts/margin-2-1g0.txt``, ``margin-2-1g25.txt``), the hold
+       buffer count of each grade at global route and at the end (``make
+       report-growth``), and sign-off hold of the bases at SS and FF.
+   * - SP-3
+     - Behind the island's fractional-drive cells a 30 um detour costs 40 to
+       80 ps at SS, more than the room above the +20 ps goal, and the macro
+       channels had no island.
+     - Islands carry ``INVx4`` and ``BUFx4``. The specification gives the
+       cost of a detour per driver and the slack that a fix needs, and each
+       channel gets a small island of flops, hold buffers and buffers.
+     - The rehearsal's fix paths against those figures, and the bases'
+       global route with the channel islands in (no overflow).
+   * - SP-4
+     - A fix register on the nearest leaf of its domain would often take
+       another gated branch or the ungated tree, which equivalence fails,
+       and would lose up to about 17 ps of common-path credit on hold.
+     - A fix register takes a leaf of its RTL register's own gated branch,
+       or an ungated leaf with a hold select from spares. The hand-off spare
+       list gives each island's nearest leaf of every branch.
+     - The rehearsal's equivalence (sign-off's and the own check) and its
+       hold at SS and FF, with a gated register.
+   * - SP-5
+     - A ``dont_touch`` spare flop stops the tree builder, the stitch takes
+       every cell with scan pins, and the chain check requires every scan
+       flop in a chain.
+     - Spare flops are placed fixed without ``dont_touch``, kept from the
+       stitch by name and from repair by name after the tree, and left out
+       of the chain check by name with the reason. A fix splices each spare
+       flop that it uses into one of the shortest chains.
+     - The tree stage of both bases, the floorplan check's chain item on
+       both bases, and the rehearsal's chain check and scan shift.

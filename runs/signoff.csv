@@ -1,30 +1,30 @@
 name,figure,value
 scppm_slice,bench_codeword_cycles,17612
-scppm_slice,cell_area_um2,14938.7
+scppm_slice,cell_area_um2,15196.5
 scppm_slice,core_area_um2,39034.3
 scppm_slice,die_area_um2,40809.1
 scppm_slice,excepted_endpoints,0
 scppm_slice,exceptions,5
-scppm_slice,hold_slack_ns,0.010335
+scppm_slice,hold_slack_ns,0.007958
 scppm_slice,period_ns,1
-scppm_slice,power_mw,67.9808
-scppm_slice,setup_slack_ns,0.038646
+scppm_slice,power_mw,68.1212
+scppm_slice,setup_slack_ns,0.046913
 scppm_slice,synth_cells,84014
 scppm_slice,timed_endpoints,115418
-scppm_slice,wire_length_um,618026
+scppm_slice,wire_length_um,620553
 scppm_slice_1g25,bench_codeword_cycles,17612
-scppm_slice_1g25,cell_area_um2,15432.7
+scppm_slice_1g25,cell_area_um2,15693.2
 scppm_slice_1g25,core_area_um2,39034.3
 scppm_slice_1g25,die_area_um2,40809.1
 scppm_slice_1g25,excepted_endpoints,0
 scppm_slice_1g25,exceptions,5
-scppm_slice_1g25,hold_slack_ns,0.01007
+scppm_slice_1g25,hold_slack_ns,0.007834
 scppm_slice_1g25,period_ns,0.8
-scppm_slice_1g25,power_mw,85.0496
-scppm_slice_1g25,setup_slack_ns,0.049034
+scppm_slice_1g25,power_mw,84.8782
+scppm_slice_1g25,setup_slack_ns,0.044016
 scppm_slice_1g25,synth_cells,85854
 scppm_slice_1g25,timed_endpoints,115418
-scppm_slice_1g25,wire_length_um,610356
+scppm_slice_1g25,wire_length_um,611623
 scppm_slice_eco,bench_codeword_cycles,17612
 scppm_slice_eco,cell_area_um2,15722.5
 scppm_slice_eco,core_area_um2,39034.3
