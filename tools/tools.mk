@@ -173,6 +173,10 @@ eqcheck-final equivalence-final: $(FINAL_DIR)/$(TOP).def
 # Tool-neutral names for the targets above
 equivalence: eqcheck
 
+# Settings of an equivalence run on a netlist of another folder: $(1) work
+# folder, $(2) netlist. It reads the laid-out netlist's libraries.
+equivalence_settings = EQCHECK_DIR=$(1) EQCHECK_NETLIST=$(2) EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
+
 # HAND-OFF VIEWS
 # Settings of the router's timer for the session that writes the views
 export VIEWS_TIMER_TCL := $(abspath tools/views_timer.tcl)
