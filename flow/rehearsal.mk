@@ -116,8 +116,7 @@ REHEARSAL_OWN_CHECKS := check-scan equivalence check-skew
 REHEARSAL_CHECK_VARS := CHECKS_DIR=$(REHEARSAL_DIR)/checks \
 	CHECKS_SCAN_NETLISTS=$(REHEARSAL_DIR)/$(TOP).v CHECKS_CHAINS=$(REHEARSAL_DIR)/scan_chains.tsv \
 	CHECKS_DEF=$(REHEARSAL_DIR)/$(TOP).def CHECKS_SPEF=$(REHEARSAL_RESULTS)/6_final.spef \
-	EQCHECK_DIR=$(REHEARSAL_DIR)/equivalence EQCHECK_NETLIST=$(REHEARSAL_EQUIVALENCE_NETLIST) \
-	EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
+	$(call equivalence_settings,$(REHEARSAL_DIR)/equivalence,$(REHEARSAL_EQUIVALENCE_NETLIST))
 
 # The layout is built here only where it is missing, so that a sign-off run
 # and these checks see the same one.
