@@ -17,6 +17,87 @@ the chip between the grades, the second what release 1.2 changed. The
 sections after them give the figures of releases 1.0 and 1.1 (sign-off runs
 ``signoff-6`` and ``eco-2``) unless a later release is named.
 
+Release 1.4: spare bases
+------------------------
+
+Release 1.4 rebuilds both grades' layouts with spare islands, so that a
+functional fix can be made in metal only after the masks are made
+(*SCPPM decoder slice: specification*, Spare cells and metal-only fixes).
+Nothing changes at the ports: RTL, function, cycle counts, outline, pins,
+port budgets, macro placement, power grid and scan chain plan are release
+1.3's. Both layouts are new, so every figure below is measured again, on
+the recorded whole runs ``signoff-11`` (1.0 GHz) and ``signoff-12`` (1.25
+GHz) and their own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz grade
+     - 1.25 GHz grade
+   * - spare islands (grid, channel)
+     - 100 (94, 6), 2,892 cells
+     - 105 (99, 6), 3,042 cells
+   * - cell area, logic and spares
+     - 15,196.5 um2, of which 293.8 um2 spares
+     - 15,693.2 um2, of which 309.0 um2 spares
+   * - worst setup, SS, ``func`` / ``shift``
+     - +46.9 ps / +4.44 ns
+     - +44.0 ps / +4.45 ns
+   * - worst hold, FF
+     - +8.0 ps
+     - +7.8 ps
+   * - ``clk_dec`` insertion, SS / FF (limit 350)
+     - 334.0 / 191.1 ps
+     - 336.4 / 201.5 ps
+   * - ``clk_in`` / ``clk_out`` insertion, SS (limit 420)
+     - 301.3 / 303.5 ps
+     - 346.2 / 310.3 ps
+   * - ``clk_dec`` skew, SS / FF, macros counted (limit 80)
+     - 60.4 / 37.5 ps
+     - 42.2 / 27.3 ps
+   * - power at TT on the workload
+     - 68.12 mW (spares' leakage 0.003 mW)
+     - 84.88 mW (spares' leakage 0.003 mW)
+   * - static IR drop
+     - 0.378% (2.65 mV)
+     - 0.579% (4.05 mV)
+   * - hold buffers (at most 4,000)
+     - 2,600
+     - 3,487
+   * - spare list
+     - ``spares.tsv`` and ``spare_leaves.tsv`` in the hand-off
+     - the same, of the grade's own layout
+
+The hold figures are lower than release 1.3's (+10.3 and +10.1 ps) because
+the flow's hold repair now aims per class of capturing cell at what
+sign-off needs (specification, Hold targets). The port budgets are
+release 1.3's and are met in both grades in sign-off's port timing, and the
+timing views are written from the new layouts.
+
+Making a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesize the changed RTL and take the changed registers' fan-in cones
+  from it. Map each gate to a spare of the same function within about
+  30 um (``spares.tsv``), driving wires longer than about 10 um from
+  ``INVx4`` or ``BUFx4``. The specification gives the slack that a fix path
+  needs per detour and driver.
+- Clock each fix register from the nearest leaf of its RTL register's own
+  gated branch (``spare_leaves.tsv``), or from an ungated leaf with its
+  enable rebuilt as a hold select from spares.
+- Splice each spare flop into one of the eight chains of 1,424 flops: scan
+  input from the chain, scan enable from the nearest scan-enable net, hold
+  buffers from its island. Hand the tester the new chain table.
+- Reconnect in the routed database, destroy the wires of every touched
+  net, route incrementally and sign off in a configuration with the same
+  limits and a ``[frozen]`` table that keeps ``base_layers``, ``pins``,
+  ``pin_order`` and ``outline``. Equivalence is then against the
+  resynthesized RTL. Hold buffers taken from islands count against the
+  grade's 4,000.
+- ``make rehearsal`` and ``make rehearsal GRADE=1g25`` run such a fix on
+  each base (``runs/rehearsal-1.rst``).
+
 Release 1.3: two speed grades
 -----------------------------
 

@@ -395,3 +395,57 @@ macros.
      - 0
      - 0
      - 14,938.7 and 15,432.7 um2
+   * - ``spares-1``, first bases (``base1`` runs: 1.0 GHz FAIL on cell area 15,217 um2 against 15,100; 1.25 GHz 4,171 hold buffers)
+     - e8ba7b5
+     - whole sign-off
+     - +45.8 (1.0 GHz), +27.0 (1.25 GHz)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 15,217 and 15,540 um2
+   * - ``margin-2`` (``make margin`` on both first bases; excerpts ``margin-2-1g0.txt``, ``margin-2-1g25.txt``)
+     - e8ba7b5
+     - routed layout, flow against sign-off per endpoint class
+     - 
+     - 
+     - worst class 5.6 (1.0 GHz), 6.3 (1.25 GHz) optimistic
+     - 
+     - 
+     - 
+   * - ``signoff-10`` (1.0 GHz second base, recorded: FAIL on cell area 15,399 um2 against 15,393.9)
+     - a1bba64
+     - whole sign-off
+     - +174.3
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 15,399 um2
+   * - ``signoff-11`` (1.0 GHz spare base, recorded: PASS, 28 passed; own checks 9 of 9)
+     - 4a59bdd
+     - whole sign-off
+     - +46.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 15,196.5 um2
+   * - ``signoff-12`` (1.25 GHz spare base, recorded: PASS, 28 passed; own checks 9 of 9)
+     - 4a59bdd
+     - whole sign-off
+     - +44.0
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,693.2 um2
+   * - ``release-1.4`` (``--release`` on ddaaa4f: PASS for both grades, 29 passed each; own checks 9 of 9 each; 96.7 min; DEFs byte for byte those of ``signoff-11`` and ``signoff-12``)
+     - ddaaa4f
+     - clean checkout to GDS, whole sign-off, own checks
+     - +46.9 (1.0 GHz), +44.0 (1.25 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,196.5 and 15,693.2 um2
