@@ -449,3 +449,12 @@ macros.
      - 0
      - 0
      - 15,196.5 and 15,693.2 um2
+   * - ``rehearsal-1`` (metal-only fix on each base: PASS for both, 29 passed each, ``frozen`` 0 cells changed, 15 and 16 nets rerouted; own checks 3 of 3 each)
+     - 7eabea9
+     - rehearsal ECO on the routed base, whole sign-off, own checks
+     - +46.9 (1.0 GHz), +44.0 (1.25 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,196.5 and 15,693.2 um2

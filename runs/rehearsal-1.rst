@@ -121,14 +121,52 @@ setup to spare), so this rehearsal does not test a fix on a critical path.
 Sign-off
 --------
 
-At this commit both whole runs (``make rehearsal``, ``-j 4``, out folders
-``build/rehearsal/signoff/full`` and ``build/1g25/rehearsal/signoff/full``)
-were still running. Items passed so far: 1.25 GHz, every check but
-``mutants``, ``goals`` and ``record`` (``frozen`` 4 of 4 among them, and
-``equiv``, ``slack``, ``routing``, ``drc``, ``lvs``); 1.0 GHz, ``frozen`` 4
-of 4, ``equiv``, ``slack``, ``routing``, ``lvs`` and 15 more. A first whole
-run of the 1.0 GHz rehearsal was ended by the kernel for lack of memory while
-the release run ran beside it, and was started again.
+Both whole runs (``make rehearsal SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record``,
+out folders ``build/rehearsal/signoff/full`` and
+``build/1g25/rehearsal/signoff/full``) ended ``SIGNOFF PASS`` with 29
+passed, the ``frozen`` check among them
+(``runs/excerpts/rehearsal-1-1g0.txt``, ``rehearsal-1-1g25.txt``)::
+
+   SIGNOFF PASS scppm_slice_rehearsal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scppm_slice_1g25_rehearsal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz rehearsal
+     - 1.25 GHz rehearsal
+   * - ``frozen``: cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - ``frozen``: nets rerouted
+     - 15
+     - 16
+   * - setup, ``func`` SS (base)
+     - +46.9 ps (+46.9)
+     - +44.0 ps (+44.0)
+   * - hold, worst (base)
+     - +8.0 ps (+8.0)
+     - +7.8 ps (+7.8)
+   * - cell area, power (base)
+     - 15,196.5 um2, 68.12 mW (68.12)
+     - 15,693.2 um2, 84.88 mW (84.88)
+   * - own checks (scan flush, equivalence, skew)
+     - 3 of 3
+     - 3 of 3
+
+The runs recorded their figures under the rehearsal configurations' names
+in ``runs/signoff.csv``. The scan flush shifted 256 bits through all 16
+chains with the spliced spare (1,424 to 1,425 flops), and the skew check
+read the same figures as the base. The own equivalence check pairs
+registers by name, and with the spare flop under a name that synthesis never
+gave it the run gave no answer, so it reads a copy of the final netlist in
+which the spare flop and the register that it stands for swap names
+(``scripts/rehearsal_equivalence.py``); sign-off's own ``equiv`` passed on
+the netlist as it is. A first whole run of the 1.0 GHz rehearsal was ended
+by the kernel for lack of memory while the release run ran beside it, and
+the run above is its repeat. Each whole run took about 50 minutes at four
+jobs beside other runs.
 
 Not checked
 -----------

@@ -49,7 +49,14 @@ through placement, the floorplan check, placed equivalence and the early
 run, and the 1.25 GHz bench: pass in 1,302 s (21 min 42 s), with the
 release run and a rehearsal sign-off loading the machine at the same time.
 
-``make handoff`` ran on the release checkout after the run, with the spare lists in each grade's manifest; its results are in ``runs/excerpts/release-1.4-handoff.txt`` once written.
+``make handoff`` on the release checkout, brought to 05c92a5 (which adds the
+spare lists to the manifest and changes no layout), wrote each grade's
+database, DEF, GDS, LEF, Liberty and SPEF at SS and FF, netlist, both modes'
+SDC, the four standalone SDC files, the chain table and the spare lists
+(``spares.tsv``, ``spare_leaves.tsv``), with both modes' SDC equal to those
+that the release run's sign-off read. ``make check-handoff-sdc`` read the
+standalone SDC back for each grade: 56 of 56 slack figures equal within
+0.01 ps (``runs/excerpts/release-1.4-handoff.txt``).
 
 Grades side by side
 -------------------

@@ -25,6 +25,19 @@ scppm_slice_1g25,setup_slack_ns,0.044016
 scppm_slice_1g25,synth_cells,85854
 scppm_slice_1g25,timed_endpoints,115418
 scppm_slice_1g25,wire_length_um,611623
+scppm_slice_1g25_rehearsal,bench_codeword_cycles,17612
+scppm_slice_1g25_rehearsal,cell_area_um2,15693.2
+scppm_slice_1g25_rehearsal,core_area_um2,39034.3
+scppm_slice_1g25_rehearsal,die_area_um2,40809.1
+scppm_slice_1g25_rehearsal,excepted_endpoints,0
+scppm_slice_1g25_rehearsal,exceptions,5
+scppm_slice_1g25_rehearsal,hold_slack_ns,0.007834
+scppm_slice_1g25_rehearsal,period_ns,0.8
+scppm_slice_1g25_rehearsal,power_mw,84.8808
+scppm_slice_1g25_rehearsal,setup_slack_ns,0.044016
+scppm_slice_1g25_rehearsal,synth_cells,85854
+scppm_slice_1g25_rehearsal,timed_endpoints,115423
+scppm_slice_1g25_rehearsal,wire_length_um,611654
 scppm_slice_eco,bench_codeword_cycles,17612
 scppm_slice_eco,cell_area_um2,15722.5
 scppm_slice_eco,core_area_um2,39034.3
@@ -38,3 +51,16 @@ scppm_slice_eco,setup_slack_ns,0.170661
 scppm_slice_eco,synth_cells,84063
 scppm_slice_eco,timed_endpoints,115386
 scppm_slice_eco,wire_length_um,605308
+scppm_slice_rehearsal,bench_codeword_cycles,17612
+scppm_slice_rehearsal,cell_area_um2,15196.5
+scppm_slice_rehearsal,core_area_um2,39034.3
+scppm_slice_rehearsal,die_area_um2,40809.1
+scppm_slice_rehearsal,excepted_endpoints,0
+scppm_slice_rehearsal,exceptions,5
+scppm_slice_rehearsal,hold_slack_ns,0.007958
+scppm_slice_rehearsal,period_ns,1
+scppm_slice_rehearsal,power_mw,68.1236
+scppm_slice_rehearsal,setup_slack_ns,0.046913
+scppm_slice_rehearsal,synth_cells,84014
+scppm_slice_rehearsal,timed_endpoints,115423
+scppm_slice_rehearsal,wire_length_um,620618

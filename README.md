@@ -31,7 +31,7 @@ off**: the recorded whole runs `signoff-11` (1.0 GHz) and `signoff-12`
 (1.25 GHz) each ended `SIGNOFF PASS` (28 passed) in both modes at both
 corners with their goals met, and all nine own checks passed for each
 (`runs/spares-1.rst`, `runs/release-1.4.rst`). The release run on commit ddaaa4f, from a clean checkout and an empty build folder, ended `SIGNOFF PASS` (29 passed) for each grade, with its goals met and its record check passed, and all nine own checks passed for each; it rebuilt both final DEFs byte for byte.
-A scripted metal-only rehearsal fix (`make rehearsal`, `runs/rehearsal-1.rst`) rebuilds a gated register and its five-gate cone from spares on each routed base, clocks it from its own gated branch and splices it into a short chain; the sign-off runs of both rehearsals are recorded in that file. The hand-off of each grade lists every spare with its
+A scripted metal-only rehearsal fix (`make rehearsal`, `runs/rehearsal-1.rst`) rebuilds a gated register and its five-gate cone from spares on each routed base, clocks it from its own gated branch and splices it into a short chain; both rehearsals ended `SIGNOFF PASS` (29 passed) in configurations with the grades' limits and a `[frozen]` table that kept the base layers, pins, pin order and outline (0 cells added, removed, resized or moved; 15 and 16 nets rerouted), and their scan flush, equivalence and skew checks passed. The hand-off of each grade lists every spare with its
 master, place and island, and each island's nearest clock leaf of every
 gated branch and of the ungated trees (`make spare-list`).
 
@@ -95,7 +95,8 @@ Own-check figures name their make target.
 | power, workload at TT | 1.0 GHz goal at most 84.0 mW | 84.88 mW | 85.05 mW | 68.12 mW | 67.98 mW | `signoff-12`, `signoff-11` |
 | leakage of the spares, TT | | 0.003 mW | | 0.003 mW | | `scripts/power_by_class.py` |
 | Liberty views against the flat layout, each port | within 2 ps | 0.93 ps | 0.61 ps | 1.30 ps | 1.08 ps | `make check-views` |
-| metal-only rehearsal | `SIGNOFF PASS` with `[frozen]` base layers | see `runs/rehearsal-1.rst` | | see `runs/rehearsal-1.rst` | | `make rehearsal` |
+| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 | 56 of 56 equal | 56 of 56 | `make check-handoff-sdc` on the release checkout |
+| metal-only rehearsal | `SIGNOFF PASS` with `[frozen]` base layers | `SIGNOFF PASS` (29 passed), 16 nets rerouted, no cell changed, 3 of 3 own checks | | `SIGNOFF PASS` (29 passed), 15 nets rerouted, no cell changed, 3 of 3 own checks | | `make rehearsal`, `runs/rehearsal-1.rst` | `make rehearsal` |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), 9 of 9 own checks | 29 passed | `SIGNOFF PASS` (29 passed), 9 of 9 own checks; 96.7 minutes for both | 29 passed | `release-1.4` on ddaaa4f |
 | continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 21 min 42 s on ddaaa4f, both grades, beside the release run | 17 min 7 s | | | `.ci/run` |
 
