@@ -39,8 +39,9 @@ Release 1.3 added the 1.25 GHz grade (`GRADE=1g25`, `clk_dec` at 0.8 ns,
 build folder `build/1g25`) beside the 1.0 GHz grade (`GRADE=1g0`, the
 default), from one trunk, with its own sign-off configuration, design
 description, constraints and layout settings (*SCPPM decoder slice:
-specification*, Speed grade at 1.25 GHz). It stays buildable from its
-commit. The testbench and cases are those of release 1.1 in both grades.
+specification*, Speed grade at 1.25 GHz). It is built from its own
+commit, 1243353 (`runs/release-1.3.rst`), which this release leaves as it
+was. The testbench and cases are those of release 1.1 in both grades.
 
 ## Releases
 
