@@ -168,6 +168,18 @@ by the kernel for lack of memory while the release run ran beside it, and
 the run above is its repeat. Each whole run took about 50 minutes at four
 jobs beside other runs.
 
+Checks seen failing
+-------------------
+
+- The stage stops when no island is in reach (``REHEARSAL_REACH=3``,
+  FLW-0986), on a register with too little setup (FLW-0982) and on a
+  register behind no clock gate (FLW-0983).
+- The chain table writer refuses a splice into a chain of 1,425 flops and
+  wrong neighbours; the name-swapped copy fails on a missing register.
+- ``make check-scan`` with the base's chain table on the rehearsal netlist
+  fails with 132 mismatches in chain 11.
+- The summary fails when island hold buffers would take a base over 4,000.
+
 Not checked
 -----------
 
