@@ -48,6 +48,8 @@ CI from a fresh clone of ddaaa4f with an empty environment ran both grades
 through placement, the floorplan check, placed equivalence and the early
 run, and the 1.25 GHz bench: pass in 1,302 s (21 min 42 s), with the
 release run and a rehearsal sign-off loading the machine at the same time.
+On bfc05bb, with the records and the rehearsal's settings, it passed in
+1,070 s (17 min 50 s) on an idle machine.
 
 ``make handoff`` on the release checkout, brought to 05c92a5 (which adds the
 spare lists to the manifest and changes no layout), wrote each grade's

@@ -99,7 +99,7 @@ Own-check figures name their make target.
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 | 56 of 56 equal | 56 of 56 | `make check-handoff-sdc` on the release checkout |
 | metal-only rehearsal | `SIGNOFF PASS` with `[frozen]` base layers | `SIGNOFF PASS` (29 passed), 16 nets rerouted, no cell changed, 3 of 3 own checks | | `SIGNOFF PASS` (29 passed), 15 nets rerouted, no cell changed, 3 of 3 own checks | | `make rehearsal`, `runs/rehearsal-1.rst` | `make rehearsal` |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), 9 of 9 own checks | 29 passed | `SIGNOFF PASS` (29 passed), 9 of 9 own checks; 96.7 minutes for both | 29 passed | `release-1.4` on ddaaa4f |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 21 min 42 s on ddaaa4f, both grades, beside the release run | 17 min 7 s | | | `.ci/run` |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 17 min 50 s on bfc05bb (21 min 42 s on ddaaa4f beside the release run), both grades | 17 min 7 s | | | `.ci/run` |
 
 ## Using it
 
