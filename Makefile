@@ -45,6 +45,7 @@ include flow/flow.mk
 include tools/tools.mk
 include tools/checks.mk
 include flow/rehearsal.mk
+include flow/iteration_eco.mk
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so stages
@@ -80,12 +81,20 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 
-# The whole sign-off: every stage rebuilt where its inputs changed, through
-# the GDS and the hand-off views, then every check of the sign-off command in
-# both modes at both corners and the project's own checks. Both run before
-# the verdict, and either failing fails the target. A release passes
-# SIGNOFF_FLAGS=--release.
-signoff-grade: final views
+# The whole sign-off of the release: every stage of the base rebuilt where
+# its inputs changed, through the GDS and the hand-off views, the ECO stage
+# on the base's routed database and the ECO's views, then every check of
+# the sign-off command on the ECO layout in both modes at both corners and
+# the project's own checks on it. Both run before the verdict, and either
+# failing fails the target. A release passes SIGNOFF_FLAGS=--release.
+signoff-grade: final views eco-layout eco-views
+	@status=0; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# The same for the base alone, release 1.4's layout
+base-signoff-grade: final views
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -96,11 +105,124 @@ signoff-grade: final views
 # its own. GRADE on the command line takes that grade alone.
 ALL_GRADES := $(if $(filter command line,$(origin GRADE)),$(GRADE),$(GRADES))
 
-signoff handoff:
+signoff base-signoff handoff:
 	@status=0; for grade in $(ALL_GRADES); do \
 		echo "== $@, grade $$grade"; \
 		$(MAKE) --no-print-directory GRADE=$$grade $@-grade || status=1; \
 	done; exit $$status
+
+# ITERATION-COUNT ECO
+# The ECO's RTL, model, cases and bench stand in a patch, which is applied to
+# a copy of the checkout in the grade's build folder. The copy synthesizes,
+# runs its bench and its own checks with its own Makefile. The layout stage
+# is in flow/iteration_eco.mk, and each grade has an ECO sign-off
+# configuration of its own.
+ECO_PATCH   := eco/iteration_count.patch
+ECO_DIR     := $(BUILD)/eco
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SOURCE) GRADE=$(GRADE) BUILD=$(abspath $(ECO_DIR))/build
+ECO_SIGNOFF := signoff run $(SIGNOFF_CONFIG:.toml=_eco.toml)
+ECO_LAYOUT  := $(ITERATION_ECO_DIR)
+
+$(ECO_DIR)/source.sha: FORCE
+	@mkdir -p $(ECO_DIR)
+	@find . -path ./build -prune -o -path ./.git -prune -o -type f -print | LC_ALL=C sort \
+		| xargs cat | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The copy fails where the patch does not apply as it stands.
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SOURCE)
+	patch -p1 -s -N --no-backup-if-mismatch -r - -d $(ECO_SOURCE) < $(ECO_PATCH) \
+		|| { rm -rf $(ECO_SOURCE); echo "the patch $(ECO_PATCH) does not apply"; exit 1; }
+	@touch $@
+
+$(ECO_DIR)/design.json: $(ECO_SOURCE)/design.json scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SOURCE) $@ --design $(DESIGN_JSON)
+
+eco-source: $(ECO_DIR)/design.json
+
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+eco-sim: eco-source
+	$(ECO_MAKE) sim
+
+eco-model: eco-source
+	$(ECO_MAKE) model
+
+eco-windows: eco-source
+	$(ECO_MAKE) windows
+
+# The changed design's function checks, or the ones that CI runs
+eco-function: eco-source
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function -j $(SIGNOFF_CORES)
+
+eco-ci: eco-source
+	$(ECO_MAKE) model
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_bench -j $(SIGNOFF_CORES)
+
+.PHONY: eco-source eco-synth eco-sim eco-model eco-windows eco-function eco-ci
+
+# ECO VIEWS
+# Written from the ECO's final database as the base's are, one corner a
+# session
+ECO_VIEWS_DIR := $(ECO_LAYOUT)/views
+
+$(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_LAYOUT)/$(TOP).def flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.tcl
+	$(check_pnr_exe)
+	@rm -rf $(ECO_VIEWS_DIR)
+	@for corner in fast slow; do \
+		$(ITERATION_ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_CORNER=$$corner VIEWS_DIR=$(ECO_VIEWS_DIR) \
+			VIEWS_SDC=$(abspath $(FUNC_SDC)) > $(ECO_LAYOUT)/views_$$corner.log 2>&1 \
+			|| { tail -n 30 $(ECO_LAYOUT)/views_$$corner.log; exit 1; }; \
+		grep -E '^Views' $(ECO_LAYOUT)/views_$$corner.log; \
+	done
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.tcl $(ECO_VIEWS_DIR)/
+	cp $(ECO_LAYOUT)/$(TOP).v $(ECO_LAYOUT)/$(TOP).gds $(ECO_VIEWS_DIR)/
+	@test -s $@ || { echo "no LEF abstract"; exit 1; }
+
+eco-views: $(ECO_VIEWS_DIR)/$(TOP).lef
+
+.PHONY: eco-views
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The copy's own checks, on the ECO stage's netlist, chain table, DEF,
+# parasitics and views. Equivalence reads a copy of the netlist in which
+# each fix register takes the name of the RTL register that it implements,
+# from the map that the ECO stage writes; ECO_MAP can name another map.
+ECO_MAP              ?= $(ECO_LAYOUT)/register_map.tsv
+ECO_EQUIVALENCE      := $(abspath $(ECO_DIR))/equivalence
+ECO_NAMED_NETLIST    := $(ECO_EQUIVALENCE)/$(TOP)_named.v
+ECO_EQUIVALENCE_VARS  = $(call equivalence_settings,$(ECO_EQUIVALENCE),$(ECO_NAMED_NETLIST))
+
+eco-named-netlist: eco-map
+	@mkdir -p $(ECO_EQUIVALENCE)
+	python3 scripts/eco_named_netlist.py --netlist $(ECO_LAYOUT)/$(TOP).v --map $(ECO_MAP) --out $(ECO_NAMED_NETLIST)
+
+eco-equivalence: eco-synth eco-named-netlist
+	$(ECO_MAKE) equivalence $(ECO_EQUIVALENCE_VARS)
+
+ECO_OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-scan-mode check-survivors \
+	check-comparators equivalence check-views
+ECO_CHECK_VARS  = CHECKS_DIR=$(abspath $(ECO_DIR))/checks CHECKS_SCAN_NETLISTS=$(ECO_LAYOUT)/$(TOP).v \
+	CHECKS_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv CHECKS_DEF=$(ECO_LAYOUT)/$(TOP).def \
+	CHECKS_SPEF=$(ECO_LAYOUT)/$(TOP).spef CHECKS_VT_LAYOUT=$(ECO_LAYOUT)/$(TOP).def CHECKS_VIEWS=$(ECO_VIEWS_DIR) \
+	$(ECO_EQUIVALENCE_VARS)
+
+# The layout and views are built here only where they are missing, so that
+# a sign-off run and these checks see the same ones.
+eco-own-checks: eco-synth eco-named-netlist | $(ECO_LAYOUT)/$(TOP).def $(ECO_VIEWS_DIR)/$(TOP).lef
+	@passed=0; failed=0; for check in $(ECO_OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(ECO_MAKE) $$check $(ECO_CHECK_VARS); then \
+			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: eco-named-netlist eco-equivalence eco-own-checks
 
 # Windows that sign-off's DRC drew in the runs named, mapped onto the
 # floorplan by region class (run folders under build/signoff)
@@ -113,7 +235,9 @@ drc-coverage:
 
 # The test command: function checks, the model's self-checks, and for each
 # grade its bench at its own clock, the layout through placement with its
-# checks, equivalence of the placed netlist and the early sign-off run
+# checks, equivalence of the placed netlist and the early sign-off run, and
+# the ECO patch applied to a copy with the patched model's self-checks and
+# the patched RTL's design and bench checks
 ci: model function
 	@for grade in $(GRADES); do \
 		echo "== ci, grade $$grade"; \
@@ -122,7 +246,7 @@ ci: model function
 
 CI_BENCH_CHECKS := design,bench
 
-ci-grade: place check-floorplan equivalence-placed early
+ci-grade: place check-floorplan equivalence-placed early eco-ci
 	$(if $(filter-out 1g0,$(GRADE)),$(SIGNOFF) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES))
 
-.PHONY: help model cases function early signoff signoff-grade handoff drc-coverage ci ci-grade
+.PHONY: help model cases function early signoff signoff-grade base-signoff base-signoff-grade handoff drc-coverage ci ci-grade

@@ -237,11 +237,36 @@ Egress
 Each codeword leaves as 79 beats in decode order. Beat ``b`` carries decided
 bits ``32b`` to ``32b+31`` in ``out_data`` bits 0 to 31 (bit ``32b + i`` in
 bit ``i``), for ``b`` = 0 to 78. Beat 78 carries bits 2,496 to 2,519 in bits
-23:0 and zeros in bits 31:24, and has ``out_last`` = 1. The 2,520 bits are
-the payload (bits 0 to 2,485), the CRC (2,486 to 2,517) and the two tail
-bits, exactly as decided; the beat format does not depend on ``WINDOWS``.
+23:0 and has ``out_last`` = 1. The 2,520 bits are the payload (bits 0 to
+2,485), the CRC (2,486 to 2,517) and the two tail bits, exactly as decided.
 ``out_crc_pass`` is 1 on all 79 beats of a codeword whose syndrome was zero
 after its last iteration.
+
+From release 1.5 on, bits 27:24 of beat 78 carry the number of iterations
+that the codeword took, 1 to 8 in binary, and bits 31:28 are 0. With fixed
+iterations the count is the limit. With early stop it is the iteration
+after which the syndrome was zero, or the limit when it never was. Releases
+1.0 to 1.4 give 0 in bits 31:24. No other beat, flag or cycle changes, and
+the beat format does not depend on ``WINDOWS``. Release 1.5 is a metal-only
+fix of release 1.4's layouts: the trunk's RTL and the base layouts of both
+grades still give 0, and the patched RTL and the fixed layouts give the
+count.
+
+.. list-table:: Beat 78
+   :header-rows: 1
+
+   * - bits
+     - releases 1.0 to 1.4
+     - release 1.5
+   * - 23:0
+     - decided bits 2,496 to 2,519
+     - decided bits 2,496 to 2,519
+   * - 27:24
+     - 0
+     - iterations taken, 1 to 8
+   * - 31:28
+     - 0
+     - 0
 
 - A beat moves at a rising edge of ``clk_out`` at which ``out_valid`` and
   ``out_ready`` are both 1.
@@ -290,6 +315,8 @@ Which release a slice holds can be seen at its ports. After reset, send a
 limit beat of 0x0000000F (limit 8, fixed iterations) and then a codeword
 that meets the syndrome after its first iteration. Release 1.1 makes it
 ready 17,942 cycles after its 1,680th symbol, and release 1.0 after 2,535.
+From release 1.5 on, beat 78 of every codeword tells it as well: a count of
+1 to 8 in bits 27:24 is release 1.5 or later, and 0 is an earlier release.
 The hand-off views name their release as well.
 
 Throughput

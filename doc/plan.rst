@@ -1836,3 +1836,84 @@ The targets are set in ``flow/hold_targets.tcl``. The scan chains keep the
 order of the stitch. The hold buffer count of each grade is read at global
 route, before detailed routing, and must come to at most 4,000. The run
 record of each base gives the counts.
+
+Iteration count in the last beat, a metal-only fix
+--------------------------------------------------
+
+From release 1.5 on, bits 27:24 of beat 78 of every codeword carry the
+number of iterations that the codeword took, 1 to 8 in binary, and bits
+31:28 stay 0 (*SCPPM decoder slice: interface*, Egress). The frame
+processor tracks link margin from it. Every other beat, ``out_last``,
+``out_crc_pass``, the handshakes, latency and cycle counts stay as they
+are. The change is made in metal only on release 1.4's routed bases of both
+grades. The trunk keeps release 1.4's RTL, scripts, bench and cases, so that
+``make`` still rebuilds both bases, and the RTL, model, case and bench
+changes stand in ``eco/iteration_count.patch``, which ``make eco-source``
+applies to a copy in the grade's build folder.
+
+Patched RTL
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - decode control
+     - output ``dec_iterations`` is the ``iteration`` register, which holds
+       the count from the last half-iteration until the next decode start
+   * - channel memory
+     - at ``dec_done`` the decoded buffer's limit field takes
+       ``dec_iterations``; ``drain_iterations`` is the limit field of the
+       buffer that ``drain_next`` names
+   * - egress
+     - 4 registers ``codeword_iterations`` take ``drain_iterations`` at
+       drain start, beside the CRC flag, and have no reset; the FIFO's write
+       data takes ``pack_bits[27:24] | codeword_iterations`` in bits 27:24
+       when the last-beat flag is set
+
+The count is the ``iteration`` register at ``dec_done``. With fixed
+iterations decoding stops at the limit, so the count is the limit. With
+early stop it is the iteration after which the syndrome was zero, or the
+limit when it never was. The OR in front of the FIFO leaves bits 27:24 of
+every other beat as they were, because the last-beat flag is 0 there, and
+gives the count in beat 78, because the packer holds only 24 bits in that
+beat and ``pack_bits[27:24]`` is 0. The netlist builds exactly this OR, so
+that equivalence compares register by register.
+
+Why the count is taken at drain start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count must reach beat 78 of its own codeword under every order of
+events, and beat 78 is written after the buffer's last word has arrived.
+
+- ``drain_done`` is registered in the cycle after the last word arrives. At
+  ``WINDOWS`` = 2 beats 77 and 78 are both written after that word, one a
+  ``clk_out`` slot, so beat 78 is always written after the channel memory
+  has freed the buffer and turned ``drain_next``. A count kept per buffer and
+  selected by the drain pointer, as ``drain_crc_pass`` is, gives every
+  codeword the other buffer's count, and the first codeword after reset a
+  field that was never written.
+- The inverted pointer fails under back-pressure. With codeword A held at
+  beat 78 by ``out_ready``, buffer 0 refills with codeword C in 3,360
+  cycles, and C can stop after one iteration 2,535 cycles later and write 1
+  over A's 8.
+
+Egress therefore takes the count into 4 registers of its own at drain
+start, as it takes the CRC flag. Until then the buffer's limit field keeps
+it. The field is written when the buffer's last symbol is taken and read
+when its decode starts. Nothing reads it after that until drain start, and
+the next fill of that buffer can begin only once the buffer is free, after
+``drain_done`` and so after drain start. The field can therefore take the
+count at ``dec_done``. Drain start comes at the earliest in the cycle after
+``dec_done``, when the buffer's state has become ``DRAINING`` at the same
+edge as the field took the count. Per-buffer count fields and the egress
+registers would take 12 registers, this scheme takes 4.
+
+The bench checks the order with an assertion: no fill write of a buffer's
+limit field falls between that buffer's ``dec_done`` and its drain start.
+Its cases cover early stop after the first iteration, limit 1, limit 8 with
+fixed iterations, a codeword that never meets the syndrome, back-pressure
+long enough that a third codeword fills the first buffer and ends its
+decode before the first codeword's beat 78 leaves, and reset in mid-traffic,
+within the twelve runs of the bench.

@@ -36,7 +36,7 @@ REQUIRED = [
     ("scppm_slice_func_fast.sdc", "standalone constraints, functional mode, FF"),
     ("scppm_slice_shift_slow.sdc", "standalone constraints, scan mode, SS"),
     ("scppm_slice_shift_fast.sdc", "standalone constraints, scan mode, FF"),
-    ("spares.tsv", "spare cells: master, place and island of each"),
+    ("spares.tsv", "spare cells: master, place and island of each, and the spares in use"),
     ("spare_leaves.tsv", "nearest clock leaf of every branch for each spare island"),
 ]
 SDC_SOURCES = {os.path.basename(FUNC_SDC): FUNC_SDC, "shift.sdc": "constraints/shift.sdc"}
