@@ -177,6 +177,39 @@ equivalence: eqcheck
 # folder, $(2) netlist. It reads the laid-out netlist's libraries.
 equivalence_settings = EQCHECK_DIR=$(1) EQCHECK_NETLIST=$(2) EQCHECK_LIBS='$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS)'
 
+# NETLIST AGAINST NETLIST
+# A laid-out netlist against a synthesized one, register by register with the
+# names as they stand, so that a renamed register must find its partner by
+# name. The candidate comes with its lock-up latches read as buffers (see
+# scripts/eco_named_netlist.py). $(1) work folder, $(2) golden netlist,
+# $(3) candidate netlist.
+define EQCHECK_PAIRED_JOB
+input_paths:
+  - ['in/golden.v']
+  - ['in/net.v']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(call quoted,$(SYNTH_LIBS) $(PLACED_EXTRA_LIBS))]
+registers: paired
+clock: [$(call quoted,$(EQCHECK_CLOCKS))]
+control_rule: off
+constants: {scan_en: 0}
+threads: 8
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+define eqcheck_paired
+	$(shell mkdir -p $(1))$(file >$(1)/job.yaml,$(EQCHECK_PAIRED_JOB))
+	@rm -rf $(1)/in && mkdir -p $(1)/in
+	$(PYTHON) tools/drop_outputs.py --top $(TOP) --drop scan_out $(2) $(1)/in/golden.v
+	$(PYTHON) tools/drop_outputs.py --top $(TOP) --drop scan_out $(3) $(1)/in/net.v
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -E 'Verdict|ERROR|diagnosis: points' eqcheck.out; \
+		echo "eqcheck of $(3) against $(2): exit $$status"; exit $$status
+endef
+
 # HAND-OFF VIEWS
 # Settings of the router's timer for the session that writes the views
 export VIEWS_TIMER_TCL := $(abspath tools/views_timer.tcl)
