@@ -364,6 +364,27 @@ if {[llength $setup_short] > 0} {
   utl::error FLW 1112 "Iteration ECO: setup under the +$setup_goal ps goal at [join $setup_short {, }]."
 }
 
+# SLEW AND LOAD
+# Liberty's slew and capacitance limits on every pin of a touched net
+set limited {}
+foreach net [dict values $touched] {
+  foreach iterm [$net getITerms] {
+    dict set limited [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limit_report [sta::redirect_string_end]
+set over {}
+foreach line [split $limit_report "\n"] {
+  if {[string match *VIOLATED* $line] && [dict exists $limited [string map {\\ {}} [lindex $line 0]]]} {
+    lappend over [lindex $line 0]
+  }
+}
+if {[llength $over] > 0} {
+  utl::error FLW 1115 "Iteration ECO: slew or capacitance over Liberty's limit at [join [lsort -unique $over] {, }]."
+}
+
 # WHOLE LAYOUT
 # The added loads and wires on existing nets may take slack from paths that
 # end elsewhere, so the worst slack of the layout may not fall below the

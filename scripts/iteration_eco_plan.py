@@ -395,23 +395,31 @@ def plan(args):
 
     # LIMIT SELECTS
     # Each limit register takes the count when the decode of its buffer ends:
-    # select b is dec_done and decode_next != b.
+    # select b is dec_done and decode_next != b. The NOR drives only the first
+    # inverter of its island, since each select and its complement reach four
+    # selects spread over several islands, which a NOR2xp33 drives too slowly
+    # for the Liberty slew limit.
     limit_points = [design.where(name) for row in limit for name in row]
     limit_anchor = centroid(limit_points)
     select = {}
     for b in range(2):
-        (gate,) = result.place(f'limit select {b}', [['NOR2xp33']], limit_anchor)
-        select[b] = result.net(f'iteration_eco_limit_select_{b}')
+        gate, first, second = result.place(f'limit select {b}', [['NOR2xp33', 'INVx4', 'INVx4'],
+                                                                 ['NOR2xp33', 'INVx4', 'INVx2'],
+                                                                 ['NOR2xp33', 'INVx2', 'INVx2']], limit_anchor,
+                                           ['decode', 'complement driver', 'select driver'])
+        decoded = result.net(f'iteration_eco_limit_decode_{b}')
         select_n = result.net(f'iteration_eco_limit_select_{b}_n')
-        (inverter,) = result.place(f'limit select {b} inverter', [['INVx2'], ['INVx4']], limit_anchor)
+        chosen = result.net(f'iteration_eco_limit_select_{b}')
         point = spares.point(gate)
         result.connect(gate, 'A', result.deliver(signals['dec_done'], False, point, args.near))
         # decode_next = 1 selects buffer 0, whose NOR takes decode_next's complement
         result.connect(gate, 'B', result.deliver(signals['decode_next'], b == 1, point, args.near))
-        result.connect(gate, 'Y', select[b])
-        result.connect(inverter, 'A', select[b])
-        result.connect(inverter, 'Y', select_n)
-        select[b] = (select[b], select_n)
+        result.connect(gate, 'Y', decoded)
+        result.connect(first, 'A', decoded)
+        result.connect(first, 'Y', select_n)
+        result.connect(second, 'A', select_n)
+        result.connect(second, 'Y', chosen)
+        select[b] = (chosen, select_n)
 
     limit_inputs = {}
     for b in range(2):
