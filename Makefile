@@ -124,9 +124,12 @@ ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SOURCE) GRADE=$(GRADE) BUIL
 ECO_SIGNOFF := signoff run $(SIGNOFF_CONFIG:.toml=_eco.toml)
 ECO_LAYOUT  := $(ITERATION_ECO_DIR)
 
+# Documents and run records stay out of the hash, so that writing them
+# leaves the copy and the runs that read it alone.
 $(ECO_DIR)/source.sha: FORCE
 	@mkdir -p $(ECO_DIR)
-	@find . -path ./build -prune -o -path ./.git -prune -o -type f -print | LC_ALL=C sort \
+	@find . -path ./build -prune -o -path ./.git -prune -o -path ./doc -prune -o -path ./runs -prune \
+		-o -name README.md -prune -o -type f -print | LC_ALL=C sort \
 		| xargs cat | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -197,21 +200,31 @@ eco-views: $(ECO_VIEWS_DIR)/$(TOP).lef
 ECO_MAP              ?= $(ECO_LAYOUT)/register_map.tsv
 ECO_EQUIVALENCE      := $(abspath $(ECO_DIR))/equivalence
 ECO_NAMED_NETLIST    := $(ECO_EQUIVALENCE)/$(TOP)_named.v
-ECO_EQUIVALENCE_VARS  = $(call equivalence_settings,$(ECO_EQUIVALENCE),$(ECO_NAMED_NETLIST))
 
 eco-named-netlist: eco-map
 	@mkdir -p $(ECO_EQUIVALENCE)
-	python3 scripts/eco_named_netlist.py --netlist $(ECO_LAYOUT)/$(TOP).v --map $(ECO_MAP) --out $(ECO_NAMED_NETLIST)
+	python3 scripts/eco_named_netlist.py --netlist $(ECO_LAYOUT)/$(TOP).v --map $(ECO_MAP) --out $(ECO_NAMED_NETLIST) \
+		--latch-as-buffer DLLx1_ASAP7_75t_L
+
+# Two proofs chain the layout to the patched RTL: the copy's resynthesis
+# against its RTL, then the ECO netlist against that resynthesis with every
+# register paired by name.
+ECO_SYNTH_NETLIST := $(abspath $(ECO_DIR))/build/synth/$(TOP).v
 
 eco-equivalence: eco-synth eco-named-netlist
-	$(ECO_MAKE) equivalence $(ECO_EQUIVALENCE_VARS)
+	@status=0; \
+	$(ECO_MAKE) equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-paired || status=1; \
+	exit $$status
+
+eco-equivalence-paired:
+	$(call eqcheck_paired,$(ECO_EQUIVALENCE),$(ECO_SYNTH_NETLIST),$(ECO_NAMED_NETLIST))
 
 ECO_OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-scan-mode check-survivors \
-	check-comparators equivalence check-views
+	check-comparators check-views
 ECO_CHECK_VARS  = CHECKS_DIR=$(abspath $(ECO_DIR))/checks CHECKS_SCAN_NETLISTS=$(ECO_LAYOUT)/$(TOP).v \
 	CHECKS_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv CHECKS_DEF=$(ECO_LAYOUT)/$(TOP).def \
-	CHECKS_SPEF=$(ECO_LAYOUT)/$(TOP).spef CHECKS_VT_LAYOUT=$(ECO_LAYOUT)/$(TOP).def CHECKS_VIEWS=$(ECO_VIEWS_DIR) \
-	$(ECO_EQUIVALENCE_VARS)
+	CHECKS_SPEF=$(ECO_LAYOUT)/$(TOP).spef CHECKS_VT_LAYOUT=$(ECO_LAYOUT)/$(TOP).def CHECKS_VIEWS=$(ECO_VIEWS_DIR)
 
 # The layout and views are built here only where they are missing, so that
 # a sign-off run and these checks see the same ones.
@@ -220,9 +233,13 @@ eco-own-checks: eco-synth eco-named-netlist | $(ECO_LAYOUT)/$(TOP).def $(ECO_VIE
 		echo "== $$check"; \
 		if $(ECO_MAKE) $$check $(ECO_CHECK_VARS); then \
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	done; \
+	echo "== equivalence"; \
+	if $(MAKE) --no-print-directory eco-equivalence; then \
+		passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: eco-named-netlist eco-equivalence eco-own-checks
+.PHONY: eco-named-netlist eco-equivalence eco-equivalence-paired eco-own-checks
 
 # Windows that sign-off's DRC drew in the runs named, mapped onto the
 # floorplan by region class (run folders under build/signoff)
