@@ -87,7 +87,7 @@ early: $(PLACED_DEF)
 # the sign-off command on the ECO layout in both modes at both corners and
 # the project's own checks on it. Both run before the verdict, and either
 # failing fails the target. A release passes SIGNOFF_FLAGS=--release.
-signoff-grade: final views eco-layout eco-views
+signoff-grade: final views eco-synth eco-layout eco-views
 	@status=0; \
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \

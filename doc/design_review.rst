@@ -626,3 +626,68 @@ here are those of ``runs/spares-1.rst``, ``runs/rehearsal-1.rst`` and
        flop that it uses into one of the shortest chains.
      - The tree stage of both bases, the floorplan check's chain item on
        both bases, and the rehearsal's chain check and scan shift.
+
+Iteration count review
+----------------------
+
+The plan of release 1.5 (specification, Iteration count in the last beat, a
+metal-only fix) was reviewed with the requirements, the RTL of the channel
+memory, decode control and egress, the spare bases' records and the
+rehearsal. The review gave IC-1 to IC-4. Runs named here are those of
+``runs/eco-iterations-1.rst`` and ``runs/release-1.5.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - IC-1
+     - A count kept per buffer and selected by the drain pointer reaches
+       beat 78 after the channel memory has freed the buffer and turned
+       ``drain_next``, so every codeword would leave with the other
+       buffer's count. The inverted pointer fails under back-pressure,
+       when a third codeword refills the first buffer and ends its decode
+       before the first codeword's beat 78 leaves.
+     - Egress takes the count into 4 registers at drain start, beside the
+       CRC flag. Until then the buffer's limit field keeps it, written at
+       ``dec_done``, since nothing reads the field between decode start and
+       drain start and the next fill begins only after drain start.
+     - The ``backpressure`` run plays the ``order`` case first: codeword 0
+       is held after 71 beats while codeword 2 fills buffer 0 and ends its
+       decode, and beat 78 of codeword 0 still carries 8. The RTL checks
+       ``count_kept_at_fill``, ``count_kept_while_draining`` and
+       ``done_while_draining`` hold the order in every run, and each was
+       seen to fire on a broken copy. The drain-pointer copy fails 10 of 12
+       runs and the inverted-pointer copy the ``backpressure`` and ``fifo``
+       runs.
+   * - IC-2
+     - The fix was first counted as about 20 gates. The scan flop has only
+       an inverted output, each hold select needs the register's true value,
+       and the lines need drivers, so the fix is nearer 30 to 35 cells with
+       12 to 16 two-input selects.
+     - The ECO stage counts the fix cell by cell against the islands within
+       reach before it edits, and uses ``AOI22xp5`` fed from inverted
+       outputs where that saves an inverter.
+     - The stage's plan and the master table in the specification (45 and
+       49 spares, of 13 and 18 islands in reach); the frozen check of the
+       whole runs with 0 cells added, removed, resized or moved.
+   * - IC-3
+     - The list of changed views left out the scan chain table, although
+       each spliced flop lengthens its chain and can flip the polarity at
+       its ``scan_out``.
+     - The chain table is a changed view, and the integration notes give
+       each changed chain's length and polarity.
+     - The scan flush of each ECO layout with its new chain table (``make
+       eco-own-checks``) and the hand-off manifest of release 1.5.
+   * - IC-4
+     - The rehearsal took a gated register with large slack and one
+       island. This fix puts every register on the ungated ``clk_dec`` tree
+       behind a hold select, with lines of about 100 um.
+     - The ECO stage builds the hold selects, takes ungated leaves, drives
+       the lines from ``INVx4`` and ``BUFx4``, and reports each fix path's
+       setup and hold at SS and FF against the specification's figures.
+     - The fix-path tables of the ECO record and the whole sign-off runs of
+       both grades.

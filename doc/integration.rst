@@ -17,6 +17,52 @@ the chip between the grades, the second what release 1.2 changed. The
 sections after them give the figures of releases 1.0 and 1.1 (sign-off runs
 ``signoff-6`` and ``eco-2``) unless a later release is named.
 
+Release 1.5: iteration count, a metal-only fix
+----------------------------------------------
+
+Release 1.5 puts the number of iterations that each codeword took into bits
+27:24 of its beat 78 (*SCPPM decoder slice: interface*, Egress). It is a
+metal-only fix of release 1.4's layouts in both grades: every cell, fill
+cell, tap and decap keeps its master and place, and the fix is built from
+spare cells by new wires and vias (*SCPPM decoder slice: specification*,
+Iteration count in the last beat, a metal-only fix). A slice of release 1.5
+gives a count of 1 to 8 in bits 27:24 of every beat 78, and a slice of
+release 1.4 or earlier gives 0 there.
+
+What changes for the chip:
+
+- The beat: bits 27:24 of beat 78. No other beat, flag, handshake, latency
+  or cycle count changes.
+- The scan chains: four chains gain the count registers and hold 1,425
+  flops in place of 1,424, and each of them now ends inverted at its
+  ``scan_out``. A tester program of release 1.4 fails on these four chains.
+- The views: the netlist, SPEF, Liberty views, GDS, the chain table and the
+  spare list (which marks the spares in use) are new.
+
+Nothing changes at the pins or the outline, and the LEF abstract, the port
+budgets, the constraints and the standalone SDC files are those of release
+1.4. The LEF of each grade's fix is byte for byte the base's.
+
+.. list-table:: Scan chains that change (ECO stage's chain table)
+   :header-rows: 1
+
+   * - grade
+     - chains
+     - flops, 1.4 to 1.5
+     - ``scan_out``, 1.4 to 1.5
+   * - 1.0 GHz
+     - 8, 10, 11, 12
+     - 1,424 to 1,425
+     - true to inverted
+   * - 1.25 GHz
+     - 8, 9, 10, 11
+     - 1,424 to 1,425
+     - true to inverted
+
+Chains 0 to 7 keep 1,425 flops and end inverted, and the chains not named
+keep 1,424 flops and end true. ``scan_out`` is "true" where the chain has
+an even number of inversions from ``scan_in``.
+
 Release 1.4: spare bases
 ------------------------
 

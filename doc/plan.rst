@@ -1917,3 +1917,108 @@ fixed iterations, a codeword that never meets the syndrome, back-pressure
 long enough that a third codeword fills the first buffer and ends its
 decode before the first codeword's beat 78 leaves, and reset in mid-traffic,
 within the twelve runs of the bench.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The fix is made from spares of release 1.4's bases, with no cell added,
+removed, resized or moved. Every register of the fix is clocked by the
+ungated ``clk_dec`` tree, as are the channel memory, decode control and
+egress registers around it, so each count register takes the nearest
+ungated leaf and its enable is built as a hold select. The limit selects
+sit beside the limit registers in the channel memory, and the count
+registers, their selects and the insert beside the FIFO's write data at the
+east. Only the count, the drain-side count and the enables travel between
+them.
+
+.. list-table:: Cells of the fix, by function
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - limit select in front of each of the 8 limit registers:
+       ``dec_done`` of that buffer's decode picks the count
+     - 8 two-input selects (``AO22x1``, or ``OAI22xp5`` and an ``INVx2``
+       where an island had no ``AO22x1`` left)
+   * - the select's enable for each buffer, ``dec_done`` and
+       ``decode_next``, with its complement and drivers
+     - 2 ``NOR2xp33`` with inverter and buffer drivers
+   * - drain-side count: the limit field of the buffer that ``drain_next``
+       names, inverted
+     - 4 ``AOI22xp5`` fed from the limit registers' inverted outputs
+   * - drivers of the lines to the east (drain-side count, drain start and
+       its complement)
+     - ``INVx4`` and ``BUFx4``
+   * - count registers and their hold selects (``start`` ? count : Q)
+     - 4 spare ``SDFHx1``, 4 ``AOI22xp5`` fed from the inverted
+       drain-side count and the register's own ``QN``
+   * - insert into the FIFO's write data, bits 24 to 27
+     - 4 ``AO22x1`` and an ``INVx2`` for the last-beat flag
+   * - hold buffers on the spliced scan paths
+     - ``HB2xp67`` of the islands
+
+The FIFO entries of the bases read the packer's bits inverted, so each
+insert is built as ``AO22(pack_n, last_n, pack_n, QN)``, the complement of
+``pack | (last & count)``, and needs no inverter. The count was made cell by
+cell against the islands within 30 um of the logic that each cell serves,
+before the stage edits anything:
+
+.. list-table:: Spares of the fix (ECO stage's plan and record)
+   :header-rows: 1
+
+   * - master
+     - 1.0 GHz
+     - 1.25 GHz
+   * - ``AO22x1``
+     - 10
+     - 12
+   * - ``AOI22xp5``
+     - 8
+     - 8
+   * - ``OAI22xp5``
+     - 2
+     - 0
+   * - ``NOR2xp33``
+     - 2
+     - 2
+   * - ``INVx2``
+     - 7
+     - 8
+   * - ``INVx4``
+     - 6
+     - 9
+   * - ``BUFx4``
+     - 3
+     - 4
+   * - ``SDFHx1``
+     - 4
+     - 4
+   * - ``HB2xp67`` (hold)
+     - 3
+     - 2
+   * - cells, islands
+     - 45 in 6 islands (13 within reach)
+     - 49 in 9 islands (18 within reach)
+
+The fix takes 42 and 47 logic cells, above the 30 to 35 first counted,
+because the lines need drivers and the selects' enables need their
+complements where the bases have none. The islands in reach hold 26 and 36
+of each two-per-island master, so the selects fit with room.
+
+Each line is driven by an ``INVx4`` or a ``BUFx4``. The straight distances
+came to 42 to 110 um, shorter than the 100 to 150 um first estimated,
+because the limit registers lie on the channel memory's east side. By the
+detour cost table a line of 110 um costs about 34 ps of driver delay behind
+``INVx4`` and about 37 ps of wire (r L (c L / 2 + 1.01 fF)), against about
+200 ps of setup slack at SS on the limit registers' paths in the base at 1.0
+GHz and about 160 ps at 1.25 GHz. The fix paths' figures at SS and FF are in
+``runs/eco-iterations-1.rst``.
+
+Each count register is spliced into one of the eight chains of 1,424 flops,
+one to a chain, so four chains hold 1,425 flops and change the polarity at
+their ``scan_out``. The ECO configuration bounds the rerouted nets at 120:
+each of the 45 to 49 new cells drives a new net, about 55 existing nets gain
+or lose a connection (the signals that the fix reads, the limit registers'
+data inputs, the FIFO entries' inputs, the leaves, the scan links and scan
+enable, and the tie nets that the spares leave), and up to 10 neighbour
+nets may be redrawn by the router.
