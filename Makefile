@@ -204,7 +204,7 @@ ECO_NAMED_NETLIST    := $(ECO_EQUIVALENCE)/$(TOP)_named.v
 eco-named-netlist: eco-map
 	@mkdir -p $(ECO_EQUIVALENCE)
 	python3 scripts/eco_named_netlist.py --netlist $(ECO_LAYOUT)/$(TOP).v --map $(ECO_MAP) --out $(ECO_NAMED_NETLIST) \
-		--latch-as-buffer DLLx1_ASAP7_75t_L
+		--latch-as-buffer 'DLLx1_ASAP7_75t_*'
 
 # Two proofs chain the layout to the patched RTL: the copy's resynthesis
 # against its RTL, then the ECO netlist against that resynthesis with every

@@ -37,7 +37,7 @@ def main():
     parser.add_argument('--map', required=True, help='instance and RTL register, one pair a line')
     parser.add_argument('--out', required=True)
     parser.add_argument('--latch-as-buffer', metavar='MASTER',
-                        help='read each latch of this master as a buffer from D to Q')
+                        help='read each latch of this master (* for any characters) as a buffer from D to Q')
     args = parser.parse_args()
 
     try:
@@ -73,10 +73,11 @@ def main():
     # flop's scan input, which a proof with scan_en held at 0 never reads.
     # Read as buffers, they leave no register without a partner.
     if args.latch_as_buffer:
-        latch = re.compile(r'^(\s*)' + re.escape(args.latch_as_buffer) +
+        master = re.escape(args.latch_as_buffer).replace(r'\*', r'\w*')
+        latch = re.compile(r'^(\s*)' + master +
                            r'\s+(\S+)\s*\(\s*\.CLK\([^)]*\)\s*,\s*\.D\(([^)]*)\)\s*,\s*\.Q\(([^)]*)\)\s*\);', re.M)
         text, count = latch.subn(r'\1BUFx2_ASAP7_75t_L \2 (.A(\3), .Y(\4));', text)
-        if count == 0 or re.search(r'^\s*' + re.escape(args.latch_as_buffer) + r'\s', text, re.M):
+        if count == 0 or re.search(r'^\s*' + master + r'\s', text, re.M):
             print(f'FAIL  latches of {args.latch_as_buffer}: {count} read as buffers, some left or none found')
             return 1
         print(f'PASS  {count} latches of {args.latch_as_buffer} read as buffers')
