@@ -39,18 +39,18 @@ scppm_slice_1g25_rehearsal,synth_cells,85854
 scppm_slice_1g25_rehearsal,timed_endpoints,115423
 scppm_slice_1g25_rehearsal,wire_length_um,611654
 scppm_slice_eco,bench_codeword_cycles,17612
-scppm_slice_eco,cell_area_um2,15722.5
+scppm_slice_eco,cell_area_um2,15196.5
 scppm_slice_eco,core_area_um2,39034.3
 scppm_slice_eco,die_area_um2,40809.1
 scppm_slice_eco,excepted_endpoints,0
 scppm_slice_eco,exceptions,5
-scppm_slice_eco,hold_slack_ns,0.013056
+scppm_slice_eco,hold_slack_ns,0.007958
 scppm_slice_eco,period_ns,1
-scppm_slice_eco,power_mw,89.1353
-scppm_slice_eco,setup_slack_ns,0.170661
-scppm_slice_eco,synth_cells,84063
-scppm_slice_eco,timed_endpoints,115386
-scppm_slice_eco,wire_length_um,605308
+scppm_slice_eco,power_mw,68.1284
+scppm_slice_eco,setup_slack_ns,0.046913
+scppm_slice_eco,synth_cells,84093
+scppm_slice_eco,timed_endpoints,115438
+scppm_slice_eco,wire_length_um,621841
 scppm_slice_rehearsal,bench_codeword_cycles,17612
 scppm_slice_rehearsal,cell_area_um2,15196.5
 scppm_slice_rehearsal,core_area_um2,39034.3
