@@ -2009,9 +2009,10 @@ Each line is driven by an ``INVx4`` or a ``BUFx4``. The straight distances
 came to 42 to 110 um, shorter than the 100 to 150 um first estimated,
 because the limit registers lie on the channel memory's east side. By the
 detour cost table a line of 110 um costs about 34 ps of driver delay behind
-``INVx4`` and about 37 ps of wire (r L (c L / 2 + 1.01 fF)), against about
-200 ps of setup slack at SS on the limit registers' paths in the base at 1.0
-GHz and about 160 ps at 1.25 GHz. The fix paths' figures at SS and FF are in
+``INVx4`` and about 37 ps of wire (r L (c L / 2 + 1.01 fF)). The limit
+registers' paths have 295 ps of setup slack at SS in the 1.0 GHz base and
+162 ps in the 1.25 GHz base, so the fix fits with room above the +20 ps
+goal. The fix paths' figures at SS and FF are in
 ``runs/eco-iterations-1.rst``.
 
 Each count register is spliced into one of the eight chains of 1,424 flops,

@@ -25,6 +25,19 @@ scppm_slice_1g25,setup_slack_ns,0.044016
 scppm_slice_1g25,synth_cells,85854
 scppm_slice_1g25,timed_endpoints,115418
 scppm_slice_1g25,wire_length_um,611623
+scppm_slice_1g25_eco,bench_codeword_cycles,17612
+scppm_slice_1g25_eco,cell_area_um2,15693.2
+scppm_slice_1g25_eco,core_area_um2,39034.3
+scppm_slice_1g25_eco,die_area_um2,40809.1
+scppm_slice_1g25_eco,excepted_endpoints,0
+scppm_slice_1g25_eco,exceptions,5
+scppm_slice_1g25_eco,hold_slack_ns,0.007834
+scppm_slice_1g25_eco,period_ns,0.8
+scppm_slice_1g25_eco,power_mw,84.8873
+scppm_slice_1g25_eco,setup_slack_ns,0.044298
+scppm_slice_1g25_eco,synth_cells,86217
+scppm_slice_1g25_eco,timed_endpoints,115438
+scppm_slice_1g25_eco,wire_length_um,613605
 scppm_slice_1g25_rehearsal,bench_codeword_cycles,17612
 scppm_slice_1g25_rehearsal,cell_area_um2,15693.2
 scppm_slice_1g25_rehearsal,core_area_um2,39034.3
