@@ -130,7 +130,7 @@ $(ECO_DIR)/source.sha: FORCE
 	@mkdir -p $(ECO_DIR)
 	@find . -path ./build -prune -o -path ./.git -prune -o -path ./doc -prune -o -path ./runs -prune \
 		-o -name README.md -prune -o -type f -print | LC_ALL=C sort \
-		| xargs cat | sha256sum > $@.new
+		| xargs cat $(ECO_PATCH) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The copy fails where the patch does not apply as it stands.

@@ -16,7 +16,32 @@ parameter `WINDOWS` takes 1, 2 or 3; the layout is made at 2.
 
 ![Routed layout, 1.25 GHz grade](doc/layout_1g25.jpg)
 
-**Release 1.4** rebuilds both grades on spare-cell bases, so that a
+**Release 1.5** puts the number of iterations that each codeword took, 1
+to 8, into bits 27:24 of its beat 78, for the frame processor's link-margin
+tracking; every other beat, flag and cycle count is unchanged (*SCPPM
+decoder slice: interface*, Egress). It is the first functional change made
+in metal only: an ECO stage (`make eco-layout`) builds it on release 1.4's
+routed base of each grade from the spare cells alone, with every cell,
+fill, tap and decap at its master and place (*SCPPM decoder slice:
+specification*, Iteration count in the last beat, a metal-only fix). The
+count is written into the buffer's limit field at the end of the decode and
+taken by egress at drain start, so it reaches beat 78 of its own codeword
+under back-pressure too. The fix takes 45 spares in the 1.0 GHz grade and
+49 in the 1.25 GHz grade, 4 of them spare flops spliced into four scan
+chains, and about 105 rerouted nets. The trunk keeps release 1.4's RTL,
+bench and cases, so `make` still rebuilds both bases byte for byte; the
+RTL, model, case and bench changes are `eco/iteration_count.patch`, which
+make applies to a copy. Both grades' ECO layouts are **signed off**: the
+recorded whole runs `eco-3` (1.0 GHz) and `eco-4` (1.25 GHz) each ended
+`SIGNOFF PASS` (29 passed) in both modes at both corners, with `[frozen]`
+keeping the base layers, pins, pin order and outline (0 cells added,
+removed, resized or moved), and all nine own checks passed on each,
+equivalence to the patched RTL through the stage's register map included
+(`runs/eco-iterations-1.rst`). RELEASE_RUN_SENTENCE Four scan chains of
+each grade now hold 1,425 flops and end inverted; the integration notes
+list them.
+
+**Release 1.4** rebuilt both grades on spare-cell bases, so that a
 functional fix can be made in metal only once the masks exist: every cell,
 fill, tap and decap keeps its master and place, and only wires and vias
 change (*SCPPM decoder slice: specification*, Spare cells and metal-only
@@ -52,6 +77,7 @@ was. The testbench and cases are those of release 1.1 in both grades.
 | 1.2 | aa2a3aa | area and power recovery: macro clock gates, new layout from synthesis, 12 bench runs | `signoff-7` (`SIGNOFF PASS`, 28 passed, recorded), release run `release-1.2` (29 passed) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
 | 1.3 | 1243353 | two speed grades: release 1.2's layout at 1.0 GHz and a new layout at 1.25 GHz, 12 bench runs each | `signoff-9` (1.0 GHz) and `signoff-8` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.3` (29 passed for each) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
 | 1.4 | ddaaa4f | spare-cell bases of both grades for metal-only fixes, with a scripted rehearsal fix on each, 12 bench runs each | `signoff-11` (1.0 GHz) and `signoff-12` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.4` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
+| 1.5 | f7ebfeb | iteration count in beat 78, a metal-only fix of release 1.4's bases from spares (45 and 49 spares, 104 and 107 nets rerouted), 12 bench runs each on the patched RTL | `eco-3` (1.0 GHz) and `eco-4` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.5` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
 
 Release 1.1 was made as an ECO on the routed database of release 1.0
 (*SCPPM decoder slice: fixed-iteration ECO*): a patch to the RTL, model,
@@ -63,43 +89,46 @@ stage and its configuration are left to their commit.
 
 ## Targets and results
 
-Figures of release 1.4 come from the recorded whole runs `signoff-11`
-(1.0 GHz) and `signoff-12` (1.25 GHz) on the layouts of commit 4a59bdd
-(the code of ddaaa4f builds the same layouts), with their own checks and
-growth reports (`runs/spares-1.rst`). Release 1.3's figures are those of
-its README at 3a90e61 (`signoff-9` for 1.0 GHz, `signoff-8` for 1.25 GHz).
-Own-check figures name their make target.
+Figures of release 1.5 come from the recorded whole runs `eco-3` (1.0 GHz)
+and `eco-4` (1.25 GHz) on the ECO layouts of commit 20d2c22 with the
+patched copy of 6f03f35 (the code of the release commit f7ebfeb builds the
+same layouts), with their own checks (`make eco-own-checks`) and the ECO
+stage's record (`runs/eco-iterations-1.rst`). Release 1.4's figures are
+those of its README at 8596269 (`signoff-11`, `signoff-12`). Own-check
+figures name their make target.
 
-| target | limit | 1.25 GHz, 1.4 | 1.25 GHz, 1.3 | 1.0 GHz, 1.4 | 1.0 GHz, 1.3 | run of 1.4 |
+| target | limit | 1.25 GHz, 1.5 | 1.25 GHz, 1.4 | 1.0 GHz, 1.5 | 1.0 GHz, 1.4 | run of 1.5 |
 | --- | --- | --- | --- | --- | --- | --- |
+| iteration count in bits 27:24 of beat 78 | every codeword, 1 to 8 | compared on every codeword of 12 runs | 0 | compared on every codeword of 12 runs | 0 | `eco-4`, `eco-3` bench |
 | cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | 17,612 | 17,612 | 17,612 | bench run `workload` |
-| lock, design, bench, coverage, mutants | pass; mutants 85% / 70% | pass, 12 runs, 93.3 / 80% | the same | pass, 12 runs, 93.3 / 80% | the same | `signoff-12`, `signoff-11` |
-| gate-level simulation, equivalence, structure, crossings | pass | pass | pass | pass | pass | `signoff-12`, `signoff-11` |
-| equivalence of the final netlist, every compare point | proven | proven | proven | proven | proven | `make equivalence-final` |
-| mutation survivors answered by assertions or the bench | fail the bench | 18 of 18 | 18 of 18 | 18 of 18 | 18 of 18 | `make check-survivors` |
-| spare islands (grid, channel) and cells | sized for 40 gates and 8 registers | 105 (99, 6), 3,042 | none | 100 (94, 6), 2,892 | none | `make spare-list`, placement log |
-| cells after layout (logic, spares, no fill, taps or decap) | at most 100,000 | 98,242 | 95,888 | 95,338 | 92,934 | `signoff-12`, `signoff-11` |
-| die area (goal) | at most 40,810 um2 | 40,809 um2 | 40,809 um2 | 40,809 um2 | 40,809 um2 | `signoff-12`, `signoff-11` |
-| cell area, logic + spares (1.0 GHz goal) | 15,100 um2 + spares' 293.8 = 15,393.9 | 15,384.2 + 309.0 = 15,693.2 um2 | 15,432.7 um2 | 14,902.7 + 293.8 = 15,196.5 um2 | 14,938.7 um2 | `signoff-11`, `signoff-12`, `make report-growth` |
-| setup slack at SS, `func` / `shift` (goal) | at least +20 ps each | +44.0 ps / +4.45 ns | +49.0 ps / +4.45 ns | +46.9 ps / +4.44 ns | +38.6 ps / +4.44 ns | `signoff-12`, `signoff-11` |
-| hold slack, worst of both modes and corners | met | +7.8 ps (FF) | +10.1 ps | +8.0 ps (FF) | +10.3 ps | `signoff-12`, `signoff-11` |
-| hold buffers in the final layout | at most 4,000 | 3,487 (3,459 at global route) | 3,969 | 2,600 (2,595 at global route) | 3,410 | `make report-growth` |
-| routing, LVS (metal to pins), antenna | clean | pass | pass | pass | pass | `signoff-12`, `signoff-11` |
-| DRC | clean | 0 judged markers, 84 of 416 windows | 0, 139 of 416 windows | 0 judged markers, 84 of 416 windows | 0, 84 of 416 | `signoff-12`, `signoff-11` |
-| clock skew within `clk_dec`, SS / FF, macros counted | at most 80 ps | 42.2 / 27.3 ps | 40.4 / 25.6 ps | 60.4 / 37.5 ps | 61.6 / 37.9 ps | `make check-skew` |
-| clock skew `clk_dec` with `clk_in` / `clk_out`, SS | at most 80 ps | 39.7 / -8.2 ps | -43.9 / 25.1 ps | -6.3 / -17.9 ps | -9.5 / -19.7 ps | `make check-skew` |
-| insertion `clk_dec` / `clk_in` / `clk_out`, SS | 350 / 420 / 420 ps | 336.4 / 346.2 / 310.3 ps | 324.4 / 334.3 / 311.0 ps | 334.0 / 301.3 / 303.5 ps | 334.3 / 303.4 / 307.7 ps | `make check-skew` |
-| SLVT share of cells | at most 28% | 3.1% | 2.9% | 0.0% (13 cells) | 0.0% | `make check-vt` |
-| scan chains | 16, equal within one flop | 1,424 to 1,425, flushed | the same | 1,424 to 1,425, flushed | the same | `make check-scan` |
-| control outputs known after reset | no X | pass | pass | pass | pass | `make check-fourstate` |
-| static IR drop | 1.0% block share of 3% | 0.579% (4.05 mV) | 0.431% | 0.378% (2.65 mV) | 0.442% | `signoff-12`, `signoff-11` |
-| power, workload at TT | 1.0 GHz goal at most 84.0 mW | 84.88 mW | 85.05 mW | 68.12 mW | 67.98 mW | `signoff-12`, `signoff-11` |
-| leakage of the spares, TT | | 0.003 mW | | 0.003 mW | | `scripts/power_by_class.py` |
-| Liberty views against the flat layout, each port | within 2 ps | 0.93 ps | 0.61 ps | 1.30 ps | 1.08 ps | `make check-views` |
-| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 equal | 56 of 56 | 56 of 56 equal | 56 of 56 | `make check-handoff-sdc` on the release checkout |
-| metal-only rehearsal | `SIGNOFF PASS` with `[frozen]` base layers | `SIGNOFF PASS` (29 passed), 16 nets rerouted, no cell changed, 3 of 3 own checks | | `SIGNOFF PASS` (29 passed), 15 nets rerouted, no cell changed, 3 of 3 own checks | | `make rehearsal`, `runs/rehearsal-1.rst` | `make rehearsal` |
-| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), 9 of 9 own checks | 29 passed | `SIGNOFF PASS` (29 passed), 9 of 9 own checks; 96.7 minutes for both | 29 passed | `release-1.4` on ddaaa4f |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 17 min 50 s on bfc05bb (21 min 42 s on ddaaa4f beside the release run), both grades | 17 min 7 s | | | `.ci/run` |
+| lock, design, bench, coverage, mutants | pass; mutants 85% / 70% | pass, 12 runs, 93.3 / 80% | the same | pass, 12 runs, 93.3 / 80% | the same | `eco-4`, `eco-3` |
+| gate-level simulation, equivalence, structure, crossings | pass | pass | pass | pass | pass | `eco-4`, `eco-3` |
+| frozen: base layers, pins, pin order, outline | 0 cells added, removed, resized or moved | 0, 107 nets rerouted (at most 120) | | 0, 104 nets rerouted (at most 120) | | `eco-4`, `eco-3` |
+| equivalence of the final netlist to the RTL | proven | proven through the resynthesis, registers paired by the stage's map | proven | proven through the resynthesis, registers paired by the stage's map | proven | `make eco-own-checks` |
+| mutation survivors answered by assertions or the bench | fail the bench | 16 of 16, unmutated benches pass | the same list (18 of 18 items with the two unmutated benches) | 16 of 16, unmutated benches pass | the same list | `make eco-own-checks` |
+| spares in use (logic, island hold buffers) | within the islands in reach | 49 (47, 2) of 3,042 | none | 45 (42, 3) of 2,892 | none | `runs/eco-iterations-1.rst` |
+| cells after layout (logic, spares, no fill, taps or decap) | at most 100,000 | 98,242 | 98,242 | 95,338 | 95,338 | `eco-4`, `eco-3` |
+| die area (goal) | at most 40,810 um2 | 40,809 um2 | 40,809 um2 | 40,809 um2 | 40,809 um2 | `eco-4`, `eco-3` |
+| cell area, logic + spares (1.0 GHz goal) | 15,100 um2 + spares' 293.8 = 15,393.9 | 15,693.2 um2 | 15,693.2 um2 | 15,196.5 um2 | 15,196.5 um2 | `eco-4`, `eco-3` |
+| setup slack at SS, `func` / `shift` (goal) | at least +20 ps each | +44.3 ps / +4.45 ns | +44.0 ps / +4.45 ns | +46.9 ps / +4.44 ns | +46.9 ps / +4.44 ns | `eco-4`, `eco-3` |
+| setup slack of the fix paths at SS (flow's timer) | at least +20 ps | +89.7 ps | | +201.0 ps | | `make eco-paths` |
+| hold slack, worst of both modes and corners | met | +7.8 ps (FF) | +7.8 ps | +8.0 ps (FF) | +8.0 ps | `eco-4`, `eco-3` |
+| hold buffers, flow's and islands' | at most 4,000 | 3,489 (3,487 + 2) | 3,487 | 2,603 (2,600 + 3) | 2,600 | `runs/eco-iterations-1.rst` |
+| routing, LVS (metal to pins), antenna | clean | pass | pass | pass | pass | `eco-4`, `eco-3` |
+| DRC | clean | 0 judged markers, 84 of 416 windows | the same | 0 judged markers, 84 of 416 windows | the same | `eco-4`, `eco-3` |
+| clock skew within `clk_dec`, SS / FF, macros counted | at most 80 ps | 42.2 / 26.8 ps | 42.2 / 27.3 ps | 60.4 / 37.5 ps | 60.4 / 37.5 ps | `make eco-own-checks` |
+| clock skew `clk_dec` with `clk_in` / `clk_out`, SS | at most 80 ps | 39.7 / -7.2 ps | 39.7 / -8.2 ps | -6.0 / -18.0 ps | -6.3 / -17.9 ps | `make eco-own-checks` |
+| insertion `clk_dec` / `clk_in` / `clk_out`, SS | 350 / 420 / 420 ps | 336.5 / 346.3 / 310.3 ps | 336.4 / 346.2 / 310.3 ps | 334.0 / 301.3 / 303.7 ps | 334.0 / 301.3 / 303.5 ps | `make eco-own-checks` |
+| SLVT share of cells | at most 28% | 3.1% | 3.1% | 0.0% | 0.0% | `make eco-own-checks` |
+| scan chains | 16, equal within one flop | 1,424 to 1,425, flushed with the new table | 1,424 to 1,425 | 1,424 to 1,425, flushed with the new table | 1,424 to 1,425 | `make eco-own-checks` |
+| control outputs known after reset | no X | pass | pass | pass | pass | `make eco-own-checks` |
+| static IR drop | 1.0% block share of 3% | 0.579% | 0.579% | 0.378% | 0.378% | `eco-4`, `eco-3` |
+| power, workload at TT | 1.0 GHz goal at most 84.0 mW | 84.89 mW | 84.88 mW | 68.13 mW | 68.12 mW | `eco-4`, `eco-3` |
+| Liberty views against the flat layout, each port | within 2 ps | 0.94 ps | 0.93 ps | 1.30 ps | 1.30 ps | `make eco-own-checks` |
+| LEF abstract | unchanged | byte for byte the base's | | byte for byte the base's | | `make eco-views` |
+| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | HANDOFF_1G25 | 56 of 56 | HANDOFF_1G0 | 56 of 56 | `make check-handoff-sdc` on the release checkout |
+| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | RELEASE_1G25 | `SIGNOFF PASS` (29 passed) | RELEASE_1G0 | `SIGNOFF PASS` (29 passed) | `release-1.5` on f7ebfeb |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 22 min 36 s on ba63c19 (beside a whole sign-off run), both grades, with the patched model and bench | 17 min 50 s | | | `.ci/run` |
 
 ## Using it
 
@@ -111,18 +140,33 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks and the model's self-checks once, then for each grade synthesis and
 the layout through global placement, the floorplan check, equivalence of
 the placed netlist to the RTL and the sign-off command's early run on the
-placed DEF, and for the 1.25 GHz grade its bench at 0.8 ns.
+placed DEF, for the 1.25 GHz grade its bench at 0.8 ns, and for each grade
+the ECO patch applied to a copy (CI fails when it does not apply), with the
+patched model's self-checks and the patched RTL's design and bench checks.
 
 Every target takes `GRADE=1g0` (the default, build folder `build`) or
 `GRADE=1g25` (`build/1g25`). `make signoff` and `make handoff` take both
 grades in turn unless `GRADE` is given. `make signoff` rebuilds every stage
-from a clean checkout to GDS, the hold ECO included, and the hand-off views,
-then runs the whole sign-off (`signoff/scppm_slice.toml` and
-`signoff/scppm_slice_1g25.toml`) and the project's own checks (`make
-own-checks`: skew with the macros as sinks, threshold share, scan flush,
-four-state reset, the scan-mode bench, the replay of the mutation survivors, the comparator proofs, equivalence of the final
-netlist and the views read back against the flat layout). A release passes
-`SIGNOFF_FLAGS=--release`. `make handoff` collects the routed database, GDS,
+of the base from a clean checkout to GDS, the hold ECO included, and its
+hand-off views, applies the ECO patch to a copy and synthesizes it, runs
+the metal-only ECO stage on the base's routed database and writes the ECO's
+views, then runs the whole sign-off of the ECO layout
+(`signoff/scppm_slice_eco.toml` and `signoff/scppm_slice_1g25_eco.toml`)
+and the project's own checks on it (`make eco-own-checks`: skew with the
+macros as sinks, threshold share, scan flush with the new chain table,
+four-state reset, the scan-mode bench, the replay of the mutation
+survivors, the comparator proofs, equivalence of the final netlist to the
+patched RTL and the views read back against the flat layout). `make
+base-signoff` does the same for the base alone, release 1.4's layout
+(`signoff/scppm_slice.toml`, `signoff/scppm_slice_1g25.toml`, `make
+own-checks`). A release passes `SIGNOFF_FLAGS=--release`. `make
+eco-source` applies `eco/iteration_count.patch` to a copy in
+`$(BUILD)/eco/source` and fails when it does not apply; `make eco-synth`,
+`eco-sim`, `eco-windows`, `eco-ci` and `eco-function` run the copy's
+synthesis, bench, `WINDOWS` runs and function checks. `make eco-layout`
+runs the ECO stage into `$(BUILD)/eco/layout`, `make eco-paths` times each
+fix path in both modes at both corners, and `make eco-equivalence` proves
+the ECO netlist equal to the patched RTL through the stage's register map. `make handoff` collects the routed database, GDS,
 LEF, Liberty and SPEF at SS and FF, final netlist, scan chain table, both
 modes' SDC and the standalone SDC of each mode and corner into
 each grade's `handoff` folder, with a manifest of files, release, grade and commit, and checks
@@ -155,6 +199,7 @@ machine image.
 | `rtl/` | SystemVerilog, one module per file; `sim/` holds the macro and kit-cell models for simulation |
 | `model/` | bit-exact reference model, case generator and self-checks |
 | `tb/`, `tests/cases/` | top-level testbench and the model's cases, fixed since release 1.1 |
+| `eco/` | the iteration-count patch of release 1.5 (RTL, model, case generator, cases, bench) and the script that writes it from two trees |
 | `constraints/` | SDC for `func`, `shift` and the flow, with `func` and flow files of the 1.25 GHz grade (`*_1g25.sdc`) |
 | `flow/` | floorplan, power grid, scan, placement and routing scripts and settings |
 | `tools/` | the tool include, synthesis script and tool notes |
@@ -164,7 +209,26 @@ machine image.
 
 ## Open items
 
-- Rehearsal: one register and a five-gate cone with large slack, not the 40 gates and 8 registers that the spares are sized for, and no hold select on an ungated leaf (`runs/rehearsal-1.rst`).
+- Release 1.5's fix: the router redrew 6 and 7 neighbour nets of the fix
+  (1.0 and 1.25 GHz), so not every other wire is the base's; the frozen
+  check keeps base layers, pins, pin order and outline and passes. Splicing
+  only the changed nets' wiring into the base's DEF was not built.
+- The fix took 42 and 47 logic spares, above the 30 to 35 first counted,
+  because the selects' enables need complements and the lines need drivers
+  (`runs/eco-iterations-1.rst`). At 1.25 GHz the limit registers keep
+  +89.7 ps of setup at SS in the flow's timer, against +161.8 ps in the base.
+- The order of IC-1 is held by three per-cycle RTL checks; the exact rule
+  ran only in a probe outside the project. The `order` case holds codeword
+  0 after 71 beats, which works only from 70 to 72 beats at `WINDOWS` = 2.
+- Mutants: no mutant of sign-off's draw falls in the new logic, which
+  faulty copies cover instead (`runs/eco-iterations-1.rst`). A second draw
+  (seed 6) left survivors 5, 15, 29, 90, 100 and 106 with no replay entries.
+- The own equivalence of the ECO layout is a chain of two proofs (the
+  patched RTL against its resynthesis, then the ECO netlist against the
+  resynthesis with registers paired by name), and reads the two lock-up
+  latches as buffers, since they lie only on scan paths.
+- The trunk keeps release 1.4's RTL, bench and cases until a later release
+  makes a new layout and folds the patch in.
 - Spare reach: most of ingress and about half of the interleaver sit in the
   edge channels, where a cell has its channel's three islands within 30 um
   and no fourth, so an 8-register fix there reaches farther than the plan's
@@ -179,8 +243,8 @@ machine image.
 - The 1.25 GHz grade's power recovery in the hold ECO ends 2 ps under its
   aim and is taken back by the router, so that grade keeps its repaired
   sizes (3.1% SLVT, 84.88 mW).
-- The spare flops' clocks are tied low, so 200 and 210 registers of the
-  bases are unclocked; sign-off passes them, and the chain check leaves
+- The spare flops' clocks are tied low, so 196 and 206 registers of the
+  ECO layouts (200 and 210 of the bases) are unclocked; sign-off passes them, and the chain check leaves
   the unused ones out by name.
 - Views: the read-back now reads the flat layout as the views were
   written, without the arcs that case analysis disables (`runs/views-3.rst`).
