@@ -43,6 +43,13 @@ Nothing changes at the pins or the outline, and the LEF abstract, the port
 budgets, the constraints and the standalone SDC files are those of release
 1.4. The LEF of each grade's fix is byte for byte the base's.
 
+Sign-off of the fixes is the recorded whole runs ``eco-3`` (1.0 GHz) and
+``eco-4`` (1.25 GHz): timing, power, IR drop, cell area and cell count are
+those of release 1.4 within 0.3 ps and 0.01 mW (setup +46.9 and +44.3 ps
+at SS, hold +8.0 and +7.8 ps at FF, 68.13 and 84.89 mW), so the figures of
+the release 1.4 section below hold for release 1.5. The hold buffers are
+2,603 and 3,489, with 3 and 2 taken from the islands.
+
 .. list-table:: Scan chains that change (ECO stage's chain table)
    :header-rows: 1
 

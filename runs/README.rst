@@ -458,3 +458,30 @@ macros.
      - 0
      - 0
      - 15,196.5 and 15,693.2 um2
+   * - ``eco-iterations-1`` (iteration-count ECO stage on each spare base: 45 and 49 spares, 104 and 107 nets rerouted, 0 router violations, 3 and 2 island hold buffers; fix paths at least +201.0 and +89.7 ps at SS)
+     - 20d2c22
+     - metal-only ECO on the routed base, fix-path timing
+     - +46.9 (1.0 GHz), +44.3 (1.25 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,196.5 and 15,693.2 um2
+   * - ``eco-3`` (1.0 GHz ECO layout, recorded: PASS, 29 passed, ``frozen`` 0 cells changed, 104 nets rerouted; own checks 9 of 9)
+     - 20d2c22
+     - whole sign-off
+     - +46.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 15,196.5 um2
+   * - ``eco-4`` (1.25 GHz ECO layout, recorded: PASS, 29 passed, ``frozen`` 0 cells changed, 107 nets rerouted; own checks 9 of 9)
+     - 20d2c22
+     - whole sign-off
+     - +44.3
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,693.2 um2

@@ -38,8 +38,9 @@ with the model in every cycle, and it also requires 31:28 at 0 and 27:24 in
   A single check first written missed a copy whose ``beat_ready`` accepted a
   draining buffer, because the fill's first symbol already turns the buffer
   to ``FILLING``.
-- ``make windows`` on the patched copy passed 24 of 24 at ``WINDOWS`` 1, 2
-  and 3, with the count in every case.
+- ``make eco-windows`` (the patched copy of 6f03f35) passed 24 of 24 at
+  ``WINDOWS`` 1, 2 and 3 in 4.6 minutes, with the count in every case and
+  the workload at ``WINDOWS`` = 1 over the cycle budget, as before.
 - Coverage and mutants of the patched RTL (``eco-3``): lines 99.8%,
   branches 99.0%, mutants 28 of 30 (93.3%) and control 16 of 20 (80%). The
   draw is release 1.4's number for number, and no mutant falls in the new
