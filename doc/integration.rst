@@ -40,8 +40,16 @@ What changes for the chip:
   spare list (which marks the spares in use) are new.
 
 Nothing changes at the pins or the outline, and the LEF abstract, the port
-budgets, the constraints and the standalone SDC files are those of release
-1.4. The LEF of each grade's fix is byte for byte the base's.
+budgets and the constraints are those of release 1.4. The LEF of each
+grade's fix is byte for byte the base's. The standalone SDC files keep
+release 1.4's budgets, but each names as its reference pin the leaf that
+the ECO layout's sign-off took, which is another register than in release
+1.4 (the 1.0 GHz ``func`` file at SS, for one, names
+``u_inner_siso.g_window[0].u_window.u_lifo.branch_entry[20][43]`` in place
+of ``u_outer_siso.g_window[0].u_window.total[1][5]``), so the files are not
+byte for byte release 1.4's; each reads back equal to the sign-off SDC
+(``runs/release-1.5.rst``). A chip that holds release 1.4's standalone
+files takes release 1.5's.
 
 Sign-off of the fixes is the recorded whole runs ``eco-3`` (1.0 GHz) and
 ``eco-4`` (1.25 GHz): timing, power, IR drop, cell area and cell count are

@@ -485,3 +485,12 @@ macros.
      - 0
      - 0
      - 15,693.2 um2
+   * - ``release-1.5`` (``--release`` on db6df02: PASS for both ECO configurations, 30 passed each; own checks 9 of 9 each; 86.6 min; base DEFs byte for byte release 1.4's, 1.0 GHz ECO DEF byte for byte ``eco-3``'s)
+     - db6df02
+     - clean checkout to GDS, ECO stage on each base, whole sign-off of each ECO layout, own checks
+     - +46.9 (1.0 GHz), +44.3 (1.25 GHz)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 15,196.5 and 15,693.2 um2

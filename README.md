@@ -37,7 +37,11 @@ recorded whole runs `eco-3` (1.0 GHz) and `eco-4` (1.25 GHz) each ended
 keeping the base layers, pins, pin order and outline (0 cells added,
 removed, resized or moved), and all nine own checks passed on each,
 equivalence to the patched RTL through the stage's register map included
-(`runs/eco-iterations-1.rst`). RELEASE_RUN_SENTENCE Four scan chains of
+(`runs/eco-iterations-1.rst`). The release run on commit db6df02, from a clean checkout and an empty
+build folder, rebuilt both bases byte for byte and both ECO layouts and
+ended `SIGNOFF PASS` (30 passed) for each grade's ECO configuration, with
+all nine own checks passed on each ECO layout, in 86.6 minutes
+(`runs/release-1.5.rst`). Four scan chains of
 each grade now hold 1,425 flops and end inverted; the integration notes
 list them.
 
@@ -77,7 +81,7 @@ was. The testbench and cases are those of release 1.1 in both grades.
 | 1.2 | aa2a3aa | area and power recovery: macro clock gates, new layout from synthesis, 12 bench runs | `signoff-7` (`SIGNOFF PASS`, 28 passed, recorded), release run `release-1.2` (29 passed) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
 | 1.3 | 1243353 | two speed grades: release 1.2's layout at 1.0 GHz and a new layout at 1.25 GHz, 12 bench runs each | `signoff-9` (1.0 GHz) and `signoff-8` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.3` (29 passed for each) | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
 | 1.4 | ddaaa4f | spare-cell bases of both grades for metal-only fixes, with a scripted rehearsal fix on each, 12 bench runs each | `signoff-11` (1.0 GHz) and `signoff-12` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.4` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
-| 1.5 | f7ebfeb | iteration count in beat 78, a metal-only fix of release 1.4's bases from spares (45 and 49 spares, 104 and 107 nets rerouted), 12 bench runs each on the patched RTL | `eco-3` (1.0 GHz) and `eco-4` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.5` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
+| 1.5 | db6df02 | iteration count in beat 78, a metal-only fix of release 1.4's bases from spares (45 and 49 spares, 104 and 107 nets rerouted), 12 bench runs each on the patched RTL | `eco-3` (1.0 GHz) and `eco-4` (1.25 GHz), both `SIGNOFF PASS` and recorded; release run `release-1.5` | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` (both grades) |
 
 Release 1.1 was made as an ECO on the routed database of release 1.0
 (*SCPPM decoder slice: fixed-iteration ECO*): a patch to the RTL, model,
@@ -91,7 +95,7 @@ stage and its configuration are left to their commit.
 
 Figures of release 1.5 come from the recorded whole runs `eco-3` (1.0 GHz)
 and `eco-4` (1.25 GHz) on the ECO layouts of commit 20d2c22 with the
-patched copy of 6f03f35 (the code of the release commit f7ebfeb builds the
+patched copy of 6f03f35 (the code of the release commit db6df02 builds the
 same layouts), with their own checks (`make eco-own-checks`) and the ECO
 stage's record (`runs/eco-iterations-1.rst`). Release 1.4's figures are
 those of its README at 8596269 (`signoff-11`, `signoff-12`). Own-check
@@ -126,9 +130,9 @@ figures name their make target.
 | power, workload at TT | 1.0 GHz goal at most 84.0 mW | 84.89 mW | 84.88 mW | 68.13 mW | 68.12 mW | `eco-4`, `eco-3` |
 | Liberty views against the flat layout, each port | within 2 ps | 0.94 ps | 0.93 ps | 1.30 ps | 1.30 ps | `make eco-own-checks` |
 | LEF abstract | unchanged | byte for byte the base's | | byte for byte the base's | | `make eco-views` |
-| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | HANDOFF_1G25 | 56 of 56 | HANDOFF_1G0 | 56 of 56 | `make check-handoff-sdc` on the release checkout |
-| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | RELEASE_1G25 | `SIGNOFF PASS` (29 passed) | RELEASE_1G0 | `SIGNOFF PASS` (29 passed) | `release-1.5` on f7ebfeb |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 22 min 36 s on ba63c19 (beside a whole sign-off run), both grades, with the patched model and bench | 17 min 50 s | | | `.ci/run` |
+| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 (reference pins are the ECO sign-off's) | 56 of 56 | 56 of 56 (reference pins are the ECO sign-off's) | 56 of 56 | `make check-handoff-sdc` on the release checkout |
+| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (30 passed), own checks 9 of 9 | `SIGNOFF PASS` (29 passed) | `SIGNOFF PASS` (30 passed), own checks 9 of 9 | `SIGNOFF PASS` (29 passed) | `release-1.5` on db6df02 |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 16 min 37 s on db6df02 (beside the release run), both grades, with the patched model and bench | 17 min 50 s | | | `.ci/run` |
 
 ## Using it
 
@@ -213,6 +217,11 @@ machine image.
   (1.0 and 1.25 GHz), so not every other wire is the base's; the frozen
   check keeps base layers, pins, pin order and outline and passes. Splicing
   only the changed nets' wiring into the base's DEF was not built.
+- Release 1.5's standalone hand-off SDC files keep release 1.4's budgets
+  and read back 56 of 56, but are not byte for byte release 1.4's: each
+  names the reference leaf that the ECO layout's sign-off took, another
+  register than in release 1.4 (*SCPPM decoder slice: integration notes*,
+  Release 1.5). The LEF abstracts are byte for byte release 1.4's.
 - The fix took 42 and 47 logic spares, above the 30 to 35 first counted,
   because the selects' enables need complements and the lines need drivers
   (`runs/eco-iterations-1.rst`). At 1.25 GHz the limit registers keep
@@ -289,7 +298,10 @@ machine image.
   laid out, equivalence-checked or signed off.
 - Release runs cannot write the record: the sign-off command refuses
   `--record` with `--release`, so the release run's record check compares
-  with `signoff-11` and `signoff-12`.
+  with `eco-3` and `eco-4` (release 1.4's with `signoff-11` and
+  `signoff-12`). The 1.25 GHz ECO DEF of the release run is compared with
+  `eco-4` by its stage summary and figures, since that run's DEF hash was
+  not kept; the 1.0 GHz one is byte for byte `eco-3`'s.
 - The views: delay arcs carry no derate while setup and hold arcs do, so a
   top applies the block's 5% cell derates to the block's arcs. The
   read-back compares only the worst edge of each port and no clock arcs.
