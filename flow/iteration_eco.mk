@@ -125,3 +125,21 @@ eco-self-check:
 	$(ITERATION_ECO_SIGNOFF) --only $(ITERATION_ECO_CHECKS) --out $(ITERATION_ECO_DIR)/signoff/self -j $(ITERATION_ECO_THREADS)
 
 .PHONY: eco-layout eco-paths eco-map eco-self-check
+
+# README PICTURES
+# The ECO layout with the spares in use and the stage's new nets
+# highlighted, whole and around the fix
+ECO_IMAGE     ?= doc/layout_eco$(if $(filter-out 1g0,$(GRADE)),_$(GRADE)).jpg
+ECO_IMAGE_FIX ?= doc/layout_eco_fix$(if $(filter-out 1g0,$(GRADE)),_$(GRADE)).jpg
+
+eco-picture: $(ITERATION_ECO_DIR)/$(TOP).def flow/doc_image_eco.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/doc_image_eco.tcl) \
+		OPENROAD_EXE=$$(command -v $(FLOW_VIEWER)) DOC_IMAGE_DEF=$(ITERATION_ECO_DIR)/$(TOP).def \
+		DOC_IMAGE_SPARES=$(ITERATION_ECO_DIR)/spares.tsv DOC_IMAGE=$(abspath $(ECO_IMAGE)) \
+		DOC_IMAGE_FIX=$(abspath $(ECO_IMAGE_FIX)) DOC_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) \
+		> $(ITERATION_ECO_DIR)/doc_image.log 2>&1 || { tail -n 30 $(ITERATION_ECO_DIR)/doc_image.log; exit 1; }
+	@grep -E '^Picture' $(ITERATION_ECO_DIR)/doc_image.log
+	@test -s $(ECO_IMAGE) && test -s $(ECO_IMAGE_FIX) || { echo "no ECO picture"; exit 1; }
+	@ls -l $(ECO_IMAGE) $(ECO_IMAGE_FIX)
+
+.PHONY: eco-picture

@@ -16,6 +16,20 @@ parameter `WINDOWS` takes 1, 2 or 3; the layout is made at 2.
 
 ![Routed layout, 1.25 GHz grade](doc/layout_1g25.jpg)
 
+The iteration-count fix of release 1.5 on each grade's base (`make
+eco-picture`, ECO layouts of the release run on db6df02): spare islands in
+green, the spares in use in purple, the nets that the ECO stage made in
+orange; the second picture of each grade is the fix's area with the other
+signal and clock wires hidden.
+
+![ECO layout, 1.0 GHz grade](doc/layout_eco.jpg)
+
+![Fix area, 1.0 GHz grade](doc/layout_eco_fix.jpg)
+
+![ECO layout, 1.25 GHz grade](doc/layout_eco_1g25.jpg)
+
+![Fix area, 1.25 GHz grade](doc/layout_eco_fix_1g25.jpg)
+
 **Release 1.5** puts the number of iterations that each codeword took, 1
 to 8, into bits 27:24 of its beat 78, for the frame processor's link-margin
 tracking; every other beat, flag and cycle count is unchanged (*SCPPM
@@ -175,7 +189,7 @@ LEF, Liberty and SPEF at SS and FF, final netlist, scan chain table, both
 modes' SDC and the standalone SDC of each mode and corner into
 each grade's `handoff` folder, with a manifest of files, release, grade and commit, and checks
 the SDC against the last whole sign-off run. `make check-handoff-sdc` reads
-the standalone SDC back. `make picture` draws `doc/layout.jpg`.
+the standalone SDC back. `make picture` draws `doc/layout.jpg`, and `make eco-picture` the ECO layout's pictures (`doc/layout_eco*.jpg`).
 `make windows` runs the testbench at `WINDOWS` 1, 2 and 3, the fixed runs
 included. `make drc-coverage` maps the windows that sign-off's DRC drew.
 `make report-growth` counts the cells that the layout added by class and
