@@ -59,7 +59,7 @@ endef
 help:
 	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | final | views | handoff | signoff | own-checks"
 	@echo "GRADE=1g0 (default) or GRADE=1g25; signoff, handoff and ci take both grades unless GRADE is given"
-	@echo "make windows | picture | drc-coverage | report-growth | check-handoff-sdc"
+	@echo "make windows | picture | eco-picture | drc-coverage | report-growth | check-handoff-sdc"
 
 # MODEL AND CASES
 model:
