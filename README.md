@@ -16,20 +16,6 @@ parameter `WINDOWS` takes 1, 2 or 3; the layout is made at 2.
 
 ![Routed layout, 1.25 GHz grade](doc/layout_1g25.jpg)
 
-The iteration-count fix of release 1.5 on each grade's base (`make
-eco-picture`, ECO layouts of the release run on db6df02): spare islands in
-green, the spares in use in purple, the nets that the ECO stage made in
-orange; the second picture of each grade is the fix's area with the other
-signal and clock wires hidden.
-
-![ECO layout, 1.0 GHz grade](doc/layout_eco.jpg)
-
-![Fix area, 1.0 GHz grade](doc/layout_eco_fix.jpg)
-
-![ECO layout, 1.25 GHz grade](doc/layout_eco_1g25.jpg)
-
-![Fix area, 1.25 GHz grade](doc/layout_eco_fix_1g25.jpg)
-
 **Release 1.5** puts the number of iterations that each codeword took, 1
 to 8, into bits 27:24 of its beat 78, for the frame processor's link-margin
 tracking; every other beat, flag and cycle count is unchanged (*SCPPM
@@ -58,6 +44,20 @@ all nine own checks passed on each ECO layout, in 86.6 minutes
 (`runs/release-1.5.rst`). Four scan chains of
 each grade now hold 1,425 flops and end inverted; the integration notes
 list them.
+
+The iteration-count fix of release 1.5 on each grade's base (`make
+eco-picture`, ECO layouts of the release run on db6df02): spare islands in
+green, the spares in use in purple, the nets that the ECO stage made in
+orange; the second picture of each grade is the fix's area with the other
+signal and clock wires hidden.
+
+![ECO layout, 1.0 GHz grade](doc/layout_eco.jpg)
+
+![Fix area, 1.0 GHz grade](doc/layout_eco_fix.jpg)
+
+![ECO layout, 1.25 GHz grade](doc/layout_eco_1g25.jpg)
+
+![Fix area, 1.25 GHz grade](doc/layout_eco_fix_1g25.jpg)
 
 **Release 1.4** rebuilt both grades on spare-cell bases, so that a
 functional fix can be made in metal only once the masks exist: every cell,
