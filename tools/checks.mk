@@ -197,7 +197,8 @@ check-views:
 # each replayed in a scratch copy of the RTL against every run of its bench.
 # CHECKS_SURVIVORS can name the others (92, 98, 99, s3-12, s3-17, s3-100 and
 # s3-103), which still survive and fail the target.
-CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100 s3-6 s3-92 s3-105 s4-3 s4-14 s4-25 s4-100 s4-109 s5-15
+CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100 s3-6 s3-92 s3-105 s4-3 s4-14 s4-25 s4-100 s4-109 s5-15 \
+	s6-15 s6-90 s6-100 s6-106
 CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps \
 	--top-module {top} -I{work}/sim {files} --Mdir {work}/obj
 
@@ -224,11 +225,12 @@ check-scan-mode:
 	done; exit $$status
 
 # COMPARATOR BITS
-# Four survivors of the mutation draws change an input bit that their
+# Six survivors of the mutation draws change an input bit that their
 # comparator never reads. Each comparator is proved equal to its changed
 # copy. CHECKS_COMPARATOR_FAULT=1 moves the change to the sign bit (and the
 # index bound to -15), where every proof must fail.
-CHECKS_COMPARATORS      := sign_below_zero sign_at_least_zero inner_at_least_zero index_at_least
+CHECKS_COMPARATORS      := sign_below_zero sign_at_least_zero inner_at_least_zero index_at_least \
+	max4_at_least_zero max4_difference_stuck
 CHECKS_COMPARATOR_FAULT ?=
 
 check-comparators:
@@ -236,7 +238,7 @@ check-comparators:
 	@status=0; for module in $(CHECKS_COMPARATORS); do \
 		log=$(CHECKS_DIR)/comparators/$$module.log; \
 		if $(CHECKS_YOSYS) -q -p "read_verilog -sv tests/comparator_bits.sv; \
-			$(if $(CHECKS_COMPARATOR_FAULT),chparam -set BIT 11 sign_below_zero sign_at_least_zero inner_at_least_zero; \
+			$(if $(CHECKS_COMPARATOR_FAULT),chparam -set BIT 11 sign_below_zero sign_at_least_zero inner_at_least_zero max4_at_least_zero max4_difference_stuck; \
 			chparam -set BOUND 5'b10001 index_at_least;) \
 			prep -top $$module; sat -verify -prove same 1 $$module" > $$log 2>&1; then \
 			echo "PASS  $$module: equal to its changed copy"; \
