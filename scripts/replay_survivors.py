@@ -16,7 +16,7 @@ class Bench:
     top: str
     files: list
     replaces: str
-    runs: dict
+    runs: dict    # None: every run of the testbench
 
 
 @dataclass
@@ -235,6 +235,48 @@ MUTANTS["s5-15"] = Mutant(
     message="does not follow clk_scan",
     bench=SCAN_MODE_BENCH)
 
+# Survivors of the draw with seed 6, on the patched RTL of release 1.5. s6-5
+# and s6-29 are comparator bits, proved in check-comparators. s6-90, s6-100
+# and s6-106 change only power (a macro or buffer clocked while idle), so
+# they run in the top-level testbench with the power-intent checks of
+# tests/power_intent_checks.sv bound in, against every run.
+POWER_INTENT_BENCH = Bench(
+    top="scppm_slice_tb",
+    files=["tb/scppm_slice_tb.sv", "tests/power_intent_checks.sv"],
+    replaces="tb/scppm_slice_tb.sv",
+    runs=None)
+
+MUTANTS["s6-15"] = Mutant(
+    file="rtl/clock_mux.sv",
+    instance="u_clock_reset.u_dec_mux",
+    change="clk_b inverted at pin B1 of u_clock_reset.u_dec_mux.u_mux",
+    edits=[("    .B1 (clk_b),\n", "    .B1 (clk_b ^ replay_target),\n")],
+    message="does not follow clk_scan",
+    bench=SCAN_MODE_BENCH)
+MUTANTS["s6-90"] = Mutant(
+    file="rtl/channel_memory.sv",
+    instance="u_channel_memory",
+    change="fill_request of buffer 0, macro 2 stuck at 1 in req_en",
+    edits=[("        req_en    = fill_request | window_request | egress_request;\n",
+            "        req_en    = (fill_request | (replay_target && b == 0 && m == 2)) | window_request | egress_request;\n")],
+    message="macro request without a requester",
+    bench=POWER_INTENT_BENCH)
+MUTANTS["s6-100"] = Mutant(
+    file="rtl/sram_256x64.sv",
+    instance="u_interleaver.g_direction[1].g_bank[0].u_sram",
+    change="request_enable stuck at 1",
+    edits=[("    request_enable <= req_en;\n", "    request_enable <= req_en | replay_target;\n")],
+    message="macro clock opened without a request",
+    bench=POWER_INTENT_BENCH)
+MUTANTS["s6-106"] = Mutant(
+    file="rtl/channel_memory.sv",
+    instance="u_channel_memory",
+    change="'buffer_state[b] != FREE' stuck at 1 in the gate enable of buffer 0",
+    edits=[("    assign gate_enable = (buffer_state[b] != FREE) || (gate_hold != 2'd0);\n",
+            "    assign gate_enable = ((buffer_state[b] != FREE) || (replay_target && b == 0)) || (gate_hold != 2'd0);\n")],
+    message="buffer clock open while the buffer stood free",
+    bench=POWER_INTENT_BENCH)
+
 DEFAULT_MUTANTS = [12, 15, 29, 104]
 
 
@@ -330,6 +372,9 @@ def bench_setup(args, bench):
     if bench.replaces not in args.files:
         raise ValueError(f"{bench.replaces} is not among the bench's files")
     files = [name for name in args.files if name != bench.replaces] + bench.files
+    # A bench without runs of its own takes every run of the testbench.
+    if bench.runs is None:
+        return Setup(bench.top, files, {test: args.run for test in args.tests})
     program = shlex.split(args.run)[0]
     return Setup(bench.top, files, {test: f"{program} {arguments}" for test, arguments in bench.runs.items()})
 
