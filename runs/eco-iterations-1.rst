@@ -252,4 +252,5 @@ What was not checked
   72 beats at ``WINDOWS`` = 2. A change of the packer or the FIFO depth could
   let the run pass without the order that it is meant to test.
 - A second mutant draw (seed 6) outside the sign-off configuration caught 27
-  of 30; its survivors 5, 15, 29, 90, 100 and 106 have no replay entries.
+  of 30; its survivors 5, 15, 29, 90, 100 and 106 had no replay entries when
+  this record was written. They are answered since: ``runs/mutants-4.rst``.

@@ -123,7 +123,7 @@ figures name their make target.
 | gate-level simulation, equivalence, structure, crossings | pass | pass | pass | pass | pass | `eco-4`, `eco-3` |
 | frozen: base layers, pins, pin order, outline | 0 cells added, removed, resized or moved | 0, 107 nets rerouted (at most 120) | | 0, 104 nets rerouted (at most 120) | | `eco-4`, `eco-3` |
 | equivalence of the final netlist to the RTL | proven | proven through the resynthesis, registers paired by the stage's map | proven | proven through the resynthesis, registers paired by the stage's map | proven | `make eco-own-checks` |
-| mutation survivors answered by assertions or the bench | fail the bench | 16 of 16, unmutated benches pass | the same list (18 of 18 items with the two unmutated benches) | 16 of 16, unmutated benches pass | the same list | `make eco-own-checks` |
+| mutation survivors answered by assertions or the bench | fail the bench | 16 of 16, unmutated benches pass; 20 of 20 with the seed-6 entries (`runs/mutants-4.rst`) | the same list (18 of 18 items with the two unmutated benches) | 16 of 16, unmutated benches pass; 20 of 20 with the seed-6 entries | the same list | `make eco-own-checks`, `make check-survivors` in the patched copies |
 | spares in use (logic, island hold buffers) | within the islands in reach | 49 (47, 2) of 3,042 | none | 45 (42, 3) of 2,892 | none | `runs/eco-iterations-1.rst` |
 | cells after layout (logic, spares, no fill, taps or decap) | at most 100,000 | 98,242 | 98,242 | 95,338 | 95,338 | `eco-4`, `eco-3` |
 | die area (goal) | at most 40,810 um2 | 40,809 um2 | 40,809 um2 | 40,809 um2 | 40,809 um2 | `eco-4`, `eco-3` |
@@ -245,7 +245,13 @@ machine image.
   0 after 71 beats, which works only from 70 to 72 beats at `WINDOWS` = 2.
 - Mutants: no mutant of sign-off's draw falls in the new logic, which
   faulty copies cover instead (`runs/eco-iterations-1.rst`). A second draw
-  (seed 6) left survivors 5, 15, 29, 90, 100 and 106 with no replay entries.
+  (seed 6) left survivors 5, 15, 29, 90, 100 and 106; three change only
+  power and now fail power-intent checks that are bound into the RTL for
+  the replay only, one fails the scan-mode bench and two are comparator
+  bits that are proved (`runs/mutants-4.rst`). These entries came after the
+  release run, which replayed 16 survivors; they were run on the trunk and
+  the patched copy (23 of 23 each), not in a new release run, and the
+  sign-off bench does not hold the power-intent checks.
 - The own equivalence of the ECO layout is a chain of two proofs (the
   patched RTL against its resynthesis, then the ECO netlist against the
   resynthesis with registers paired by name), and reads the two lock-up
