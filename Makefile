@@ -159,6 +159,35 @@ eco-model: eco-source
 eco-windows: eco-source
 	$(ECO_MAKE) windows
 
+# ORDER CHECK
+# The patched bench with eco/order_check.sv bound into the top, every run:
+# the count that egress takes at drain start must be the one that its
+# buffer's dec_done wrote, with the limit field unchanged in between. Each
+# run must also take at least one count. ECO_ORDER_FAULT=1 runs it on a copy
+# whose dec_done writes the other buffer's field, where it must fail.
+ECO_ORDER_FAULT ?=
+ECO_ORDER_DIR    = $(abspath $(ECO_DIR))/order$(if $(ECO_ORDER_FAULT),_fault)
+ECO_ORDER_FILES  = '$$(sort $$(wildcard sim/*.sv)) $$(RTL_FILES) tb/scppm_slice_tb.sv eco/order_check.sv'
+ECO_ORDER_EDIT   = buffer_limit[~decode_next] <= dec_iterations;
+
+eco-order-check: eco-source
+	@rm -rf $(ECO_ORDER_DIR) && mkdir -p $(ECO_ORDER_DIR)
+	@cp -r $(ECO_SOURCE) $(ECO_ORDER_DIR)/source
+	@if [ -n "$(ECO_ORDER_FAULT)" ]; then \
+		test "$$(grep -c -F '$(ECO_ORDER_EDIT)' $(ECO_ORDER_DIR)/source/rtl/channel_memory.sv)" = 1 \
+			|| { echo "FAIL  order check: the fault's line is not in the patched channel memory"; exit 1; }; \
+		sed -i 's/buffer_limit\[~decode_next\] <= dec_iterations;/buffer_limit[decode_next] <= dec_iterations;/' \
+			$(ECO_ORDER_DIR)/source/rtl/channel_memory.sv; \
+		echo "order check: fault, dec_done writes the field of buffer decode_next"; fi
+	@status=0; $(MAKE) --no-print-directory -C $(ECO_ORDER_DIR)/source GRADE=$(GRADE) BUILD=$(ECO_ORDER_DIR)/build \
+		SIM_FILES=$(ECO_ORDER_FILES) sim || status=1; \
+	for log in $$(ls $(ECO_ORDER_DIR)/build/sim/*.log | grep -v '/build.log$$'); do \
+		if ! grep -q '^ORDER CHECK [1-9]' $$log; then echo "FAIL  order check: no ORDER CHECK line with a count in $$log (no count taken, or the run stopped)"; status=1; fi; \
+		grep -h -m 2 'iteration_order_check' $$log || true; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS  order check: every count taken at drain start is its own buffer's"; \
+	else echo "FAIL  order check"; fi; exit $$status
+
 # The changed design's function checks, or the ones that CI runs
 eco-function: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function -j $(SIGNOFF_CORES)
@@ -166,8 +195,9 @@ eco-function: eco-source
 eco-ci: eco-source
 	$(ECO_MAKE) model
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco_bench -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory eco-order-check
 
-.PHONY: eco-source eco-synth eco-sim eco-model eco-windows eco-function eco-ci
+.PHONY: eco-source eco-synth eco-sim eco-model eco-windows eco-function eco-ci eco-order-check
 
 # ECO VIEWS
 # Written from the ECO's final database as the base's are, one corner a
