@@ -662,7 +662,10 @@ rehearsal. The review gave IC-1 to IC-4. Runs named here are those of
        ``done_while_draining`` hold the order in every run, and each was
        seen to fire on a broken copy. The drain-pointer copy fails 10 of 12
        runs and the inverted-pointer copy the ``backpressure`` and ``fifo``
-       runs.
+       runs. ``make eco-order-check`` checks the whole rule in every run of
+       both grades (12 of 12 each, added after the release run, in CI since)
+       and fails 10 of 12 runs on a copy whose ``dec_done`` writes the other
+       buffer's field (``runs/eco-iterations-1.rst``).
    * - IC-2
      - The fix was first counted as about 20 gates. The scan flop has only
        an inverted output, each hold select needs the register's true value,

@@ -1910,8 +1910,19 @@ count at ``dec_done``. Drain start comes at the earliest in the cycle after
 edge as the field took the count. Per-buffer count fields and the egress
 registers would take 12 registers, this scheme takes 4.
 
-The bench checks the order with an assertion: no fill write of a buffer's
-limit field falls between that buffer's ``dec_done`` and its drain start.
+The RTL holds the order in three per-cycle assertions of the patched copy
+(``count_kept_at_fill``, ``count_kept_while_draining`` and
+``done_while_draining``), since the simulator takes no unbounded sequence.
+The whole rule, that no fill write of a buffer's limit field falls between
+that buffer's ``dec_done`` and its drain start and that egress takes there
+the count which that ``dec_done`` wrote, is checked by ``make
+eco-order-check``: a checker with one flag and one copy of the count per
+buffer (``eco/order_check.sv``) is bound into the patched bench's top for
+every run, and each run must take at least one count. With
+``ECO_ORDER_FAULT=1``, a copy whose ``dec_done`` writes the other buffer's
+field, it fails 10 of the 12 runs; in ``workload`` and ``limit1`` every
+count equals the value that the field already holds, so the wrong write
+changes nothing.
 Its cases cover early stop after the first iteration, limit 1, limit 8 with
 fixed iterations, a codeword that never meets the syndrome, back-pressure
 long enough that a third codeword fills the first buffer and ends its

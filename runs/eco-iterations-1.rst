@@ -247,10 +247,28 @@ What was not checked
   base's DEF, as the sign-off notes describe, was not built.
 - The order checks hold the rule in three per-cycle parts. The exact rule
   (no fill write between a buffer's ``dec_done`` and its drain start) ran
-  only in a probe outside the project.
+  only in a probe outside the project when this record was written. It is
+  checked since by ``make eco-order-check`` (below).
 - The IC-1 case holds codeword 0 after 71 beats, which works only from 70 to
   72 beats at ``WINDOWS`` = 2. A change of the packer or the FIFO depth could
   let the run pass without the order that it is meant to test.
 - A second mutant draw (seed 6) outside the sign-off configuration caught 27
   of 30; its survivors 5, 15, 29, 90, 100 and 106 had no replay entries when
   this record was written. They are answered since: ``runs/mutants-4.rst``.
+
+Order check, added after the release run
+----------------------------------------
+
+``make eco-order-check`` binds ``eco/order_check.sv`` into the top of a copy
+of the patched checkout and runs the patched bench's twelve runs. The
+checker keeps, for each buffer, a flag and the count that its ``dec_done``
+wrote; it fails when the buffer's limit field changes while the flag is set
+and when egress takes at drain start a count other than that one, and each
+run must print at least one count taken. On the commit that added it, both
+grades passed 12 of 12 runs, taking 1 to 7 counts a run at 1.0 GHz; with
+``ECO_ORDER_FAULT=1`` (``dec_done`` writes the field of ``decode_next``, the
+other buffer) 10 of 12 runs failed, on "limit field of buffer ... changed
+before egress took its count"; ``workload`` and ``limit1`` passed, since
+there every count equals the value that the field already holds
+(``runs/excerpts/eco-order-check.txt``).
+``make ci`` runs it for both grades.

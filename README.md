@@ -240,9 +240,12 @@ machine image.
   because the selects' enables need complements and the lines need drivers
   (`runs/eco-iterations-1.rst`). At 1.25 GHz the limit registers keep
   +89.7 ps of setup at SS in the flow's timer, against +161.8 ps in the base.
-- The order of IC-1 is held by three per-cycle RTL checks; the exact rule
-  ran only in a probe outside the project. The `order` case holds codeword
-  0 after 71 beats, which works only from 70 to 72 beats at `WINDOWS` = 2.
+- The order of IC-1 is held by three per-cycle RTL checks in the sign-off
+  bench; the whole rule is checked by `make eco-order-check` (a checker
+  bound into the patched bench, every run of both grades, in CI), which
+  came after the release run and is not one of the nine own checks. The
+  `order` case holds codeword 0 after 71 beats, which works only from 70 to
+  72 beats at `WINDOWS` = 2.
 - Mutants: no mutant of sign-off's draw falls in the new logic, which
   faulty copies cover instead (`runs/eco-iterations-1.rst`). A second draw
   (seed 6) left survivors 5, 15, 29, 90, 100 and 106; three change only
