@@ -200,7 +200,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-define eqcheck_paired
+define equivalence_paired
 	$(shell mkdir -p $(1))$(file >$(1)/job.yaml,$(EQCHECK_PAIRED_JOB))
 	@rm -rf $(1)/in && mkdir -p $(1)/in
 	$(PYTHON) tools/drop_outputs.py --top $(TOP) --drop scan_out $(2) $(1)/in/golden.v
