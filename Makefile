@@ -248,7 +248,7 @@ eco-equivalence: eco-synth eco-named-netlist
 	exit $$status
 
 eco-equivalence-paired:
-	$(call eqcheck_paired,$(ECO_EQUIVALENCE),$(ECO_SYNTH_NETLIST),$(ECO_NAMED_NETLIST))
+	$(call equivalence_paired,$(ECO_EQUIVALENCE),$(ECO_SYNTH_NETLIST),$(ECO_NAMED_NETLIST))
 
 ECO_OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-scan-mode check-survivors \
 	check-comparators check-views

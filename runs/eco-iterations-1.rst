@@ -226,7 +226,7 @@ with the new chain table, and the views within 1.30 and 0.94 ps of the flat
 layout. The equivalence chains the layout to the patched RTL in two proofs:
 the copy's resynthesis against its RTL, then the ECO netlist against the
 resynthesis in strict mode with every register paired by name, the count
-registers named from the stage's map (``tools/log/eqcheck.log``). A map
+registers named from the stage's map (the equivalence log in ``tools/log/``). A map
 with count registers 0 and 1 swapped makes the second proof fail
 (NOT-EQUIVALENT at the FIFO entries' bits 24 and 25). The 1.25 GHz
 layout's first run of the own checks failed 8 of 9: its chain 15 has an
