@@ -494,3 +494,21 @@ macros.
      - 0
      - 0
      - 15,196.5 and 15,693.2 um2
+   * - ``mutants-4`` (seed 6 draw on the 1.0 GHz ECO configuration, six survivors: replay 23 of 23 in the trunk and both patched copies, six comparator proofs)
+     - c095c88
+     - RTL and bench of the patched copies, own checks
+     -
+     -
+     -
+     -
+     -
+     - sign-off bench, RTL and layouts unchanged
+   * - ``eco-order-check`` (whole order rule of the iteration count, bound into the patched bench: 12 of 12 runs per grade; fault 10 of 12 fail)
+     - a4cf40a
+     - patched bench
+     -
+     -
+     -
+     -
+     -
+     - sign-off bench, RTL and layouts unchanged
