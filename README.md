@@ -160,7 +160,8 @@ the layout through global placement, the floorplan check, equivalence of
 the placed netlist to the RTL and the sign-off command's early run on the
 placed DEF, for the 1.25 GHz grade its bench at 0.8 ns, and for each grade
 the ECO patch applied to a copy (CI fails when it does not apply), with the
-patched model's self-checks and the patched RTL's design and bench checks.
+patched model's self-checks, the patched RTL's design and bench checks and
+the order check of the iteration count (`make eco-order-check`).
 
 Every target takes `GRADE=1g0` (the default, build folder `build`) or
 `GRADE=1g25` (`build/1g25`). `make signoff` and `make handoff` take both
@@ -184,7 +185,9 @@ eco-source` applies `eco/iteration_count.patch` to a copy in
 synthesis, bench, `WINDOWS` runs and function checks. `make eco-layout`
 runs the ECO stage into `$(BUILD)/eco/layout`, `make eco-paths` times each
 fix path in both modes at both corners, and `make eco-equivalence` proves
-the ECO netlist equal to the patched RTL through the stage's register map. `make handoff` collects the routed database, GDS,
+the ECO netlist equal to the patched RTL through the stage's register map. `make eco-order-check` runs the patched bench with a checker of the count's
+order rule bound in (`ECO_ORDER_FAULT=1` runs it on a broken copy, where it
+must fail). `make handoff` collects the routed database, GDS,
 LEF, Liberty and SPEF at SS and FF, final netlist, scan chain table, both
 modes' SDC and the standalone SDC of each mode and corner into
 each grade's `handoff` folder, with a manifest of files, release, grade and commit, and checks
