@@ -74,6 +74,12 @@ fires on the design as it is. ``make check-comparators`` proved all six
 comparators, and with ``CHECKS_COMPARATOR_FAULT=1`` (the change moved to
 the sign bit) all six proofs failed, as they must.
 
+``make eco-own-checks`` on c1c8e0d, in the release checkout brought to that
+commit and reading the release run's 1.0 GHz ECO layout (DEF 30c90db6...,
+unchanged), passed 9 of 9 checks with the replay at 23 of 23, in 12.6
+minutes (``runs/excerpts/eco-own-checks-c1c8e0d.txt``). The same for the 1.25 GHz grade (DEF 4ce1bfcf..., unchanged): 9 of 9,
+replay 23 of 23, in 13.6 minutes.
+
 Not done
 --------
 
