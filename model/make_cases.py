@@ -382,6 +382,19 @@ def fixed_reset_post_case():
     return beats, [first, second], notes, checks
 
 
+def order_case():
+    # The first codeword's beat 78 is held in egress while the third fills
+    # the freed buffer and stops after one iteration, so each of the three
+    # counts differs from the other two.
+    first, second, third = [make_codeword(seed, CLEAR) for seed in (1001, 1002, 1003)]
+    beats = (configuration(WEIGHT_TWO, 1, 8, fixed=True) + first.beats
+             + [model.limit_beat(5, fixed=True)] + second.beats
+             + [model.limit_beat(8)] + third.beats)
+    notes = ("table weight 2, spill 1, limit 8 fixed; limit 5 fixed before the second codeword, "
+             "limit 8 before the third")
+    return beats, [first, second, third], notes, []
+
+
 CASE_MAKERS = [
     ("clean", clean_case),
     ("noisy", noisy_case),
@@ -394,9 +407,10 @@ CASE_MAKERS = [
     ("fixed", fixed_case),
     ("fixed_reset_pre", fixed_reset_pre_case),
     ("fixed_reset_post", fixed_reset_post_case),
+    ("order", order_case),
 ]
 
-TIMED_CASES = {"fixed", "fixed_reset_pre", "fixed_reset_post"}
+TIMED_CASES = {"fixed", "fixed_reset_pre", "fixed_reset_post", "order"}
 
 
 # README
@@ -412,7 +426,8 @@ reads them with ``$readmemh``.
 - ``NAME.beats.hex`` holds one input beat per line as nine hex digits
   (``{{2'b00, tag, data}}``).
 - ``NAME.expect.hex`` holds one output beat per line as nine hex digits
-  (``{{2'b00, out_crc_pass, out_last, out_data}}``).
+  (``{{2'b00, out_crc_pass, out_last, out_data}}``). Bits 27:24 of each
+  codeword's last beat hold the iterations that it took (release 1.5).
 - ``NAME.timing.hex`` is written for the cases whose runs check timing. It
   holds one line per codeword as nine hex digits (``{{iterations, latency,
   spacing}}``, 4, 16 and 16 bits).
@@ -496,7 +511,15 @@ would pass after three iterations, gets the bit only from a beat just before
 its last symbol and loses it in the beat just after. ``fixed_reset_pre``
 ends with a limit beat that sets the bit, and ``fixed_reset_post`` starts
 after a reset without one, so its first codeword stops early. Release 1.0
-ignores the bit and decodes these cases to the same beats, only earlier.
+ignores the bit and decodes these cases to the same decided bits, only
+earlier and with other counts in the last beat.
+
+``order`` has three clean codewords that take 8 iterations (fixed), 5
+(fixed) and 1, so that every count differs from the other two. The
+``backpressure`` run holds the first codeword's last beats at the port
+while the third one fills the buffer that the first one freed and ends its
+decode, so the first codeword's count must travel with it from the start of
+its drain.
 
 Some configuration beats are placed so that a misplaced or ignored beat
 changes the output, and the ``hard`` case shows small faults in the decoder

@@ -31,6 +31,7 @@ RESET_SPILL = 0
 RESET_LIMIT = 8
 RESET_FIXED = False
 LIMIT_FIXED_BIT = 3                         # release 1.1
+ITERATIONS_SHIFT = 24                       # release 1.5: bits 27:24 of the last beat
 
 
 # CRC
@@ -578,7 +579,7 @@ def limit_beat(limit, ignored=0, fixed=False):
     return (TAG_LIMIT, data | (ignored & ~0xF & 0xFFFFFFFF))
 
 
-def egress_beats(decided, crc_pass):
+def egress_beats(decided, crc_pass, iterations):
     beats = []
     for index in range(BEATS_PER_CODEWORD):
         data = 0
@@ -586,7 +587,10 @@ def egress_beats(decided, crc_pass):
             position = BEAT_BITS * index + bit
             if position < DECIDED_BITS:
                 data |= int(decided[position]) << bit
-        beats.append((data, int(index == BEATS_PER_CODEWORD - 1), int(crc_pass)))
+        last = index == BEATS_PER_CODEWORD - 1
+        if last:
+            data |= iterations << ITERATIONS_SHIFT
+        beats.append((data, int(last), int(crc_pass)))
     return beats
 
 
@@ -606,7 +610,7 @@ def run_stream(beats, windows=2):
             if len(symbols) == SYMBOLS:
                 result = decode(np.array(symbols), spill, limit, windows, fixed)
                 results.append(result)
-                output.extend(egress_beats(result.decided, result.crc_pass))
+                output.extend(egress_beats(result.decided, result.crc_pass, result.iterations))
                 symbols = []
         elif tag == TAG_TABLE:
             quarter = data & 3

@@ -11,8 +11,8 @@ import scppm as model
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["clean", "noisy", "workload", "config", "limit1", "reset_pre", "reset_post", "hard",
-              "fixed", "fixed_reset_pre", "fixed_reset_post"]
-TIMED_CASES = ["fixed", "fixed_reset_pre", "fixed_reset_post"]
+              "fixed", "fixed_reset_pre", "fixed_reset_post", "order"]
+TIMED_CASES = ["fixed", "fixed_reset_pre", "fixed_reset_post", "order"]
 WEIGHT_TWO = [min(15, 2 * count) for count in range(16)]
 
 TESTS = []
@@ -410,13 +410,31 @@ def windows_change_hard_case_output():
 @test
 def egress_packing():
     bits = np.random.RandomState(71).randint(0, 2, model.DECIDED_BITS)
-    beats = model.egress_beats(bits, True)
+    beats = model.egress_beats(bits, True, 5)
     assert len(beats) == model.BEATS_PER_CODEWORD
     assert [last for _, last, _ in beats] == [0] * 78 + [1]
     assert all(crc_pass == 1 for _, _, crc_pass in beats)
-    assert beats[-1][0] >> 24 == 0
+    assert beats[-1][0] >> 24 == 5
     unpacked = [(data >> bit) & 1 for data, _, _ in beats for bit in range(32)]
     assert unpacked[:model.DECIDED_BITS] == bits.tolist()
+    assert unpacked[model.DECIDED_BITS:] == [1, 0, 1, 0, 0, 0, 0, 0]
+
+
+@test
+def last_beat_carries_iterations():
+    codeword = [model.symbol_beat(row) for row in
+                model.channel(model.encode(payload(21)), 8.0, 0.05, 0.1, 21 + 50000)]
+    noisy = [model.symbol_beat(row) for row in
+             model.channel(model.encode(payload(31), crc_error=1), 3.5, 0.3, 0.1, 31 + 50000)]
+    table = model.table_beats(WEIGHT_TWO) + [model.spill_beat(1)]
+    stream = (table + codeword + [model.limit_beat(1)] + noisy + [model.limit_beat(8, fixed=True)]
+              + codeword + [model.limit_beat(5)] + noisy + [model.limit_beat(8)] + noisy)
+    output, results = model.run_stream(stream)
+    counts = [data >> model.ITERATIONS_SHIFT for data, last, _ in output if last]
+    assert counts == [1, 1, 8, 5, 8], counts
+    assert counts == [result.iterations for result in results]
+    plain = [beat for result in results for beat in model.egress_beats(result.decided, result.crc_pass, 0)]
+    assert [beat for beat in output if not beat[1]] == [beat for beat in plain if not beat[1]]
 
 
 @test
@@ -442,6 +460,9 @@ def case_test(name):
         expected = model.read_expect(os.path.join(CASES, name + ".expect.hex"))
         output, results = model.run_stream(beats)
         assert output == expected, "%s differs from the model" % name
+        counts = [data >> model.ITERATIONS_SHIFT for data, last, _ in expected if last]
+        assert counts == [result.iterations for result in results], name
+        assert all(1 <= count <= 8 for count in counts), name
         if name in TIMED_CASES:
             timing = model.read_timing(os.path.join(CASES, name + ".timing.hex"))
             assert timing == [(result.iterations, model.idle_latency(result.iterations),

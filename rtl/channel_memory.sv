@@ -16,6 +16,7 @@ module channel_memory #(
   input  logic                  dec_start,
   input  logic                  dec_done,
   input  logic                  dec_crc_pass,
+  input  logic [3:0]            dec_iterations,
   input  logic [WINDOWS-1:0]    win_en,
   input  logic [WINDOWS-1:0]    win_we,
   input  logic [WINDOWS*(WINDOWS == 2 ? 9 : 10)-1:0] win_addr,
@@ -23,6 +24,7 @@ module channel_memory #(
   output logic [WINDOWS*64-1:0] win_rdata,
   output logic                  drain_valid,
   output logic                  drain_crc_pass,
+  output logic [3:0]            drain_iterations,
   input  logic                  eg_rd_en,
   input  logic [5:0]            eg_rd_addr,
   output logic [63:0]           eg_rd_data,
@@ -60,7 +62,7 @@ module channel_memory #(
   logic          decode_next;
   logic          drain_next;
   logic [2:0]    buffer_spill [2];
-  logic [3:0]    buffer_limit [2];
+  logic [3:0]    buffer_limit [2];   // limit from the fill, iterations from dec_done
   logic          buffer_fixed [2];
   logic          buffer_crc [2];
 
@@ -84,6 +86,7 @@ module channel_memory #(
   assign full_fixed     = buffer_fixed[decode_next];
   assign drain_valid    = buffer_state[drain_next] == DRAINING;
   assign drain_crc_pass = buffer_crc[drain_next];
+  assign drain_iterations = buffer_limit[drain_next];
 
   always_ff @(posedge clk_dec_root) begin
     if (rst_dec) begin
@@ -132,6 +135,12 @@ module channel_memory #(
         buffer_state[drain_next] <= FREE;
         drain_next               <= ~drain_next;
       end
+    end
+
+    // The count is written past the reset, as the metal-only fix builds it:
+    // its select sits in front of the limit field's own reset hold.
+    if (dec_done) begin
+      buffer_limit[~decode_next] <= dec_iterations;
     end
   end
 
@@ -428,5 +437,25 @@ module channel_memory #(
     @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
     !drain_done || drain_valid
   );
+
+  // The limit field keeps a buffer's iteration count from dec_done until
+  // egress takes it at drain start, so no fill may write the field in that
+  // time. The buffer is DRAINING from dec_done until drain_done, which
+  // follows the drain start. The rule is checked in two parts because the
+  // simulator takes no unbounded sequence: no symbol enters a buffer in its
+  // dec_done cycle or while it drains (the first symbol of a fill would
+  // already turn it to FILLING), and a draining buffer stays DRAINING until
+  // its own drain_done.
+  count_kept_at_fill: assert property (
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
+    !symbol_take || !(buffer_state[fill_target] == DRAINING || (dec_done && fill_target == ~decode_next))
+  ) else $error("%m: symbol taken into buffer %0d before egress took its count", fill_target);
+
+  for (genvar b = 0; b < 2; b++) begin : g_count_check
+    count_kept_while_draining: assert property (
+      @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
+      buffer_state[b] == DRAINING && !(drain_done && drain_next == 1'(b)) |=> buffer_state[b] == DRAINING
+    ) else $error("%m: buffer %0d left DRAINING without its drain_done", b);
+  end
 
 endmodule

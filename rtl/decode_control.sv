@@ -14,6 +14,7 @@ module decode_control #(
     output logic                  dec_start,
     output logic                  dec_done,
     output logic                  dec_crc_pass,
+    output logic [3:0]            dec_iterations,
 
     // INNER SISO
     output logic                  inner_start,
@@ -75,6 +76,9 @@ module decode_control #(
     logic       stop;            // CRC pass or iteration limit
 
     assign stop = (outer_syndrome_zero && !fixed) || (iteration == limit);
+
+    // Valid in the dec_done cycle. The count restarts with the next decode.
+    assign dec_iterations = iteration;
 
     always_ff @(posedge clk) begin
         if (rst) begin

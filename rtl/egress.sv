@@ -8,6 +8,7 @@ module egress #(
   input  logic        rst_out,
   input  logic        drain_valid,
   input  logic        drain_crc_pass,
+  input  logic [3:0]  drain_iterations,
   output logic        drain_done,
   output logic        eg_rd_en,
   output logic [5:0]  eg_rd_addr,
@@ -31,6 +32,7 @@ module egress #(
   // CODEWORD
   logic       draining;
   logic       codeword_crc;
+  logic [3:0] codeword_iterations;
   logic [5:0] next_word;
   logic [5:0] arrived_words;
   logic [6:0] beat_index;
@@ -38,6 +40,16 @@ module egress #(
   logic       finish;
 
   assign start = ~draining & drain_valid;
+
+  // Taken at drain start like the CRC flag. By the time beat 78 is written
+  // the channel memory has freed the buffer and turned its drain pointer.
+  // There is no reset, as the spare flops of the metal-only fix have none,
+  // and every drain loads the register before its beat 78.
+  always_ff @(posedge clk_dec_root) begin
+    if (start) begin
+      codeword_iterations <= drain_iterations;
+    end
+  end
 
   // WORD READS
   // One read at a time, issued only while the packer has room for a whole word.
@@ -180,9 +192,13 @@ module egress #(
   assign out_slot  = out_toggle ^ out_toggle_seen;
   assign fifo_full = (write_pointer - read_pointer) == 3'(DEPTH);
 
+  // Bits 27:24 of the packer are 0 in beat 78, so the count is ORed in
+  // rather than selected. The metal-only fix builds the same OR.
   always_ff @(posedge clk_dec_root) begin
     if (beat_write) begin
-      fifo_entry[write_pointer[1:0]] <= {codeword_crc, beat_index == LAST_BEAT, pack_bits[31:0]};
+      fifo_entry[write_pointer[1:0]] <= {codeword_crc, beat_index == LAST_BEAT, pack_bits[31:28],
+                                         pack_bits[27:24] | ({4{beat_index == LAST_BEAT}} & codeword_iterations),
+                                         pack_bits[23:0]};
     end
   end
 
@@ -235,6 +251,13 @@ module egress #(
     popped_count == 8'd44 || popped_count == 8'd64 ||
     (WINDOWS == 3 && popped_count[2:0] == 3'd0 && popped_count <= 8'd64)
   );
+
+  // The count is taken at drain start, and the channel memory may refill the
+  // buffer once drain_done has freed it.
+  done_while_draining: assert property (
+    @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)
+    !drain_done || draining
+  ) else $error("%m: buffer freed outside a drain");
 
   read_address_with_read: assert property (
     @(posedge clk_dec_root) disable iff (rst_dec !== 1'b0)

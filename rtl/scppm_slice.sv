@@ -100,6 +100,7 @@ module scppm_slice #(
     logic                  dec_start;
     logic                  dec_done;
     logic                  dec_crc_pass;
+    logic [3:0]            dec_iterations;
     logic [WINDOWS-1:0]    win_en;
     logic [WINDOWS-1:0]    win_we;
     logic [WINDOWS*ADDRESS_BITS-1:0] win_addr;
@@ -107,6 +108,7 @@ module scppm_slice #(
     logic [WINDOWS*64-1:0] win_rdata;
     logic                  drain_valid;
     logic                  drain_crc_pass;
+    logic [3:0]            drain_iterations;
     logic                  eg_rd_en;
     logic [5:0]            eg_rd_addr;
     logic [63:0]           eg_rd_data;
@@ -129,6 +131,7 @@ module scppm_slice #(
         .dec_start      (dec_start),
         .dec_done       (dec_done),
         .dec_crc_pass   (dec_crc_pass),
+        .dec_iterations (dec_iterations),
         .win_en         (win_en),
         .win_we         (win_we),
         .win_addr       (win_addr),
@@ -136,6 +139,7 @@ module scppm_slice #(
         .win_rdata      (win_rdata),
         .drain_valid    (drain_valid),
         .drain_crc_pass (drain_crc_pass),
+        .drain_iterations (drain_iterations),
         .eg_rd_en       (eg_rd_en),
         .eg_rd_addr     (eg_rd_addr),
         .eg_rd_data     (eg_rd_data),
@@ -195,6 +199,7 @@ module scppm_slice #(
         .dec_start               (dec_start),
         .dec_done                (dec_done),
         .dec_crc_pass            (dec_crc_pass),
+        .dec_iterations          (dec_iterations),
         .inner_start             (inner_start),
         .inner_forward_boundary  (inner_forward_boundary),
         .inner_backward_boundary (inner_backward_boundary),
@@ -316,6 +321,7 @@ module scppm_slice #(
         .rst_out        (rst_out),
         .drain_valid    (drain_valid),
         .drain_crc_pass (drain_crc_pass),
+        .drain_iterations (drain_iterations),
         .drain_done     (drain_done),
         .eg_rd_en       (eg_rd_en),
         .eg_rd_addr     (eg_rd_addr),
