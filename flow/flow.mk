@@ -289,16 +289,13 @@ picture: $(FINAL_DIR)/$(TOP).def flow/doc_image.tcl
 # Everything chip integration takes, in one folder with a list of its files,
 # their hashes, the release and the commit that made them. Where a whole
 # sign-off run has left its report, each mode's SDC must be the one that the
-# run read. The release is the ECO layout on the base's routed database,
-# with the ECO stage's chain table and its spare list, which marks the
-# spares in use. Earlier releases are handed off from their own commits.
-HANDOFF_RELEASE ?= 1.5
+# run read. Earlier releases are handed off from their own commits.
+HANDOFF_RELEASE ?= 1.6
 HANDOFF_DIR     := $(abspath $(BUILD))/handoff
-HANDOFF_LAYOUT  := $(abspath $(BUILD))/eco/layout
-HANDOFF_RESULTS := $(HANDOFF_LAYOUT)/flow/results/asap7/$(TOP)/iteration_eco
-HANDOFF_VIEWS   := $(HANDOFF_LAYOUT)/views
-HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff/eco
-HANDOFF_DEF     ?= $(HANDOFF_LAYOUT)/$(TOP).def
+HANDOFF_RESULTS := $(FLOW_RESULTS)
+HANDOFF_VIEWS   := $(VIEWS_DIR)
+HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff/full
+HANDOFF_DEF     ?= $(FINAL_DIR)/$(TOP).def
 HANDOFF_REPORT  ?= $(HANDOFF_SIGNOFF)/report.json
 
 # SPARE LIST
@@ -338,9 +335,9 @@ handoff-grade: $(HANDOFF_VIEWS)/$(TOP).lef
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SDC_WORK)
 	cp $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(HANDOFF_LAYOUT)/scan_chains.tsv $(HANDOFF_DIR)/$(TOP)_scan_chains.tsv
+	cp $(HANDOFF_RESULTS)/scan_chains.tsv $(HANDOFF_DIR)/$(TOP)_scan_chains.tsv
 	cp $(HANDOFF_DEF) $(HANDOFF_VIEWS)/* $(HANDOFF_DIR)/
-	cp $(HANDOFF_LAYOUT)/spares.tsv $(HANDOFF_LAYOUT)/spare_leaves.tsv $(HANDOFF_DIR)/
+	$(call spare_list,$(HANDOFF_DEF),$(HANDOFF_DIR))
 	@for mode in func shift; do for corner in ss ff; do \
 		libs="$(call checks_libs,SS)"; spef=$(abspath $(HANDOFF_SPEF_SS)); view=slow; \
 		if [ $$corner = ff ]; then libs="$(call checks_libs,FF)"; spef=$(abspath $(HANDOFF_SPEF_FF)); view=fast; fi; \
