@@ -16,7 +16,7 @@ proc port_driver_chain {block port} {
   }
   set net [$bterm getNet]
   set cells {}
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -41,7 +41,11 @@ proc port_driver_chain {block port} {
     }
     set net [lindex $inputs 0]
   }
-  utl::error FLW 962 "Port registers: no register drives $port through buffers alone."
+  set seen {}
+  foreach inst $cells {
+    lappend seen "[$inst getName] ([[$inst getMaster] getName])"
+  }
+  utl::error FLW 962 "Port registers: no register drives $port through buffers alone; from the pin: [join $seen {, }]"
 }
 
 foreach port $::env(PORT_REGISTERS_AT_PINS) {
