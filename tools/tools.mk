@@ -112,6 +112,7 @@ EQCHECK_STAGES  ?= $(SYNTH_DIR)/stages
 EQCHECK_LIBS    ?= $(SYNTH_LIBS)
 EQCHECK_CLOCKS  ?= clk_dec clk_scan
 EQCHECK_IGNORED ?=
+EQCHECK_THREADS ?= 8
 EQCHECK_DIR     := $(BUILD)/eqcheck
 
 comma := ,
@@ -132,7 +133,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']$(if $(EQCHECK_IGNORED),
 ignored_cells: [$(call quoted,$(EQCHECK_IGNORED))])
-threads: 8
+threads: $(EQCHECK_THREADS)
 budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
@@ -194,7 +195,7 @@ registers: paired
 clock: [$(call quoted,$(EQCHECK_CLOCKS))]
 control_rule: off
 constants: {scan_en: 0}
-threads: 8
+threads: $(EQCHECK_THREADS)
 budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
