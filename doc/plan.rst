@@ -276,9 +276,9 @@ of the last iteration's decided bits. The bit is part of the setting, so it
 is copied into the channel buffer with the limit when the codeword's 1,680th
 symbol is taken, and into the decoder with the limit when the codeword's
 decoding starts. Reset clears it. Release 1.0 ignores the bit, so a stream
-that leaves it at 0 decodes exactly as in release 1.0. The change is made as
-an ECO on the release 1.0 layout (*SCPPM decoder slice: fixed-iteration
-ECO*).
+that leaves it at 0 decodes exactly as in release 1.0. The change was made
+as an ECO on the release 1.0 layout (*SCPPM decoder slice: ECOs and
+metal-only fixes*, Release 1.1: the fixed-iteration ECO).
 
 Memories
 --------
@@ -724,6 +724,121 @@ only in cycles whose enable is high, so an idle window, buffer or bank gets
 no edge. A gate held open changes only power, so the wrapper ``clock_gate``
 asserts that ``enable`` or ``test_enable`` is high just before every rising
 edge of its gated clock.
+
+Iteration count in the last beat
+--------------------------------
+
+Bits 27:24 of beat 78 of every codeword carry the number of iterations that
+the codeword took, 1 to 8 in binary, and bits 31:28 stay 0 (*SCPPM decoder
+slice: interface*, Egress). The frame processor tracks link margin from it.
+Every other beat, ``out_last``, ``out_crc_pass``, the handshakes, the latency
+and the cycle counts are those of a slice without the count.
+
+The count is decode control's ``iteration`` register at ``dec_done``. With
+fixed iterations decoding stops at the limit, so the count is the limit. With
+early stop it is the iteration after which the syndrome was zero, or the
+limit when it never was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register or signal
+     - function
+   * - decode control
+     - ``dec_iterations``
+     - the ``iteration`` register, set to 1 at decode start and counted up
+       after every outer half-iteration that does not stop, so it holds the
+       count from the last half-iteration until the next decode start
+   * - channel memory
+     - ``buffer_limit[0]``, ``buffer_limit[1]``
+     - the buffer's limit field: the limit from the fill when the buffer's
+       1,680th symbol is taken, then ``dec_iterations`` at that buffer's
+       ``dec_done``
+   * - channel memory
+     - ``drain_iterations``
+     - the limit field of the buffer that ``drain_next`` names
+   * - egress
+     - ``codeword_iterations``, 4 registers without reset
+     - take ``drain_iterations`` at drain start, beside the CRC flag
+   * - egress
+     - FIFO write data, bits 27:24
+     - ``pack_bits[27:24] | codeword_iterations`` when the last-beat flag is
+       set
+
+The OR in front of the FIFO leaves bits 27:24 of every other beat as they
+were, because the last-beat flag is 0 there, and gives the count in beat 78,
+because the packer holds only 24 bits in that beat and ``pack_bits[27:24]``
+is 0.
+
+Two details follow the netlist of release 1.5's metal-only fix, so that the
+RTL says what that netlist built. The count is written into the limit field
+past the channel memory's reset guard, which differs from a write inside it
+only while reset and ``dec_done`` coincide. The count registers have no
+reset, as the spare flops had none, and every drain loads them before its
+beat 78.
+
+Why the count is taken at drain start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count must reach beat 78 of its own codeword under every order of
+events, and beat 78 is written after the buffer's last word has arrived.
+
+- ``drain_done`` is registered in the cycle after the last word arrives. At
+  ``WINDOWS`` = 2 beats 77 and 78 are both written after that word, one a
+  ``clk_out`` slot, so beat 78 is always written after the channel memory
+  has freed the buffer and turned ``drain_next``. A count kept per buffer and
+  selected by the drain pointer, as ``drain_crc_pass`` is, gives every
+  codeword the other buffer's count, and the first codeword after reset a
+  field that was never written.
+- The inverted pointer fails under back-pressure. With codeword A held at
+  beat 78 by ``out_ready``, buffer 0 refills with codeword C in 3,360
+  cycles, and C can stop after one iteration 2,535 cycles later and write 1
+  over A's 8.
+
+Egress therefore takes the count into 4 registers of its own at drain
+start, as it takes the CRC flag. Until then the buffer's limit field keeps
+it. The field is written when the buffer's last symbol is taken and read
+when its decode starts. Nothing reads it after that until drain start, and
+the next fill of that buffer can begin only once the buffer is free, after
+``drain_done`` and so after drain start. The field can therefore take the
+count at ``dec_done``. Drain start comes at the earliest in the cycle after
+``dec_done``, when the buffer's state has become ``DRAINING`` at the same
+edge as the field took the count. Per-buffer count fields and the egress
+registers would take 12 registers, and this scheme takes 4.
+
+Checks
+~~~~~~
+
+The bench compares every beat with the model's, so bits 27:24 of every beat
+78 are checked in every run, and it requires bits 31:28 at 0 and bits 27:24
+within 1 to 8 in every expected last beat. The RTL holds the order in three
+per-cycle assertions that act in every run, since the simulator takes no
+unbounded sequence: ``count_kept_at_fill`` and ``count_kept_while_draining``
+in the channel memory, and ``done_while_draining`` in egress.
+
+The whole rule is that no fill writes a buffer's limit field between that
+buffer's ``dec_done`` and its drain start, and that egress takes there the
+count that this ``dec_done`` wrote. A checker with one flag and one copy of
+the count per buffer (``tests/order_check.sv``) holds it when it is bound
+into the bench's top, and every run must then take at least one count. On
+release 1.5's patched copy it passed every run of both grades and failed 10
+of the 12 runs of a copy whose ``dec_done`` writes the other buffer's field.
+In ``workload`` and ``limit1`` every count equals the value that the field
+already holds, so the wrong write changes nothing there. The checker is
+being moved into the sign-off bench and has not yet run on the trunk.
+
+The cases cover early stop after the first iteration, limit 1, limit 8 with
+fixed iterations, a codeword that never meets the syndrome, reset in
+mid-traffic, and back-pressure long enough that a third codeword fills the
+first buffer and ends its decode before the first codeword's beat 78 leaves
+(the ``order`` case, which the ``backpressure`` run plays first).
+
+Release 1.5 built this change in metal only, from spares of release 1.4's
+routed layouts of both grades, and kept the RTL change in a patch. Release
+1.6 has it in the trunk's RTL and lays out both grades anew. The netlist of
+the metal-only fix is described in *SCPPM decoder slice: release history*,
+Release 1.5.
 
 Clocks
 ------
@@ -1215,6 +1330,12 @@ islands beside its channel island.
      - 99
      - 6
 
+These are release 1.4's bases, on which the tables of this section were
+made. Release 1.6 places both grades anew with the same rules, and its first
+layouts hold 96 and 99 grid islands with the six channel islands (2,952 and
+3,042 spares, counted in their routed DEFs). The tables were not made again
+for them.
+
 Tie-off and names
 ~~~~~~~~~~~~~~~~~
 
@@ -1254,10 +1375,12 @@ and its place, fill, taps and decap included.
 - Each spare flop that a fix uses is spliced in metal into one of the
   shortest scan chains. Its scan input comes from the chain, its scan enable
   from the nearest scan-enable net and its hold buffers from its island. In
-  the bases chains 0 to 7 hold 1,425 flops and chains 8 to 15 hold 1,424, so
-  up to eight fix registers go one to each short chain, and the 16 chains
-  stay equal within one flop at the lengths given in the integration notes
-  (*SCPPM decoder slice: integration notes*, Scan).
+  release 1.4's bases chains 0 to 7 held 1,425 flops and chains 8 to 15
+  held 1,424. Release 1.6 has four more registers, and in its first layouts
+  chains 0 to 11 hold 1,425 flops and chains 12 to 15 hold 1,424. The first
+  four fix registers therefore go one to each chain of 1,424 flops, and
+  further ones one to each chain of 1,425, so the 16 chains stay equal
+  within one flop (*SCPPM decoder slice: integration notes*, Release 1.6).
 - The original register of a rebuilt cone stays in its chain.
 - Hold buffers taken from the islands count against the 4,000 hold buffers
   of each grade, together with those of the flow.
@@ -1781,7 +1904,10 @@ its spares are listed for the record.
      - 15,393.9
 
 The run record of each base gives its cell area split into logic and
-spares.
+spares. The first release 1.6 layout of the 1.0 GHz grade has 96 grid
+islands and 2,952 spares of 299.881 um2, so by this rule its goal would be
+15,399.9 um2. The grade's configuration still holds 15,393.9 um2, which
+leaves the logic 6.1 um2 less than 15,100 um2.
 
 Hold targets
 ~~~~~~~~~~~~
@@ -1836,201 +1962,3 @@ The targets are set in ``flow/hold_targets.tcl``. The scan chains keep the
 order of the stitch. The hold buffer count of each grade is read at global
 route, before detailed routing, and must come to at most 4,000. The run
 record of each base gives the counts.
-
-Iteration count in the last beat, a metal-only fix
---------------------------------------------------
-
-From release 1.5 on, bits 27:24 of beat 78 of every codeword carry the
-number of iterations that the codeword took, 1 to 8 in binary, and bits
-31:28 stay 0 (*SCPPM decoder slice: interface*, Egress). The frame
-processor tracks link margin from it. Every other beat, ``out_last``,
-``out_crc_pass``, the handshakes, latency and cycle counts stay as they
-are. The change is made in metal only on release 1.4's routed bases of both
-grades. The trunk keeps release 1.4's RTL, scripts, bench and cases, so that
-``make`` still rebuilds both bases, and the RTL, model, case and bench
-changes stand in ``eco/iteration_count.patch``, which ``make eco-source``
-applies to a copy in the grade's build folder.
-
-Patched RTL
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - change
-   * - decode control
-     - output ``dec_iterations`` is the ``iteration`` register, which holds
-       the count from the last half-iteration until the next decode start
-   * - channel memory
-     - at ``dec_done`` the decoded buffer's limit field takes
-       ``dec_iterations``; ``drain_iterations`` is the limit field of the
-       buffer that ``drain_next`` names
-   * - egress
-     - 4 registers ``codeword_iterations`` take ``drain_iterations`` at
-       drain start, beside the CRC flag, and have no reset; the FIFO's write
-       data takes ``pack_bits[27:24] | codeword_iterations`` in bits 27:24
-       when the last-beat flag is set
-
-The count is the ``iteration`` register at ``dec_done``. With fixed
-iterations decoding stops at the limit, so the count is the limit. With
-early stop it is the iteration after which the syndrome was zero, or the
-limit when it never was. The OR in front of the FIFO leaves bits 27:24 of
-every other beat as they were, because the last-beat flag is 0 there, and
-gives the count in beat 78, because the packer holds only 24 bits in that
-beat and ``pack_bits[27:24]`` is 0. The netlist builds exactly this OR, so
-that equivalence compares register by register.
-
-Why the count is taken at drain start
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The count must reach beat 78 of its own codeword under every order of
-events, and beat 78 is written after the buffer's last word has arrived.
-
-- ``drain_done`` is registered in the cycle after the last word arrives. At
-  ``WINDOWS`` = 2 beats 77 and 78 are both written after that word, one a
-  ``clk_out`` slot, so beat 78 is always written after the channel memory
-  has freed the buffer and turned ``drain_next``. A count kept per buffer and
-  selected by the drain pointer, as ``drain_crc_pass`` is, gives every
-  codeword the other buffer's count, and the first codeword after reset a
-  field that was never written.
-- The inverted pointer fails under back-pressure. With codeword A held at
-  beat 78 by ``out_ready``, buffer 0 refills with codeword C in 3,360
-  cycles, and C can stop after one iteration 2,535 cycles later and write 1
-  over A's 8.
-
-Egress therefore takes the count into 4 registers of its own at drain
-start, as it takes the CRC flag. Until then the buffer's limit field keeps
-it. The field is written when the buffer's last symbol is taken and read
-when its decode starts. Nothing reads it after that until drain start, and
-the next fill of that buffer can begin only once the buffer is free, after
-``drain_done`` and so after drain start. The field can therefore take the
-count at ``dec_done``. Drain start comes at the earliest in the cycle after
-``dec_done``, when the buffer's state has become ``DRAINING`` at the same
-edge as the field took the count. Per-buffer count fields and the egress
-registers would take 12 registers, this scheme takes 4.
-
-The RTL holds the order in three per-cycle assertions of the patched copy
-(``count_kept_at_fill``, ``count_kept_while_draining`` and
-``done_while_draining``), since the simulator takes no unbounded sequence.
-The whole rule, that no fill write of a buffer's limit field falls between
-that buffer's ``dec_done`` and its drain start and that egress takes there
-the count which that ``dec_done`` wrote, is checked by ``make
-eco-order-check``: a checker with one flag and one copy of the count per
-buffer (``eco/order_check.sv``) is bound into the patched bench's top for
-every run, and each run must take at least one count. With
-``ECO_ORDER_FAULT=1``, a copy whose ``dec_done`` writes the other buffer's
-field, it fails 10 of the 12 runs; in ``workload`` and ``limit1`` every
-count equals the value that the field already holds, so the wrong write
-changes nothing.
-Its cases cover early stop after the first iteration, limit 1, limit 8 with
-fixed iterations, a codeword that never meets the syndrome, back-pressure
-long enough that a third codeword fills the first buffer and ends its
-decode before the first codeword's beat 78 leaves, and reset in mid-traffic,
-within the twelve runs of the bench.
-
-Netlist change
-~~~~~~~~~~~~~~
-
-The fix is made from spares of release 1.4's bases, with no cell added,
-removed, resized or moved. Every register of the fix is clocked by the
-ungated ``clk_dec`` tree, as are the channel memory, decode control and
-egress registers around it, so each count register takes the nearest
-ungated leaf and its enable is built as a hold select. The limit selects
-sit beside the limit registers in the channel memory, and the count
-registers, their selects and the insert beside the FIFO's write data at the
-east. Only the count, the drain-side count and the enables travel between
-them.
-
-.. list-table:: Cells of the fix, by function
-   :header-rows: 1
-
-   * - function
-     - cells
-   * - limit select in front of each of the 8 limit registers:
-       ``dec_done`` of that buffer's decode picks the count
-     - 8 two-input selects (``AO22x1``, or ``OAI22xp5`` and an ``INVx2``
-       where an island had no ``AO22x1`` left)
-   * - the select's enable for each buffer, ``dec_done`` and
-       ``decode_next``, with its complement and drivers
-     - 2 ``NOR2xp33`` with inverter and buffer drivers
-   * - drain-side count: the limit field of the buffer that ``drain_next``
-       names, inverted
-     - 4 ``AOI22xp5`` fed from the limit registers' inverted outputs
-   * - drivers of the lines to the east (drain-side count, drain start and
-       its complement)
-     - ``INVx4`` and ``BUFx4``
-   * - count registers and their hold selects (``start`` ? count : Q)
-     - 4 spare ``SDFHx1``, 4 ``AOI22xp5`` fed from the inverted
-       drain-side count and the register's own ``QN``
-   * - insert into the FIFO's write data, bits 24 to 27
-     - 4 ``AO22x1`` and an ``INVx2`` for the last-beat flag
-   * - hold buffers on the spliced scan paths
-     - ``HB2xp67`` of the islands
-
-The FIFO entries of the bases read the packer's bits inverted, so each
-insert is built as ``AO22(pack_n, last_n, pack_n, QN)``, the complement of
-``pack | (last & count)``, and needs no inverter. The count was made cell by
-cell against the islands within 30 um of the logic that each cell serves,
-before the stage edits anything:
-
-.. list-table:: Spares of the fix (ECO stage's plan and record)
-   :header-rows: 1
-
-   * - master
-     - 1.0 GHz
-     - 1.25 GHz
-   * - ``AO22x1``
-     - 10
-     - 12
-   * - ``AOI22xp5``
-     - 8
-     - 8
-   * - ``OAI22xp5``
-     - 2
-     - 0
-   * - ``NOR2xp33``
-     - 2
-     - 2
-   * - ``INVx2``
-     - 7
-     - 8
-   * - ``INVx4``
-     - 6
-     - 9
-   * - ``BUFx4``
-     - 3
-     - 4
-   * - ``SDFHx1``
-     - 4
-     - 4
-   * - ``HB2xp67`` (hold)
-     - 3
-     - 2
-   * - cells, islands
-     - 45 in 6 islands (13 within reach)
-     - 49 in 9 islands (18 within reach)
-
-The fix takes 42 and 47 logic cells, above the 30 to 35 first counted,
-because the lines need drivers and the selects' enables need their
-complements where the bases have none. The islands in reach hold 26 and 36
-of each two-per-island master, so the selects fit with room.
-
-Each line is driven by an ``INVx4`` or a ``BUFx4``. The straight distances
-came to 42 to 110 um, shorter than the 100 to 150 um first estimated,
-because the limit registers lie on the channel memory's east side. By the
-detour cost table a line of 110 um costs about 34 ps of driver delay behind
-``INVx4`` and about 37 ps of wire (r L (c L / 2 + 1.01 fF)). The limit
-registers' paths have 295 ps of setup slack at SS in the 1.0 GHz base and
-162 ps in the 1.25 GHz base, so the fix fits with room above the +20 ps
-goal. The fix paths' figures at SS and FF are in
-``runs/eco-iterations-1.rst``.
-
-Each count register is spliced into one of the eight chains of 1,424 flops,
-one to a chain, so four chains hold 1,425 flops and change the polarity at
-their ``scan_out``. The ECO configuration bounds the rerouted nets at 120:
-each of the 45 to 49 new cells drives a new net, about 55 existing nets gain
-or lose a connection (the signals that the fix reads, the limit registers'
-data inputs, the FIFO entries' inputs, the leaves, the scan links and scan
-enable, and the tie nets that the spares leave), and up to 10 neighbour
-nets may be redrawn by the router.
