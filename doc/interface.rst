@@ -245,19 +245,16 @@ after its last iteration.
 From release 1.5 on, bits 27:24 of beat 78 carry the number of iterations
 that the codeword took, 1 to 8 in binary, and bits 31:28 are 0. With fixed
 iterations the count is the limit. With early stop it is the iteration
-after which the syndrome was zero, or the limit when it never was. Releases
-1.0 to 1.4 give 0 in bits 31:24. No other beat, flag or cycle changes, and
-the beat format does not depend on ``WINDOWS``. Release 1.5 is a metal-only
-fix of release 1.4's layouts: the trunk's RTL and the base layouts of both
-grades still give 0, and the patched RTL and the fixed layouts give the
-count.
+after which the syndrome was zero, or the limit when it never was. No other
+beat, flag or cycle changes, and the beat format does not depend on
+``WINDOWS``. Release 1.6 gives beat 78 exactly as release 1.5 does.
 
 .. list-table:: Beat 78
    :header-rows: 1
 
    * - bits
      - releases 1.0 to 1.4
-     - release 1.5
+     - releases 1.5 and 1.6
    * - 23:0
      - decided bits 2,496 to 2,519
      - decided bits 2,496 to 2,519
@@ -267,6 +264,16 @@ count.
    * - 31:28
      - 0
      - 0
+
+Which builds give which format:
+
+- Release 1.4's layouts of both grades, and every earlier layout, give 0 in
+  bits 27:24.
+- Release 1.5's layouts give the count. They are release 1.4's layouts with
+  the count built in metal only from spare cells, and release 1.5's trunk
+  RTL still gave 0 while the change stood in a patch.
+- Release 1.6's layouts give the count. From release 1.6 on the trunk's RTL,
+  model and cases hold it, and both grades are laid out from that RTL.
 
 - A beat moves at a rising edge of ``clk_out`` at which ``out_valid`` and
   ``out_ready`` are both 1.
@@ -317,6 +324,7 @@ that meets the syndrome after its first iteration. Release 1.1 makes it
 ready 17,942 cycles after its 1,680th symbol, and release 1.0 after 2,535.
 From release 1.5 on, beat 78 of every codeword tells it as well: a count of
 1 to 8 in bits 27:24 is release 1.5 or later, and 0 is an earlier release.
+Releases 1.5 and 1.6 cannot be told apart at the ports in functional use.
 The hand-off views name their release as well.
 
 Throughput
