@@ -226,7 +226,10 @@ SIM_DIR   := $(BUILD)/sim
 # its own list. clk_dec runs at the grade's period.
 SIM_TESTS ?= $(shell $(PYTHON) -c "import json; print(' '.join(entry.split()[0].split('=', 1)[1] \
 	for entry in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
-SIM_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv
+# The sources are the design description's, its design files and then its
+# bench's, after the macro models.
+SIM_FILES := $(sort $(wildcard sim/*.sv)) $(shell $(PYTHON) -c "import json; design = json.load(open('$(DESIGN_JSON)')); \
+	print(' '.join(design['files'] + design['bench']['files']))")
 
 $(SIM_DIR)/sources.sha: FORCE
 	@mkdir -p $(SIM_DIR)
@@ -265,7 +268,7 @@ WINDOWS_TESTS ?= clean noisy reset workload hard config fixed fixed_reset
 WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,config,fixed,fixed_reset_pre,fixed_reset_post
 WINDOWS_LONG_TESTS ?= workload fixed
 WINDOWS_DIR   := $(BUILD)/windows
-WINDOWS_FILES  = $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tb/scppm_slice_tb.sv tests/scppm_slice_windows.sv
+WINDOWS_FILES  = $(SIM_FILES) tests/scppm_slice_windows.sv
 
 windows:
 	@fail=0; for windows in $(WINDOWS_RUNS); do \
