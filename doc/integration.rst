@@ -5,60 +5,144 @@ These notes are for the chip team that places twelve ``scppm_slice`` blocks.
 Port behaviour is in the interface notes and the budgets in the
 specification; this page gives what the chip must provide, what it gets,
 and the block's figures from its final layout. Every figure names the run
-that measured it, and the README gives the commit of that layout. Release
+that measured it, and the README gives the commit of that layout. The first
+sections give what each release changed for the chip, newest first. Release
 1.1 is the layout of release 1.0 with the fixed-iteration ECO (14 cells and
-five hold buffers, *SCPPM decoder slice: fixed-iteration ECO*). Release 1.2
-is a new layout of release 1.1's function with its area and power taken
-back (*SCPPM decoder slice: area and power recovery plan*). Its ports, pins,
-outline and power grid are those of release 1.1. Release 1.3 adds a 1.25 GHz
-grade of release 1.2's RTL in the same outline and pins, and keeps release
-1.2's layout as its 1.0 GHz grade. The first section gives what differs for
-the chip between the grades, the second what release 1.2 changed. The
-sections after them give the figures of releases 1.0 and 1.1 (sign-off runs
-``signoff-6`` and ``eco-2``) unless a later release is named.
+five hold buffers, *SCPPM decoder slice: ECOs and metal-only fixes*, Release
+1.1: the fixed-iteration ECO). Release 1.2 is a new layout of release 1.1's
+function with its area and power taken back (*SCPPM decoder slice: area and
+power recovery plan*). Its ports, pins, outline and power grid are those of
+release 1.1. Release 1.3 adds a 1.25 GHz grade of release 1.2's RTL in the
+same outline and pins, and keeps release 1.2's layout as its 1.0 GHz grade.
+The sections from Outline and pins on give the figures of releases 1.0 and
+1.1 (sign-off runs ``signoff-6`` and ``eco-2``) unless a later release is
+named.
+
+Release 1.6: new layouts with the iteration count
+-------------------------------------------------
+
+Release 1.6 gives the same function as release 1.5, beat 78 with its
+iteration count included (*SCPPM decoder slice: interface*, Egress), from
+new layouts of both grades. The trunk's RTL now holds the count, so both
+grades are placed and routed anew from it in place of carrying release
+1.5's metal-only fix (*SCPPM decoder slice: specification*, Iteration count
+in the last beat).
+
+What stays as in release 1.5:
+
+- The outline, pins, pin order, macro placement and power grid, so the LEF
+  abstract is to be the same.
+- The spare plan and the chain plan. The spare islands follow the same
+  rules, and the 16 chains are stitched by tree, branch and place and are
+  equal within one flop.
+- The constraints of both modes and the port budgets. ``func.sdc``,
+  ``shift.sdc`` and ``ports.tcl`` are unchanged since release 1.4.
+- The beat formats, handshakes, latency and cycle counts.
+
+What changes:
+
+- Every standard cell is placed anew, so the final netlist, SPEF, Liberty
+  views, GDS, routed database and chain table are new, and the figures of
+  the release 1.4 section below must be measured again. The sign-off
+  figures of release 1.6 are not yet run (README, Targets and results).
+- The standalone SDC files name the reference pins that the new layout's
+  sign-off takes, so they hold only for release 1.6.
+- The spare list is new. It lists every spare of the new layout with its
+  master, place and island, and each island's nearest clock leaves. No
+  spare is in use.
+- The chain table is new. The order of the flops follows the new placement
+  in every chain, so a tester program must take release 1.6's table, and
+  at 1.0 GHz two chains change length and polarity (below).
+
+The chains and spares below are read from the first release 1.6 layouts of
+each grade, made from the trunk's RTL of eff4b7b, the 1.25 GHz one with the
+port-register walk of 0b884b7. The chains are those of the stitch's chain
+table, and the islands are counted in the routed DEF. The release run rebuilds them, and its hand-off
+chain table and spare list are the ones to use.
+
+.. list-table:: Scan chains, release 1.5 against release 1.6
+   :header-rows: 1
+
+   * - grade
+     - chains
+     - release 1.5: flops, ``scan_out``
+     - release 1.6: flops, ``scan_out``
+   * - 1.0 GHz
+     - 0 to 8, 10, 11
+     - 1,425, inverted
+     - 1,425, inverted
+   * - 1.0 GHz
+     - 9
+     - 1,424, true
+     - 1,425, inverted
+   * - 1.0 GHz
+     - 12
+     - 1,425, inverted
+     - 1,424, true
+   * - 1.0 GHz
+     - 13 to 15
+     - 1,424, true
+     - 1,424, true
+   * - 1.25 GHz
+     - 0 to 11
+     - 1,425, inverted
+     - 1,425, inverted
+   * - 1.25 GHz
+     - 12 to 15
+     - 1,424, true
+     - 1,424, true
+
+Both grades hold 22,796 flops in their chains, as in release 1.5: release
+1.4's 22,792 and the four count registers. In release 1.6 synthesis makes
+the count registers and the stitch places them like any other flop. Each
+grade has two lock-up latches, in chains 0 and 15.
+
+.. list-table:: Spare islands, release 1.5 against release 1.6
+   :header-rows: 1
+
+   * - grade
+     - release 1.5 (release 1.4's base)
+     - release 1.6, first layout
+   * - 1.0 GHz
+     - 100 islands (94 grid, 6 channel), 2,892 spares, 293.8 um2; 45 in use
+     - 102 islands (96 grid, 6 channel), 2,952 spares, 299.9 um2; none in
+       use
+   * - 1.25 GHz
+     - 105 islands (99 grid, 6 channel), 3,042 spares, 309.0 um2; 49 in use
+     - 105 islands (99 grid, 6 channel), 3,042 spares, 309.0 um2; none in
+       use
+
+The grid islands follow each layout's own global placement, so the 1.0 GHz
+grade gained two. The spares hold 204 and 210 flops. Their clocks are tied
+low, so they stay unclocked registers until a fix uses them.
 
 Release 1.5: iteration count, a metal-only fix
 ----------------------------------------------
 
-Release 1.5 puts the number of iterations that each codeword took into bits
-27:24 of its beat 78 (*SCPPM decoder slice: interface*, Egress). It is a
+Release 1.5 put the number of iterations that each codeword took into bits
+27:24 of its beat 78 (*SCPPM decoder slice: interface*, Egress). It was a
 metal-only fix of release 1.4's layouts in both grades: every cell, fill
-cell, tap and decap keeps its master and place, and the fix is built from
-spare cells by new wires and vias (*SCPPM decoder slice: specification*,
-Iteration count in the last beat, a metal-only fix). A slice of release 1.5
-gives a count of 1 to 8 in bits 27:24 of every beat 78, and a slice of
-release 1.4 or earlier gives 0 there.
+cell, tap and decap kept its master and place, and the fix was built from
+spare cells by new wires and vias. A slice of release 1.5 gives a count of
+1 to 8 in bits 27:24 of every beat 78, and a slice of release 1.4 or
+earlier gives 0 there.
 
-What changes for the chip:
+What changed for the chip from release 1.4:
 
 - The beat: bits 27:24 of beat 78. No other beat, flag, handshake, latency
-  or cycle count changes.
-- The scan chains: four chains gain the count registers and hold 1,425
-  flops in place of 1,424, and each of them now ends inverted at its
+  or cycle count changed.
+- The scan chains: four chains gained the count registers and held 1,425
+  flops in place of 1,424, and each of them ended inverted at its
   ``scan_out``. A tester program of release 1.4 fails on these four chains.
 - The views: the netlist, SPEF, Liberty views, GDS, the chain table and the
-  spare list (which marks the spares in use) are new.
+  spare list (which marks the spares in use) were new.
 
-Nothing changes at the pins or the outline, and the LEF abstract, the port
-budgets and the constraints are those of release 1.4. The LEF of each
-grade's fix is byte for byte the base's. The standalone SDC files keep
-release 1.4's budgets, but each names as its reference pin the leaf that
-the ECO layout's sign-off took, which is another register than in release
-1.4 (the 1.0 GHz ``func`` file at SS, for one, names
-``u_inner_siso.g_window[0].u_window.u_lifo.branch_entry[20][43]`` in place
-of ``u_outer_siso.g_window[0].u_window.total[1][5]``), so the files are not
-byte for byte release 1.4's; each reads back equal to the sign-off SDC
-(``runs/release-1.5.rst``). A chip that holds release 1.4's standalone
-files takes release 1.5's.
+Nothing changed at the pins or the outline, and the LEF abstract, the port
+budgets and the constraints were those of release 1.4. Which spares the fix
+took, its sign-off figures and the standalone SDC's new reference pins are
+in *SCPPM decoder slice: release history*, Release 1.5.
 
-Sign-off of the fixes is the recorded whole runs ``eco-3`` (1.0 GHz) and
-``eco-4`` (1.25 GHz): timing, power, IR drop, cell area and cell count are
-those of release 1.4 within 0.3 ps and 0.01 mW (setup +46.9 and +44.3 ps
-at SS, hold +8.0 and +7.8 ps at FF, 68.13 and 84.89 mW), so the figures of
-the release 1.4 section below hold for release 1.5. The hold buffers are
-2,603 and 3,489, with 3 and 2 taken from the islands.
-
-.. list-table:: Scan chains that change (ECO stage's chain table)
+.. list-table:: Scan chains that changed (ECO stage's chain table)
    :header-rows: 1
 
    * - grade
@@ -74,8 +158,8 @@ the release 1.4 section below hold for release 1.5. The hold buffers are
      - 1,424 to 1,425
      - true to inverted
 
-Chains 0 to 7 keep 1,425 flops and end inverted, and the chains not named
-keep 1,424 flops and end true. ``scan_out`` is "true" where the chain has
+Chains 0 to 7 kept 1,425 flops and ended inverted, and the chains not named
+kept 1,424 flops and ended true. ``scan_out`` is "true" where the chain has
 an even number of inversions from ``scan_in``.
 
 Release 1.4: spare bases
@@ -147,9 +231,11 @@ Making a metal-only fix
 - Clock each fix register from the nearest leaf of its RTL register's own
   gated branch (``spare_leaves.tsv``), or from an ungated leaf with its
   enable rebuilt as a hold select from spares.
-- Splice each spare flop into one of the eight chains of 1,424 flops: scan
-  input from the chain, scan enable from the nearest scan-enable net, hold
-  buffers from its island. Hand the tester the new chain table.
+- Splice each spare flop into one of the shortest chains, with its scan
+  input from the chain, its scan enable from the nearest scan-enable net and
+  its hold buffers from its island. Release 1.4's bases had eight chains of
+  1,424 flops, and release 1.6's first layouts have four (chains 12 to 15).
+  Hand the tester the new chain table.
 - Reconnect in the routed database, destroy the wires of every touched
   net, route incrementally and sign off in a configuration with the same
   limits and a ``[frozen]`` table that keeps ``base_layers``, ``pins``,
@@ -157,7 +243,8 @@ Making a metal-only fix
   resynthesized RTL. Hold buffers taken from islands count against the
   grade's 4,000.
 - ``make rehearsal`` and ``make rehearsal GRADE=1g25`` run such a fix on
-  each base (``runs/rehearsal-1.rst``).
+  each grade's routed layout (run record ``rehearsal-1``). The method is
+  given in full in *SCPPM decoder slice: ECOs and metal-only fixes*.
 
 Release 1.3: two speed grades
 -----------------------------
@@ -562,7 +649,7 @@ chain crosses from one clock tree to another. The kit's scan flop has only
 an inverted output, so a chain inverts at every flop. The stitching stage
 writes the ordered list, with each flop's inversion and tree, as
 ``scan_chains.tsv`` beside the placed netlist in the flow's results folder,
-and the ECO stage writes release 1.1's list in the ECO's results folder. The
+and release 1.1's ECO stage wrote its own list in the ECO's results folder. The
 hand-off carries the list of its release as ``scppm_slice_scan_chains.tsv``;
 a tester program of release 1.0 fails on the four chains that changed.
 
@@ -689,9 +776,10 @@ pins in both modes at both corners.
      - ``u_inner_siso.g_window[1].u_window.u_lifo.branch_entry[4][46]$_DFFE_PP_/CLK``
      - ``u_inner_siso.g_window[1].u_window.u_lifo.metric_entry[10][20]$_DFFE_PP_/CLK``
 
-The ECO's four new sinks move the mean arrival by a fraction of a
-picosecond, enough for the helper to choose other registers, so each
-release's files hold only for that release.
+Release 1.1's ECO added four sinks, which moved the mean arrival by a
+fraction of a picosecond, enough for the helper to choose other registers.
+Each new layout or fix moves it as well, so each release's files hold only
+for that release.
 
 ``make handoff`` writes the four files with ``scripts/handoff_sdc.tcl`` from
 the last whole sign-off run's parasitics, and fails when a pin differs from
@@ -704,13 +792,14 @@ than 0.01 ps (run ``handoff-sdc-1``; 56 of 56 equal for release 1.2 in
 Hand-off views
 --------------
 
-``make handoff`` builds everything below for the trunk's layout, release
-1.2, into ``build/handoff`` with a list of the files, their hashes, the
+``make handoff`` builds everything below for the trunk's layout of each
+grade, release 1.6, into ``build/handoff`` (``build/1g25/handoff`` for the
+1.25 GHz grade) with a list of the files, their hashes, the
 release and the commit that made them, and fails when a mode's SDC differs
 from the one that the last whole sign-off run read. It takes that run's
 parasitics for the standalone SDC, so it must follow the sign-off run.
-Releases 1.0 and 1.1 are handed off from their own commits (README,
-Releases).
+Earlier releases are handed off from their own commits (*SCPPM decoder
+slice: release history*).
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +809,8 @@ Releases).
      - corner and session
    * - ``scppm_slice.odb``, ``scppm_slice.def``
      - routed database after the hold ECO and fill (in release 1.1 also the
-       fixed-iteration ECO), and its DEF
+       fixed-iteration ECO, in release 1.5 also the iteration-count fix), and
+       its DEF
      - not corner-specific
    * - ``scppm_slice.gds``
      - GDS with every cell's layout. The ``fakeram_256x64`` macros have no
@@ -751,6 +841,11 @@ Releases).
      - the files that sign-off read, byte for byte
    * - ``scppm_slice_scan_chains.tsv``
      - scan chains: every bit's chain, place, clock tree and inversion
+     - not corner-specific
+   * - ``spares.tsv``, ``spare_leaves.tsv``
+     - spare cells with master, place and island, and the spares in use;
+       each island's nearest clock leaf of every gated branch and of the
+       ungated trees (from release 1.4)
      - not corner-specific
 
 Conventions of the timing views:
