@@ -1,16 +1,8 @@
-// Power-intent checks of the memories, bound into the RTL for the survivor
-// replay (scripts/replay_survivors.py); neither synthesis nor the sign-off
-// bench reads this file. Each check states what the specification's clock
-// gating promises (SCPPM decoder slice: specification, Clock gates), in
-// terms coarser than the logic that builds it:
-// - a macro takes a request only for a buffer that is being filled, decoded
-//   or drained;
-// - a macro's clock gate opens only in the cycle after a request, since the
-//   macro draws its clock energy at every edge that it sees;
-// - a buffer's clock gate is shut once the buffer has stood free for longer
-//   than its gate hold.
+// Power-intent checks of the memories' requests and clock gates.
 
-// In each macro wrapper
+// MACRO WRAPPER
+// The macro draws clock energy at every edge that it sees, so its gate may
+// open only in the cycle after a request.
 module sram_request_checks (
   input logic clk,
   input logic req_en,
@@ -41,7 +33,10 @@ bind sram_256x64 sram_request_checks u_request_checks (
   .gate_enable (u_macro_gate.enable)
 );
 
-// In the channel memory: two buffers of four macros each
+// CHANNEL MEMORY
+// Two buffers of four macros each. A macro takes a request only for a
+// buffer that is being filled, decoded or drained, and a buffer's gate is
+// shut once the buffer has stood free for longer than its gate hold.
 module channel_request_checks #(
   parameter int GATE_HOLD = 3
 ) (
