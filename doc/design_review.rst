@@ -240,7 +240,8 @@ ECO review
 ----------
 
 The fixed-iteration ECO of release 1.1 changes the architecture, so its plan
-(*SCPPM decoder slice: fixed-iteration ECO*) was reviewed with only the
+(*SCPPM decoder slice: ECOs and metal-only fixes*, Release 1.1: the
+fixed-iteration ECO) was reviewed with only the
 requirements, the specification and the interface notes beside it. The
 review worked streams with the bit set and cleared, setting beats while
 both buffers are taken, resets between a beat and its codeword and in mid
@@ -630,11 +631,14 @@ here are those of ``runs/spares-1.rst``, ``runs/rehearsal-1.rst`` and
 Iteration count review
 ----------------------
 
-The plan of release 1.5 (specification, Iteration count in the last beat, a
-metal-only fix) was reviewed with the requirements, the RTL of the channel
-memory, decode control and egress, the spare bases' records and the
-rehearsal. The review gave IC-1 to IC-4. Runs named here are those of
-``runs/eco-iterations-1.rst`` and ``runs/release-1.5.rst``.
+The plan of release 1.5 (*SCPPM decoder slice: specification*, Iteration
+count in the last beat) was reviewed with the requirements, the RTL of the channel memory, decode
+control and egress, the spare bases' records and the rehearsal. The review
+gave IC-1 to IC-4. Release 1.5 built the count in metal only and release
+1.6 has it in the trunk's RTL, so each row names what covers it in the
+trunk, and then what covered it in release 1.5 (run records
+``eco-iterations-1`` and ``release-1.5``). A trunk check that has no run
+yet on the trunk is marked "to be run in release 1.6".
 
 .. list-table::
    :header-rows: 1
@@ -655,42 +659,61 @@ rehearsal. The review gave IC-1 to IC-4. Runs named here are those of
        CRC flag. Until then the buffer's limit field keeps it, written at
        ``dec_done``, since nothing reads the field between decode start and
        drain start and the next fill begins only after drain start.
-     - The ``backpressure`` run plays the ``order`` case first: codeword 0
-       is held after 71 beats while codeword 2 fills buffer 0 and ends its
-       decode, and beat 78 of codeword 0 still carries 8. The RTL checks
-       ``count_kept_at_fill``, ``count_kept_while_draining`` and
-       ``done_while_draining`` hold the order in every run, and each was
-       seen to fire on a broken copy. The drain-pointer copy fails 10 of 12
-       runs and the inverted-pointer copy the ``backpressure`` and ``fifo``
-       runs. ``make eco-order-check`` checks the whole rule in every run of
-       both grades (12 of 12 each, added after the release run, in CI since)
-       and fails 10 of 12 runs on a copy whose ``dec_done`` writes the other
-       buffer's field (``runs/eco-iterations-1.rst``).
+     - Trunk: the bench compares every beat with the model's, so bits 27:24
+       of every beat 78 are checked in each of the 12 runs, and the
+       ``backpressure`` run plays the ``order`` case first (codeword 0 held
+       after 71 beats while codeword 2 fills buffer 0 and ends its decode).
+       The RTL checks ``count_kept_at_fill``, ``count_kept_while_draining``
+       and ``done_while_draining`` act in every run. The order checker
+       (``tests/order_check.sv``) is being moved into the sign-off bench.
+       The runs at ``WINDOWS`` 1, 2 and 3 (``make windows``) compare the
+       count with the model's cases for each value. All of these are to be
+       run in release 1.6.
+       Release 1.5: on the patched copy each RTL check was seen to fire on a
+       broken copy, the drain-pointer copy failed 10 of 12 runs and the
+       inverted-pointer copy the ``backpressure`` and ``fifo`` runs, the
+       order checker passed 12 of 12 runs of both grades and failed 10 of 12
+       on a copy whose ``dec_done`` writes the other buffer's field, and the
+       ``WINDOWS`` runs passed 24 of 24.
    * - IC-2
      - The fix was first counted as about 20 gates. The scan flop has only
        an inverted output, each hold select needs the register's true value,
        and the lines need drivers, so the fix is nearer 30 to 35 cells with
        12 to 16 two-input selects.
-     - The ECO stage counts the fix cell by cell against the islands within
-       reach before it edits, and uses ``AOI22xp5`` fed from inverted
-       outputs where that saves an inverter.
-     - The stage's plan and the master table in the specification (45 and
-       49 spares, of 13 and 18 islands in reach); the frozen check of the
-       whole runs with 0 cells added, removed, resized or moved.
+     - The ECO stage counted the fix cell by cell against the islands within
+       reach before it edited, and used ``AOI22xp5`` fed from inverted
+       outputs where that saved an inverter.
+     - Trunk: synthesis builds the count from the RTL, so the count of cells
+       no longer limits it. Equivalence of the placed netlist to the RTL
+       (``make ci``) and of the final netlist (own checks), and sign-off's
+       ``equiv`` check, are to be run in release 1.6. Release 1.5: the
+       stage's plan and its master table (45 and 49 spares, of 13 and 18
+       islands in reach, *SCPPM decoder slice: release history*, Release
+       1.5), and the frozen check of the whole runs with 0 cells added,
+       removed, resized or moved.
    * - IC-3
      - The list of changed views left out the scan chain table, although
        each spliced flop lengthens its chain and can flip the polarity at
        its ``scan_out``.
      - The chain table is a changed view, and the integration notes give
        each changed chain's length and polarity.
-     - The scan flush of each ECO layout with its new chain table (``make
-       eco-own-checks``) and the hand-off manifest of release 1.5.
+     - Trunk: the integration notes give each chain's length and polarity
+       in the first release 1.6 layouts against release 1.5 (*SCPPM decoder
+       slice: integration notes*, Release 1.6). The scan flush with the new
+       chain table (own checks) and the hand-off manifest of release 1.6
+       are to be run in release 1.6. Release 1.5: the scan flush of each ECO
+       layout with its new chain table and the hand-off manifest of release
+       1.5.
    * - IC-4
      - The rehearsal took a gated register with large slack and one
        island. This fix puts every register on the ungated ``clk_dec`` tree
        behind a hold select, with lines of about 100 um.
-     - The ECO stage builds the hold selects, takes ungated leaves, drives
-       the lines from ``INVx4`` and ``BUFx4``, and reports each fix path's
+     - The ECO stage built the hold selects, took ungated leaves, drove
+       the lines from ``INVx4`` and ``BUFx4``, and reported each fix path's
        setup and hold at SS and FF against the specification's figures.
-     - The fix-path tables of the ECO record and the whole sign-off runs of
-       both grades.
+     - Trunk: the count registers and their paths are placed and timed with
+       the rest of the layout, so the whole sign-off runs of both grades
+       cover them, and they are to be run in release 1.6. Release 1.5: the
+       fix-path tables of the ECO record (+201.0 and +89.7 ps of setup at SS
+       on the limit registers) and the whole sign-off runs ``eco-3`` and
+       ``eco-4``.
