@@ -37,6 +37,12 @@ proc input_net_of {inst} {
   return ""
 }
 
+# The tree builder can leave a delay cell as the buffer of a small leaf
+# (HB1xp67 at 1.0 GHz in the first release 1.6 layout). A macro gate hung on
+# such a leaf took 89 ps of clock slew at TT, against the 60 ps limit, so a
+# delay cell on the macro's climb takes BUFx4, and the climb goes on past it.
+set clock_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
 foreach {gate_name net_name} $::macro_clock_pins {
   set gate [$block findInst $gate_name]
   lassign [center_of [$gate getBBox]] gate_x gate_y
@@ -66,6 +72,10 @@ foreach {gate_name net_name} $::macro_clock_pins {
   set level 0
   while {$level < $macro_clock_levels} {
     set above [driver_of $net]
+    if {$above ne "" && [string match HB* [[$above getMaster] getName]]} {
+      puts "Macro clocks: [$above getName] from [[$above getMaster] getName] to BUFx4_ASAP7_75t_L"
+      $above swapMaster $clock_buffer_master
+    }
     if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
       break
     }
