@@ -632,13 +632,13 @@ Iteration count review
 ----------------------
 
 The plan of release 1.5 (*SCPPM decoder slice: specification*, Iteration
-count in the last beat) was reviewed with the requirements, the RTL of the channel memory, decode
-control and egress, the spare bases' records and the rehearsal. The review
-gave IC-1 to IC-4. Release 1.5 built the count in metal only and release
-1.6 has it in the trunk's RTL, so each row names what covers it in the
-trunk, and then what covered it in release 1.5 (run records
-``eco-iterations-1`` and ``release-1.5``). A trunk check that has no run
-yet on the trunk is marked "to be run in release 1.6".
+count in the last beat) was reviewed with the requirements, the RTL of the
+channel memory, decode control and egress, the spare bases' records and the
+rehearsal. The review gave IC-1 to IC-4. Release 1.5 built the count in
+metal only and release 1.6 has it in the trunk's RTL, so each row names what
+covers it in the trunk, and then what covered it in release 1.5 (run records
+``eco-iterations-1`` and ``release-1.5``). A trunk check that has not run
+on the trunk yet is marked "to be run in release 1.6".
 
 .. list-table::
    :header-rows: 1

@@ -843,9 +843,9 @@ slice: release history*).
      - scan chains: every bit's chain, place, clock tree and inversion
      - not corner-specific
    * - ``spares.tsv``, ``spare_leaves.tsv``
-     - spare cells with master, place and island, and the spares in use;
-       each island's nearest clock leaf of every gated branch and of the
-       ungated trees (from release 1.4)
+     - spare cells with master, place and island; each island's nearest
+       clock leaf of every gated branch and of the ungated trees (from
+       release 1.4)
      - not corner-specific
 
 Conventions of the timing views:
