@@ -154,14 +154,16 @@ channel_memory
    input  clk_dec_root, rst_dec, scan_en
    input  beat_valid, [1:0] beat_tag, [31:0] beat_data
    output beat_ready
-   output full_valid, [2:0] full_spill, [3:0] full_limit       a FULL buffer waits
+   output full_valid, [2:0] full_spill, [3:0] full_limit, full_fixed   a FULL buffer waits
    input  dec_start                       pulse: that buffer becomes DECODING
    input  dec_done, dec_crc_pass          pulse: the DECODING buffer becomes DRAINING
+   input  [3:0] dec_iterations            count written into that buffer's limit field
    input  [WINDOWS-1:0] win_en, win_we    per window, pair-local port
    input  [WINDOWS*A-1:0]  win_addr       A = 9 bits, 10 at one window
    input  [WINDOWS*64-1:0] win_wdata
    output [WINDOWS*64-1:0] win_rdata      three cycles after the request
    output drain_valid, drain_crc_pass     a DRAINING buffer is first in line
+   output [3:0] drain_iterations          that buffer's limit field, its count
    input  eg_rd_en, [5:0] eg_rd_addr      decided word 0 to 39 of that buffer
    output [63:0] eg_rd_data               three cycles after the request
    input  drain_done                      pulse: that buffer becomes FREE
@@ -170,6 +172,10 @@ Two buffers of four ``sram_256x64`` each, ``g_buffer[b].g_macro[m].u_sram``,
 with one ``clock_gate`` per buffer. Buffer states, the fill target (buffers
 alternate), the word assembly register (two symbols to a word), the current
 spill and limit setting and each buffer's copy. ``full_limit`` is 1 to 8.
+At ``dec_done`` the decoded buffer's limit field takes the iteration count,
+which it keeps until egress takes it at drain start. The assertions
+``count_kept_at_fill`` and ``count_kept_while_draining`` check that no fill
+writes the field in that time.
 Egress word ``e`` is pair ``e div 20``, word ``p = 420 + e mod 20``. Window
 ``w`` of the decoder reaches only macros ``2w`` and ``2w+1`` of the DECODING
 buffer, with ``p[0]`` choosing the macro. At ``WINDOWS`` = 1 the one window
@@ -192,7 +198,7 @@ decode_control, inner_siso, interleaver, outer_siso
 These four form the decoder. ``decode_control`` holds the iteration count,
 the limit and spill copied at ``dec_start``, the boundary metrics between
 windows, and the syndrome; it starts each half-iteration and raises
-``dec_done`` at the end. The SISOs drive the window ports of
+``dec_done`` at the end, with the count on ``dec_iterations``. The SISOs drive the window ports of
 ``channel_memory`` (inner: symbols and inner metrics; outer: outer metrics
 and decisions); in each cycle only one SISO drives them. Each SISO window and
 each interleaver bank has its own ``clock_gate``. An assertion in
@@ -212,7 +218,7 @@ egress
 ::
 
    input  clk_dec_root, rst_dec, clk_out_root, rst_out
-   input  drain_valid, drain_crc_pass
+   input  drain_valid, drain_crc_pass, [3:0] drain_iterations
    output drain_done
    output eg_rd_en, [5:0] eg_rd_addr
    input  [63:0] eg_rd_data
@@ -224,7 +230,10 @@ line on ``clk_dec``, packs the 2,520 valid bits (1,260 from each window's 20
 words, the last of which holds 44; at one window 40 words, the last holding
 24) into 79 beats of 32 bits, and writes them into an output FIFO read on
 ``clk_out``. ``drain_done`` is raised once all 40 words are read. The port
-registers are on ``clk_out``. At ``WINDOWS`` = 3 it reads 42 words, 14 from
+registers are on ``clk_out``. At drain start the CRC flag and the iteration
+count are taken into registers of their own, and the count is ORed into
+bits 27:24 of beat 78. The assertion ``done_while_draining`` checks that
+``drain_done`` comes only during a drain. At ``WINDOWS`` = 3 it reads 42 words, 14 from
 each window, the last of which holds 8 bits.
 
 The read address is loaded only when a read is issued, so ``eg_rd_addr``
