@@ -44,6 +44,7 @@ PLACED_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_S
 include flow/flow.mk
 include tools/tools.mk
 include tools/checks.mk
+include tb/checks.mk
 include flow/rehearsal.mk
 
 # CONTENT STAMPS
@@ -101,6 +102,14 @@ signoff handoff:
 		echo "== $@, grade $$grade"; \
 		$(MAKE) --no-print-directory GRADE=$$grade $@-grade || status=1; \
 	done; exit $$status
+
+# ITERATION COUNT PATHS
+# Worst setup and hold slack into the count's registers, in the flow's timer
+# at SS and FF on the routed layout, for the run records
+report-count:
+	$(call checks_layout_session,scripts/count_timing.tcl,$(FUNC_SDC),count)
+
+.PHONY: report-count
 
 # EQUIVALENCE THROUGH A REGISTER MAP
 # For a metal-only fix. MAPPED_NETLIST is the fixed layout's netlist and
