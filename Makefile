@@ -103,14 +103,6 @@ signoff handoff:
 		$(MAKE) --no-print-directory GRADE=$$grade $@-grade || status=1; \
 	done; exit $$status
 
-# ITERATION COUNT PATHS
-# Worst setup and hold slack into the count's registers, in the flow's timer
-# at SS and FF on the routed layout, for the run records
-report-count:
-	$(call checks_layout_session,scripts/count_timing.tcl,$(FUNC_SDC),count)
-
-.PHONY: report-count
-
 # EQUIVALENCE THROUGH A REGISTER MAP
 # For a metal-only fix. MAPPED_NETLIST is the fixed layout's netlist and
 # MAPPED_MAP pairs each fix register's instance with the RTL register that
