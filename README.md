@@ -67,10 +67,9 @@ release 1.6.
 
 ## Using it
 
-The project needs the machine's `signoff` command, which is its sign-off, the
-ASAP7 flow (the OpenROAD flow scripts with the ASAP7 platform, named by
-`FLOW_HOME`), Python 3 with NumPy, OpenROAD and OpenSTA, Verilator, Yosys and
-KLayout. The synthesis, place-and-route, simulation and equivalence tools, with
+The project needs the machine's sign-off command `signoff`, the ASAP7 flow
+(the OpenROAD flow scripts with the ASAP7 platform, named by `FLOW_HOME`),
+Python 3 with NumPy, OpenROAD and OpenSTA, Verilator, Yosys and KLayout. The synthesis, place-and-route, simulation and equivalence tools, with
 their versions and the steps that each one runs, are named in `tools/` and its
 [README](tools/README.rst).
 
@@ -100,7 +99,7 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
 | `rehearsal` | a scripted metal-only fix on the grade's routed layout, its sign-off and own checks |
 | `spare-list` | every spare of the routed layout with its master, place and island, and each island's nearest clock leaves |
 | `picture` | `doc/layout.jpg`, or `doc/layout_1g25.jpg` with `GRADE=1g25` |
-| `equivalence-mapped` | equivalence of a metal-only fix's netlist to the fixed RTL through a register map (`MAPPED_NETLIST`, `MAPPED_MAP`) |
+| `equivalence-mapped` | equivalence of a metal-only fix's netlist to a synthesis of the fixed RTL through a register map (`MAPPED_NETLIST`, `MAPPED_MAP`) |
 
 ## Open items
 
