@@ -821,18 +821,30 @@ The whole rule is that no fill writes a buffer's limit field between that
 buffer's ``dec_done`` and its drain start, and that egress takes there the
 count that this ``dec_done`` wrote. A checker with one flag and one copy of
 the count per buffer (``tests/order_check.sv``) holds it when it is bound
-into the bench's top, and every run must then take at least one count. On
-release 1.5's patched copy it passed every run of both grades and failed 10
-of the 12 runs of a copy whose ``dec_done`` writes the other buffer's field.
-In ``workload`` and ``limit1`` every count equals the value that the field
-already holds, so the wrong write changes nothing there. The checker is
-being moved into the sign-off bench and has not yet run on the trunk.
+into the design beside the bench. It also fails the ``backpressure`` run if
+no decode ends in a buffer while egress has not yet written beat 78 of that
+buffer's previous codeword, since a count read late from the field would go
+unseen without that order. The sign-off command refuses a bind in its bench,
+so ``make sim-checkers`` binds the checker into every run of the grade's
+bench (each run must take at least one count), ``make windows-checkers``
+into the ``WINDOWS`` runs with the order case at 1, 2 and 3, and ``make
+checker-faults`` into broken copies, one of which has ``dec_done`` write the
+other buffer's field and must fail the order rule. No run of these targets
+on the trunk is recorded yet. On release 1.5's patched
+copy the checker passed every run of both grades and failed 10 of the 12
+runs of that broken copy. In ``workload`` and ``limit1`` every count equals
+the value that the field already holds, so the wrong write changes nothing
+there.
 
 The cases cover early stop after the first iteration, limit 1, limit 8 with
 fixed iterations, a codeword that never meets the syndrome, reset in
 mid-traffic, and back-pressure long enough that a third codeword fills the
 first buffer and ends its decode before the first codeword's beat 78 leaves
-(the ``order`` case, which the ``backpressure`` run plays first).
+(the ``order`` case, which the ``backpressure`` run plays first). That run
+lets the first codeword out one beat at a time until a beat of the third
+codeword gets its credit, which shows at the ports that the first buffer is
+free while its beat 78 still waits in egress. This takes 71 beats at one and
+two windows and 72 at three.
 
 Release 1.5 built this change in metal only, from spares of release 1.4's
 routed layouts of both grades, and kept the RTL change in a patch. Release

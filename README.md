@@ -93,6 +93,7 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
 | `function` | the sign-off command's lock, design, bench, coverage and mutant checks |
 | `sim` | every bench run of the grade's design description at the grade's clock |
 | `windows` | the bench at `WINDOWS` 1, 2 and 3 against the model's cases for each value |
+| `sim-checkers`, `windows-checkers`, `checker-faults` | the bench with the order check and the power-intent checks bound in: every run, the `WINDOWS` runs with the order case, and broken copies that each check must fail |
 | `signoff SIGNOFF_FLAGS=--release` | every stage to GDS and the hand-off views, then the whole sign-off in both modes at both corners and the own checks; a release passes `--release` |
 | `handoff` | routed database, GDS, LEF, Liberty and SPEF at SS and FF, final netlist, chain table, spare list, both modes' SDC and the standalone SDC of each mode and corner, with a manifest; the SDC is checked against the last whole sign-off run |
 | `own-checks` | skew with the macros as sinks, threshold share, scan flush, four-state reset, scan-mode bench, replay of the mutation survivors, comparator proofs, equivalence of the final netlist to the RTL and the views read back against the flat layout |
@@ -126,12 +127,11 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
 - The 1.0 GHz cell area goal takes release 1.4's spares (2,892 cells, 293.8
   um2) on top of 15,100 um2. The first release 1.6 layout places 2,952 spares
   (299.9 um2), so its logic keeps 6.1 um2 less than 15,100 um2.
-- Bench: the checker of the whole order rule of the iteration count is being
-  moved into the sign-off bench. Until it runs there, the rule is held by three
-  per-cycle RTL checks and the `backpressure` run. That run holds the first
-  codeword after 71 beats, which works only from 70 to 72 beats at `WINDOWS` =
-  2, so the value must be checked again if the packer or the FIFO depth
-  changes.
+- Bench: the sign-off command refuses a bind in its bench, so the checker of
+  the whole order rule of the iteration count and the power-intent checks run
+  only in `make sim-checkers`, `windows-checkers` and `checker-faults`, which
+  neither sign-off nor CI calls. In sign-off the rule is held by three
+  per-cycle RTL checks and the `backpressure` run.
 - The bench checks each fixed codeword's `out_last` cycle against the model's
   latency rule, whose 334-cycle term was measured on this RTL. A fault that
   reads the current setting in place of the buffered copy cannot be seen at
@@ -143,7 +143,8 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
   so its draws keep listing survivors that the RTL assertions or the scan-mode
   bench answer, which `make check-survivors` shows failing (20 entries).
   Three seed-6 entries fail power-intent checks that are bound into the RTL
-  for the replay only, not in the sign-off bench (`mutants-4`). Six comparator
+  by the replay and `make sim-checkers`, not in the sign-off bench
+  (`mutants-4`). Six comparator
   bits are proved (`make check-comparators`), and survivors 92, 98, 99, s3-12,
   s3-17, s3-100 and s3-103 keep written arguments (`mutants-1`, `mutants-2`).
   Release 1.6's draw is still to be run.
