@@ -661,14 +661,17 @@ on the trunk yet is marked "to be run in release 1.6".
        drain start and the next fill begins only after drain start.
      - Trunk: the bench compares every beat with the model's, so bits 27:24
        of every beat 78 are checked in each of the 12 runs, and the
-       ``backpressure`` run plays the ``order`` case first (codeword 0 held
-       after 71 beats while codeword 2 fills buffer 0 and ends its decode).
-       The RTL checks ``count_kept_at_fill``, ``count_kept_while_draining``
-       and ``done_while_draining`` act in every run. The order checker
-       (``tests/order_check.sv``) is being moved into the sign-off bench.
-       The runs at ``WINDOWS`` 1, 2 and 3 (``make windows``) compare the
-       count with the model's cases for each value. All of these are to be
-       run in release 1.6.
+       ``backpressure`` run plays the ``order`` case first. It lets codeword
+       0 out beat by beat until codeword 2's beats get credits (71 beats at
+       one and two windows, 72 at three), while codeword 2 fills buffer 0
+       and ends its decode. The RTL checks ``count_kept_at_fill``,
+       ``count_kept_while_draining`` and ``done_while_draining`` act in
+       every run. The order checker (``tests/order_check.sv``) runs beside
+       sign-off, which refuses a bind in its bench: in every bench run
+       (``make sim-checkers``), in the ``WINDOWS`` runs at 1, 2 and 3 with
+       the order case (``make windows-checkers``), and on a copy whose
+       ``dec_done`` writes the other buffer's field, which must fail it
+       (``make checker-faults``). All of these are to be run in release 1.6.
        Release 1.5: on the patched copy each RTL check was seen to fire on a
        broken copy, the drain-pointer copy failed 10 of 12 runs and the
        inverted-pointer copy the ``backpressure`` and ``fifo`` runs, the
