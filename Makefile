@@ -59,7 +59,7 @@ endef
 help:
 	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | final | views | handoff | signoff | own-checks"
 	@echo "GRADE=1g0 (default) or GRADE=1g25; signoff, handoff and ci take both grades unless GRADE is given"
-	@echo "make windows | picture | rehearsal | spare-list | drc-coverage | report-growth | check-handoff-sdc"
+	@echo "make windows | windows-checkers | sim-checkers | checker-faults | report-count | picture | rehearsal | spare-list | drc-coverage | report-growth | check-handoff-sdc"
 
 # MODEL AND CASES
 model:
@@ -83,13 +83,15 @@ early: $(PLACED_DEF)
 
 # The whole sign-off of a grade: every stage rebuilt where its inputs
 # changed, through the GDS and the hand-off views, then every check of the
-# sign-off command in both modes at both corners and the project's own
-# checks. Both run before the verdict, and either failing fails the target.
+# sign-off command in both modes at both corners, the project's own checks
+# and the bench with its bound checkers. All run before the verdict, and any
+# failing fails the target.
 # A release passes SIGNOFF_FLAGS=--release.
 signoff-grade: final views
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory sim-checkers checker-faults || status=1; \
 	exit $$status
 
 # EVERY GRADE
@@ -102,6 +104,14 @@ signoff handoff:
 		echo "== $@, grade $$grade"; \
 		$(MAKE) --no-print-directory GRADE=$$grade $@-grade || status=1; \
 	done; exit $$status
+
+# ITERATION COUNT PATHS
+# Worst setup and hold slack into the count's registers, in the flow's timer
+# at SS and FF on the routed layout, for the run records
+report-count:
+	$(call checks_layout_session,scripts/count_timing.tcl,$(FUNC_SDC),count)
+
+.PHONY: report-count
 
 # EQUIVALENCE THROUGH A REGISTER MAP
 # For a metal-only fix. MAPPED_NETLIST is the fixed layout's netlist and
@@ -135,8 +145,10 @@ drc-coverage:
 
 # The test command: function checks, the model's self-checks, and for each
 # grade its bench at its own clock, the layout through placement with its
-# checks, equivalence of the placed netlist and the early sign-off run
-ci: model function
+# checks, equivalence of the placed netlist and the early sign-off run, the
+# bench with its bound checkers and their broken copies, and the order case
+# at every WINDOWS value
+ci: model function windows-checkers
 	@for grade in $(GRADES); do \
 		echo "== ci, grade $$grade"; \
 		$(MAKE) --no-print-directory GRADE=$$grade ci-grade || exit 1; \
@@ -144,7 +156,7 @@ ci: model function
 
 CI_BENCH_CHECKS := design,bench
 
-ci-grade: place check-floorplan equivalence-placed early
+ci-grade: place check-floorplan equivalence-placed early sim-checkers checker-faults
 	$(if $(filter-out 1g0,$(GRADE)),$(SIGNOFF) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES))
 
 .PHONY: help model cases function early signoff signoff-grade handoff drc-coverage ci ci-grade
