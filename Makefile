@@ -110,6 +110,7 @@ signoff handoff:
 # at SS and FF on the routed layout, for the run records
 report-count:
 	$(call checks_layout_session,scripts/count_timing.tcl,$(FUNC_SDC),count)
+	@grep -h '^COUNT' $(CHECKS_DIR)/count_ss.log $(CHECKS_DIR)/count_ff.log
 
 .PHONY: report-count
 
