@@ -1,17 +1,17 @@
 name,figure,value
 scppm_slice,bench_codeword_cycles,17612
-scppm_slice,cell_area_um2,15196.5
+scppm_slice,cell_area_um2,15222.7
 scppm_slice,core_area_um2,39034.3
 scppm_slice,die_area_um2,40809.1
 scppm_slice,excepted_endpoints,0
 scppm_slice,exceptions,5
-scppm_slice,hold_slack_ns,0.007958
+scppm_slice,hold_slack_ns,0.004177
 scppm_slice,period_ns,1
-scppm_slice,power_mw,68.1212
-scppm_slice,setup_slack_ns,0.046913
-scppm_slice,synth_cells,84014
-scppm_slice,timed_endpoints,115418
-scppm_slice,wire_length_um,620553
+scppm_slice,power_mw,67.9148
+scppm_slice,setup_slack_ns,0.045221
+scppm_slice,synth_cells,84093
+scppm_slice,timed_endpoints,115438
+scppm_slice,wire_length_um,601604
 scppm_slice_1g25,bench_codeword_cycles,17612
 scppm_slice_1g25,cell_area_um2,15693.2
 scppm_slice_1g25,core_area_um2,39034.3
