@@ -9,9 +9,9 @@ REHEARSAL_RESULTS := $(REHEARSAL_FLOW)/results/asap7/$(TOP)/rehearsal
 REHEARSAL_BASE    ?= $(FLOW_RESULTS)
 REHEARSAL_SIGNOFF := signoff run $(SIGNOFF_CONFIG:.toml=_rehearsal.toml)
 
-# The register to rebuild; empty takes the stage's default. The name goes to
-# the stage in a file, since it holds $ and backslashes. On the command line
-# each $ is written $$.
+# The register to rebuild; empty takes the first that the stage can rebuild,
+# in name order from its default on. The name goes to the stage in a file,
+# since it holds $ and backslashes. On the command line each $ is written $$.
 REHEARSAL_REGISTER ?=
 
 REHEARSAL_FLOW_MAKE = $(MAKE) --no-print-directory -C $(REHEARSAL_FLOW) -f $(FLOW_HOME)/Makefile \

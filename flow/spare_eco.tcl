@@ -22,15 +22,13 @@ proc rehearsal_env {name default} {
 # constraints, whose 17 ps of hold uncertainty hold sign-off's 8 ps and a
 # 9 ps margin, so they need no more than 0 here. The routing hook's hold
 # targets apply only until the constraints are read again after extraction.
-set register_name {u_outer_siso.g_window\[1\].u_window.total\[1\]\[0\]$_DFF_P_}
+set default_register {u_outer_siso.g_window\[1\].u_window.total\[1\]\[0\]$_DFF_P_}
+set register_given ""
 set register_file [rehearsal_env REHEARSAL_REGISTER_FILE ""]
 if {$register_file ne ""} {
   set stream [open $register_file]
-  set given [string trim [read $stream]]
+  set register_given [string trim [read $stream]]
   close $stream
-  if {$given ne ""} {
-    set register_name $given
-  }
 }
 set cone_min 3
 set cone_max 6
@@ -141,59 +139,96 @@ proc scan_only {iterm} {
   return 1
 }
 
-# REGISTER
-set register [$block findInst $register_name]
-if {$register eq "NULL" || ![string match SDFH* [cell_name $register]]} {
-  utl::error FLW 981 "Rehearsal: no scan register $register_name in the base."
-}
-set register_d [sta_pin [$register findITerm D]]
-set register_setup [get_property $register_d slack_max]
-if {$register_setup < $setup_spare} {
-  utl::error FLW 982 "Rehearsal: $register_name has [ps $register_setup] ps of setup at D, under the $setup_spare ps that the spares' detour may take."
-}
-
-# CLOCK GATE AND ITS LEAVES
-set net [[$register findITerm CLK] getNet]
-set clock_gate NULL
-while {$net ne "NULL"} {
-  set source [driver $net]
-  if {$source eq "NULL"} {
-    break
+# SPARES
+# Only grid islands (spare_g*) hold gates. A spare is free while its inputs
+# stay on the island's tie nets and its output drives nothing.
+array unset free
+array unset island_cells
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(g[^_]+)_(\w+)_\d+$} [$inst getName] -> island master]} {
+    continue
   }
-  set inst [$source getInst]
-  if {[string match ICG* [cell_name $inst]]} {
-    set clock_gate $inst
-    break
+  lappend island_cells($island) $inst
+  set tie [expr {$master eq "SDFHx1" ? "tielo" : "tiehi"}]
+  if {[string match TIE* $master]} {
+    continue
   }
-  if {![is_repeater $inst]} {
-    break
-  }
-  set net [[$inst findITerm A] getNet]
-}
-if {$clock_gate eq "NULL"} {
-  utl::error FLW 983 "Rehearsal: the clock of $register_name reaches no clock gate through buffers and inverters."
-}
-
-set leaves {}
-set pending [list [[$clock_gate findITerm GCLK] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set leaf 0
-  foreach iterm [sinks $net] {
-    set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
-      lappend pending [output_net $inst]
-    } elseif {[string match SDFH* [cell_name $inst]] && [pin_name $iterm] eq "CLK"} {
-      set leaf 1
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] || [$net getName] ne "spare_${island}_$tie"} {
+      set in_use 1
     }
   }
-  if {$leaf} {
-    lappend leaves $net
+  if {!$in_use} {
+    lappend free($island,$master) $inst
   }
 }
 
-# CONE
+set island_center [dict create]
+foreach name [lsort [array names island_cells]] {
+  set x 0
+  set y 0
+  foreach inst $island_cells($name) {
+    lassign [center $inst] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  set count [llength $island_cells($name)]
+  dict set island_center $name [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# CHAIN TABLE
+set chain_place [dict create]
+set chain_flops [dict create]
+set chain_file [open $base_dir/scan_chains.tsv]
+while {[gets $chain_file line] >= 0} {
+  set fields [split $line "\t"]
+  if {[string match #* $line] || [llength $fields] < 5 || [lindex $fields 0] eq "chain"} {
+    continue
+  }
+  lassign $fields chain position kind name tree
+  if {$kind eq "flop"} {
+    dict set chain_place $name [list $chain $position $tree]
+    dict lappend chain_flops $chain [list $position $name]
+  }
+}
+close $chain_file
+
+set chain_next [dict create]
+dict for {chain flops} $chain_flops {
+  set previous ""
+  foreach entry [lsort -integer -index 0 $flops] {
+    if {$previous ne ""} {
+      dict set chain_next $previous [lindex $entry 1]
+    }
+    set previous [lindex $entry 1]
+  }
+}
+
+# CANDIDATE CHECKS
+proc clock_gate_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set inst [$source getInst]
+    if {[string match ICG* [cell_name $inst]]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 # Gates that a spare master can take, traced back from the data input.
 # AO21, AOI21 and OAI21 take the four-input spare, whose B2 is tied so that
 # B1 alone decides.
@@ -227,119 +262,216 @@ proc spare_gate {inst} {
   return ""
 }
 
-set cone {}
-set cone_inputs {}
-set seen [dict create]
-set pending [list [[$register findITerm D] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  set source [driver $net]
-  if {$source eq "NULL" || [spare_gate [$source getInst]] eq "" || [llength $cone] >= $cone_max \
-      || [string match spare_* [[$source getInst] getName]]} {
-    lappend cone_inputs $net
-    continue
-  }
-  set gate [$source getInst]
-  lappend cone $gate
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pending [$iterm getNet]
-    }
-  }
-}
-if {[llength $cone] < $cone_min} {
-  utl::error FLW 984 "Rehearsal: the cone of $register_name has [llength $cone] gates that spares can take, under $cone_min."
-}
-
-# FUNCTIONAL LOADS
-set register_qn [[$register findITerm QN] getNet]
-set moved_loads {}
-foreach iterm [sinks $register_qn] {
-  if {![scan_only $iterm]} {
-    lappend moved_loads $iterm
-  }
-}
-if {[llength $moved_loads] == 0} {
-  utl::error FLW 985 "Rehearsal: $register_name drives no functional load."
-}
-
-set logic [concat $cone [list $register] [lmap iterm $moved_loads {$iterm getInst}]]
-set logic_x 0
-set logic_y 0
-foreach inst $logic {
-  lassign [center $inst] x y
-  incr logic_x $x
-  incr logic_y $y
-}
-set logic_center [list [expr {$logic_x / [llength $logic]}] [expr {$logic_y / [llength $logic]}]]
-
-# ISLAND
-# Only grid islands (spare_g*) hold gates. A spare is free while its inputs
-# stay on the island's tie nets and its output drives nothing.
-set needed [dict create SDFHx1 1]
-foreach gate $cone {
-  dict incr needed [lindex [spare_gate $gate] 0]
-}
-
-array unset free
-array unset island_cells
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_(g[^_]+)_(\w+)_\d+$} [$inst getName] -> island master]} {
-    continue
-  }
-  lappend island_cells($island) $inst
-  set tie [expr {$master eq "SDFHx1" ? "tielo" : "tiehi"}]
-  if {[string match TIE* $master]} {
-    continue
-  }
-  set in_use 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+proc trace_cone {register} {
+  set cone {}
+  set inputs {}
+  set seen [dict create]
+  set pending [list [[$register findITerm D] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    if {[$iterm isOutputSignal] || [$net getName] ne "spare_${island}_$tie"} {
-      set in_use 1
+    dict set seen [$net getName] 1
+    set source [driver $net]
+    if {$source eq "NULL" || [spare_gate [$source getInst]] eq "" || [llength $cone] >= $::cone_max \
+        || [string match spare_* [[$source getInst] getName]]} {
+      lappend inputs $net
+      continue
+    }
+    set gate [$source getInst]
+    lappend cone $gate
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
     }
   }
-  if {!$in_use} {
-    lappend free($island,$master) $inst
-  }
+  return [list $cone $inputs]
 }
 
-set island ""
-set island_distance ""
-foreach name [array names island_cells] {
+# Functional loads, and loads that reach scan inputs alone
+proc split_loads {register} {
+  set functional {}
+  set scan {}
+  set net [[$register findITerm QN] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [sinks $net] {
+      if {[scan_only $iterm]} {
+        lappend scan $iterm
+      } else {
+        lappend functional $iterm
+      }
+    }
+  }
+  return [list $functional $scan]
+}
+
+# The instance whose output reaches the flop's scan input through buffers
+proc scan_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return NULL
+    }
+    set inst [$source getInst]
+    if {![regexp {^(BUF|HB\d)} [cell_name $inst]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc nearest_island {needed near} {
+  set best ""
+  set best_gap ""
+  dict for {name middle} $::island_center {
+    set enough 1
+    dict for {master count} $needed {
+      if {![info exists ::free($name,$master)] || [llength $::free($name,$master)] < $count} {
+        set enough 0
+        break
+      }
+    }
+    if {!$enough} {
+      continue
+    }
+    set gap [distance $middle $near]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  return [list $best $best_gap]
+}
+
+# Every condition of the stage on one register, the cheap ones first. The
+# answer is {ok FINDINGS} or {error CODE MESSAGE}.
+proc judge {name} {
+  set register [$::block findInst $name]
+  if {$register eq "NULL" || ![string match SDFH* [cell_name $register]]} {
+    return [list error 981 "no scan register $name in the base"]
+  }
+  if {![dict exists $::chain_place $name]} {
+    return [list error 988 "$name is in no scan chain of the base"]
+  }
+  set clock_gate [clock_gate_of $register]
+  if {$clock_gate eq "NULL"} {
+    return [list error 983 "the clock of $name reaches no clock gate through buffers and inverters"]
+  }
+  lassign [trace_cone $register] cone cone_inputs
+  if {[llength $cone] < $::cone_min} {
+    return [list error 984 "the cone of $name has [llength $cone] gates that spares can take, under $::cone_min"]
+  }
+  lassign [split_loads $register] moved_loads scan_loads
+  if {[llength $moved_loads] == 0} {
+    return [list error 985 "$name drives no functional load"]
+  }
+  set flop_b NULL
+  if {[dict exists $::chain_next $name]} {
+    set flop_b [$::block findInst [dict get $::chain_next $name]]
+  }
+  if {$flop_b eq "NULL" || [scan_source $flop_b] ne $register} {
+    return [list error 990 "the next flop of the chain table after $name takes its scan input from elsewhere"]
+  }
+  set setup [get_property [sta_pin [$register findITerm D]] slack_max]
+  if {$setup < $::setup_spare} {
+    return [list error 982 "$name has [ps $setup] ps of setup at D, under the $::setup_spare ps that the spares' detour may take"]
+  }
+
+  set needed [dict create SDFHx1 1]
+  foreach gate $cone {
+    dict incr needed [lindex [spare_gate $gate] 0]
+  }
   set x 0
   set y 0
-  foreach inst $island_cells($name) {
+  set logic [concat $cone [list $register] [lmap iterm $moved_loads {$iterm getInst}]]
+  foreach inst $logic {
     lassign [center $inst] cx cy
     incr x $cx
     incr y $cy
   }
-  set count [llength $island_cells($name)]
-  set gap [distance [list [expr {$x / $count}] [expr {$y / $count}]] $logic_center]
-  set enough 1
-  dict for {master count} $needed {
-    if {![info exists free($name,$master)] || [llength $free($name,$master)] < $count} {
-      set enough 0
-    }
+  set logic_center [list [expr {$x / [llength $logic]}] [expr {$y / [llength $logic]}]]
+  lassign [nearest_island $needed $logic_center] island island_distance
+  if {$island eq "" || $island_distance > $::reach} {
+    return [list error 986 "no grid island within [um $::reach] um of the cone of $name has free [dict keys $needed]\
+      ([expr {$island eq "" ? "none has them" : "the nearest, $island, is [um $island_distance] um away"}])"]
   }
-  if {$enough && ($island eq "" || $gap < $island_distance)} {
-    set island $name
-    set island_distance $gap
-  }
-}
-if {$island eq "" || $island_distance > $reach} {
-  utl::error FLW 986 "Rehearsal: no grid island within [um $reach] um of the cone of $register_name has free [dict keys $needed]\
-    ([expr {$island eq "" ? "none has them" : "the nearest, $island, is [um $island_distance] um away"}])."
+  return [list ok [dict create register $register register_setup $setup clock_gate $clock_gate cone $cone \
+    cone_inputs $cone_inputs moved_loads $moved_loads scan_loads $scan_loads flop_b $flop_b \
+    island $island island_distance $island_distance]]
 }
 
+# REGISTER
+# A register given by name must pass, or the stage stops. Otherwise the
+# stage takes the first register that passes in name order from the default
+# on, since a name and its cone hold only for the netlist that they were
+# chosen on.
+if {$register_given ne ""} {
+  set candidates [list $register_given]
+} else {
+  set names [list $default_register]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [cell_name $inst]] && ![string match spare_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set names [lsort -dictionary -unique $names]
+  set first [lsearch -exact $names $default_register]
+  set candidates [concat [lrange $names $first end] [lrange $names 0 [expr {$first - 1}]]]
+}
+
+set choice ""
+set tried 0
+set default_reason ""
+foreach name $candidates {
+  incr tried
+  lassign [judge $name] verdict detail message
+  if {$verdict eq "ok"} {
+    set choice $detail
+    set register_name $name
+    break
+  }
+  if {$register_given ne ""} {
+    utl::error FLW $detail "Rehearsal: $message."
+  }
+  if {$name eq $default_register} {
+    set default_reason "FLW-$detail, $message"
+    puts "Rehearsal: default register passed over: $default_reason"
+  }
+}
+if {$choice eq ""} {
+  utl::error FLW 994 "Rehearsal: none of the [llength $candidates] scan registers of the base passes ($default_reason)."
+}
+dict with choice {}
+set register_qn [[$register findITerm QN] getNet]
+set scan_net [[$register findITerm SI] getNet]
+lassign [dict get $chain_place $register_name] place_chain place_position register_tree
+
+# CLOCK LEAVES
+set leaves {}
+set pending [list [[$clock_gate findITerm GCLK] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set leaf 0
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      lappend pending [output_net $inst]
+    } elseif {[string match SDFH* [cell_name $inst]] && [pin_name $iterm] eq "CLK"} {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
+    lappend leaves $net
+  }
+}
+
+# SPARES IN USE
 proc take_spare {master near} {
   global free island
   set best ""
@@ -393,81 +525,12 @@ foreach inst [$block getInsts] {
 }
 set enable_leaf [nearest_net $enable_leaves $flop_center]
 
-# SCAN SPLICE
-# Neighbours A and B of a shortest chain on the register's clock tree, with
-# the least detour through the spare flop
-set chains [dict create]
-set lockups [dict create]
-set register_tree ""
-set chain_file [open $base_dir/scan_chains.tsv]
-while {[gets $chain_file line] >= 0} {
-  set fields [split $line "\t"]
-  if {[string match #* $line] || [llength $fields] < 5 || [lindex $fields 0] eq "chain"} {
-    continue
-  }
-  lassign $fields chain position kind name tree
-  if {$kind eq "lockup"} {
-    dict set lockups $chain,$position 1
-    continue
-  }
-  dict lappend chains $chain [list $position $name $tree]
-  if {$name eq $register_name} {
-    set register_tree $tree
-  }
-}
-close $chain_file
-if {$register_tree eq ""} {
-  utl::error FLW 988 "Rehearsal: $register_name is in no scan chain of the base."
-}
-
-set shortest ""
-dict for {chain flops} $chains {
-  if {$shortest eq "" || [llength $flops] < $shortest} {
-    set shortest [llength $flops]
-  }
-}
-set splice ""
-set splice_cost ""
-dict for {chain flops} $chains {
-  if {[llength $flops] != $shortest} {
-    continue
-  }
-  set flops [lsort -integer -index 0 $flops]
-  for {set i 0} {$i < [llength $flops] - 1} {incr i} {
-    lassign [lindex $flops $i] position_a name_a tree_a
-    lassign [lindex $flops [expr {$i + 1}]] position_b name_b tree_b
-    if {[dict exists $lockups $chain,$position_a] || $tree_a ne $register_tree || $tree_b ne $register_tree
-        || $name_a eq $register_name || $name_b eq $register_name} {
-      continue
-    }
-    set flop_a [$block findInst $name_a]
-    set flop_b [$block findInst $name_b]
-    set cost [expr {[distance [center $flop_a] $flop_center] + [distance $flop_center [center $flop_b]]}]
-    if {$splice eq "" || $cost < $splice_cost} {
-      set splice [list $chain $position_a $flop_a $flop_b]
-      set splice_cost $cost
-    }
-  }
-}
-if {$splice eq ""} {
-  utl::error FLW 989 "Rehearsal: no chain of $shortest flops has two neighbours on $register_tree."
-}
-lassign $splice splice_chain splice_position flop_a flop_b
-set scan_net [[$flop_b findITerm SI] getNet]
-set net $scan_net
-while {[set source [driver $net]] ne "NULL" && [regexp {^(BUF|HB\d)} [cell_name [$source getInst]]]} {
-  set net [[[$source getInst] findITerm A] getNet]
-}
-if {$source eq "NULL" || [$source getInst] ne $flop_a} {
-  utl::error FLW 990 "Rehearsal: the scan input of [$flop_b getName] does not come from [$flop_a getName]."
-}
-
 puts "Rehearsal: register $register_name ([cell_name $register]), setup [ps $register_setup] ps at D,\
-  gate [$clock_gate getName]"
+  gate [$clock_gate getName], [expr {$tried - 1}] registers passed over before it"
 puts "Rehearsal: cone of [llength $cone] gates, [llength $cone_inputs] inputs, island $island\
   [um $island_distance] um from the logic"
-puts "Rehearsal: splice into chain $splice_chain of $shortest flops after position $splice_position\
-  ([$flop_a getName] to [$flop_b getName]), [um $splice_cost] um through the spare"
+puts "Rehearsal: the spare takes position $place_position of chain $place_chain from the register\
+  (next [$flop_b getName])"
 
 # EDITS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -570,14 +633,18 @@ if {$output_span > $long_wire} {
 foreach iterm $moved_loads {
   reconnect $iterm $load_net
 }
-reconnect [$flop_b findITerm SI] $output
-
-set kept [sinks $register_qn]
-if {[llength $kept] > 1 || ([llength $kept] == 1 && ![scan_only [lindex $kept 0]])} {
-  utl::error FLW 993 "Rehearsal: $register_name still drives [llength $kept] loads beside its chain successor."
+foreach iterm $scan_loads {
+  reconnect $iterm $output
 }
-puts "Rehearsal: [llength $moved_loads] loads moved to [$spare_flop getName], [um $output_span] um apart\
-  ([expr {$output_buffer eq "" ? "no buffer" : "through [$output_buffer getName]"}])"
+
+# The old register must drive nothing, or a proof that pairs registers one
+# to one finds a load on a register without a partner.
+set kept [sinks $register_qn]
+if {[llength $kept] > 0} {
+  utl::error FLW 993 "Rehearsal: $register_name still drives [llength $kept] loads."
+}
+puts "Rehearsal: [llength $moved_loads] loads and [llength $scan_loads] scan loads moved to [$spare_flop getName],\
+  [um $output_span] um apart ([expr {$output_buffer eq "" ? "no buffer" : "through [$output_buffer getName]"}])"
 
 # ROUTE
 # Every touched net loses its detailed wires and is routed again from the
@@ -705,6 +772,9 @@ if {$violations > 0 || $antennas > 0} {
 # RECORD
 set record [open $record_file w]
 puts $record "register\t$register_name\t[cell_name $register]\t[ps $register_setup]"
+if {$register_given eq ""} {
+  puts $record "default\t$default_register\t[expr {$default_reason eq "" ? "taken" : $default_reason}]\t[expr {$tried - 1}]"
+}
 puts $record "clock_gate\t[$clock_gate getName]"
 puts $record "island\t$island\t[um $island_distance]"
 foreach gate $cone {
@@ -727,7 +797,10 @@ if {$output_buffer ne ""} {
 foreach iterm $moved_loads {
   puts $record "load\t[[$iterm getInst] getName]\t[pin_name $iterm]"
 }
-puts $record "splice\t$splice_chain\t$splice_position\t[$flop_a getName]\t[$flop_b getName]\t$register_tree\t[$spare_flop getName]"
+foreach iterm $scan_loads {
+  puts $record "scan_load\t[[$iterm getInst] getName]\t[pin_name $iterm]"
+}
+puts $record "chain_place\t$place_chain\t$place_position\t$register_name\t[$flop_b getName]\t$register_tree\t[$spare_flop getName]"
 puts $record "scan_net\t[$scan_net getName]"
 foreach buffer $hold_buffers {
   puts $record "hold_buffer\t[$buffer getName]\t[cell_name $buffer]\t[[[$buffer findITerm Y] getNet] getName]"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Chain list of the rehearsal layout: the base's, with the spare flop spliced in."""
+"""Chain list of the rehearsal layout: the base's, with the spare flop in the rebuilt register's place."""
 
 import argparse
 import re
@@ -27,13 +27,13 @@ def read_list(path):
     return header, summary, columns, rows
 
 
-def read_splice(path):
+def read_place(path):
     with open(path) as lines:
         for line in lines:
             fields = line.rstrip('\n').split('\t')
-            if fields[0] == 'splice':
+            if fields[0] == 'chain_place':
                 return int(fields[1]), int(fields[2]), fields[3], fields[4], fields[5], fields[6]
-    raise SystemExit(f'rehearsal chains: no splice in {path}')
+    raise SystemExit(f'rehearsal chains: no chain place in {path}')
 
 
 def flops_of(rows, chain):
@@ -48,35 +48,28 @@ def main():
     args = parser.parse_args()
 
     header, lockups, columns, rows = read_list(args.chains)
-    chain, position, flop_a, flop_b, tree, spare = read_splice(args.record)
+    chain, position, register, successor, tree, spare = read_place(args.record)
     chains = sorted({row[0] for row in rows})
     lengths = {number: len(flops_of(rows, number)) for number in chains}
 
-    # SPLICE POINT
+    # PLACE
     problems = []
     members = flops_of(rows, chain)
-    if lengths[chain] != min(lengths.values()):
-        problems.append(f'chain {chain} has {lengths[chain]} flops, not the fewest ({min(lengths.values())})')
-    if position + 1 >= len(members) or members[position][3] != flop_a or members[position + 1][3] != flop_b:
-        problems.append(f'{flop_a} and {flop_b} are not at positions {position} and {position + 1} of chain {chain}')
-    if any(row[0] == chain and row[2] == 'lockup' and row[1] == position for row in rows):
-        problems.append(f'a lock-up latch follows position {position} of chain {chain}')
+    index = next((number for number, row in enumerate(members) if row[1] == position), None)
+    if index is None or members[index][3] != register:
+        problems.append(f'{register} is not at position {position} of chain {chain}')
+    elif index + 1 >= len(members) or members[index + 1][3] != successor:
+        problems.append(f'{successor} does not follow {register} in chain {chain}')
+    elif members[index][4] != tree:
+        problems.append(f'{register} is on tree {members[index][4]}, not {tree}')
     if any(row[3] == spare for row in rows):
         problems.append(f'{spare} is in the base list already')
 
     # NEW LIST
-    # Every flop behind the spare moves one place on and holds the opposite
-    # polarity, since the spare inverts too.
+    # The spare takes the register's row: position, tree and polarity stay,
+    # since both flops invert.
     if not problems:
-        spare_row = [chain, position + 1, 'flop', spare, tree, str(1 - int(members[position][5]))]
-        for row in rows:
-            if row[0] == chain and row[1] > position:
-                row[1] += 1
-                if row[2] == 'flop':
-                    row[5] = str(1 - int(row[5]))
-        rows.append(spare_row)
-        rows.sort(key=lambda row: (row[0], row[1], row[2] != 'flop'))
-        lengths[chain] += 1
+        members[index][3] = spare
 
     if max(lengths.values()) - min(lengths.values()) > 1:
         problems.append(f'chain lengths {min(lengths.values())} to {max(lengths.values())} differ by more than one flop')
@@ -97,7 +90,7 @@ def main():
             inverted = flops_of(rows, number)[-1][5] == '0'
             out.write(f'# chain {number:2d}, {lengths[number]} flops, {lockups.get(number, 0)} lock-up latches, '
                       f'scan_out {"inverted" if inverted else "true"}\n')
-    print(f'PASS  chain list: {spare} at position {position + 1} of chain {chain}, now {lengths[chain]} flops; '
+    print(f'PASS  chain list: {spare} at position {position} of chain {chain} in place of {register}; '
           f'chains of {min(lengths.values())} to {max(lengths.values())} flops')
     return 0
 

@@ -26,7 +26,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 set register [lindex [dict get $record register] 0 0]
 set spare [lindex [dict get $record flop] 0 0]
-set flop_b [lindex [dict get $record splice] 0 3]
+set flop_b [lindex [dict get $record chain_place] 0 3]
 set loads [lmap entry [dict get $record load] {get_pins [join $entry /]}]
 
 proc pin {name} {
@@ -83,7 +83,7 @@ proc report {label check slack length start end} {
 # BASE PATHS
 if {$layout eq "base"} {
   set connections [expr {$mode eq "func" ? [list data [list -to [pin $register/D]] output [list -from [pin $register/CLK] -through $loads]] \
-    : [list scan [list -to [pin $flop_b/SI]]]}]
+    : [list scan_in [list -to [pin $register/SI]] scan_out [list -to [pin $flop_b/SI]]]}]
   foreach {label selection} $connections {
     foreach {check delay} {setup max hold min} {
       set end [worst $delay {*}$selection]
@@ -120,7 +120,7 @@ foreach {check delay} {setup max hold min} {
     report output $check [get_property $end slack] [path_length $same] [db_name [start_pin $end]] $finish
   } else {
     set end [worst $delay -to [pin $spare/SI]]
-    set start [lindex [dict get $base_paths scan,$check] 2]
+    set start [lindex [dict get $base_paths scan_in,$check] 2]
     set same [worst $delay -through [pin $start] -to [pin $spare/SI]]
     report scan_in $check [get_property $end slack] [path_length $same] $start $spare/SI
 

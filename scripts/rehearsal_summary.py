@@ -97,6 +97,11 @@ def main():
     out.append('')
     out.append(f'Register {register} ({register_master}), behind clock gate {record["clock_gate"][0][0]}, '
                f'with {register_setup} ps of setup at D in the base (flow constraints, both corners).')
+    if record['default']:
+        default, reason, passed = record['default'][0]
+        if reason != 'taken':
+            out.append(f'The default register {default} was passed over ({reason}); {passed} registers in name order '
+                       f'from it were passed over in all.')
     out.append(f'Island {island}, {island_distance} um from the logic.')
     out.append('')
 
@@ -115,6 +120,7 @@ def main():
     out.append('Cone inputs: ' + ', '.join(entry[0] for entry in record['cone_input']))
     out.append(f'Clock leaf {record["clock_leaf"][0][0]}, scan enable leaf {record["enable_leaf"][0][0]}.')
     out.append('Loads moved to the spare flop: ' + ', '.join(f'{inst}/{pin}' for inst, pin in record['load']))
+    out.append('Scan loads moved to the spare flop: ' + ', '.join(f'{inst}/{pin}' for inst, pin in record['scan_load']))
     span, limit = record['output_span'][0]
     out.append(f'The spare flop and its loads span {span} um (a BUFx4 of the island drives them beyond {limit} um).')
     out.append('')
@@ -134,10 +140,9 @@ def main():
     out.append('')
 
     # FIX PATHS
-    # The base has one scan connection (A to B), the counterpart of both new ones.
     rows = [('path', 'check', 'corner', 'base slack ps', 'rehearsal slack ps', 'base um', 'rehearsal um', 'detour um')]
     connections = (('data', 'func', 'data'), ('output', 'func', 'output'),
-                   ('scan_in', 'shift', 'scan'), ('scan_out', 'shift', 'scan'))
+                   ('scan_in', 'shift', 'scan_in'), ('scan_out', 'shift', 'scan_out'))
     for label, mode, base_label in connections:
         for corner, name in (('slow', 'SS'), ('fast', 'FF')):
             for check in ('setup', 'hold'):
@@ -146,7 +151,7 @@ def main():
                 if base is None or new is None:
                     rows.append((f'{label} ({mode})', check, name, 'missing', 'missing', '', '', ''))
                     continue
-                detour = f'{float(new[1]) - float(base[1]):+.1f}' if new[1] != '-' and label != 'scan_out' else ''
+                detour = f'{float(new[1]) - float(base[1]):+.1f}' if '-' not in (new[1], base[1]) else ''
                 rows.append((f'{label} ({mode})', check, name, f'{base[0]:+.1f}', f'{new[0]:+.1f}',
                              base[1], new[1], detour))
     out.append('Fix paths: worst slack at each end, and the pin to pin length of the base\'s worst path and of')
@@ -158,17 +163,10 @@ def main():
         if base and new:
             out.append(f'  {label}: base {plain(base[2])} to {plain(base[3])}; '
                        f'rehearsal {plain(new[2])} to {plain(new[3])}')
-    scan_in = paths.get(('rehearsal', 'shift', 'slow'), {}).get('scan_in', {}).get('setup')
-    scan_out = paths.get(('rehearsal', 'shift', 'slow'), {}).get('scan_out', {}).get('setup')
-    scan = paths.get(('base', 'shift', 'slow'), {}).get('scan', {}).get('setup')
-    if scan and scan_in and scan_out and '-' not in (scan_in[1], scan_out[1]):
-        spliced = float(scan_in[1]) + float(scan_out[1])
-        out.append(f'Splice detour: A to the spare to B takes {spliced:.1f} um against {float(scan[1]):.1f} um '
-                   f'from A to B ({spliced - float(scan[1]):+.1f} um).')
     out.append('')
 
     # CHAIN
-    chain, position, flop_a, flop_b, _, spare = record['splice'][0]
+    chain, position, register_place, successor, _, spare = record['chain_place'][0]
     summary = {}
     with open(args.chains) as lines:
         for line in lines:
@@ -176,8 +174,8 @@ def main():
             if found:
                 summary[found.group(1)] = (found.group(2), found.group(3))
     length, scan_out = summary[chain]
-    out.append(f'Chain {chain} spliced after position {position} ({flop_a} to {flop_b}): '
-               f'{spare} at position {int(position) + 1}, {length} flops, scan_out {scan_out}.')
+    out.append(f'Chain {chain}: {spare} at position {position} in place of {register_place}, before {successor}; '
+               f'{length} flops, scan_out {scan_out}.')
     out.append('')
 
     # HOLD BUFFERS
