@@ -91,9 +91,9 @@ rehearsal-layout: $(REHEARSAL_DIR)/$(TOP).def
 	@cat $(REHEARSAL_DIR)/summary.txt
 
 # SIGN-OFF AND OWN CHECKS
-# The grade's rehearsal configuration, then the scan flush, equivalence and
-# skew on the rehearsal's netlist, chain list, DEF and parasitics. Both run
-# before the verdict.
+# The grade's rehearsal configuration, then the scan flush, both equivalence
+# checks and skew on the rehearsal's netlist, chain list, DEF and
+# parasitics. Both run before the verdict.
 rehearsal: rehearsal-layout
 	@status=0; \
 	$(REHEARSAL_SIGNOFF) $(SIGNOFF_FLAGS) --out $(REHEARSAL_DIR)/signoff/full -j $(SIGNOFF_CORES) || status=1; \
@@ -108,11 +108,30 @@ rehearsal: rehearsal-layout
 # leaves the function as it is.
 REHEARSAL_EQUIVALENCE_NETLIST := $(REHEARSAL_DIR)/$(TOP)_named.v
 
+$(REHEARSAL_DIR)/$(TOP).v $(REHEARSAL_DIR)/record.tsv: | $(REHEARSAL_DIR)/$(TOP).def
+
 $(REHEARSAL_EQUIVALENCE_NETLIST): $(REHEARSAL_DIR)/$(TOP).v scripts/rehearsal_equivalence.py
 	$(FLOW_PYTHON) scripts/rehearsal_equivalence.py --netlist $(REHEARSAL_DIR)/$(TOP).v \
 		--record $(REHEARSAL_DIR)/record.tsv --out $@
 
-REHEARSAL_OWN_CHECKS := check-scan equivalence check-skew
+# EQUIVALENCE THROUGH THE REGISTER MAP
+# As a later metal-only fix is proved: the map from the stage's record pairs
+# the spare flop with the RTL register, and the netlist is proved against
+# the trunk's synthesis with registers paired one to one. The old register
+# keeps the RTL name in the netlist, so the map's copy gives it another.
+REHEARSAL_MAP            := $(REHEARSAL_DIR)/register_map.tsv
+REHEARSAL_MAPPED_NETLIST := $(REHEARSAL_DIR)/$(TOP)_displaced.v
+
+$(REHEARSAL_MAP) $(REHEARSAL_MAPPED_NETLIST) &: $(REHEARSAL_DIR)/$(TOP).v $(REHEARSAL_DIR)/record.tsv \
+		scripts/rehearsal_map.py
+	$(FLOW_PYTHON) scripts/rehearsal_map.py --netlist $(REHEARSAL_DIR)/$(TOP).v --record $(REHEARSAL_DIR)/record.tsv \
+		--map $(REHEARSAL_MAP) --out $(REHEARSAL_MAPPED_NETLIST)
+
+rehearsal-equivalence-mapped: $(REHEARSAL_MAP) $(REHEARSAL_MAPPED_NETLIST)
+	@$(MAKE) --no-print-directory equivalence-mapped MAPPED_NETLIST=$(REHEARSAL_MAPPED_NETLIST) \
+		MAPPED_MAP=$(REHEARSAL_MAP) MAPPED_DIR=$(REHEARSAL_DIR)/equivalence_mapped
+
+REHEARSAL_OWN_CHECKS := check-scan equivalence rehearsal-equivalence-mapped check-skew
 REHEARSAL_CHECK_VARS := CHECKS_DIR=$(REHEARSAL_DIR)/checks \
 	CHECKS_SCAN_NETLISTS=$(REHEARSAL_DIR)/$(TOP).v CHECKS_CHAINS=$(REHEARSAL_DIR)/scan_chains.tsv \
 	CHECKS_DEF=$(REHEARSAL_DIR)/$(TOP).def CHECKS_SPEF=$(REHEARSAL_RESULTS)/6_final.spef \
@@ -127,4 +146,4 @@ rehearsal-own-checks: | $(REHEARSAL_DIR)/$(TOP).def
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: rehearsal rehearsal-layout rehearsal-own-checks
+.PHONY: rehearsal rehearsal-layout rehearsal-own-checks rehearsal-equivalence-mapped
