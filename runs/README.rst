@@ -512,3 +512,12 @@ macros.
      -
      -
      - sign-off bench, RTL and layouts unchanged
+   * - ``rehearsal-2`` (rehearsal stage on the first release 1.6 bases: register search and chain place; 7 and 6 spares, 16 and 15 nets rerouted, 0 cells changed; own checks 4 of 4 each, mapped equivalence included; sign-off not run)
+     - 75b67a8, cd8e8de
+     - rehearsal ECO on the routed base, own checks
+     -
+     -
+     -
+     -
+     -
+     - 0 cells added, removed, resized or moved
