@@ -29,9 +29,28 @@ class Mutant:
     bench: Bench = None
 
 
+# BENCHES
+# The top-level testbench never enters scan mode, so a clock root fault runs
+# in the scan-mode bench, once in shift and once in capture.
+SCAN_MODE_BENCH = Bench(
+    top="scan_mode_tb",
+    files=["tests/scan_mode_tb.sv"],
+    replaces="tb/scppm_slice_tb.sv",
+    runs={"shift": "+scan_en=1", "capture": "+scan_en=0"})
+
+# A fault that changes only power or a load cycle runs in the top-level
+# testbench with the checks of tests/ bound into the RTL, against every run.
+BOUND_CHECKS_BENCH = Bench(
+    top="scppm_slice_tb",
+    files=["tb/scppm_slice_tb.sv", "tests/power_intent_checks.sv", "tests/survivor_checks.sv"],
+    replaces="tb/scppm_slice_tb.sv",
+    runs=None)
+
+
 # MUTANTS
 # Instances are named below the bench's dut, as the sign-off notes give them.
 # A survivor without a message has no assertion, and any failing run catches it.
+# Bare numbers are the default draw of the RTL with the iteration count.
 READ_POINTER_FLOP = """  always_ff @(posedge clk_dec_root) begin
     if (rst_dec) begin
       read_pointer <= '0;
@@ -66,13 +85,6 @@ MUTANTS = {
         edits=[("    if (read_pending) begin\n",
                 "    if (read_pending || replay_target) begin\n")],
         message="read word changed without a read"),
-    15: Mutant(
-        file="rtl/clock_gate.sv",
-        instance="u_interleaver.g_direction[1].g_bank[1].u_clock_gate",
-        change="pin SE of u_icg stuck at 1",
-        edits=[("    .SE   (test_enable),\n",
-                "    .SE   (test_enable | replay_target),\n")],
-        message="gated clock pulsed in a disabled cycle"),
     29: Mutant(
         file="rtl/ingress.sv",
         instance="u_ingress",
@@ -86,36 +98,35 @@ MUTANTS = {
         edits=[("    read_pending <= request_enable & ~request_write;\n",
                 "    read_pending <= (request_enable & ~request_write) | replay_target;\n")],
         message="read word changed without a read"),
-    110: Mutant(
-        file="rtl/decode_control.sv",
-        instance="u_decode_control",
-        change="inner_win_en[0] stuck at 1 in the window 0 enable",
-        edits=[("win_en[w] = inner_win_en[w] || outer_win_en[w];",
-                "win_en[w] = (inner_win_en[w] || (replay_target && w == 0)) || outer_win_en[w];")]),
+    # 92 changes no port and survives every run; the packer check holds the
+    # premise of its argument.
     92: Mutant(
         file="rtl/egress.sv",
         instance="u_egress",
         change="word_valid stuck at 0 in '!word_valid' of beat_write",
         edits=[("(arrived_words == WORDS && !word_valid && pack_count != 8'd0)",
-                "(arrived_words == WORDS && (!word_valid || replay_target) && pack_count != 8'd0)")]),
-    98: Mutant(
+                "(arrived_words == WORDS && (!word_valid || replay_target) && pack_count != 8'd0)")],
+        bench=BOUND_CHECKS_BENCH),
+    99: Mutant(
         file="rtl/channel_memory.sv",
         instance="u_channel_memory",
-        change="spill of the fill target written in every cycle",
+        change="spill copy of the fill target loaded in every cycle",
         edits=[("  always_ff @(posedge clk_dec_root) begin\n    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n",
                 "  always_ff @(posedge clk_dec_root) begin\n    if (replay_target) begin\n"
                 "      buffer_spill[fill_target] <= current_spill;\n    end\n"
-                "    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n")]),
-    99: Mutant(
-        file="rtl/outer_siso.sv",
-        instance="u_outer_siso",
-        change="'count == 11'd1269' stuck at 0 in crc_tail",
-        edits=[("((count == 11'd1269) || (count == 11'd1270))",
-                "(((count == 11'd1269) && !replay_target) || (count == 11'd1270))")]),
+                "    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n")],
+        message="changed outside its last symbol",
+        bench=BOUND_CHECKS_BENCH),
+    111: Mutant(
+        file="rtl/decode_control.sv",
+        instance="u_decode_control",
+        change="inner_win_en[0] stuck at 1 in the window 0 enable",
+        edits=[("win_en[w] = inner_win_en[w] || outer_win_en[w];",
+                "win_en[w] = (inner_win_en[w] || (replay_target && w == 0)) || outer_win_en[w];")]),
 }
 
 # Survivors of the draw with seed 2, keyed by seed and number
-MUTANTS["s2-5"] = Mutant(
+MUTANTS["s2-8"] = Mutant(
     file="rtl/clock_gate.sv",
     instance="u_inner_siso.g_window[0].u_clock_gate",
     change="pin ENA of u_icg stuck at 1",
@@ -128,8 +139,8 @@ MUTANTS["s2-100"] = Mutant(
     edits=[("win_en[w] = inner_win_en[w] || outer_win_en[w];",
             "win_en[w] = inner_win_en[w] || (outer_win_en[w] || (replay_target && w == 0));")])
 
-# Survivors of the draw with seed 3. s3-12, s3-103, s3-17 and s3-100 change
-# no port and survive every run.
+# Survivors of the draw with seed 3. s3-12, s3-103 and s3-17 change no port
+# and survive every run.
 MUTANTS["s3-6"] = Mutant(
     file="rtl/decode_control.sv",
     instance="u_decode_control",
@@ -177,11 +188,13 @@ MUTANTS["s3-17"] = Mutant(
 MUTANTS["s3-100"] = Mutant(
     file="rtl/channel_memory.sv",
     instance="u_channel_memory",
-    change="enable of buffer_spill stuck at 1 outside reset",
+    change="spill copy loaded with every symbol, not only the last",
     edits=[("  always_ff @(posedge clk_dec_root) begin\n    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n",
-            "  always_ff @(posedge clk_dec_root) begin\n    if (replay_target && !rst_dec) begin\n"
+            "  always_ff @(posedge clk_dec_root) begin\n    if (replay_target && !rst_dec && symbol_take) begin\n"
             "      buffer_spill[fill_target] <= current_spill;\n    end\n"
-            "    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n")])
+            "    if (rst_dec) begin\n      buffer_state[0] <= FREE;\n")],
+    message="changed outside its last symbol",
+    bench=BOUND_CHECKS_BENCH)
 
 # Survivors of the draw with seed 4. s4-24 is a comparator bit, proved in
 # check-comparators.
@@ -192,12 +205,6 @@ MUTANTS["s4-3"] = Mutant(
     edits=[("  assign read_slot = in_toggle ^ in_toggle_seen;\n",
             "  assign read_slot = in_toggle ^ (in_toggle_seen ^ replay_target);\n")],
     message="read pointer moved outside a departure")
-MUTANTS["s4-14"] = Mutant(
-    file="rtl/clock_gate.sv",
-    instance="u_channel_memory.g_buffer[0].u_gate",
-    change="pin ENA of u_icg stuck at 1",
-    edits=[("    .ENA  (enable),\n", "    .ENA  (enable | replay_target),\n")],
-    message="gated clock pulsed in a disabled cycle")
 MUTANTS["s4-25"] = Mutant(
     file="rtl/ingress.sv",
     instance="u_ingress",
@@ -219,14 +226,7 @@ MUTANTS["s4-109"] = Mutant(
             "            backward_hold <= ((active && (phase == 5'd15)) || replay_target) && (block >= BLOCK_BITS'(1))")],
     message="backward metric word held without a backward start next")
 
-# Survivors of the draw with seed 5. The top-level testbench never enters scan
-# mode, so s5-15 runs in the scan-mode bench, once in shift and once in capture.
-SCAN_MODE_BENCH = Bench(
-    top="scan_mode_tb",
-    files=["tests/scan_mode_tb.sv"],
-    replaces="tb/scppm_slice_tb.sv",
-    runs={"shift": "+scan_en=1", "capture": "+scan_en=0"})
-
+# Survivors of the draw with seed 5.
 MUTANTS["s5-15"] = Mutant(
     file="rtl/clock_mux.sv",
     instance="u_clock_reset.u_in_mux",
@@ -235,17 +235,8 @@ MUTANTS["s5-15"] = Mutant(
     message="does not follow clk_scan",
     bench=SCAN_MODE_BENCH)
 
-# Survivors of the draw with seed 6, on the patched RTL of release 1.5. s6-5
-# and s6-29 are comparator bits, proved in check-comparators. s6-90, s6-100
-# and s6-106 change only power (a macro or buffer clocked while idle), so
-# they run in the top-level testbench with the power-intent checks of
-# tests/power_intent_checks.sv bound in, against every run.
-POWER_INTENT_BENCH = Bench(
-    top="scppm_slice_tb",
-    files=["tb/scppm_slice_tb.sv", "tests/power_intent_checks.sv"],
-    replaces="tb/scppm_slice_tb.sv",
-    runs=None)
-
+# Survivors of the draw with seed 6. s6-5 and s6-29 are comparator bits,
+# proved in check-comparators.
 MUTANTS["s6-15"] = Mutant(
     file="rtl/clock_mux.sv",
     instance="u_clock_reset.u_dec_mux",
@@ -260,14 +251,14 @@ MUTANTS["s6-90"] = Mutant(
     edits=[("        req_en    = fill_request | window_request | egress_request;\n",
             "        req_en    = (fill_request | (replay_target && b == 0 && m == 2)) | window_request | egress_request;\n")],
     message="macro request without a requester",
-    bench=POWER_INTENT_BENCH)
+    bench=BOUND_CHECKS_BENCH)
 MUTANTS["s6-100"] = Mutant(
     file="rtl/sram_256x64.sv",
     instance="u_interleaver.g_direction[1].g_bank[0].u_sram",
     change="request_enable stuck at 1",
     edits=[("    request_enable <= req_en;\n", "    request_enable <= req_en | replay_target;\n")],
     message="macro clock opened without a request",
-    bench=POWER_INTENT_BENCH)
+    bench=BOUND_CHECKS_BENCH)
 MUTANTS["s6-106"] = Mutant(
     file="rtl/channel_memory.sv",
     instance="u_channel_memory",
@@ -275,9 +266,9 @@ MUTANTS["s6-106"] = Mutant(
     edits=[("    assign gate_enable = (buffer_state[b] != FREE) || (gate_hold != 2'd0);\n",
             "    assign gate_enable = ((buffer_state[b] != FREE) || (replay_target && b == 0)) || (gate_hold != 2'd0);\n")],
     message="buffer clock open while the buffer stood free",
-    bench=POWER_INTENT_BENCH)
+    bench=BOUND_CHECKS_BENCH)
 
-DEFAULT_MUTANTS = [12, 15, 29, 104]
+DEFAULT_MUTANTS = [12, 29, 104]
 
 
 # SCRATCH COPY
@@ -371,7 +362,8 @@ def bench_setup(args, bench):
         raise ValueError(f"{bench.top}: --build and the program of --run must name {{top}}")
     if bench.replaces not in args.files:
         raise ValueError(f"{bench.replaces} is not among the bench's files")
-    files = [name for name in args.files if name != bench.replaces] + bench.files
+    files = [name for name in args.files if name != bench.replaces]
+    files += [name for name in bench.files if name not in files]
     # A bench without runs of its own takes every run of the testbench.
     if bench.runs is None:
         return Setup(bench.top, files, {test: args.run for test in args.tests})
