@@ -193,12 +193,12 @@ check-views:
 	done; exit $$status
 
 # SURVIVOR REPLAY
-# Mutation survivors that the RTL assertions or the scan-mode bench answer,
-# each replayed in a scratch copy of the RTL against every run of its bench.
-# CHECKS_SURVIVORS can name the others (92, 98, 99, s3-12, s3-17, s3-100 and
-# s3-103), which still survive and fail the target.
-CHECKS_SURVIVORS    ?= 12 15 29 104 110 s2-5 s2-100 s3-6 s3-92 s3-105 s4-3 s4-14 s4-25 s4-100 s4-109 s5-15 \
-	s6-15 s6-90 s6-100 s6-106
+# Mutation survivors that the RTL assertions, the checks bound in from tests/
+# or the scan-mode bench answer, each replayed in a scratch copy of the RTL
+# against every run of its bench. CHECKS_SURVIVORS can name the others (92,
+# s3-12, s3-17 and s3-103), which still survive and fail the target.
+CHECKS_SURVIVORS    ?= 12 29 99 104 111 s2-8 s2-100 s3-6 s3-92 s3-100 s3-105 s4-3 s4-25 s4-100 s4-109 \
+	s5-15 s6-15 s6-90 s6-100 s6-106
 CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps \
 	--top-module {top} -I{work}/sim {files} --Mdir {work}/obj
 
