@@ -7,9 +7,11 @@
 # Each target is sign-off's 8 ps, the class's measured need and a cushion;
 # the specification (Spare cells and metal-only fixes, Hold targets) gives
 # the measurement. A grade without an entry keeps the constraints' 17 ps.
+# The 1.25 GHz targets come from the first release 1.6 layout of that grade
+# (flops 4.5 ps, macro inputs 4.8 ps), the 1.0 GHz ones from release 1.4's base.
 set ::hold_targets {
   1g0  {flops 15.5 macros 16}
-  1g25 {flops 16.5 macros 15.5}
+  1g25 {flops 14.5 macros 15}
 }
 
 proc set_hold_targets {clocks {default ""}} {
