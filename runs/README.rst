@@ -521,3 +521,12 @@ macros.
      -
      -
      - 0 cells added, removed, resized or moved
+   * - ``mutants-5`` (folded RTL: function checks of both grades, 28 of 30 and 16 of 20, coverage 99.8 / 99.0%; seeds 2 to 6 drawn again; replay 23 of 23 per grade with the copy check, comparator proofs 6 of 6)
+     - 8c32a9b
+     - function checks, mutation draws, survivor replay
+     -
+     -
+     -
+     -
+     -
+     - sign-off bench and RTL unchanged
