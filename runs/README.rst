@@ -530,3 +530,48 @@ macros.
      -
      -
      - sign-off bench and RTL unchanged
+   * - ``signoff-13`` (1.0 GHz, first layout of the folded RTL: FAIL, clock slew 88.9 ps at TT on a macro gate's leaf, and record)
+     - eff4b7b, 0b884b7
+     - sign-off
+     - +49.4 ps
+     - 0
+     - +4.0 ps
+     - 0
+     - 0
+     - 15,231.4
+   * - ``signoff-14`` (1.0 GHz layout of release 1.6, recorded: PASS, 28 passed; own checks 9 of 9; ``fold-1``)
+     - a76e0b6
+     - sign-off
+     - +45.2 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0
+     - 15,222.7
+   * - ``signoff-15`` (1.25 GHz, first layout of the folded RTL, recorded: PASS, 28 passed, but 4,210 hold buffers over 4,000; ``margin-2`` read on it)
+     - 0b884b7
+     - sign-off
+     - +39.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 15,800.1
+   * - ``margin-2`` (hold need by class on ``signoff-14`` and ``signoff-15``: 1.0 GHz 4.2 / 4.6 ps, 1.25 GHz 4.5 / 4.8 ps at registers / macros; ``fold-1``)
+     - b9ef05d
+     - timer comparison
+     -
+     -
+     -
+     -
+     -
+     - 1.25 GHz targets 14.5 / 15 ps
+   * - ``signoff-16`` (1.25 GHz layout of release 1.6, recorded: PASS, 28 passed, 2,384 hold buffers; own checks 9 of 9; ``fold-1``)
+     - 67cb54a
+     - sign-off
+     - +39.7 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 15,691.7

@@ -13,31 +13,18 @@ scppm_slice,synth_cells,84093
 scppm_slice,timed_endpoints,115438
 scppm_slice,wire_length_um,601604
 scppm_slice_1g25,bench_codeword_cycles,17612
-scppm_slice_1g25,cell_area_um2,15693.2
+scppm_slice_1g25,cell_area_um2,15691.7
 scppm_slice_1g25,core_area_um2,39034.3
 scppm_slice_1g25,die_area_um2,40809.1
 scppm_slice_1g25,excepted_endpoints,0
 scppm_slice_1g25,exceptions,5
-scppm_slice_1g25,hold_slack_ns,0.007834
+scppm_slice_1g25,hold_slack_ns,0.008272
 scppm_slice_1g25,period_ns,0.8
-scppm_slice_1g25,power_mw,84.8782
-scppm_slice_1g25,setup_slack_ns,0.044016
-scppm_slice_1g25,synth_cells,85854
-scppm_slice_1g25,timed_endpoints,115418
-scppm_slice_1g25,wire_length_um,611623
-scppm_slice_1g25_eco,bench_codeword_cycles,17612
-scppm_slice_1g25_eco,cell_area_um2,15693.2
-scppm_slice_1g25_eco,core_area_um2,39034.3
-scppm_slice_1g25_eco,die_area_um2,40809.1
-scppm_slice_1g25_eco,excepted_endpoints,0
-scppm_slice_1g25_eco,exceptions,5
-scppm_slice_1g25_eco,hold_slack_ns,0.007834
-scppm_slice_1g25_eco,period_ns,0.8
-scppm_slice_1g25_eco,power_mw,84.8873
-scppm_slice_1g25_eco,setup_slack_ns,0.044298
-scppm_slice_1g25_eco,synth_cells,86217
-scppm_slice_1g25_eco,timed_endpoints,115438
-scppm_slice_1g25_eco,wire_length_um,613605
+scppm_slice_1g25,power_mw,85.6117
+scppm_slice_1g25,setup_slack_ns,0.039692
+scppm_slice_1g25,synth_cells,86217
+scppm_slice_1g25,timed_endpoints,115438
+scppm_slice_1g25,wire_length_um,607794
 scppm_slice_1g25_rehearsal,bench_codeword_cycles,17612
 scppm_slice_1g25_rehearsal,cell_area_um2,15693.2
 scppm_slice_1g25_rehearsal,core_area_um2,39034.3
@@ -51,19 +38,6 @@ scppm_slice_1g25_rehearsal,setup_slack_ns,0.044016
 scppm_slice_1g25_rehearsal,synth_cells,85854
 scppm_slice_1g25_rehearsal,timed_endpoints,115423
 scppm_slice_1g25_rehearsal,wire_length_um,611654
-scppm_slice_eco,bench_codeword_cycles,17612
-scppm_slice_eco,cell_area_um2,15196.5
-scppm_slice_eco,core_area_um2,39034.3
-scppm_slice_eco,die_area_um2,40809.1
-scppm_slice_eco,excepted_endpoints,0
-scppm_slice_eco,exceptions,5
-scppm_slice_eco,hold_slack_ns,0.007958
-scppm_slice_eco,period_ns,1
-scppm_slice_eco,power_mw,68.1284
-scppm_slice_eco,setup_slack_ns,0.046913
-scppm_slice_eco,synth_cells,84093
-scppm_slice_eco,timed_endpoints,115438
-scppm_slice_eco,wire_length_um,621841
 scppm_slice_rehearsal,bench_codeword_cycles,17612
 scppm_slice_rehearsal,cell_area_um2,15196.5
 scppm_slice_rehearsal,core_area_um2,39034.3
