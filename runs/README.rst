@@ -548,7 +548,7 @@ macros.
      - 0
      - 0
      - 15,222.7
-   * - ``signoff-15`` (1.25 GHz, first layout of the folded RTL, recorded: PASS, 28 passed, but 4,210 hold buffers over 4,000; ``margin-2`` read on it)
+   * - ``signoff-15`` (1.25 GHz, first layout of the folded RTL, recorded: PASS, 28 passed, but 4,210 hold buffers over 4,000; ``margin-3`` read on it)
      - 0b884b7
      - sign-off
      - +39.7 ps
@@ -557,7 +557,7 @@ macros.
      - 0
      - 0
      - 15,800.1
-   * - ``margin-2`` (hold need by class on ``signoff-14`` and ``signoff-15``: 1.0 GHz 4.2 / 4.6 ps, 1.25 GHz 4.5 / 4.8 ps at registers / macros; ``fold-1``)
+   * - ``margin-3`` (hold need by class on ``signoff-14`` and ``signoff-15``: 1.0 GHz 4.2 / 4.6 ps, 1.25 GHz 4.5 / 4.8 ps at registers / macros; excerpts ``margin-3-1g0.txt``, ``margin-3-1g25.txt``, ``fold-1``)
      - b9ef05d
      - timer comparison
      -

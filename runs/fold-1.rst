@@ -59,7 +59,7 @@ What failed on the way
   caught in the stage log before any run read it.
 - ``signoff-15`` (1.25 GHz, first layout) passed, but the layout had 4,210
   hold buffers against the limit of 4,000, nearly all on scan inputs (2,346
-  in the inner SISO, 552 in the outer). ``make margin`` on it read the
+  in the inner SISO, 552 in the outer). ``make margin`` on it (``margin-3``) read the
   flow's timer at most 4.5 ps optimistic at register endpoints near the
   limit and 4.8 ps at macro inputs, against 6.3 and 5.1 ps on release 1.4's
   base, so the grade's hold targets dropped from 16.5 and 15.5 ps to 14.5
