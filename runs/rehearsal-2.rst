@@ -217,6 +217,23 @@ hand in ``build/rehearsal/equivalence_bad``, failed:
    * - wrong register: the unused spare flop ``spare_g043b_SDFHx1_0`` named ``total[1][0]``
      - no answer (exit 2), a load rests on the real spare, which has no partner, 1 min 45 s
 
+The release 1.6 base of the 1.25 GHz grade
+------------------------------------------
+
+The 1.25 GHz grade was routed again from global routing with lower hold
+targets (``fold-1``), so its final base is ``eb9d16f3...``
+(``eb9d16f3a0c665edd7b417d1234369505dd6cc1eef16e4bbaf612621b11087e8``), the
+layout of ``signoff-16``. The stage and its own checks were run again on it
+at 67cb54a (``make GRADE=1g25 FLOW_THREADS=4 rehearsal-layout`` and
+``rehearsal-own-checks``). The stage took the same register
+(``total[5][0]`` of outer window 1, 48 passed over), 6 spares of island
+g054a, 15 nets rerouted (6 new, 9 with changed connections) and chain 9 at
+position 641; its fix paths kept +543.6 ps of setup at SS into the register
+(base +541.4 ps) and +101.9 ps out of it (base +116.0 ps), and the worst hold
+at FF was +21.7 ps on the scan input. The own checks passed 4 of 4, both
+equivalence proofs EQUIVALENT. The 1.0 GHz base did not change after this
+record was made (``d78a825b...`` is the layout of ``signoff-14``).
+
 What failed on the way
 ----------------------
 

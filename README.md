@@ -24,8 +24,10 @@ again from the release 1.6 layout.
 
 ## Targets and results
 
-Release 1.6 has not been signed off yet, so its cells read "not yet run" and
-are filled with the run and commit that measure them. Release 1.5's figures come
+Release 1.6's figures come from the recorded whole runs `signoff-14` (1.0 GHz,
+layout of a76e0b6) and `signoff-16` (1.25 GHz, layout of 67cb54a), from the
+own checks on those layouts, from the layout record `fold-1`, and from the
+release run on 421ba68, which rebuilds the same layouts. Release 1.5's figures come
 from the recorded whole runs `eco-3` (1.0 GHz) and `eco-4` (1.25 GHz) on the ECO
 layouts of 20d2c22 with the patched copy of 6f03f35, from the own checks on
 those layouts, and from the release run `release-1.5` on db6df02, whose code
@@ -34,32 +36,32 @@ release 1.6.
 
 | target | limit | 1.0 GHz, 1.6 | 1.25 GHz, 1.6 | run, commit of 1.6 | 1.0 GHz, 1.5 | 1.25 GHz, 1.5 | run, commit of 1.5 |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| iteration count in bits 27:24 of beat 78 | every codeword, 1 to 8 | not yet run | not yet run | not yet run | compared on every codeword of 12 runs | the same | `eco-3`, `eco-4` bench, 6f03f35 |
-| cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | not yet run | not yet run | not yet run | 17,612 | 17,612 | bench run `workload` of `eco-3`, `eco-4` |
-| lock, design, bench, coverage, mutants | pass; mutants 85% / 70% | not yet run | not yet run | not yet run | pass, 12 runs, 93.3 / 80% | pass, 12 runs, 93.3 / 80% | `eco-3`, `eco-4`, 20d2c22 |
-| gate-level simulation, equivalence, structure, crossings | pass | not yet run | not yet run | not yet run | pass | pass | `eco-3`, `eco-4`, 20d2c22 |
+| iteration count in bits 27:24 of beat 78 | every codeword, 1 to 8 | compared on every codeword of 12 runs | the same | `signoff-14`, `signoff-16` bench | compared on every codeword of 12 runs | the same | `eco-3`, `eco-4` bench, 6f03f35 |
+| cycles a codeword, 8 iterations, `WINDOWS` = 2 | at most 18,000 | 17,612 | 17,612 | bench run `workload` of `signoff-14`, `signoff-16` | 17,612 | 17,612 | bench run `workload` of `eco-3`, `eco-4` |
+| lock, design, bench, coverage, mutants | pass; mutants 85% / 70% | pass, 12 runs, 93.3 / 80% | pass, 12 runs, 93.3 / 80% | `signoff-14`, `signoff-16` | pass, 12 runs, 93.3 / 80% | pass, 12 runs, 93.3 / 80% | `eco-3`, `eco-4`, 20d2c22 |
+| gate-level simulation, equivalence, structure, crossings | pass | pass | pass | `signoff-14`, `signoff-16` | pass | pass | `eco-3`, `eco-4`, 20d2c22 |
 | frozen: base layers, pins, pin order, outline | 0 cells added, removed, resized or moved | no ECO | no ECO | | 0, 104 nets rerouted (at most 120) | 0, 107 nets rerouted (at most 120) | `eco-3`, `eco-4`, 20d2c22 |
-| equivalence of the final netlist to the RTL | proven | not yet run | not yet run | not yet run | proven through the resynthesis, registers paired by the ECO stage's map | the same | own checks, 20d2c22 |
-| mutation survivors answered by assertions or the bench | fail the bench | not yet run | not yet run | not yet run | 16 of 16, unmutated benches pass; 20 of 20 with the seed-6 entries | the same | own checks, 20d2c22; `mutants-4`, c1c8e0d |
-| spares in use (logic, island hold buffers) | within the islands in reach | not yet run | not yet run | not yet run | 45 (42, 3) of 2,892 | 49 (47, 2) of 3,042 | `eco-iterations-1`, 20d2c22 |
-| cells after layout (logic, spares, no fill, taps or decap) | at most 100,000 | not yet run | not yet run | not yet run | 95,338 | 98,242 | `eco-3`, `eco-4`, 20d2c22 |
-| die area (goal) | at most 40,810 um2 | not yet run | not yet run | not yet run | 40,809 um2 | 40,809 um2 | `eco-3`, `eco-4`, 20d2c22 |
-| cell area, logic + spares (1.0 GHz goal) | 15,100 um2 + release 1.4's spares, 293.8 um2 = 15,393.9 | not yet run | not yet run | not yet run | 15,196.5 um2 | 15,693.2 um2 | `eco-3`, `eco-4`, 20d2c22 |
-| setup slack at SS, `func` / `shift` (goal) | at least +20 ps each | not yet run | not yet run | not yet run | +46.9 ps / +4.44 ns | +44.3 ps / +4.45 ns | `eco-3`, `eco-4`, 20d2c22 |
+| equivalence of the final netlist to the RTL | proven | proven | proven | own checks | proven through the resynthesis, registers paired by the ECO stage's map | the same | own checks, 20d2c22 |
+| mutation survivors answered by assertions or the bench | fail the bench | 23 of 23, unmutated benches pass | the same | own checks; `mutants-5`, 64c4d30 | 16 of 16, unmutated benches pass; 20 of 20 with the seed-6 entries | the same | own checks, 20d2c22; `mutants-4`, c1c8e0d |
+| spares in use (logic, island hold buffers) | within the islands in reach | 0 of 2,952 | 0 of 3,042 | `fold-1` | 45 (42, 3) of 2,892 | 49 (47, 2) of 3,042 | `eco-iterations-1`, 20d2c22 |
+| cells after layout (logic, spares, no fill, taps or decap) | at most 100,000 | 95,822 | 97,851 | `signoff-14`, `signoff-16` | 95,338 | 98,242 | `eco-3`, `eco-4`, 20d2c22 |
+| die area (goal) | at most 40,810 um2 | 40,809 um2 | 40,809 um2 | `signoff-14`, `signoff-16` | 40,809 um2 | 40,809 um2 | `eco-3`, `eco-4`, 20d2c22 |
+| cell area, logic + spares (1.0 GHz goal) | 15,100 um2 + release 1.4's spares, 293.8 um2 = 15,393.9 | 15,222.7 um2 | 15,691.7 um2 | `signoff-14`, `signoff-16` | 15,196.5 um2 | 15,693.2 um2 | `eco-3`, `eco-4`, 20d2c22 |
+| setup slack at SS, `func` / `shift` (goal) | at least +20 ps each | +45.2 ps / +4.45 ns | +39.7 ps / +4.46 ns | `signoff-14`, `signoff-16` | +46.9 ps / +4.44 ns | +44.3 ps / +4.45 ns | `eco-3`, `eco-4`, 20d2c22 |
 | setup slack of the fix paths at SS (flow's timer) | at least +20 ps | no ECO | no ECO | | +201.0 ps | +89.7 ps | `eco-iterations-1`, 20d2c22 |
-| hold slack, worst of both modes and corners | met | not yet run | not yet run | not yet run | +8.0 ps (FF) | +7.8 ps (FF) | `eco-3`, `eco-4`, 20d2c22 |
-| hold buffers, flow's and islands' | at most 4,000 | not yet run | not yet run | not yet run | 2,603 (2,600 + 3) | 3,489 (3,487 + 2) | `eco-iterations-1`, 20d2c22 |
-| routing, LVS (metal to pins), antenna | clean | not yet run | not yet run | not yet run | pass | pass | `eco-3`, `eco-4`, 20d2c22 |
-| DRC | clean | not yet run | not yet run | not yet run | 0 judged markers, 84 of 416 windows | the same | `eco-3`, `eco-4`, 20d2c22 |
-| clock skew within `clk_dec`, SS / FF, macros counted | at most 80 ps | not yet run | not yet run | not yet run | 60.4 / 37.5 ps | 42.2 / 26.8 ps | own checks, 20d2c22 |
-| clock skew `clk_dec` with `clk_in` / `clk_out`, SS | at most 80 ps | not yet run | not yet run | not yet run | -6.0 / -18.0 ps | 39.7 / -7.2 ps | own checks, 20d2c22 |
-| insertion `clk_dec` / `clk_in` / `clk_out`, SS | 350 / 420 / 420 ps | not yet run | not yet run | not yet run | 334.0 / 301.3 / 303.7 ps | 336.5 / 346.3 / 310.3 ps | own checks, 20d2c22 |
-| SLVT share of cells | at most 28% | not yet run | not yet run | not yet run | 0.0% | 3.1% | own checks, 20d2c22 |
-| scan chains | 16, equal within one flop | not yet run | not yet run | not yet run | 1,424 to 1,425, flushed with the new table | the same | own checks, 20d2c22 |
-| control outputs known after reset | no X | not yet run | not yet run | not yet run | pass | pass | own checks, 20d2c22 |
-| static IR drop | 1.0% block share of 3% | not yet run | not yet run | not yet run | 0.378% | 0.579% | `eco-3`, `eco-4`, 20d2c22 |
-| power, workload at TT | 1.0 GHz goal at most 84.0 mW | not yet run | not yet run | not yet run | 68.13 mW | 84.89 mW | `eco-3`, `eco-4`, 20d2c22 |
-| Liberty views against the flat layout, each port | within 2 ps | not yet run | not yet run | not yet run | 1.30 ps | 0.94 ps | own checks, 20d2c22 |
+| hold slack, worst of both modes and corners | met | +4.2 ps (FF, `shift`) | +8.3 ps (FF) | `signoff-14`, `signoff-16` | +8.0 ps (FF) | +7.8 ps (FF) | `eco-3`, `eco-4`, 20d2c22 |
+| hold buffers, flow's and islands' | at most 4,000 | 2,710 | 2,384 | `fold-1` | 2,603 (2,600 + 3) | 3,489 (3,487 + 2) | `eco-iterations-1`, 20d2c22 |
+| routing, LVS (metal to pins), antenna | clean | pass | pass | `signoff-14`, `signoff-16` | pass | pass | `eco-3`, `eco-4`, 20d2c22 |
+| DRC | clean | 0 judged markers, 84 of 416 windows | the same | `signoff-14`, `signoff-16` | 0 judged markers, 84 of 416 windows | the same | `eco-3`, `eco-4`, 20d2c22 |
+| clock skew within `clk_dec`, SS / FF, macros counted | at most 80 ps | 57.9 / 32.4 ps | 48.6 / 36.6 ps | own checks | 60.4 / 37.5 ps | 42.2 / 26.8 ps | own checks, 20d2c22 |
+| clock skew `clk_dec` with `clk_in` / `clk_out`, SS | at most 80 ps | 23.5 / 16.1 ps | -39.7 / -25.5 ps | own checks | -6.0 / -18.0 ps | 39.7 / -7.2 ps | own checks, 20d2c22 |
+| insertion `clk_dec` / `clk_in` / `clk_out`, SS | 350 / 420 / 420 ps | 320.2 / 297.9 / 294.0 ps | 328.2 / 329.7 / 315.2 ps | own checks | 334.0 / 301.3 / 303.7 ps | 336.5 / 346.3 / 310.3 ps | own checks, 20d2c22 |
+| SLVT share of cells | at most 28% | 0.0% | 2.1% | own checks | 0.0% | 3.1% | own checks, 20d2c22 |
+| scan chains | 16, equal within one flop | 1,424 to 1,425, flushed | the same | own checks | 1,424 to 1,425, flushed with the new table | the same | own checks, 20d2c22 |
+| control outputs known after reset | no X | pass | pass | own checks | pass | pass | own checks, 20d2c22 |
+| static IR drop | 1.0% block share of 3% | 0.344% | 0.430% | `signoff-14`, `signoff-16` | 0.378% | 0.579% | `eco-3`, `eco-4`, 20d2c22 |
+| power, workload at TT | 1.0 GHz goal at most 84.0 mW | 67.91 mW | 85.61 mW | `signoff-14`, `signoff-16` | 68.13 mW | 84.89 mW | `eco-3`, `eco-4`, 20d2c22 |
+| Liberty views against the flat layout, each port | within 2 ps | 1.20 ps | 0.58 ps | own checks | 1.30 ps | 0.94 ps | own checks, 20d2c22 |
 | LEF abstract | unchanged | not yet run | not yet run | not yet run | byte for byte the base's | the same | `release-1.5` hand-off, db6df02 |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | not yet run | not yet run | not yet run | 56 of 56 | 56 of 56 | `release-1.5` hand-off, db6df02 |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | not yet run | not yet run | not yet run | `SIGNOFF PASS` (30 passed), own checks 9 of 9 | the same | `release-1.5`, db6df02 |
@@ -80,8 +82,10 @@ The test command, which CI runs (`.ci/run`), is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 and the model's self-checks once, then for each grade synthesis, the layout
 through placement, the floorplan check, equivalence of the placed netlist to
-the RTL and the sign-off command's early run on the placed DEF, and for the
-1.25 GHz grade its bench at 0.8 ns.
+the RTL, the sign-off command's early run on the placed DEF, and the bench
+with the order check and the power-intent checks bound in, every run and
+their broken copies; the 1.25 GHz grade's bench runs at 0.8 ns. The order
+case runs at `WINDOWS` 1, 2 and 3 once.
 
 Every target takes `GRADE=1g0` (the default, build folder `build`) or
 `GRADE=1g25` (`build/1g25`). `make signoff` and `make handoff` take both grades
@@ -118,20 +122,23 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
   does (`views-3`).
 - `WINDOWS` 1 and 3 are simulated against the model but not laid out,
   equivalence-checked or signed off.
-- Cells: about 84,000 after synthesis (84,105 and 86,229 in the first release
-  1.6 syntheses) against about 50,000 in the requirements. The planned size was
-  corrected to the measured one (`synth-1`). After layout the flow's final
-  report of the first release 1.6 layouts gives 95,918 cells at 1.0 GHz and
-  99,677 at 1.25 GHz against the limit of 100,000, which leaves the 1.25 GHz
-  grade 323 cells.
+- Cells: about 84,000 after synthesis (84,105 and 86,229 in the release 1.6
+  syntheses) against about 50,000 in the requirements. The planned size was
+  corrected to the measured one (`synth-1`). After layout the release 1.6
+  layouts have 95,822 cells at 1.0 GHz and 97,851 at 1.25 GHz against the
+  limit of 100,000 (`signoff-14`, `signoff-16`). The first 1.25 GHz layout had
+  99,677, of which 4,210 hold buffers (`fold-1`).
 - The 1.0 GHz cell area goal takes release 1.4's spares (2,892 cells, 293.8
   um2) on top of 15,100 um2. The first release 1.6 layout places 2,952 spares
   (299.9 um2), so its logic keeps 6.1 um2 less than 15,100 um2.
-- Bench: the sign-off command refuses a bind in its bench, so the checker of
-  the whole order rule of the iteration count and the power-intent checks run
-  only in `make sim-checkers`, `windows-checkers` and `checker-faults`, which
-  neither sign-off nor CI calls. In sign-off the rule is held by three
-  per-cycle RTL checks and the `backpressure` run.
+- Pending, tool: the sign-off command refuses a bind in its bench (its
+  `bench/inside` item), because its gate-level and mutant checks build the
+  same bench on netlists, so the order checker and the power-intent checks
+  are not in the sign-off bench and count in none of its mutation figures.
+  The smallest own check stands in: `make sim-checkers` and `checker-faults`
+  run after the own checks in each grade's `make signoff` and in `make ci`,
+  and `make windows-checkers` in `make ci`. In sign-off itself the order rule
+  is held by three per-cycle RTL checks and the `backpressure` run.
 - The bench checks each fixed codeword's `out_last` cycle against the model's
   latency rule, whose 334-cycle term was measured on this RTL. A fault that
   reads the current setting in place of the buffered copy cannot be seen at
@@ -143,11 +150,11 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
   so its draws keep listing survivors that the RTL assertions or the scan-mode
   bench answer, which `make check-survivors` shows failing (20 entries).
   Three seed-6 entries fail power-intent checks that are bound into the RTL
-  by the replay and `make sim-checkers`, not in the sign-off bench
-  (`mutants-4`). Six comparator
-  bits are proved (`make check-comparators`), and survivors 92, 98, 99, s3-12,
-  s3-17, s3-100 and s3-103 keep written arguments (`mutants-1`, `mutants-2`).
-  Release 1.6's draw is still to be run.
+  by the replay and `make sim-checkers`, not in the sign-off bench. On the
+  folded RTL sign-off's draw catches 28 of 30 and 16 of 20 in both grades,
+  the replay catches 23 of 23 per grade, six comparator bits are proved
+  (`make check-comparators`), and survivors 92, s3-12, s3-17 and s3-103 keep
+  written arguments (`mutants-5`).
 - Sign-off's `rtl` check leaves about 40 of 69,940 compare points on 20,000
   random cycles, not on a proof. The own equivalence proves the final netlist
   equal to the RTL at every point with `scan_en` held at 0 (`make
@@ -160,8 +167,12 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
 - Detour cost: the specification's figures come from the SS Liberty tables
   with one averaged wire RC and one receiving stage, not from a timed layout.
   At 10 um only an `INVx4` fits within the +20 ps setup goal.
-- Hold targets rest on one layout per grade, the first spare base. Later
-  layouts are not measured again, and their sign-off hold is the check.
+- Hold targets rest on one layout per grade. The 1.25 GHz targets were taken
+  again from its first release 1.6 layout (14.5 and 15 ps, `margin-3`). The
+  same table on the 1.0 GHz layout asks 14.5 and 15 ps, but that layout keeps
+  release 1.4's 15.5 and 16 ps, with which it was recorded before the table
+  was read (2,710 hold buffers, hold +4.2 ps). The table was not read again
+  on the final 1.25 GHz layout.
 - In release 1.4's 1.25 GHz base the power recovery of the hold ECO ended
   2 ps under its aim and was taken back by the router, so that grade kept its
   repaired sizes (3.1% SLVT, 84.88 mW).
