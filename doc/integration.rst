@@ -43,8 +43,8 @@ What changes:
 
 - Every standard cell is placed anew, so the final netlist, SPEF, Liberty
   views, GDS, routed database and chain table are new, and the figures of
-  the release 1.4 section below must be measured again. The sign-off
-  figures of release 1.6 are not yet run (README, Targets and results).
+  the release 1.4 section below are measured again below. The sign-off
+  figures of release 1.6 are in the README (Targets and results).
 - The standalone SDC files name the reference pins that the new layout's
   sign-off takes, so they hold only for release 1.6.
 - The spare list is new. It lists every spare of the new layout with its
@@ -57,8 +57,10 @@ What changes:
 The chains and spares below are read from the first release 1.6 layouts of
 each grade, made from the trunk's RTL of eff4b7b, the 1.25 GHz one with the
 port-register walk of 0b884b7. The chains are those of the stitch's chain
-table, and the islands are counted in the routed DEF. The release run rebuilds them, and its hand-off
-chain table and spare list are the ones to use.
+table, and the islands are counted in the routed DEF. The released layouts
+(``signoff-14`` and ``signoff-16``) changed only after placement, at the
+clock tree and at global routing, so they keep these chains and islands. The
+hand-off's chain table and spare list are the ones to use.
 
 .. list-table:: Scan chains, release 1.5 against release 1.6
    :header-rows: 1
@@ -115,6 +117,58 @@ grade has two lock-up latches, in chains 0 and 15.
 The grid islands follow each layout's own global placement, so the 1.0 GHz
 grade gained two. The spares hold 204 and 210 flops. Their clocks are tied
 low, so they stay unclocked registers until a fix uses them.
+
+Worst slack of each interface on the released layouts (``make
+report-ports``, the flow's extraction, on the layouts of ``signoff-14`` and
+``signoff-16``), ``func`` setup / hold in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.25 GHz, SS
+     - 1.25 GHz, FF
+   * - west inputs (``in_data``, ``in_tag``, ``in_valid``)
+     - +522.7 / +91.6
+     - +600.5 / +77.4
+     - +191.8 / +53.3
+     - +241.5 / +51.0
+   * - west outputs (``in_credit``, ``clk_in_phase``)
+     - +327.1 / +119.5
+     - +399.8 / +55.6
+     - +135.5 / +111.9
+     - +211.2 / +49.6
+   * - east input (``out_ready``)
+     - +1643.3 / +162.0
+     - +1858.6 / +64.2
+     - +1038.2 / +71.8
+     - +1156.4 / +26.1
+   * - east outputs (``out_*``, ``clk_out_phase``)
+     - +280.7 / +153.0
+     - +365.2 / +85.3
+     - +137.9 / +111.4
+     - +216.5 / +46.0
+   * - reset (``rst``)
+     - +269.5 / +54.3
+     - +359.9 / +27.4
+     - +95.8 / +33.8
+     - +178.0 / +18.3
+   * - scan inputs (``scan_in``, ``scan_en``)
+     - +167.0 / +72.7
+     - +297.6 / +29.0
+     - +39.8 / +27.6
+     - +144.6 / +13.8
+   * - scan outputs (``scan_out``)
+     - +222.4 / +107.6
+     - +326.1 / +54.8
+     - +118.3 / +87.8
+     - +185.9 / +43.3
+
+Every interface meets its budget in ``shift`` at both corners in both
+grades. The 1.25 GHz scan inputs keep +39.8 ps at SS against +47.8 ps in
+release 1.3's layout.
 
 Release 1.5: iteration count, a metal-only fix
 ----------------------------------------------
