@@ -637,8 +637,8 @@ channel memory, decode control and egress, the spare bases' records and the
 rehearsal. The review gave IC-1 to IC-4. Release 1.5 built the count in
 metal only and release 1.6 has it in the trunk's RTL, so each row names what
 covers it in the trunk, and then what covered it in release 1.5 (run records
-``eco-iterations-1`` and ``release-1.5``). A trunk check that has not run
-on the trunk yet is marked "to be run in release 1.6".
+``eco-iterations-1`` and ``release-1.5``). The trunk's runs are those of
+release 1.6 (``signoff-14``, ``signoff-16``, ``fold-1``, ``release-1.6``).
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +671,11 @@ on the trunk yet is marked "to be run in release 1.6".
        (``make sim-checkers``), in the ``WINDOWS`` runs at 1, 2 and 3 with
        the order case (``make windows-checkers``), and on a copy whose
        ``dec_done`` writes the other buffer's field, which must fail it
-       (``make checker-faults``). All of these are to be run in release 1.6.
+       (``make checker-faults``). In the release run on 421ba68 and in CI
+       on the same commit every bench run passed with the checker bound in
+       in both grades, the ``backpressure`` run saw one decode end before
+       beat 78 of its buffer's previous codeword left, and all five broken
+       copies failed; ``make windows-checkers`` passed 27 of 27 in CI.
        Release 1.5: on the patched copy each RTL check was seen to fire on a
        broken copy, the drain-pointer copy failed 10 of 12 runs and the
        inverted-pointer copy the ``backpressure`` and ``fifo`` runs, the
@@ -688,8 +692,10 @@ on the trunk yet is marked "to be run in release 1.6".
        outputs where that saved an inverter.
      - Trunk: synthesis builds the count from the RTL, so the count of cells
        no longer limits it. Equivalence of the placed netlist to the RTL
-       (``make ci``) and of the final netlist (own checks), and sign-off's
-       ``equiv`` check, are to be run in release 1.6. Release 1.5: the
+       passed in CI on 421ba68, of the final netlist in the own checks of
+       both layouts, and sign-off's ``equiv`` check in ``signoff-14`` and
+       ``signoff-16``; ``fold-1`` gives the count's cells as synthesized.
+       Release 1.5: the
        stage's plan and its master table (45 and 49 spares, of 13 and 18
        islands in reach, *SCPPM decoder slice: release history*, Release
        1.5), and the frozen check of the whole runs with 0 cells added,
@@ -702,9 +708,10 @@ on the trunk yet is marked "to be run in release 1.6".
        each changed chain's length and polarity.
      - Trunk: the integration notes give each chain's length and polarity
        in the first release 1.6 layouts against release 1.5 (*SCPPM decoder
-       slice: integration notes*, Release 1.6). The scan flush with the new
-       chain table (own checks) and the hand-off manifest of release 1.6
-       are to be run in release 1.6. Release 1.5: the scan flush of each ECO
+       slice: integration notes*, Release 1.6). The scan flush with each
+       layout's chain table passed in the own checks of both grades, and the
+       release 1.6 hand-off carries the chain tables. Release 1.5: the scan
+       flush of each ECO
        layout with its new chain table and the hand-off manifest of release
        1.5.
    * - IC-4
@@ -716,7 +723,9 @@ on the trunk yet is marked "to be run in release 1.6".
        setup and hold at SS and FF against the specification's figures.
      - Trunk: the count registers and their paths are placed and timed with
        the rest of the layout, so the whole sign-off runs of both grades
-       cover them, and they are to be run in release 1.6. Release 1.5: the
+       cover them (``signoff-14``, ``signoff-16``, both ``SIGNOFF PASS``).
+       ``make report-count`` gives +258.5 and +205.9 ps of setup at SS into
+       the limit fields (``fold-1``). Release 1.5: the
        fix-path tables of the ECO record (+201.0 and +89.7 ps of setup at SS
        on the limit registers) and the whole sign-off runs ``eco-3`` and
        ``eco-4``.

@@ -30,8 +30,8 @@ in the last beat).
 
 What stays as in release 1.5:
 
-- The outline, pins, pin order, macro placement and power grid, so the LEF
-  abstract is to be the same.
+- The outline, macro placement and power grid, and each pin's edge and
+  layer.
 - The spare plan and the chain plan. The spare islands follow the same
   rules, and the 16 chains are stitched by tree, branch and place and are
   equal within one flop.
@@ -41,6 +41,12 @@ What stays as in release 1.5:
 
 What changes:
 
+- The pin positions. The pin placer places each edge's pins after global
+  placement, beside the logic that they serve, and no table holds them to
+  release 1.5's places. In the release 1.6 LEF 106 of the 113 pins of the
+  1.0 GHz grade moved along their edge, by up to 96.7 um, and 91 of the 1.25
+  GHz grade's, by up to 36.7 um, and the order along each edge changed. The
+  chip must take release 1.6's LEF abstract and route to the new places.
 - Every standard cell is placed anew, so the final netlist, SPEF, Liberty
   views, GDS, routed database and chain table are new, and the figures of
   the release 1.4 section below are measured again below. The sign-off

@@ -64,10 +64,11 @@ items are in the README.
      - ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``
        (both grades)
    * - 1.6
-     - not yet made
+     - 421ba68
      - new layouts of both grades from the trunk's RTL, which holds the
        iteration count
-     - not yet run
+     - ``signoff-14`` (1.0 GHz) and ``signoff-16`` (1.25 GHz), both
+       ``SIGNOFF PASS`` and recorded; release run ``release-1.6``
      - ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``
        (both grades)
 
@@ -78,10 +79,15 @@ Release 1.6 lays out both grades anew from the trunk's RTL. Since eff4b7b
 the RTL, model, case generator, cases and bench hold the iteration count
 that release 1.5 built in metal only, and since 530f862 the patch, the ECO
 stage and the ECO sign-off configurations are gone from the trunk. Beat 78
-is release 1.5's. The outline, pins, macro placement, grid, spare plan and
-chain plan are unchanged, and the cells are placed anew (*SCPPM decoder
-slice: integration notes*, Release 1.6). Its sign-off and release run have
-not been made yet.
+is release 1.5's. The outline, pin edges and layers, macro placement, grid,
+spare plan and chain plan are unchanged, the cells are placed anew, and the
+pins moved along their edges (*SCPPM decoder
+slice: integration notes*, Release 1.6). Release 1.6 is commit 421ba68.
+Its layouts were recorded by ``signoff-14`` (1.0 GHz) and ``signoff-16``
+(1.25 GHz), both ``SIGNOFF PASS`` (``runs/fold-1.rst``), and the release run
+``release-1.6`` rebuilt both byte for byte and passed with the own checks
+and the bound checkers (``runs/release-1.6.rst``). Rebuild it with ``make
+signoff SIGNOFF_FLAGS=--release``, then ``make handoff``, from 421ba68.
 
 Release 1.5: iteration count, a metal-only fix
 ----------------------------------------------

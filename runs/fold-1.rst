@@ -2,8 +2,10 @@ fold-1: both grades laid out from the RTL with the iteration count
 ===================================================================
 
 Release 1.6 folds the iteration count of beat 78 into the trunk's RTL
-(eff4b7b) and lays out both grades anew, with release 1.4's outline, pins,
-pin order, macro placement, grid, spare rule and chain plan. This record
+(eff4b7b) and lays out both grades anew, with release 1.4's outline, pin
+edges and layers, macro placement, grid, spare rule and chain plan. The
+pin positions were not held: the pin placer places them after each new
+global placement, so they moved (listed under Unchecked). This record
 gives the layouts, the sign-off runs that recorded them, what failed on the
 way and how the count's logic came out. Each grade was built with
 ``make GRADE=... FLOW_THREADS=8 final views`` in the working build, and the
@@ -225,6 +227,12 @@ pointer (the fill's limit beat), not at the count.
 
 Unchecked
 ---------
+
+- Pin positions: the LEF abstracts of the release hand-off differ from
+  release 1.5's. Every pin kept its edge and layer, but 106 of 113 moved at
+  1.0 GHz (up to 96.7 um) and 91 at 1.25 GHz (up to 36.7 um), and the order
+  along each edge changed. This was found only at the hand-off, after the
+  release run, and no layout holds the pins yet.
 
 - The 1.25 GHz hold targets come from one layout's table and were not read
   again on ``eb9d16f3...``.

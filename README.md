@@ -17,10 +17,9 @@ fix. Earlier releases, their pictures and how to rebuild them are in
 
 ![Routed layout, 1.0 GHz grade](doc/layout.jpg)
 
-The picture is drawn by `make picture` with the spare islands highlighted. The
-one in this commit is still release 1.4's 1.0 GHz base (layout of `signoff-11`,
-drawn in 482f71c), which release 1.5 changed in metal only. It is to be drawn
-again from the release 1.6 layout.
+The picture is drawn by `make picture` with the spare islands highlighted,
+from the 1.0 GHz layout of the release run `release-1.6` on 421ba68 (the
+layout of `signoff-14`).
 
 ## Targets and results
 
@@ -62,10 +61,10 @@ release 1.6.
 | static IR drop | 1.0% block share of 3% | 0.344% | 0.430% | `signoff-14`, `signoff-16` | 0.378% | 0.579% | `eco-3`, `eco-4`, 20d2c22 |
 | power, workload at TT | 1.0 GHz goal at most 84.0 mW | 67.91 mW | 85.61 mW | `signoff-14`, `signoff-16` | 68.13 mW | 84.89 mW | `eco-3`, `eco-4`, 20d2c22 |
 | Liberty views against the flat layout, each port | within 2 ps | 1.20 ps | 0.58 ps | own checks | 1.30 ps | 0.94 ps | own checks, 20d2c22 |
-| LEF abstract | unchanged | not yet run | not yet run | not yet run | byte for byte the base's | the same | `release-1.5` hand-off, db6df02 |
+| LEF abstract | unchanged | outline and each pin's edge and layer kept; 106 of 113 pins moved along their edge, up to 96.7 um | 91 of 113 moved, up to 36.7 um | `release-1.6` hand-off, 421ba68 | byte for byte the base's | the same | `release-1.5` hand-off, db6df02 |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | not yet run | not yet run | not yet run | 56 of 56 | 56 of 56 | `release-1.5` hand-off, db6df02 |
-| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | not yet run | not yet run | not yet run | `SIGNOFF PASS` (30 passed), own checks 9 of 9 | the same | `release-1.5`, db6df02 |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | not yet run | not yet run | not yet run | pass in 16 min 37 s, both grades | the same run | `.ci/run`, db6df02 |
+| release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), own checks 9 of 9, checkers 12 of 12, 5 broken copies caught | the same | `release-1.6`, 421ba68 | `SIGNOFF PASS` (30 passed), own checks 9 of 9 | the same | `release-1.5`, db6df02 |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 25 min 10 s beside the release run, both grades | the same run | `.ci/run`, 421ba68 | pass in 16 min 37 s, both grades | the same run | `.ci/run`, db6df02 |
 
 ## Using it
 
@@ -108,8 +107,21 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
 
 ## Open items
 
-- Release 1.6 is not signed off yet. Its whole runs, own checks, release run,
-  hand-off, `WINDOWS` runs and CI are still to be run.
+- Pins: the release 1.6 layouts keep the outline and each pin's edge and
+  layer, but not the pin positions or their order along each edge, because
+  the pin placer places the pins after global placement of each new layout
+  and no table holds them to release 1.5's places (106 of 113 pins moved at
+  1.0 GHz, up to 96.7 um; 91 at 1.25 GHz, up to 36.7 um; `release-1.6`
+  hand-off). The chip must take the new LEF abstract. Holding the pins needs
+  the placer to take release 1.5's positions from a table and a new layout
+  of both grades; it was not done. The two grades' LEF abstracts differ from
+  each other too, as in releases 1.3 to 1.5, so a slot that takes either
+  grade holds for the outline and pin edges only.
+- CI took 25 min 10 s on 421ba68 beside the release run, against about 20
+  minutes asked; the order case at every `WINDOWS` value and the bound
+  checkers add about 4 minutes.
+- The rehearsal's sign-off was not run on the release 1.6 layouts; its stage
+  and own checks were (`rehearsal-2`).
 - Release runs cannot write the record, because the sign-off command refuses
   `--record` with `--release`. A release run's record check therefore compares
   with the last recorded whole runs of each grade.
