@@ -575,3 +575,12 @@ macros.
      - 0
      - 0
      - 15,691.7
+   * - ``release-1.6`` (``--release`` on 421ba68: PASS for both grades, 29 passed each; own checks 9 of 9 each; checkers 12 of 12 and 5 broken copies caught each; 89.2 min; DEFs byte for byte those of ``signoff-14`` and ``signoff-16``; hand-off; pins moved)
+     - 421ba68
+     - release run, hand-off
+     - +39.7 ps
+     - 0
+     - +4.2 ps
+     - 0
+     - 0
+     - 15,222.7 and 15,691.7
