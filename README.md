@@ -62,7 +62,7 @@ release 1.6.
 | power, workload at TT | 1.0 GHz goal at most 84.0 mW | 67.91 mW | 85.61 mW | `signoff-14`, `signoff-16` | 68.13 mW | 84.89 mW | `eco-3`, `eco-4`, 20d2c22 |
 | Liberty views against the flat layout, each port | within 2 ps | 1.20 ps | 0.58 ps | own checks | 1.30 ps | 0.94 ps | own checks, 20d2c22 |
 | LEF abstract | unchanged | outline and each pin's edge and layer kept; 106 of 113 pins moved along their edge, up to 96.7 um | 91 of 113 moved, up to 36.7 um | `release-1.6` hand-off, 421ba68 | byte for byte the base's | the same | `release-1.5` hand-off, db6df02 |
-| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | not yet run | not yet run | not yet run | 56 of 56 | 56 of 56 | `release-1.5` hand-off, db6df02 |
+| standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 | 56 of 56 | `release-1.6` hand-off, 421ba68 | 56 of 56 | 56 of 56 | `release-1.5` hand-off, db6df02 |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), own checks 9 of 9, checkers 12 of 12, 5 broken copies caught | the same | `release-1.6`, 421ba68 | `SIGNOFF PASS` (30 passed), own checks 9 of 9 | the same | `release-1.5`, db6df02 |
 | continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 25 min 10 s beside the release run, both grades | the same run | `.ci/run`, 421ba68 | pass in 16 min 37 s, both grades | the same run | `.ci/run`, db6df02 |
 
