@@ -64,7 +64,7 @@ release 1.6.
 | LEF abstract | unchanged | outline and each pin's edge and layer kept; 106 of 113 pins moved along their edge, up to 96.7 um | 91 of 113 moved, up to 36.7 um | `release-1.6` hand-off, 421ba68 | byte for byte the base's | the same | `release-1.5` hand-off, db6df02 |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 | 56 of 56 | `release-1.6` hand-off, 421ba68 | 56 of 56 | 56 of 56 | `release-1.5` hand-off, db6df02 |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), own checks 9 of 9, checkers 12 of 12, 5 broken copies caught | the same | `release-1.6`, 421ba68 | `SIGNOFF PASS` (30 passed), own checks 9 of 9 | the same | `release-1.5`, db6df02 |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 25 min 10 s beside the release run, both grades | the same run | `.ci/run`, 421ba68 | pass in 16 min 37 s, both grades | the same run | `.ci/run`, db6df02 |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 25 min 10 s beside the release run, and in 21 min 49 s on an idle machine on a227b17, both grades | the same runs | `.ci/run`, 421ba68 and a227b17 | pass in 16 min 37 s, both grades | the same run | `.ci/run`, db6df02 |
 
 ## Using it
 
@@ -117,9 +117,9 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
   of both grades; it was not done. The two grades' LEF abstracts differ from
   each other too, as in releases 1.3 to 1.5, so a slot that takes either
   grade holds for the outline and pin edges only.
-- CI took 25 min 10 s on 421ba68 beside the release run, against about 20
-  minutes asked; the order case at every `WINDOWS` value and the bound
-  checkers add about 4 minutes.
+- CI took 25 min 10 s on 421ba68 beside the release run and 21 min 49 s on
+  an idle machine on a227b17, against about 20 minutes asked; the order case
+  at every `WINDOWS` value and the bound checkers add about 4 minutes.
 - The rehearsal's sign-off was not run on the release 1.6 layouts; its stage
   and own checks were (`rehearsal-2`).
 - Release runs cannot write the record, because the sign-off command refuses
