@@ -12,7 +12,7 @@ import scppm as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-SEARCH_TRIES = 12
+SEARCH_TRIES = 40
 JUNK = 0xA5A5A5A5                           # set in bits the block must ignore
 
 
@@ -275,6 +275,40 @@ def limit1_case():
     return beats, [codeword], "table weight 2, spill 1, limit 1", []
 
 
+@dataclass
+class Unlit:
+    """A codeword's worth of symbols with one count pattern in every symbol:
+    a lost link (all 0), a saturated detector (all 15), one slot lit."""
+    name: str
+    pattern: int                            # in_data of every symbol
+    crc_error: int = 0
+
+    @property
+    def counts(self):
+        row = [(self.pattern >> (4 * slot)) & 0xF for slot in range(model.SLOTS)]
+        return np.array([row] * model.SYMBOLS, dtype=np.int64)
+
+    @property
+    def beats(self):
+        return model.symbol_beats(self.counts)
+
+
+def dark_case():
+    # Every branch ties on such input, ties decide 0, and the all-zero word
+    # must fail the CRC: no codeword was sent. Reset settings (identity
+    # table, spill 0, limit 8, early stop), then the same at spill 3.
+    patterns = [Unlit("no light", 0x00000000), Unlit("saturated", 0xFFFFFFFF),
+                Unlit("slot 7 lit", 0xF0000000)]
+    beats = []
+    for pattern in patterns:
+        beats += pattern.beats
+    beats.append(model.spill_beat(3))
+    for pattern in patterns:
+        beats += pattern.beats
+    notes = "reset settings (identity table, spill 0, limit 8), then spill 3; every symbol alike"
+    return beats, patterns + patterns, notes, []
+
+
 def reset_pre_case():
     first = make_codeword(601, CLEAR)
     cut = make_codeword(602, CLEAR)
@@ -408,6 +442,7 @@ CASE_MAKERS = [
     ("fixed_reset_pre", fixed_reset_pre_case),
     ("fixed_reset_post", fixed_reset_post_case),
     ("order", order_case),
+    ("dark", dark_case),
 ]
 
 TIMED_CASES = {"fixed", "fixed_reset_pre", "fixed_reset_post", "order"}
@@ -549,6 +584,8 @@ def describe_codeword(codeword, result):
     if not result.crc_pass:
         outcome += ", fail"
     crc = ", CRC wrong" if codeword.crc_error else ""
+    if isinstance(codeword, Unlit):
+        return "%s (%08x in every symbol): %s" % (codeword.name, codeword.pattern, outcome)
     return "%d (%s%s): %s" % (codeword.seed, codeword.channel.describe(), crc, outcome)
 
 

@@ -15,6 +15,7 @@ SUB_WINDOW = 30
 COUNT_MAX = 15
 
 CRC_POLYNOMIAL = 0x04C11DB7
+CRC_INITIAL = 0xFFFFFFFF                    # CRC-32/MPEG-2
 RULED_OUT = -256
 WRAP_LIMIT = 2048
 EXTRINSIC_MAX = 31
@@ -37,7 +38,9 @@ ITERATIONS_SHIFT = 24                       # release 1.5: bits 27:24 of the las
 # CRC
 
 def crc32(bits):
-    register = 0
+    """CRC-32/MPEG-2: polynomial 0x04C11DB7, register preset to all ones,
+    no reflection, no final XOR. The all-zero word is not a codeword."""
+    register = CRC_INITIAL
     for bit in bits:
         feedback = ((register >> 31) & 1) ^ int(bit)
         register = (register << 1) & 0xFFFFFFFF

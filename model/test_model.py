@@ -11,7 +11,7 @@ import scppm as model
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["clean", "noisy", "workload", "config", "limit1", "reset_pre", "reset_post", "hard",
-              "fixed", "fixed_reset_pre", "fixed_reset_post", "order"]
+              "fixed", "fixed_reset_pre", "fixed_reset_post", "order", "dark"]
 TIMED_CASES = ["fixed", "fixed_reset_pre", "fixed_reset_post", "order"]
 WEIGHT_TWO = [min(15, 2 * count) for count in range(16)]
 
@@ -260,7 +260,14 @@ def same_lanes_distance_is_caught():
 @test
 def crc_known_answer():
     bits = [int(b) for byte in b"123456789" for b in format(byte, "08b")]
-    assert model.crc32(bits) == 0x89A1897F
+    # The check value of CRC-32/MPEG-2
+    assert model.crc32(bits) == 0x0376E6E7
+
+
+@test
+def all_zero_word_fails():
+    assert model.syndrome(np.zeros(model.DECIDED_BITS, dtype=np.int64)) != 0
+    assert model.syndrome(np.ones(model.DECIDED_BITS, dtype=np.int64)) != 0
 
 
 @test

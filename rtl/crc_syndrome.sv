@@ -1,6 +1,7 @@
 // CRC-32 syndrome share of one outer window, built from its decisions in decode order.
 module crc_syndrome #(
-    parameter logic [31:0] START_WEIGHT = 32'h0000_0001    // x^(2549 - first decided bit) mod P
+    parameter logic [31:0] START_WEIGHT = 32'h0000_0001,   // x^(2549 - first decided bit) mod P
+    parameter logic [31:0] PRESET       = 32'h0000_0000    // share of the all-ones preset
 ) (
     input  logic        clk,
     input  logic        clear,
@@ -33,7 +34,7 @@ module crc_syndrome #(
     always_ff @(posedge clk) begin
         if (clear) begin
             start_weight <= START_WEIGHT;
-            syndrome <= 32'd0;
+            syndrome <= PRESET;
         end else if (enable) begin
             start_weight <= over_x(start_weight);
             weight <= times_x(current);

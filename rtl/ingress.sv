@@ -17,7 +17,13 @@ module ingress (
   localparam logic [1:0] TAG_SYMBOL = 2'd0;
   localparam logic [1:0] TAG_TABLE  = 2'd1;
   localparam int         DEPTH      = 8;
-  localparam logic [3:0] CREDITS    = 4'd8;
+  // One credit line carries one credit a cycle, and a credit leaves 2 clk_in
+  // cycles after its beat when the line is free. With 7 credits the grant
+  // after reset, or the credits of the beats that waited while both channel
+  // buffers were busy, leave the line in time for the first new beat's credit
+  // 5 cycles after it; with 8 it would leave 6 cycles after, at full rate
+  // for as long as the rate lasts.
+  localparam logic [3:0] CREDITS    = 4'd7;
 
   // PORT REGISTERS
   logic [31:0] port_data;

@@ -403,9 +403,11 @@ module inner_siso #(
                                         : forward_boundary[24*((w == 0) ? 0 : w - 1) +: 24];
         assign backward_last = (w < WINDOWS - 1) ? backward_boundary[24*((w < WINDOWS - 1) ? w : 0) +: 24] : 24'd0;
 
+        // Open through reset too, as every gate in front of registers that
+        // reset does not set.
         clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (active),
+            .enable      (active || rst),
             .test_enable (scan_en),
             .gclk        (window_clk)
         );

@@ -94,9 +94,12 @@ module interleaver #(
             end
 
             // The gate stays open for the request, macro and capture edges.
+            // It is open through reset and three edges after, so that reset
+            // flushes the wrapper's request and capture registers, which it
+            // does not set.
             always_ff @(posedge clk) begin
                 if (rst) begin
-                    request_history <= 3'd0;
+                    request_history <= 3'b111;
                 end else begin
                     request_history <= {request_history[1:0], request};
                 end
@@ -110,12 +113,13 @@ module interleaver #(
             );
 
             sram_256x64 u_sram (
-                .clk       (bank_clk),
-                .req_en    (request),
-                .req_we    (request_we),
-                .req_addr  (request_addr),
-                .req_wdata (request_wdata),
-                .rdata     (bank_rdata[b])
+                .clk         (bank_clk),
+                .test_enable (scan_en),
+                .req_en      (request),
+                .req_we      (request_we),
+                .req_addr    (request_addr),
+                .req_wdata   (request_wdata),
+                .rdata       (bank_rdata[b])
             );
 
             // Quiet until reset has acted, as rst is unknown before it

@@ -117,6 +117,18 @@ module outer_siso #(
         return weight;
     endfunction
 
+    // The CRC register starts at all ones (CRC-32/MPEG-2). The preset adds
+    // FFFF_FFFF * x^2518 mod P = E5E5_9769 to the syndrome of decided bits 0
+    // to 2,517, so window 0 clears its share to that value and the others to 0.
+    function automatic logic [31:0] crc_preset(input int window);
+        logic [31:0] register;
+        register = 32'hFFFF_FFFF;
+        for (int k = 0; k < 2518; k++) begin
+            register = {register[30:0], 1'b0} ^ (register[31] ? 32'h04C1_1DB7 : 32'd0);
+        end
+        return (window == 0) ? register : 32'd0;
+    endfunction
+
     // CYCLE COUNTERS
     // count, phase, block and fifth describe the next cycle (phase = count mod
     // 30, block = count div 30, fifth = count mod 5).
@@ -445,15 +457,18 @@ module outer_siso #(
         assign backward_last = (w < WINDOWS - 1) ? backward_boundary[36*((w < WINDOWS - 1) ? w : 0) +: 36]
                                                  : {RULED_OUT, RULED_OUT, RULED_OUT};
 
+        // Open through reset too, as every gate in front of registers that
+        // reset does not set.
         clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      ((WINDOWS == 3) ? late_active : active),
+            .enable      (((WINDOWS == 3) ? late_active : active) || rst),
             .test_enable (scan_en),
             .gclk        (window_clk)
         );
 
         outer_window #(
-            .CRC_START_WEIGHT (crc_start(w))
+            .CRC_START_WEIGHT (crc_start(w)),
+            .CRC_PRESET       (crc_preset(w))
         ) u_window (
             .clk                 (window_clk),
             .apriori_rdata       (apriori_rdata[64*w +: 64]),

@@ -1,6 +1,7 @@
 // Datapath of one outer SISO window, stepped by the sequencer in outer_siso.
 module outer_window #(
-    parameter logic [31:0] CRC_START_WEIGHT = 32'h0000_0001
+    parameter logic [31:0] CRC_START_WEIGHT = 32'h0000_0001,
+    parameter logic [31:0] CRC_PRESET = 32'h0000_0000
 ) (
     input  logic        clk,
 
@@ -382,7 +383,8 @@ module outer_window #(
     end
 
     crc_syndrome #(
-        .START_WEIGHT (CRC_START_WEIGHT)
+        .START_WEIGHT (CRC_START_WEIGHT),
+        .PRESET       (CRC_PRESET)
     ) u_crc_syndrome (
         .clk              (clk),
         .clear            (crc_clear),
