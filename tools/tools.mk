@@ -104,9 +104,10 @@ $(SYNTH_DIR)/sdc_%.log: constraints/ports.tcl $(SYNTH_NETLIST) scripts/check_sdc
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder with its inputs one level down. The scan outputs go
 # from the reference and from a copy of the netlist, and scan_en is held at 0.
-# Where the reference findings report an x (reads past the end of an array),
-# any value of it must pass, so golden_x is dont_care there. A laid-out
-# netlist names its physical-only cells (taps) in EQCHECK_IGNORED.
+# golden_x is free, so an unknown in the reference is never taken as any
+# value. An undriven net in the reference fails the job before the proof,
+# because the netlist could tie it either way. A laid-out netlist names its
+# physical-only cells (taps) in EQCHECK_IGNORED.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_STAGES  ?= $(SYNTH_DIR)/stages
 EQCHECK_LIBS    ?= $(SYNTH_LIBS)
@@ -126,7 +127,7 @@ verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: [$(call quoted,$(EQCHECK_LIBS))]
 mode: replace
-golden_x: $(EQCHECK_GOLDEN_X)
+golden_x: free
 coarse_cells: true
 clock: [$(call quoted,$(EQCHECK_CLOCKS))]
 control_rule: off
@@ -145,11 +146,11 @@ $(EQCHECK_DIR)/in/ref.v: $(SYNTH_DIR)/rtl.sha $(SYNTH_DIR)/libs.list
 		--findings $(@D)/ref.findings -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
 		|| { tail -n 30 $(@D)/ref.log; exit 1; }
 
-EQCHECK_FINDINGS = $(shell grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings)
-EQCHECK_GOLDEN_X = $(if $(EQCHECK_FINDINGS),dont_care,free)
-
 .SECONDEXPANSION:
 eqcheck: $(EQCHECK_DIR)/in/ref.v $$(EQCHECK_NETLIST)
+	@test -f $(EQCHECK_DIR)/in/ref.findings || { echo "no reference findings: equivalence not run"; exit 1; }
+	@if grep -E '^undriven ' $(EQCHECK_DIR)/in/ref.findings; then \
+		echo "undriven nets in the reference: equivalence not run"; exit 1; fi
 	$(file >$(EQCHECK_DIR)/job.yaml,$(EQCHECK_JOB))
 	@rm -rf $(EQCHECK_DIR)/in/stages $(EQCHECK_DIR)/in/net.v
 	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
