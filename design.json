@@ -60,7 +60,8 @@
       "+test=hard",
       "+test=fifo",
       "+test=fixed",
-      "+test=fixed_reset"
+      "+test=fixed_reset",
+      "+test=dark"
     ]
   },
   "spec": "doc/plan.rst",

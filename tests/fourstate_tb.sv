@@ -4,7 +4,7 @@
 module fourstate_tb;
 
   localparam int    RESET_EDGE      = 6;   // E0, counted in clk_dec rising edges
-  localparam int    INITIAL_CREDITS = 8;
+  localparam int    INITIAL_CREDITS = 7;
   localparam int    TAIL_CYCLES     = 64;  // after the last initial credit
   localparam int    COMMON_OFFSET   = 5;   // E0 + 5 is the first common edge
   localparam int    RESET_LAST      = 17;  // Er is at or after E0 + 17
@@ -136,7 +136,7 @@ module fourstate_tb;
         fail($sformatf("clk_out_phase %b, expected %b", clk_out_phase, out_phase_expected));
       end
 
-      // Eight credits, one per clk_in cycle from Er + 4, and none after them,
+      // Seven credits, one per clk_in cycle from Er + 4, and none after them,
       // because the bench sends no beat.
       credit_expected = cycle >= released + CREDIT_OFFSET &&
                         cycle < released + CREDIT_OFFSET + 2 * INITIAL_CREDITS;
