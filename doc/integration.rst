@@ -650,8 +650,10 @@ Rules for the chip
   ``clk_dec`` cycles, also when it resets one slice alone.
 - Credits after a reset. After a slice's reset the front end must drop the
   credits it held for that slice and restart at a codeword boundary. After
-  reset the slice grants 8 credits, one per ``clk_in`` cycle (interface
-  notes, Beats and credits).
+  reset the slice grants 7 credits, one per ``clk_in`` cycle, and while a
+  channel buffer is free each credit returns within 5 ``clk_in`` cycles of
+  its beat's acceptance at the slice's pin (interface notes, Beats and
+  credits).
 - Test pins. In functional use ``scan_mode`` and ``scan_en`` must be held
   at 0 and ``clk_scan`` may be held at either level. ``scan_mode`` at 1
   moves every register onto ``clk_scan``, and ``scan_en`` at 1 opens every

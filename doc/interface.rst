@@ -156,9 +156,10 @@ taken at each rising edge of ``clk_in`` at which ``in_valid`` is 1, and uses
 one credit. ``in_credit`` is high for one ``clk_in`` cycle for each credit
 granted; the front end counts it at the rising edge that ends that cycle.
 
-- After reset the block grants 8 credits, one per ``clk_in`` cycle. The first
+- After reset the block grants 7 credits, one per ``clk_in`` cycle. The first
   is high in the ``clk_in`` cycle that starts at ``Er`` + 4, the edge at which
-  the port domains leave reset (see Reset), and is counted at ``Er`` + 6.
+  the port domains leave reset (see Reset), and is counted at ``Er`` + 6. The
+  last is high in the cycle that starts at ``Er`` + 16.
 - ``in_valid`` is ignored at every ``clk_in`` edge up to and including the
   edge at which the first credit after reset is counted.
 - The block returns one credit for each beat that it passes on. A symbol or
@@ -166,14 +167,18 @@ granted; the front end counts it at the rising edge that ends that cycle.
   stream order; a table beat is passed on at once, even while earlier beats
   wait, since it is applied at the port. While a buffer is free or
   filling, each credit is high in a cycle that starts at most 5 ``clk_in``
-  cycles after its beat's acceptance edge, or in the cycle right after the
-  credit before it. The second case arises only while the credit line is
-  busy with earlier credits, as it is for the eight credits after reset: a
-  front end that sends at full rate then gets its first returned credits six
-  cycles after their beats, because the line carries one credit a cycle.
+  cycles after its beat's acceptance edge. This holds at full rate, right
+  after the reset grant and right after a stall alike.
+- The line carries one credit a cycle and a credit leaves 2 ``clk_in`` cycles
+  after its beat when the line is free. The pool of 7 keeps the line free in
+  time: with 8, the grant after reset (or the credits of the beats that
+  waited through a stall) would hold every later credit 6 cycles behind its
+  beat for as long as the front end sent at full rate.
 - With both buffers busy (one decoding, the other full, or either waiting
   for egress), beats wait inside the block and no credits return, so the
-  front end stops after 8 beats at most.
+  front end stops after 7 beats at most. When a buffer frees, the credits of
+  the waiting beats go out one per cycle, and each beat after them is again
+  answered within 5 cycles.
 - A beat sent without a credit is outside this specification.
 
 Beat formats

@@ -38,12 +38,20 @@ and encode in three steps.
 CRC-32
 ~~~~~~
 
-Polynomial 0x04C11DB7, initial value 0, no reflection, no final XOR. The
-payload goes in first, and the first bit is the highest power. The 32 CRC
-bits follow the payload, most significant first (bits ``u[2486]`` to
-``u[2517]``). The syndrome of a decided codeword is the same CRC taken over
-decided bits 0 to 2,517; it is zero for a valid codeword. Tail bits
-``u[2518]`` and ``u[2519]`` are 0 and are not part of the syndrome.
+The code's CRC is CRC-32/MPEG-2: polynomial 0x04C11DB7, register preset to
+all ones, no reflection, no final XOR (check value 0x0376E6E7 for the ASCII
+string ``123456789``). The payload goes in first, and the first bit is the
+highest power. The 32 CRC bits follow the payload, most significant first
+(bits ``u[2486]`` to ``u[2517]``). The syndrome of a decided codeword is the
+same CRC taken over decided bits 0 to 2,517; it is zero for a valid
+codeword. Tail bits ``u[2518]`` and ``u[2519]`` are 0 and are not part of the
+syndrome.
+
+The preset keeps the all-zero word out of the code. When every slot value
+of every symbol is equal (a lost link counts 0 in every slot, a saturated
+detector 15) every branch ties, ties decide 0, and with a zero preset that
+word would pass the CRC. With the preset its syndrome is 0xE5E59769, so
+such input fails at the iteration limit and ``out_crc_pass`` stays 0.
 
 Outer code
 ~~~~~~~~~~
@@ -699,7 +707,9 @@ Decided bit ``t`` adds x^(2549 - ``t``) mod P to the syndrome. Each window
 keeps the weight of the current bit and multiplies it by x per step, and
 keeps the weight at which the next sub-window starts, divided by x per step.
 The windows start at x^2520 and x^1260, window 1 skips bits 2,518 and 2,519,
-and the two parts are added after the last step. At ``WINDOWS`` = 3 the
+and the two parts are added after the last step. The preset adds
+0xFFFFFFFF x^2518 mod P = 0xE5E59769 to the sum, so window 0 clears its part
+to that value and the other windows clear theirs to 0. At ``WINDOWS`` = 3 the
 three windows start at x^2520, x^1680 and x^840, and window 2 skips the two
 tail bits. Each window then has 14 words, and its last sub-window (27)
 completes words 12 and 13, which are written in consecutive cycles.
@@ -709,7 +719,17 @@ Clock gates
 
 A window's gate is enabled from the start pulse to the end of its SISO's
 half-iteration. A bank's gate is enabled in the cycle of each request and
-the three cycles after it, for the request, macro and capture edges.
+the three cycles after it, for the request, macro and capture edges. A
+buffer's gate is enabled while the buffer is not free and three cycles
+after.
+
+Every gate is also open through reset: a window's while ``rst`` is high, a
+bank's and a buffer's through reset and three cycles after. Reset does not
+set the registers behind the gates (the wrappers' request and capture
+registers among them), so an edge during reset flushes them. A bank gate
+that stayed shut through reset would let the first decode's first bank edge
+reach the macro with the power-up request, and load the capture register
+without a read.
 
 From release 1.2 every macro also has a gate of its own, behind its buffer's
 or bank's gate, enabled by the registered request that drives ``ce_in``. The

@@ -135,8 +135,9 @@ written on ``clk_in`` and read on ``clk_dec``. A symbol beat leaves with the
 eight slot values in ``beat_data`` (slot ``k`` in bits ``4k+3:4k``); spill and
 limit beats leave with their ``in_data`` unchanged. Table beats never enter
 the FIFO. A beat leaves in a ``clk_dec`` cycle where ``beat_valid`` and
-``beat_ready`` are both 1. The credit counter returns a credit for each beat
-that leaves the FIFO and for each table beat.
+``beat_ready`` are both 1. The credit counter holds a pool of 7 credits,
+granted one per cycle after reset, and returns a credit for each beat that
+leaves the FIFO and for each table beat.
 
 The read pointer moves by one at the end of a read slot (the ``clk_dec``
 cycle that begins with a rising edge of ``clk_in``) in which a beat leaves,
