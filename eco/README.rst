@@ -18,11 +18,11 @@ own release commit, where the make targets that call it exist.
      - fixed iterations (bit 3 of the limit beat), an ECO on release 1.0's
        routed database
      - eb09f8e
-     - *SCPPM decoder slice: ECOs and metal-only fixes*, Release 1.1
+     - *SCPPM decoder slice: ECOs and metal-only fixes*, Release 1.1: the fixed-iteration ECO
    * - ``release-1.5``
      - iteration count in beat 78, a metal-only fix from spares of release
        1.4's layouts of both grades
      - db6df02
-     - *SCPPM decoder slice: ECOs and metal-only fixes*, Release 1.5
+     - *SCPPM decoder slice: release history*, Release 1.5: iteration count, a metal-only fix
 
 Paths inside each folder are those of the repository at that commit.
