@@ -14,9 +14,11 @@ the layouts had spares.
 Two fixes have been made on released layouts. Release 1.1 added fixed
 iterations to release 1.0's layout with 14 new cells (below). Release 1.5
 added the iteration count to release 1.4's layouts from spares alone
-(*SCPPM decoder slice: release history*, Release 1.5). Neither stage is in
-the trunk any more. Release 1.6 has both changes in its RTL and lays out
-both grades anew, so the trunk has no live ECO stage.
+(*SCPPM decoder slice: release history*, Release 1.5). The trunk's RTL holds
+both changes and both grades are laid out from it, so no ECO stage is in the
+build. The scripts, patches and sign-off configurations of the two fixes are
+kept in ``eco/``, outside the build and CI, and run from a checkout of
+their release commits (eb09f8e and db6df02).
 
 Spare plan
 ----------
