@@ -1,5 +1,6 @@
 # Project checks beside sign-off: clock skew, threshold share, scan shift,
-# four-state reset, final-netlist equivalence and the hand-off views
+# four-state reset, power-up state, final-netlist equivalence and the
+# hand-off views
 
 # TOOLS
 POPPY           ?= poppy
@@ -162,6 +163,53 @@ check-fourstate:
 		grep -E '^(FOURSTATE|FATAL|ERROR)' $$log || tail -n 20 $$log; \
 	done; exit $$status
 
+# POWER-UP STATE
+# One module starts in two states from a random state of seed S, the rest
+# from X. After one reset a limit beat (limit 1, fixed) and one codeword of
+# random counts go in at one beat per clk_in cycle, and the 79 beats out must
+# be the model's. Every module here holds registers that reset does not set,
+# and each runs at every WINDOWS value with every seed. A run passes only
+# with exit 0, its PASS line and no ERROR or FATAL line, within
+# CHECKS_POWERUP_TIMEOUT seconds. The simulator ignores a module name that it
+# does not know, so each name must be found in the sources first.
+# CHECKS_RTL can name other sources.
+CHECKS_RTL             ?= $(RTL_FILES)
+CHECKS_POWERUP_MODULES ?= sram_256x64 interleaver channel_memory inner_siso inner_window outer_siso \
+	outer_window window_lifo decode_control ingress egress clock_reset
+CHECKS_POWERUP_WINDOWS ?= 1 2 3
+CHECKS_POWERUP_SEEDS   ?= 1 2 3 4 5 6 7 8
+CHECKS_POWERUP_TIMEOUT ?= 120
+CHECKS_POWERUP_DIR     := $(CHECKS_DIR)/powerup
+
+check-powerup:
+	@mkdir -p $(CHECKS_POWERUP_DIR)/runs
+	@printf '%s\n' $(abspath $(CHECKS_RTL) $(sort $(wildcard sim/*.sv)) tests/powerup_tb.sv) \
+		> $(CHECKS_POWERUP_DIR)/files.f
+	@$(PYTHON) -c "import sys; sys.path.insert(0, '$(abspath model)'); import numpy, scppm; \
+		counts = numpy.random.RandomState(1).randint(0, 16, (scppm.SYMBOLS, scppm.SLOTS)); \
+		beats = [scppm.limit_beat(1, fixed=True)] + scppm.symbol_beats(counts); \
+		scppm.write_beats('$(CHECKS_POWERUP_DIR)/beats.hex', beats); \
+		[scppm.write_expect('$(CHECKS_POWERUP_DIR)/w%d.expect.hex' % windows, scppm.output_beats(beats, windows)) \
+			for windows in map(int, '$(CHECKS_POWERUP_WINDOWS)'.split())]"
+	@runs=0; failed=0; for module in $(CHECKS_POWERUP_MODULES); do \
+		if ! grep -q -E "^\s*module\s+$$module\b" $(CHECKS_RTL) $(sort $(wildcard sim/*.sv)); then \
+			echo "FAIL  $$module: no such module in the sources"; failed=$$((failed + 1)); continue; \
+		fi; \
+		for windows in $(CHECKS_POWERUP_WINDOWS); do failing=""; for seed in $(CHECKS_POWERUP_SEEDS); do \
+			log=$(CHECKS_POWERUP_DIR)/runs/$${module}_w$${windows}_s$$seed.log; runs=$$((runs + 1)); \
+			timeout $(CHECKS_POWERUP_TIMEOUT) $(CHECKS_RUN_POPPY) -f $(CHECKS_POWERUP_DIR)/files.f --top powerup_tb \
+				-GWINDOWS=$$windows --two-state=random:$$seed --two-state-module $$module \
+				+beats=$(CHECKS_POWERUP_DIR)/beats.hex +expect=$(CHECKS_POWERUP_DIR)/w$$windows.expect.hex \
+				> $$log 2>&1; code=$$?; \
+			if [ $$code -eq 0 ] && grep -q '^POWERUP PASS' $$log && ! grep -q -E '^(ERROR|FATAL)' $$log; then continue; fi; \
+			failed=$$((failed + 1)); failing="$$failing $$seed"; \
+			echo "FAIL  $$module WINDOWS=$$windows seed $$seed: exit $$code, see $$log"; \
+			grep -m 2 -E '^(ERROR|FATAL|POWERUP (error|FAIL))' $$log || tail -n 5 $$log; \
+		done; \
+		if [ -z "$$failing" ]; then echo "pass  $$module WINDOWS=$$windows: seeds $(CHECKS_POWERUP_SEEDS)"; fi; \
+	done; done; \
+	echo "power-up: $$runs runs, $$failed failed"; [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
 # HAND-OFF VIEWS
 # At each corner, the block's Liberty view under a one-instance top, then the
 # flat layout, whose session compares the two. CHECKS_VIEW_SS and
@@ -208,20 +256,38 @@ check-survivors:
 		--build '$(CHECKS_REPLAY_BUILD)' --run '{work}/obj/V{top} +test={test} +period_ns=$(CLK_DEC_NS)' \
 		--tests '$(SIM_TESTS)' --mutants '$(CHECKS_SURVIVORS)' $(SIM_FILES)
 
-# SCAN MODE CLOCK ROOTS
-# The RTL in scan mode, once in shift and once in capture. Every clock root
-# must rise once per clk_scan cycle, and never while only clk_dec runs.
-CHECKS_SCAN_MODE_DIR := $(CHECKS_DIR)/scan_mode
+# SCAN MODE CLOCKS
+# The RTL in scan mode at every WINDOWS value, once in shift and once in
+# capture, each from the two-state build and again in four states. Every
+# clock root must rise once per clk_scan cycle, and never while only clk_dec
+# runs. In shift every clock gate, the twelve macros' included, must do the
+# same with its functional enable forced to 0. A run passes only with exit 0
+# and its PASS line.
+CHECKS_SCAN_MODE_DIR     := $(CHECKS_DIR)/scan_mode
+CHECKS_SCAN_MODE_WINDOWS ?= 1 2 3
+CHECKS_SCAN_MODE_FILES    = -Isim $(sort $(wildcard sim/*.sv)) $(CHECKS_RTL) tests/scan_mode_tb.sv
 
 check-scan-mode:
-	@mkdir -p $(CHECKS_SCAN_MODE_DIR)
-	$(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps --top-module scan_mode_tb \
-		-Isim $(sort $(wildcard sim/*.sv)) $(RTL_FILES) tests/scan_mode_tb.sv --Mdir $(CHECKS_SCAN_MODE_DIR)/obj \
-		> $(CHECKS_SCAN_MODE_DIR)/build.log 2>&1 || { tail -n 30 $(CHECKS_SCAN_MODE_DIR)/build.log; exit 1; }
-	@status=0; for scan_en in 1 0; do \
-		log=$(CHECKS_SCAN_MODE_DIR)/scan_en_$$scan_en.log; \
-		$(CHECKS_SCAN_MODE_DIR)/obj/Vscan_mode_tb +scan_en=$$scan_en > $$log 2>&1 || status=1; \
-		grep -m 4 -E '^(SCAN|BENCH)' $$log || tail -n 20 $$log; \
+	@status=0; for windows in $(CHECKS_SCAN_MODE_WINDOWS); do \
+		dir=$(CHECKS_SCAN_MODE_DIR)/w$$windows; mkdir -p $$dir; \
+		$(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps --top-module scan_mode_tb \
+			-GWINDOWS=$$windows $(CHECKS_SCAN_MODE_FILES) --Mdir $$dir/obj > $$dir/build.log 2>&1 \
+			|| { tail -n 30 $$dir/build.log; status=1; continue; }; \
+		for scan_en in 1 0; do for states in two four; do \
+			log=$$dir/scan_en_$${scan_en}_$$states.log; \
+			if [ $$states = two ]; then \
+				timeout 120 $$dir/obj/Vscan_mode_tb +scan_en=$$scan_en > $$log 2>&1; \
+			else \
+				timeout 120 $(CHECKS_RUN_POPPY) $(CHECKS_SCAN_MODE_FILES) --top scan_mode_tb -GWINDOWS=$$windows \
+					+scan_en=$$scan_en > $$log 2>&1; \
+			fi; code=$$?; \
+			if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+				echo "pass  WINDOWS=$$windows scan_en=$$scan_en, $$states states: $$(grep -m 1 '^BENCH PASS' $$log)"; \
+			else \
+				status=1; echo "FAIL  WINDOWS=$$windows scan_en=$$scan_en, $$states states: exit $$code, see $$log"; \
+				grep -m 4 -E '^(BENCH|ERROR|FATAL)' $$log || tail -n 20 $$log; \
+			fi; \
+		done; done; \
 	done; exit $$status
 
 # COMPARATOR BITS
@@ -246,7 +312,8 @@ check-comparators:
 	done; exit $$status
 
 # ALL
-OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-scan-mode check-survivors check-comparators equivalence-final check-views
+OWN_CHECKS := check-skew check-vt check-scan check-fourstate check-powerup check-scan-mode check-survivors check-comparators \
+	equivalence-final check-views
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -255,8 +322,8 @@ own-checks:
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: check-skew report-scan-timing report-ports check-vt check-scan check-fourstate check-views check-survivors \
-	check-scan-mode check-comparators own-checks
+.PHONY: check-skew report-scan-timing report-ports check-vt check-scan check-fourstate check-powerup check-views \
+	check-survivors check-scan-mode check-comparators own-checks
 
 # CELL GROWTH
 # Cells added from synthesis to the routed layout by class and stage, then
