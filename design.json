@@ -60,8 +60,7 @@
       "+test=hard",
       "+test=fifo",
       "+test=fixed",
-      "+test=fixed_reset",
-      "+test=dark"
+      "+test=fixed_reset"
     ]
   },
   "spec": "doc/plan.rst",
