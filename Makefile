@@ -149,7 +149,7 @@ drc-coverage:
 # checks, equivalence of the placed netlist and the early sign-off run, the
 # bench with its bound checkers and their broken copies, and the order case
 # at every WINDOWS value
-ci: model function windows-checkers
+ci: model function windows-checkers check-powerup check-scan-mode
 	@for grade in $(GRADES); do \
 		echo "== ci, grade $$grade"; \
 		$(MAKE) --no-print-directory GRADE=$$grade ci-grade || exit 1; \
