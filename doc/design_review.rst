@@ -729,3 +729,84 @@ release 1.6 (``signoff-14``, ``signoff-16``, ``fold-1``, ``release-1.6``).
        fix-path tables of the ECO record (+201.0 and +89.7 ps of setup at SS
        on the limit registers) and the whole sign-off runs ``eco-3`` and
        ``eco-4``.
+
+Release 1.7 faults
+------------------
+
+Four faults of the released RTL and one weakened proof were found after
+release 1.6 and mended together for release 1.7 (run record ``mend-1``).
+Each row gives the case that showed it, the mend, and the check that fails
+on the RTL before the mend (9c2ae95^) and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - RF-1
+     - With the CRC register preset to 0 the all-zero word is a codeword.
+       When every slot value is equal (a lost link counts 0 in every slot,
+       a saturated detector 15) every branch ties, ties decide 0, and the
+       slice sends a frame of zeros with ``out_crc_pass`` at 1 after one
+       iteration.
+     - The CRC is CRC-32/MPEG-2 (preset all ones). Window 0 clears its
+       syndrome share to 0xE5E59769, the preset's share over 2,518 bits.
+       Specification, model, cases and RTL changed together.
+     - The ``hard`` run plays the ``dark`` case first (1,680 symbols of
+       0x00000000, 0xFFFFFFFF and 0xF0000000 at reset settings and again at
+       spill 3) and fails on any expected or received beat with
+       ``out_crc_pass`` at 1. On 9c2ae95^ it fails at codeword 0 beat 0.
+       The model's known answer is the MPEG-2 check value, and a model test
+       requires the all-zero and all-one words to fail.
+   * - RF-2
+     - With a pool of 8 credits on one credit line, the reset grant or the
+       credits of the beats that waited through a stall keep the line busy,
+       so at full rate every later credit comes 6 ``clk_in`` cycles after
+       its beat, against the requirement's 5. The interface notes and the
+       bench allowed a credit "in the cycle after the credit before it".
+     - A pool of 7 credits. The interface and integration notes state the
+       requirement's rule with no exception for a busy line.
+     - The bench checks every counted credit against its own beat's
+       acceptance plus 5 cycles, after the grant, at full rate and after
+       each stall (``fifo``, ``workload``, ``hard`` and the other runs time
+       between 1,674 and 8,370 beats each). On 9c2ae95^ all 12 runs fail at
+       the first beat (credit in cycle 8, due by 7). The four-state bench
+       checks the grant of 7.
+   * - RF-3
+     - The interleaver's bank gates were shut through reset, so the
+       wrappers' request and capture registers kept their power-up values
+       and the first bank edge of the first decode gave the macro a stale
+       access and loaded ``rdata`` without a read
+       (``read_word_after_read``).
+     - Every gate is open through reset: the bank gates through reset and
+       three edges after, the SISO window gates while ``rst`` is high, as
+       the buffer gates already were.
+     - ``make check-powerup``: one reset from a random power-up state of
+       each of 12 modules, seeds 1 to 8, at ``WINDOWS`` 1, 2 and 3, then a
+       codeword checked beat by beat. On 9c2ae95^ 30 of the 288 runs fail
+       (every ``sram_256x64`` seed and two ``interleaver`` seeds at each
+       ``WINDOWS`` value); none fails after the mend. The hold-open of the
+       SISO window gates changes no run: with the window modules random,
+       9c2ae95^ passes as well.
+   * - RF-4
+     - The four interleaver wrappers had no test enable, so in shift their
+       macros were clocked only while a shifted request register held 1.
+     - The wrappers take ``scan_en`` as test enable, as the channel
+       memory's do.
+     - ``make check-scan-mode``: in shift every clock gate, the twelve
+       macros' included, must rise once per ``clk_scan`` cycle with its
+       functional enable forced to 0. On 9c2ae95^ every shift run fails at
+       the four interleaver macros.
+   * - RF-5
+     - The equivalence job set ``golden_x`` to ``dont_care`` whenever the
+       reference named an undriven or x net. The only such lines were RF-4's
+       four undriven pins, so every proof since release 1.2 accepted any
+       value there.
+     - ``golden_x`` is free, and an undriven net in the reference fails the
+       target before the proof.
+     - A reference written from 9c2ae95^ fails the target on its four
+       undriven lines; the synthesized, placed and final netlists of both
+       release 1.7 layouts are proved with ``golden_x`` free (``mend-1``).

@@ -18,6 +18,199 @@ The sections from Outline and pins on give the figures of releases 1.0 and
 1.1 (sign-off runs ``signoff-6`` and ``eco-2``) unless a later release is
 named.
 
+Release 1.7: CRC preset, credit pool and reset flush
+----------------------------------------------------
+
+Release 1.7 mends four faults of release 1.6's RTL and lays out both grades
+anew from the mended RTL. For the chip the port behaviour changes in two
+places:
+
+- The CRC is CRC-32/MPEG-2, preset all ones (*SCPPM decoder slice:
+  specification*, CRC-32). A frame processor that checks the payload CRC
+  itself must use the same definition. Input with every slot value equal,
+  as from a lost or saturated link, now decodes to a codeword that fails its
+  CRC at the iteration limit, with ``out_crc_pass`` at 0 on all 79 beats, in
+  place of a passing frame of zeros after one iteration.
+- After reset the slice grants 7 credits, not 8, and while a channel buffer
+  is free each credit returns within 5 ``clk_in`` cycles of its beat's
+  acceptance at the slice's pin, at full rate and after a stall alike
+  (*SCPPM decoder slice: interface*, Beats and credits). A front end that
+  counts credits needs no change. A front end that assumed 8 outstanding
+  beats must take 7.
+
+The other two mends change no port. Every clock gate is open through reset,
+so reset flushes the macro wrappers' request and capture registers, and the
+four interleaver macros' gates take ``scan_en`` as test enable, so that
+``scan_en`` at 1 opens every clock gate as the rules below state.
+
+What stays as in release 1.6:
+
+- The outline, macro placement, power grid, and each pin's edge and layer.
+- The spare plan and the chain plan, the constraints of both modes
+  (``func.sdc``, ``shift.sdc`` and ``ports.tcl`` are unchanged since release
+  1.4) and the port budgets.
+- The beat formats, latency and cycle counts, and beat 78 with its
+  iteration count.
+
+What changes:
+
+- The pin positions move again along their edges, since the pin placer
+  places them after global placement of each new layout and no table holds
+  them. The chip must take release 1.7's LEF abstract.
+- Every standard cell is placed anew, so the final netlist, SPEF, Liberty
+  views, GDS, routed database, chain table, spare list and standalone SDC
+  files are new and hold only for release 1.7.
+
+.. list-table:: Scan chains, release 1.6 against release 1.7
+   :header-rows: 1
+
+   * - grade
+     - chains
+     - release 1.6: flops, ``scan_out``
+     - release 1.7: flops, ``scan_out``
+   * - 1.0 GHz
+     - 0 to 8, 10, 11
+     - 1,425, inverted
+     - 1,425, inverted
+   * - 1.0 GHz
+     - 9
+     - 1,425, inverted
+     - 1,425, inverted
+   * - 1.0 GHz
+     - 12
+     - 1,424, true
+     - 1,424, true
+   * - 1.0 GHz
+     - 13 to 15
+     - 1,424, true
+     - 1,424, true
+   * - 1.25 GHz
+     - 0 to 11
+     - 1,425, inverted
+     - 1,425, inverted
+   * - 1.25 GHz
+     - 12 to 15
+     - 1,424, true
+     - 1,424, true
+
+Both grades hold 22,796 flops in their chains with one lock-up latch in
+chain 0 and one in chain 15, as in release 1.6. The chain lengths and
+polarities are release 1.6's, but the order of the flops follows the new
+placement, so a tester program must take release 1.7's chain table.
+
+.. list-table:: Spare islands, release 1.6 against release 1.7
+   :header-rows: 1
+
+   * - grade
+     - release 1.6
+     - release 1.7
+   * - 1.0 GHz
+     - 102 islands, 2,952 spares, 299.9 um2
+     - 102 islands, 2,952 spares
+   * - 1.25 GHz
+     - 105 islands, 3,042 spares, 309.0 um2
+     - 98 islands, 2,832 spares
+
+No spare is in use. The grid islands follow each layout's own global
+placement (``make spare-list`` on the final layouts).
+
+Worst slack of each interface on the release 1.7 layouts (``make
+report-ports``, the flow's extraction), ``func`` setup / hold in ps (run
+record ``mend-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.25 GHz, SS
+     - 1.25 GHz, FF
+   * - west inputs (``in_data``, ``in_tag``, ``in_valid``)
+     - +514.4 / +100.2
+     - +593.4 / +86.3
+     - +218.6 / +53.9
+     - +251.2 / +54.3
+   * - west outputs (``in_credit``, ``clk_in_phase``)
+     - +230.8 / +186.6
+     - +355.3 / +93.6
+     - +130.0 / +114.5
+     - +202.9 / +55.9
+   * - east input (``out_ready``)
+     - +1760.3 / +67.3
+     - +1909.6 / +25.8
+     - +715.3 / +86.4
+     - +1011.2 / +32.1
+   * - east outputs (``out_*``, ``clk_out_phase``)
+     - +292.1 / +142.0
+     - +370.0 / +78.7
+     - +151.2 / +104.4
+     - +212.8 / +49.3
+   * - reset (``rst``)
+     - +267.0 / +66.7
+     - +360.9 / +30.8
+     - +92.6 / +45.9
+     - +175.1 / +21.2
+   * - scan inputs (``scan_in``, ``scan_en``)
+     - +183.8 / +53.9
+     - +307.6 / +25.4
+     - +44.7 / +29.1
+     - +138.9 / +13.6
+   * - scan outputs (``scan_out``)
+     - +141.0 / +119.7
+     - +299.3 / +55.9
+     - +100.9 / +85.5
+     - +186.5 / +43.5
+
+Every interface meets its budget in ``shift`` at both corners in both
+grades (worst hold +13.0 ps, the 1.25 GHz scan inputs at FF).
+
+Clock insertion and skew of each domain and crossing on the release 1.7
+layouts, with the macros counted as sinks (``make check-skew``, the flow's
+extraction, in ps; run records ``signoff-17`` and ``signoff-18``). A crossing's
+skew is the worst over the register pairs that cross (4,102 between
+``clk_dec`` and ``clk_in``, 1,471 between ``clk_dec`` and ``clk_out``), with
+its sign taken as capture minus launch arrival. The limits are the
+specification's (insertion 350 ps for ``clk_dec`` and 420 ps for the divided
+clocks, skew 80 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.25 GHz, SS
+     - 1.25 GHz, FF
+   * - ``clk_dec`` insertion / skew
+     - 342.8 / 58.5
+     - 198.9 / 31.0
+     - 334.1 / 50.8
+     - 198.0 / 33.5
+   * - ``clk_in`` insertion / skew
+     - 303.9 / 6.6
+     - 174.6 / 5.7
+     - 308.1 / 5.9
+     - 177.7 / 5.3
+   * - ``clk_out`` insertion / skew
+     - 305.3 / 0.7
+     - 170.3 / 0.9
+     - 285.8 / 3.6
+     - 164.9 / 4.4
+   * - crossing ``clk_dec`` with ``clk_in``
+     - 23.3
+     - 18.2
+     - 15.2
+     - 11.3
+   * - crossing ``clk_dec`` with ``clk_out``
+     - -23.1
+     - -16.5
+     - 21.0
+     - 16.1
+
+The 1.0 GHz ``clk_dec`` insertion at SS, 342.8 ps, is 7.2 ps under its
+limit, at an interleaver wrapper's request register.
+
 Release 1.6: new layouts with the iteration count
 -------------------------------------------------
 

@@ -584,3 +584,30 @@ macros.
      - 0
      - 0
      - 15,222.7 and 15,691.7
+   * - ``signoff-17`` (1.0 GHz layout of release 1.7 from the mended RTL of 9c2ae95, recorded: PASS, 28 passed; own checks 10 of 10; checkers 12 of 12, 5 broken copies caught; 2,585 hold buffers; ``mend-1``)
+     - a2331c2
+     - sign-off
+     - +45.9 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 15,205.6
+   * - ``signoff-18`` (1.25 GHz layout of release 1.7, recorded: PASS, 28 passed; own checks 10 of 10; checkers 12 of 12, 5 broken copies caught; 2,290 hold buffers; ``mend-1``)
+     - a2331c2
+     - sign-off
+     - +45.3 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 15,635.2
+   * - ``mend-1`` (the four RTL faults and the equivalence job: each check fails on 9c2ae95^ and passes after; both grades laid out once; clocks of every domain and crossing at SS and FF; interfaces)
+     - 9c2ae95 to 73943d3
+     - layout, sign-off, own checks
+     - +45.9 and +45.3 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 15,205.6 and 15,635.2
