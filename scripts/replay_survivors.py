@@ -268,6 +268,25 @@ MUTANTS["s6-106"] = Mutant(
     message="buffer clock open while the buffer stood free",
     bench=BOUND_CHECKS_BENCH)
 
+# Survivors of the default draw on the RTL of 9c2ae95 (release 1.7), keyed m7-
+# so that they do not clash with the bare numbers. Both change only power, 21
+# outside a half-iteration and 94 in reset.
+MUTANTS["m7-21"] = Mutant(
+    file="rtl/outer_siso.sv",
+    instance="u_outer_siso",
+    change="active stuck at 1 in the enable of window 1's clock gate",
+    edits=[("            .enable      (((WINDOWS == 3) ? late_active : active) || rst),\n",
+            "            .enable      (((WINDOWS == 3) ? late_active : (active || (replay_target && w == 1))) || rst),\n")],
+    message="window clock rose outside the half-iteration",
+    bench=BOUND_CHECKS_BENCH)
+MUTANTS["m7-94"] = Mutant(
+    file="rtl/outer_siso.sv",
+    instance="u_outer_siso",
+    change="reset value of backward_end inverted",
+    edits=[("            backward_end <= 1'b0;\n", "            backward_end <= replay_target;\n")],
+    message="recursion strobe high in the cycle after a reset edge",
+    bench=BOUND_CHECKS_BENCH)
+
 DEFAULT_MUTANTS = [12, 29, 104]
 
 

@@ -1,4 +1,4 @@
-// Power-intent checks of the memories' requests and clock gates.
+// Power-intent checks of the memories' requests and of the clock gates.
 
 // MACRO WRAPPER
 // The macro draws clock energy at every edge that it sees, so its gate may
@@ -87,4 +87,45 @@ bind channel_memory channel_request_checks #(.GATE_HOLD(GATE_HOLD)) u_request_ch
                  buffer_state[0] == DECODING || buffer_state[0] == DRAINING}),
   .free        ({buffer_state[1] == FREE, buffer_state[0] == FREE}),
   .gate_enable ({g_buffer[1].gate_enable, g_buffer[0].gate_enable})
+);
+
+// SISO WINDOWS
+// A window's gate is open through its SISO's half-iteration, through reset
+// and in shift. At three outer windows the half-iteration ends with the last
+// delayed window. The gate latches its enable while clk is low, so the
+// values before a rising edge decide, and a block on the gated clock reads
+// exactly those.
+module window_clock_checks #(
+  parameter int WINDOWS = 2
+) (
+  input logic       rst,
+  input logic       scan_en,
+  input logic       active,
+  input logic [2:0] window_clk     // window w at bit w, window 0 again past WINDOWS
+);
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+    always_ff @(posedge window_clk[w]) begin
+      if (!active && !rst && !scan_en) begin
+        $error("%m: window clock rose outside the half-iteration (window %0d)", w);
+      end
+    end
+  end
+
+endmodule
+
+bind inner_siso window_clock_checks #(.WINDOWS(WINDOWS)) u_window_clock_checks (
+  .rst        (rst),
+  .scan_en    (scan_en),
+  .active     (active),
+  .window_clk ({g_window[(WINDOWS > 2) ? 2 : 0].window_clk, g_window[(WINDOWS > 1) ? 1 : 0].window_clk,
+                g_window[0].window_clk})
+);
+
+bind outer_siso window_clock_checks #(.WINDOWS(WINDOWS)) u_window_clock_checks (
+  .rst        (rst),
+  .scan_en    (scan_en),
+  .active     ((WINDOWS == 3) ? late_active : active),
+  .window_clk ({g_window[(WINDOWS > 2) ? 2 : 0].window_clk, g_window[(WINDOWS > 1) ? 1 : 0].window_clk,
+                g_window[0].window_clk})
 );

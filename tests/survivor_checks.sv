@@ -1,4 +1,4 @@
-// Load cycles of the channel buffers' copies and the packer's last-word slot.
+// Load cycles of the buffer copies and the packer's last word, and the SISO strobes in reset.
 
 // BUFFER COPIES
 // A buffer's spill, fixed and limit copies load only in the cycle in which
@@ -104,4 +104,45 @@ bind egress packer_slot_check #(.WORDS(WORDS)) u_slot_check (
   .word_valid    (word_valid),
   .arrived_words (arrived_words),
   .pack_count    (pack_count)
+);
+
+// RECURSION STROBES IN RESET
+// The window gates are open through reset, so a window register takes its
+// SISO's strobes at every reset edge. Each recursion strobe resets low and
+// must be low in the cycle after an edge that saw rst high. At three windows
+// the inner windows and outer windows 1 and 2 take scheduled or delayed
+// copies, which are not checked here.
+module reset_strobe_checks #(
+  parameter int STROBES = 5
+) (
+  input logic               clk,
+  input logic               rst,
+  input logic [STROBES-1:0] strobes
+);
+
+  logic started;
+  logic rst_before;
+
+  initial started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (started && rst_before && strobes != '0) begin
+      $error("%m: recursion strobe high in the cycle after a reset edge (%b)", strobes);
+    end
+    started    <= 1'b1;
+    rst_before <= rst;
+  end
+
+endmodule
+
+bind inner_siso reset_strobe_checks #(.STROBES(6)) u_reset_strobe_checks (
+  .clk     (clk),
+  .rst     (rst),
+  .strobes ({forward_init, lifo_branch_write, lifo_metric_write, backward_hold, backward_init, backward_end})
+);
+
+bind outer_siso reset_strobe_checks #(.STROBES(5)) u_reset_strobe_checks (
+  .clk     (clk),
+  .rst     (rst),
+  .strobes ({forward_init, lifo_branch_write, lifo_metric_write, backward_init, backward_end})
 );
