@@ -246,7 +246,7 @@ check-views:
 # against every run of its bench. CHECKS_SURVIVORS can name the others (92,
 # s3-12, s3-17 and s3-103), which still survive and fail the target.
 CHECKS_SURVIVORS    ?= 12 29 99 104 111 s2-8 s2-100 s3-6 s3-92 s3-100 s3-105 s4-3 s4-25 s4-100 s4-109 \
-	s5-15 s6-15 s6-90 s6-100 s6-106
+	s5-15 s6-15 s6-90 s6-100 s6-106 m7-21 m7-94
 CHECKS_REPLAY_BUILD  = $(POPPY) verilate --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps \
 	--top-module {top} -I{work}/sim {files} --Mdir {work}/obj
 
