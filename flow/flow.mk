@@ -290,7 +290,7 @@ picture: $(FINAL_DIR)/$(TOP).def flow/doc_image.tcl
 # their hashes, the release and the commit that made them. Where a whole
 # sign-off run has left its report, each mode's SDC must be the one that the
 # run read. Earlier releases are handed off from their own commits.
-HANDOFF_RELEASE ?= 1.6
+HANDOFF_RELEASE ?= 1.7
 HANDOFF_DIR     := $(abspath $(BUILD))/handoff
 HANDOFF_RESULTS := $(FLOW_RESULTS)
 HANDOFF_VIEWS   := $(VIEWS_DIR)
