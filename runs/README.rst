@@ -611,3 +611,12 @@ macros.
      - 0
      - 0
      - 15,205.6 and 15,635.2
+   * - ``mutants-6`` (default draw on 9c2ae95, both grades: 28 of 30, 16 of 20; new survivors 21 and 94 answered by bound checks, replay 25 of 25)
+     - f398aac
+     - mutation replay
+     -
+     -
+     -
+     -
+     -
+     -
