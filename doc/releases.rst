@@ -71,6 +71,38 @@ items are in the README.
        ``SIGNOFF PASS`` and recorded; release run ``release-1.6``
      - ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``
        (both grades)
+   * - 1.7
+     - 69c1501
+     - four RTL faults mended (CRC preset, credit pool, reset flush, test
+       enable of the interleaver macros' gates), equivalence with
+       ``golden_x`` free, new layouts of both grades, 12 bench runs each
+     - ``signoff-17`` (1.0 GHz) and ``signoff-18`` (1.25 GHz), both
+       ``SIGNOFF PASS`` and recorded; release run ``release-1.7``
+     - ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``
+       (both grades)
+
+Release 1.7
+-----------
+
+Release 1.7 mends four faults of release 1.6's RTL and the equivalence
+job, and lays out both grades anew from the mended RTL with release 1.6's
+flow and settings (run record ``mend-1``). The CRC is CRC-32/MPEG-2, so the
+all-zero word fails; the pool is 7 credits, so that every credit returns
+within 5 ``clk_in`` cycles while a buffer is free; every clock gate is open
+through reset, so reset flushes the macro wrappers; the interleaver macros'
+gates take ``scan_en`` as test enable; and equivalence runs with
+``golden_x`` free. The layouts were recorded by ``signoff-17`` and
+``signoff-18``, both ``SIGNOFF PASS``, and the release run
+``release-1.7`` on 69c1501 rebuilt both byte for byte and passed with the
+own checks and the bound checkers. Release 1.7 is commit 69c1501. Rebuild it
+with ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``, from
+69c1501.
+
+.. figure:: layout_1g25.jpg
+
+   Routed layout of the 1.25 GHz grade of release 1.7 with the spare
+   islands highlighted, drawn by ``make picture GRADE=1g25`` from the layout
+   of ``signoff-18``. The README shows the 1.0 GHz grade.
 
 Release 1.6
 -----------
@@ -78,7 +110,8 @@ Release 1.6
 Release 1.6 lays out both grades anew from the trunk's RTL. Since eff4b7b
 the RTL, model, case generator, cases and bench hold the iteration count
 that release 1.5 built in metal only, and since 530f862 the patch, the ECO
-stage and the ECO sign-off configurations are gone from the trunk. Beat 78
+stage and the ECO sign-off configurations are out of the build (their files
+are kept in ``eco/`` and run at db6df02). Beat 78
 is release 1.5's. The outline, pin edges and layers, macro placement, grid,
 spare plan and chain plan are unchanged, the cells are placed anew, and the
 pins moved along their edges (*SCPPM decoder
@@ -347,12 +380,9 @@ equivalence and skew checks passed. The hand-off of each grade lists every
 spare with its master, place and island, and each island's nearest clock
 leaf of every gated branch and of the ungated trees (``make spare-list``).
 
-.. figure:: layout_1g25.jpg
-
-   Routed base of the 1.25 GHz grade with the spare islands highlighted,
-   drawn by ``make picture GRADE=1g25`` from the layout of ``signoff-12``
-   in 482f71c. The same target draws this file again from the grade's
-   current layout.
+The picture of the 1.25 GHz base with its spare islands, drawn by ``make
+picture GRADE=1g25`` from the layout of ``signoff-12``, is kept at commit
+482f71c.
 
 Release 1.3: two speed grades
 -----------------------------

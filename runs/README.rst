@@ -620,3 +620,12 @@ macros.
      -
      -
      -
+   * - ``release-1.7`` (``--release`` on 69c1501: PASS for both grades, 29 passed each; own checks 10 of 10 each; checkers 12 of 12 and 5 broken copies caught each; replay 25 of 25; 101.7 min; DEFs byte for byte those of ``signoff-17`` and ``signoff-18``; hand-off, standalone SDC 56 of 56 each; a first run on 80064a3 stopped in the 1.25 GHz sign-off)
+     - 69c1501
+     - release run, hand-off
+     - +45.9 and +45.3 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 15,205.6 and 15,635.2
