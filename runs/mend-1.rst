@@ -60,7 +60,7 @@ The faults and their checks
        undriven or x net, and the only such lines were the four undriven test
        enables
      - ``golden_x`` free; an undriven line fails the target before the proof
-     - ``make eqcheck``
+     - ``make equivalence``
      - the target stops on the four undriven lines
      - the synthesized netlist is proved in 24 s; the placed netlists in CI
        and the final netlists in the own checks of both grades
