@@ -841,6 +841,10 @@ Rules for the chip
   ``E0`` at which ``rst`` is first sampled high, so the chip must assert
   ``rst`` at every slice on an edge with the same phase modulo four
   ``clk_dec`` cycles, also when it resets one slice alone.
+- Beats after a reset. When the chip resets a slice, the frame processor
+  must discard the beats taken from it since its last ``out_last``, the one
+  at ``E0`` + 5 included, because the reset drops the codeword that was
+  leaving (interface notes, Reset).
 - Credits after a reset. After a slice's reset the front end must drop the
   credits it held for that slice and restart at a codeword boundary. After
   reset the slice grants 7 credits, one per ``clk_in`` cycle, and while a

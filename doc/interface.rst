@@ -175,10 +175,14 @@ granted; the front end counts it at the rising edge that ends that cycle.
   waited through a stall) would hold every later credit 6 cycles behind its
   beat for as long as the front end sent at full rate.
 - With both buffers busy (one decoding, the other full, or either waiting
-  for egress), beats wait inside the block and no credits return, so the
-  front end stops after 7 beats at most. When a buffer frees, the credits of
-  the waiting beats go out one per cycle, and each beat after them is again
-  answered within 5 cycles.
+  for egress), symbol, spill and limit beats wait inside the block and get
+  no credit, so the front end can send at most as many of them as it holds
+  credits (7 after a reset). A table beat is still credited at once.
+- When a buffer frees, the credits of the waiting beats go out one per
+  cycle. The credit of a beat that was taken while both buffers were busy is
+  high at most 5 ``clk_in`` cycles after the ``out_last`` of the codeword
+  that held the buffer, or in the cycle right after the credit before it.
+  Each beat after them is again answered within 5 cycles of its acceptance.
 - A beat sent without a credit is outside this specification.
 
 Beat formats
@@ -287,6 +291,8 @@ Which builds give which format:
   depend on ``out_ready`` in the same cycle.
 - While ``out_valid`` is 0, ``out_data``, ``out_last`` and ``out_crc_pass``
   are 0.
+- With ``out_ready`` at 1, beats 0 to 77 may leave at any spacing before
+  ``out_last``; only the cycle of ``out_last`` is given (Latency).
 - ``out_ready`` may stay low for any time. The block then holds decoded
   codewords in its channel buffers and stops returning credits once both
   buffers are taken.
@@ -310,18 +316,42 @@ Latency
 ~~~~~~~
 
 A codeword is decoded once its 1,680th symbol is taken and the decoder is
-free. Decoding takes 2,201 ``clk_dec`` cycles an iteration. Codeword ``n``
+free. Decoding takes ``C`` ``clk_dec`` cycles an iteration. Codeword ``n``
 is ready at the later of:
 
-- the cycle that takes its 1,680th symbol, plus 334 + 2,201 × ``i``;
-- the ready cycle of codeword ``n`` - 1, plus 3 + 2,201 × ``i``;
+- the cycle that takes its 1,680th symbol, plus ``L`` + ``C`` × ``i``, plus
+  the cycles that the symbol waits in the block behind earlier beats;
+- the ready cycle of codeword ``n`` - 1, plus 3 + ``C`` × ``i``;
 
-where ``i`` is the number of iterations that it takes (at ``WINDOWS`` = 2;
-346 in place of 334 at 3). Its ``out_last`` beat leaves at the first
-``clk_out`` edge at or after that cycle, with ``out_ready`` held at 1. With
-fixed iterations ``i`` is the limit, so the latency is known in advance: at
-limit 8 with an idle decoder the codeword is ready 17,942 cycles after its
-1,680th symbol, and ``out_last`` follows within one ``clk_out`` period.
+where ``i`` is the number of iterations that it takes and ``C`` and ``L``
+depend on ``WINDOWS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOWS``
+     - ``C``, cycles an iteration
+     - ``L``
+     - codeword spacing at limit 8, 3 + 8 ``C``
+   * - 1
+     - 4,301
+     - 334
+     - 34,411
+   * - 2 (laid out)
+     - 2,201
+     - 334
+     - 17,611
+   * - 3
+     - 1,594
+     - 346
+     - 12,755
+
+Its ``out_last`` beat leaves at the first ``clk_out`` edge at or after that
+cycle, with ``out_ready`` at 1 at every ``clk_out`` edge since reset at which
+``out_valid`` is 1. With fixed iterations ``i`` is the limit, so the latency
+is known in advance: at limit 8 with an idle decoder and ``WINDOWS`` = 2 the
+codeword is ready 17,942 cycles after its 1,680th symbol, and ``out_last``
+follows within one ``clk_out`` period.
 
 Which release a slice holds can be seen at its ports. After reset, send a
 limit beat of 0x0000000F (limit 8, fixed iterations) and then a codeword
@@ -330,15 +360,19 @@ ready 17,942 cycles after its 1,680th symbol, and release 1.0 after 2,535.
 From release 1.5 on, beat 78 of every codeword tells it as well: a count of
 1 to 8 in bits 27:24 is release 1.5 or later, and 0 is an earlier release.
 Releases 1.5 and 1.6 cannot be told apart at the ports in functional use.
+Release 1.7 grants 7 credits after reset, where earlier releases grant 8.
 The hand-off views name their release as well.
 
 Throughput
 ~~~~~~~~~~
 
-With the limit at 8, no early stop and ``out_ready`` held at 1, a sustained
+With the limit at 8, no early stop and ``out_ready`` at 1, a sustained
 stream of codewords leaves one codeword every 18,000 ``clk_dec`` cycles or
-fewer: the time between ``out_last`` beats of consecutive codewords, once the
-stream has started, is at most 18,000 cycles. The block needs 3,360
+fewer at ``WINDOWS`` = 2: the time between ``out_last`` beats of consecutive
+codewords, once the stream has started, is at most 18,000 cycles. The rule
+above gives 17,611, and the bench measures 17,612, since ``out_last`` moves
+at ``clk_out`` edges. At ``WINDOWS`` 1 and 3 the spacing is that of the
+table in Latency. The block needs 3,360
 ``clk_dec`` cycles to take in a codeword at one symbol per ``clk_in`` cycle,
 and decodes one codeword while it takes in the next.
 
@@ -404,6 +438,13 @@ reset. A reset empties both channel buffers, the beat FIFO and the egress
 FIFO, stops any decode, drops any codeword not yet sent, and restores the
 table, spill coefficient and limit to their reset values. Beats presented
 during reset are ignored.
+
+A reset drops the codeword that is leaving, so the beats already taken from
+it never get their ``out_last``, and a beat that was presented when the
+divided clocks stopped (``E0`` + 1 to ``E0`` + 4) moves at ``E0`` + 5 if
+``out_ready`` is 1. When the chip resets a slice, the frame processor must
+discard the beats taken from it since its last ``out_last``, the one at
+``E0`` + 5 included.
 
 Across the chip the twelve slices share one phase. The chip must therefore
 assert ``rst`` at every slice, including a slice reset alone, on an edge
