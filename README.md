@@ -71,7 +71,7 @@ of its recorded runs `signoff-14` and `signoff-16` and its release run on
 | LEF abstract | unchanged | outline and each pin's edge and layer kept; pins placed anew, not counted against release 1.6 (pin table committed) | the same | `release-1.7` hand-off, 69c1501 | outline and each pin's edge and layer kept; 106 of 113 pins moved along their edge against release 1.5, up to 96.7 um | 91 of 113 moved, up to 36.7 um | `release-1.6` hand-off, 421ba68 |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 | 56 of 56 | `release-1.7` hand-off, 69c1501 | 56 of 56 | 56 of 56 | `release-1.6` hand-off, 421ba68 |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), own checks 10 of 10, checkers 12 of 12, 5 broken copies caught, DEF byte for byte that of `signoff-17` | the same, DEF that of `signoff-18` | `release-1.7`, 69c1501 | `SIGNOFF PASS` (29 passed), own checks 9 of 9, checkers 12 of 12, 5 broken copies caught | the same | `release-1.6`, 421ba68 |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 24 min 1 s beside the release run, both grades | the same run | `.ci/run`, 69c1501 | pass in 25 min 10 s beside the release run, and in 21 min 49 s on an idle machine on a227b17 | the same runs | `.ci/run`, 421ba68 and a227b17 |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 24 min 1 s beside the release run, and in 27 min 49 s on 87249b9 with nothing else running, both grades | the same runs | `.ci/run`, 69c1501 and 87249b9 | pass in 25 min 10 s beside the release run, and in 21 min 49 s on an idle machine on a227b17 | the same runs | `.ci/run`, 421ba68 and a227b17 |
 
 The crossing skews and the divided clocks' insertion of release 1.6 were
 given at SS only and stand in no committed run record, so they are left out
@@ -139,9 +139,9 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
   be compared. The chip must take the new LEF abstract. The two grades' LEF
   abstracts differ from each other too, so a slot that takes either grade
   holds for the outline and pin edges only.
-- CI took 24 min 1 s on 69c1501 beside the release run (25 min 10 s on
-  421ba68 beside release 1.6's, 21 min 49 s on an idle machine on a227b17),
-  against about 20 minutes asked; the bench at every `WINDOWS` value with the
+- CI took 24 min 1 s on 69c1501 beside the release run and 27 min 49 s on
+  87249b9 with nothing else running (release 1.6: 25 min 10 s and 21 min
+  49 s), against about 20 minutes asked; the bench at every `WINDOWS` value with the
   bound checkers, the power-up runs and the bound checkers of each grade add
   about 5 minutes.
 - The metal-only rehearsal was not run on the release 1.7 layouts, neither
