@@ -59,7 +59,7 @@ endef
 help:
 	@echo "make ci | sim | model | cases | synth | sdc | equivalence | equivalence-placed | floorplan | place | early | check-floorplan | final | views | handoff | signoff | own-checks"
 	@echo "GRADE=1g0 (default) or GRADE=1g25; signoff, handoff and ci take both grades unless GRADE is given"
-	@echo "make windows | windows-checkers | sim-checkers | checker-faults | report-count | picture | rehearsal | spare-list | drc-coverage | report-growth | check-handoff-sdc"
+	@echo "make windows | windows-checkers | sim-checkers | checker-faults | windows-faults | report-count | picture | rehearsal | spare-list | drc-coverage | report-growth | check-handoff-sdc"
 
 # MODEL AND CASES
 model:
@@ -147,9 +147,9 @@ drc-coverage:
 # The test command: function checks, the model's self-checks, and for each
 # grade its bench at its own clock, the layout through placement with its
 # checks, equivalence of the placed netlist and the early sign-off run, the
-# bench with its bound checkers and their broken copies, and the order case
-# at every WINDOWS value
-ci: model function windows-checkers check-powerup check-scan-mode
+# bench with its bound checkers and their broken copies, the order case at
+# every WINDOWS value, and the broken copies that run at three windows
+ci: model function windows-checkers windows-faults check-powerup check-scan-mode
 	@for grade in $(GRADES); do \
 		echo "== ci, grade $$grade"; \
 		$(MAKE) --no-print-directory GRADE=$$grade ci-grade || exit 1; \

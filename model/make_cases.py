@@ -192,6 +192,36 @@ def extrinsic_offset(position):
     return wrapper
 
 
+# The inner SISO at WINDOWS = 3 with the backward metric carried across the
+# second seam (the start of window 2) replaced before every half-iteration.
+# The metric carried there ends window 1's backward recursion in the next
+# half-iteration.
+THREE_WINDOWS = model.Layout(model.SYMBOLS, 3)
+SECOND_SEAM = int(THREE_WINDOWS.window_starts[2])               # symbol 1,120
+LAST_SUB_WINDOW = int(THREE_WINDOWS.sub_window_starts[-1])      # symbol 1,660
+
+
+def second_seam_metric(replacement):
+    def wrapper(inner_siso):
+        def faulty(lam, spill, apriori, boundaries, windows):
+            if windows == 3 and boundaries.backward is not None:
+                boundaries.backward = dict(boundaries.backward)
+                boundaries.backward[SECOND_SEAM] = replacement(boundaries.backward)
+            return inner_siso(lam, spill, apriori, boundaries, windows)
+        return faulty
+    return wrapper
+
+
+# the metric of the start of window 2's last sub-window, the last one that
+# window 2 writes in a half-iteration
+SEAM_FROM_LAST_SUB_WINDOW = second_seam_metric(lambda backward: backward[LAST_SUB_WINDOW])
+SEAM_CLEARED = second_seam_metric(lambda backward: np.zeros_like(backward[SECOND_SEAM]))
+
+
+def outcome(result):
+    return result.iterations, bool(result.crc_pass), result.decided.tolist()
+
+
 # CASES
 
 def clean_case():
@@ -267,6 +297,51 @@ def config_case():
              "second codeword, table write (entries 0 to 3) at its symbol %s; spill 1 "
              "before the third, limit 8 before its last symbol" % "{:,}".format(position))
     return beats, [first, second, third], notes, checks
+
+
+def seam_case():
+    # Weak codewords that pass their CRC at WINDOWS = 3 and whose output there
+    # changes when the metric carried across the second seam is that of the
+    # start of window 2's last sub-window.
+    def seam_decides(codeword):
+        values = model.map_counts(codeword.counts, WEIGHT_TWO)
+        result = model.decode(values, 1, 8, windows=3)
+        if not result.crc_pass:
+            return False
+        with patched_siso("inner_siso", SEAM_FROM_LAST_SUB_WINDOW):
+            return outcome(model.decode(values, 1, 8, windows=3)) != outcome(result)
+
+    codewords = []
+    seed = 1101
+    for _ in range(4):
+        codewords.append(find_codeword(seed, WEAK, seam_decides))
+        seed = codewords[-1].seed + 1
+    beats = configuration(WEIGHT_TWO, 1, 8) + [beat for codeword in codewords for beat in codeword.beats]
+
+    expected, results = model.run_stream(beats, 3)
+    checks = []
+    for variant, wrapper in [
+            ("at WINDOWS = 3, the inner backward metric carried across the second seam (symbol "
+             "{:,}) taken from the start of window 2's last sub-window (symbol {:,})".format(
+                 SECOND_SEAM, LAST_SUB_WINDOW), SEAM_FROM_LAST_SUB_WINDOW),
+            ("at WINDOWS = 3, the same metric carried as 0", SEAM_CLEARED)]:
+        with patched_siso("inner_siso", wrapper):
+            output, changed_results = model.run_stream(beats, 3)
+        differ = [index for index in range(len(codewords))
+                  if output[index * model.BEATS_PER_CODEWORD:(index + 1) * model.BEATS_PER_CODEWORD]
+                  != expected[index * model.BEATS_PER_CODEWORD:(index + 1) * model.BEATS_PER_CODEWORD]]
+        if not differ:
+            checks.append((variant, "no"))
+            continue
+        failing = sum(not result.crc_pass for result in changed_results)
+        checks.append((variant, "yes, at %d of %d codewords: iterations %s become %s, %d failing "
+                       "the CRC" % (len(differ), len(codewords),
+                                    ", ".join(str(result.iterations) for result in results),
+                                    ", ".join(str(result.iterations) for result in changed_results),
+                                    failing)))
+    notes = ("table weight 2, spill 1, limit 8; codewords chosen by decoding at WINDOWS = 3, "
+             "where they take %s iterations" % ", ".join(str(result.iterations) for result in results))
+    return beats, codewords, notes, checks
 
 
 def limit1_case():
@@ -443,6 +518,7 @@ CASE_MAKERS = [
     ("fixed_reset_post", fixed_reset_post_case),
     ("order", order_case),
     ("dark", dark_case),
+    ("seam", seam_case),
 ]
 
 TIMED_CASES = {"fixed", "fixed_reset_pre", "fixed_reset_post", "order"}
@@ -549,6 +625,15 @@ after a reset without one, so its first codeword stops early. Release 1.0
 ignores the bit and decodes these cases to the same decided bits, only
 earlier and with other counts in the last beat.
 
+``seam`` holds four codewords on the weak channel, chosen by decoding at
+``WINDOWS`` = 3, where each passes its CRC after 5 to 7 iterations. At three
+windows the inner backward metric of symbol 1,120, the start of window 2, is
+carried by decode control to the end of window 1 for the next
+half-iteration. The model's variant that carries the metric of the start of
+window 2's last sub-window (symbol 1,660) instead changes the output of
+every codeword at three windows; carried as 0, the metric changes none. At
+one and two windows the codewords decode with no second seam.
+
 ``order`` has three clean codewords that take 8 iterations (fixed), 5
 (fixed) and 1, so that every count differs from the other two. The
 ``backpressure`` run holds the first codeword's last beats at the port
@@ -616,9 +701,9 @@ def write_readme(rows, checks, folder=CASES, windows=2):
 
 README_WINDOWS = """
 These files were made with ``--windows {windows}``: the input streams are
-those of ``WINDOWS`` = 2 (codewords are chosen by decoding at 2), and the
-expected beats and the iterations above come from the model decoding with
-{windows} window(s).
+those of ``WINDOWS`` = 2 (codewords are chosen by decoding at 2, those of
+``seam`` at 3), and the expected beats and the iterations above come from
+the model decoding with {windows} window(s).
 """
 
 

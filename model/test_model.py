@@ -7,11 +7,12 @@ import traceback
 import numpy as np
 
 import scppm as model
+from make_cases import SEAM_FROM_LAST_SUB_WINDOW, patched_siso
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ["clean", "noisy", "workload", "config", "limit1", "reset_pre", "reset_post", "hard",
-              "fixed", "fixed_reset_pre", "fixed_reset_post", "order", "dark"]
+              "fixed", "fixed_reset_pre", "fixed_reset_post", "order", "dark", "seam"]
 TIMED_CASES = ["fixed", "fixed_reset_pre", "fixed_reset_post", "order"]
 WEIGHT_TWO = [min(15, 2 * count) for count in range(16)]
 
@@ -410,6 +411,21 @@ def windows_change_hard_case_output():
     outputs = {windows: model.output_beats(beats, windows) for windows in (1, 2, 3)}
     assert outputs[1] != outputs[2] and outputs[3] != outputs[2] and outputs[1] != outputs[3]
     assert all(len(output) == 3 * model.BEATS_PER_CODEWORD for output in outputs.values())
+
+
+@test
+def seam_case_shows_the_second_seam_metric():
+    # At three windows every codeword of the seam case decodes otherwise when
+    # the metric carried across the second seam is that of window 2's last
+    # sub-window start.
+    beats = model.read_beats(os.path.join(CASES, "seam.beats.hex"))
+    expected, results = model.run_stream(beats, 3)
+    assert all(result.crc_pass for result in results)
+    with patched_siso("inner_siso", SEAM_FROM_LAST_SUB_WINDOW):
+        output, _ = model.run_stream(beats, 3)
+    size = model.BEATS_PER_CODEWORD
+    assert len(output) == len(expected) == 4 * size
+    assert all(output[k * size:(k + 1) * size] != expected[k * size:(k + 1) * size] for k in range(4))
 
 
 # BEATS AND CASES

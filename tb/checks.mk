@@ -78,12 +78,28 @@ FAULT_RUN_buffer-gate     := clean
 FAULT_CHECK_buffer-gate   := buffer gate shut after its hold
 FAULT_MESSAGE_buffer-gate := buffer clock open while the buffer stood free
 
+# BROKEN COPIES AT ANOTHER WINDOWS VALUE
+# A copy with FAULT_WINDOWS set runs its run under the windows top at that
+# value, on the model's cases for it, instead of under the bench's top.
+WINDOWS_FAULTS := seam-backward
+
+# Decode control loads the inner backward metric of the second seam in every
+# cycle but the one of its capture.
+FAULT_FILE_seam-backward    := rtl/decode_control.sv
+FAULT_LINE_seam-backward    := if (inner_backward_capture[1]) begin
+FAULT_CHANGE_seam-backward  := if (!(inner_backward_capture[1])) begin
+FAULT_RUN_seam-backward     := seam
+FAULT_WINDOWS_seam-backward := 3
+FAULT_CHECK_seam-backward   := beat compare
+FAULT_MESSAGE_seam-backward := codeword [0-9]+ beat [0-9]+: got
+
 quoted_text = '$(subst ','\'',$(1))'
 
 checker-fault-%:
 	@test -n "$(FAULT_FILE_$*)" || { echo "FAIL  fault $*: no such fault; the faults are $(FAULTS)"; exit 1; }
 	@rm -rf $(FAULT_DIR)/$* && mkdir -p $(FAULT_DIR)/$*
-	@for file in $(FAULT_FILES); do mkdir -p $(FAULT_DIR)/$*/$$(dirname $$file) && cp $$file $(FAULT_DIR)/$*/$$file; done
+	@for file in $(FAULT_FILES) $(if $(FAULT_WINDOWS_$*),tests/scppm_slice_windows.sv); do \
+		mkdir -p $(FAULT_DIR)/$*/$$(dirname $$file) && cp $$file $(FAULT_DIR)/$*/$$file; done
 	@FAULT_LINE=$(call quoted_text,$(FAULT_LINE_$*)) FAULT_CHANGE=$(call quoted_text,$(FAULT_CHANGE_$*)) awk ' \
 		{ text = $$0; sub(/^[ \t]+/, "", text); sub(/[ \t]+$$/, "", text) } \
 		text == ENVIRON["FAULT_LINE"] { found++; match($$0, /^[ \t]*/); \
@@ -91,10 +107,14 @@ checker-fault-%:
 		{ print } \
 		END { exit found != 1 }' $(FAULT_FILE_$*) > $(FAULT_DIR)/$*/$(FAULT_FILE_$*) \
 		|| { echo "FAIL  fault $*: the line is not in $(FAULT_FILE_$*) exactly once: $(FAULT_LINE_$*)"; exit 1; }
-	@if $(MAKE) --no-print-directory sim SIM_FILES='$(addprefix $(FAULT_DIR)/$*/,$(FAULT_FILES))' \
-		SIM_DIR=$(FAULT_DIR)/$* SIM_TESTS=$(FAULT_RUN_$*) > $(FAULT_DIR)/$*/make.log 2>&1; then \
+	@if $(if $(FAULT_WINDOWS_$*),$(MAKE) --no-print-directory windows \
+		WINDOWS_FILES='$(addprefix $(FAULT_DIR)/$*/,$(FAULT_FILES) tests/scppm_slice_windows.sv)' \
+		WINDOWS_DIR=$(FAULT_DIR)/$* WINDOWS_RUNS=$(FAULT_WINDOWS_$*) WINDOWS_TESTS=$(FAULT_RUN_$*) \
+		WINDOWS_CASES=$(FAULT_RUN_$*),$(MAKE) --no-print-directory sim \
+		SIM_FILES='$(addprefix $(FAULT_DIR)/$*/,$(FAULT_FILES))' SIM_DIR=$(FAULT_DIR)/$* SIM_TESTS=$(FAULT_RUN_$*)) \
+		> $(FAULT_DIR)/$*/make.log 2>&1; then \
 		echo "FAIL  fault $*: the $(FAULT_RUN_$*) run passed with $(FAULT_FILE_$*) broken"; exit 1; fi
-	@log=$(FAULT_DIR)/$*/$(FAULT_RUN_$*).log; \
+	@log=$(FAULT_DIR)/$*/$(if $(FAULT_WINDOWS_$*),w$(FAULT_WINDOWS_$*)/)$(FAULT_RUN_$*).log; \
 	if grep -q -E $(call quoted_text,$(FAULT_MESSAGE_$*)) $$log 2>/dev/null; then \
 		echo "PASS  fault $*: the $(FAULT_RUN_$*) run fails the $(FAULT_CHECK_$*) check"; \
 		grep -m 1 -E $(call quoted_text,$(FAULT_MESSAGE_$*)) $$log; \
@@ -108,4 +128,8 @@ checker-faults:
 		if $(MAKE) --no-print-directory checker-fault-$$fault; then caught=$$((caught + 1)); else missed=$$((missed + 1)); fi; \
 	done; echo "faults: $$caught caught, $$missed missed"; [ $$missed -eq 0 ]
 
-.PHONY: sim-checkers windows-checkers checker-faults
+# the broken copies that run at another WINDOWS value
+windows-faults:
+	@$(MAKE) --no-print-directory checker-faults FAULTS='$(WINDOWS_FAULTS)'
+
+.PHONY: sim-checkers windows-checkers checker-faults windows-faults
