@@ -259,16 +259,18 @@ sim: $(SIM_DIR)/obj/Vscppm_slice_tb
 # the build folder (same input streams, expected beats at that value). The
 # codewords of clean, noisy and workload decode to the same bits at every
 # value. The expected beats of hard and config differ, and those of reset at
-# three windows, where both reset_post codewords fail their CRC. At
-# one window eight iterations take about 34,400 cycles, so the runs in
-# WINDOWS_LONG_TESTS (the workload, the six fixed codewords and the hard run,
-# whose dark part decodes six codewords at the limit of 8) get a longer
-# watchdog, and the workload's only allowed failure is the 18,000-cycle
-# budget.
+# three windows, where both reset_post codewords fail their CRC. The seam
+# run, which the sign-off bench does not take, holds codewords chosen at
+# three windows whose output there depends on the metric carried across the
+# second window seam. At one window eight iterations take about 34,400
+# cycles, so the runs in WINDOWS_LONG_TESTS (the workload, the six fixed
+# codewords, the hard run, whose dark part decodes six codewords at the
+# limit of 8, and the seam run's 24 iterations) get a longer watchdog, and
+# the workload's only allowed failure is the 18,000-cycle budget.
 WINDOWS_RUNS  ?= 1 2 3
-WINDOWS_TESTS ?= clean noisy reset workload hard config fixed fixed_reset
-WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,dark,config,fixed,fixed_reset_pre,fixed_reset_post
-WINDOWS_LONG_TESTS ?= workload fixed hard
+WINDOWS_TESTS ?= clean noisy reset workload hard config fixed fixed_reset seam
+WINDOWS_CASES ?= clean,noisy,reset_pre,reset_post,workload,hard,dark,config,fixed,fixed_reset_pre,fixed_reset_post,seam
+WINDOWS_LONG_TESTS ?= workload fixed hard seam
 WINDOWS_DIR   := $(BUILD)/windows
 WINDOWS_FILES  = $(SIM_FILES) tests/scppm_slice_windows.sv
 
