@@ -629,3 +629,12 @@ macros.
      - 0
      - 0
      - 15,205.6 and 15,635.2
+   * - ``seam-1`` (second window seam at ``WINDOWS`` = 3: case ``seam`` and bench run ``seam``; the broken copy ``seam-backward`` fails at codeword 0 beat 0; ``make windows-checkers`` 30 of 30)
+     - 9debdac
+     - simulation, model
+     -
+     -
+     -
+     -
+     -
+     -

@@ -31,7 +31,8 @@ on 80064a3), from the own checks, cell growth, interface and hand-off runs on
 those layouts, from the run record `mend-1`, which also gives each mended
 fault on the RTL before it (9c2ae95^), and from the release run
 `release-1.7` on 69c1501, the release commit, which rebuilds the same
-layouts. Release 1.6's figures are those
+layouts. The row of the second window seam comes from the run record
+`seam-1` on 9debdac, whose RTL is release 1.7's. Release 1.6's figures are those
 of its recorded runs `signoff-14` and `signoff-16` and its release run on
 421ba68.
 
@@ -46,6 +47,7 @@ of its recorded runs `signoff-14` and `signoff-16` and its release run on
 | lock, design, bench, coverage, mutants | pass; mutants 85% / 70% | pass, 12 runs, 93.3 / 80% | pass, 12 runs, 93.3 / 80% | `signoff-17`, `signoff-18` | pass, 12 runs, 93.3 / 80% | the same | `signoff-14`, `signoff-16` |
 | gate-level simulation, equivalence, structure, crossings | pass | pass | pass | `signoff-17`, `signoff-18` | pass | pass | `signoff-14`, `signoff-16` |
 | equivalence of the final netlist to the RTL | proven with `golden_x` free | proven | proven | own checks | proven, but with `golden_x` taken as any value | the same | own checks, 421ba68 |
+| decode control loads the second seam's inner backward metric in every cycle but its capture (`WINDOWS` = 3) | a run fails | bench run `seam` fails at codeword 0 beat 0 (`out_crc_pass` 0, expected 1); the run passes on the RTL at `WINDOWS` 1, 2 and 3 | the same RTL | `seam-1`, 9debdac (`make windows-faults`, `make windows-checkers`) | every run passes (no run had such codewords) | the same RTL | `seam-1`, a211356 |
 | mutation survivors answered by assertions or the bench | fail the bench | 25 of 25 in the replay (m7-21 and m7-94 new), unmutated benches pass | the same | `mutants-6`, f51f82c | 23 of 23, unmutated benches pass | the same | own checks; `mutants-5`, 64c4d30 |
 | spares in use | within the islands in reach | 0 of 2,952 | 0 of 2,832 | `make spare-list` | 0 of 2,952 | 0 of 3,042 | `fold-1` |
 | cells after layout (logic, spares, no fill, taps or decap) | at most 100,000 | 95,300 | 97,448 | cell growth of `signoff-17`, `signoff-18` | 95,822 | 97,851 | `signoff-14`, `signoff-16` |
@@ -93,7 +95,8 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs once the sign-off command's lock, design, bench, coverage and mutant
 checks, the model's self-checks, the bench at `WINDOWS` 1, 2 and 3 with the
-order check bound in, the power-up runs and the scan-mode gate check. Then
+order check bound in, a broken copy of decode control that the `seam` run
+at three windows must fail, the power-up runs and the scan-mode gate check. Then
 for each grade it runs synthesis, the layout through placement, the
 floorplan check, equivalence of the placed netlist to the RTL, the sign-off
 command's early run on the placed DEF, and the bench with the order check and
@@ -117,6 +120,7 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
 | `sim` | every bench run of the grade's design description at the grade's clock |
 | `windows` | the bench at `WINDOWS` 1, 2 and 3 against the model's cases for each value |
 | `sim-checkers`, `windows-checkers`, `checker-faults` | the bench with the order check and the power-intent checks bound in: every run, the `WINDOWS` runs with the order case, and broken copies that each check must fail |
+| `windows-faults` | broken copies whose run is a `WINDOWS` run (the second seam's inner backward metric, `seam` at three windows) |
 | `signoff SIGNOFF_FLAGS=--release` | every stage to GDS and the hand-off views, then the whole sign-off in both modes at both corners and the own checks; a release passes `--release` |
 | `handoff` | routed database, GDS, LEF, Liberty and SPEF at SS and FF, final netlist, chain table, spare list, both modes' SDC and the standalone SDC of each mode and corner, with a manifest; the SDC is checked against the last whole sign-off run |
 | `own-checks` | skew and insertion of every domain and crossing with the macros as sinks, threshold share, scan flush, four-state reset, reset from random power-up states, scan-mode bench with every clock gate, replay of the mutation survivors, comparator proofs, equivalence of the final netlist to the RTL and the views read back against the flat layout |
@@ -256,3 +260,14 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
   stall in `workload`), and an extra credit would make later credits look
   early; the credit counts catch that case, not the timing check.
 - The `dark` case runs at the reset table and at spill 0 and 3 only.
+- Second window seam (`WINDOWS` = 3): the `seam` case is chosen with the
+  model's variant of one fault, a wrong inner backward metric carried to
+  symbol 1,120 (that of symbol 1,660). It fails that fault through weak
+  codewords that react to it, not through a property of every wrong metric.
+  The model shows no change of its output when that metric is carried as 0,
+  and other wrong metrics (symbols 1,150 and 1,630) change two of its four
+  codewords each. A probe with the same inversion on the seam's other three
+  captures: the `seam` run fails the outer forward and outer backward ones
+  and passes the inner forward one, and whether any output can show that
+  one was not examined (`seam-1`). The first seam was not part of this
+  work.
