@@ -73,7 +73,7 @@ of its recorded runs `signoff-14` and `signoff-16` and its release run on
 | LEF abstract | unchanged | outline and each pin's edge and layer kept; pins placed anew, not counted against release 1.6 (pin table committed) | the same | `release-1.7` hand-off, 69c1501 | outline and each pin's edge and layer kept; 106 of 113 pins moved along their edge against release 1.5, up to 96.7 um | 91 of 113 moved, up to 36.7 um | `release-1.6` hand-off, 421ba68 |
 | standalone hand-off SDC against the sign-off SDC, each interface | equal within 0.01 ps | 56 of 56 | 56 of 56 | `release-1.7` hand-off, 69c1501 | 56 of 56 | 56 of 56 | `release-1.6` hand-off, 421ba68 |
 | release run (`make signoff SIGNOFF_FLAGS=--release`, clean checkout, empty build) | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS` (29 passed), own checks 10 of 10, checkers 12 of 12, 5 broken copies caught, DEF byte for byte that of `signoff-17` | the same, DEF that of `signoff-18` | `release-1.7`, 69c1501 | `SIGNOFF PASS` (29 passed), own checks 9 of 9, checkers 12 of 12, 5 broken copies caught | the same | `release-1.6`, 421ba68 |
-| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 24 min 1 s beside the release run, and in 27 min 49 s on 87249b9 with nothing else running, both grades | the same runs | `.ci/run`, 69c1501 and 87249b9 | pass in 25 min 10 s beside the release run, and in 21 min 49 s on an idle machine on a227b17 | the same runs | `.ci/run`, 421ba68 and a227b17 |
+| continuous integration (`make ci`, fresh checkout, empty environment) | pass, about 20 minutes | pass in 24 min 1 s beside the release run, and in 27 min 49 s on 87249b9 with nothing else running, both grades; with the `seam` run, pass in 47 min 21 s on 9debdac, where a211356 took 43 min 58 s on the same later day, each with nothing else running | the same runs | `.ci/run`, 69c1501, 87249b9, 9debdac and a211356 | pass in 25 min 10 s beside the release run, and in 21 min 49 s on an idle machine on a227b17 | the same runs | `.ci/run`, 421ba68 and a227b17 |
 
 The crossing skews and the divided clocks' insertion of release 1.6 were
 given at SS only and stand in no committed run record, so they are left out
@@ -147,7 +147,11 @@ in turn unless `GRADE` is given. `make help` lists the other targets.
   87249b9 with nothing else running (release 1.6: 25 min 10 s and 21 min
   49 s), against about 20 minutes asked; the bench at every `WINDOWS` value with the
   bound checkers, the power-up runs and the bound checkers of each grade add
-  about 5 minutes.
+  about 5 minutes. On a later day the same machine took 43 min 58 s on
+  a211356 and 47 min 21 s on 9debdac, which adds the `seam` run at three
+  values and its broken copy, each with nothing else running; the sign-off
+  command's mutant check alone took 482 s and 591 s in them
+  (`runs/excerpts/ci-seam-1.txt`).
 - The metal-only rehearsal was not run on the release 1.7 layouts, neither
   its stage, its own checks nor its sign-off. Its stage and own checks last
   passed on release 1.6's layouts (`rehearsal-2`).
